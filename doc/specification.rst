@@ -1,0 +1,280 @@
+Kedge-PTE specification
+=======================
+
+Kedge-PTE tracks the pose of a docking target against a stored edge model.
+For each 128 by 128 tracking window the distance-transform unit turns the
+incoming edge flags into a 3-4 chamfer distance map held in eight SRAM banks.
+The engine then runs Levenberg-Marquardt iterations. Each iteration projects
+up to 512 model edge samples with the current pose, gathers the distance and
+gradient around every projected sample, accumulates the 6x6 normal equations,
+solves the damped system and updates the pose. When the fit or the step
+meets its limit, the iteration limit is reached or the track is lost, the
+pose and a status word are sent to the guidance processor, and the engine
+waits for the next window, starting from the pose it has just sent.
+
+The block is one flat level, ``kedge_pte``, in sky130hd. Ports, registers and
+the behaviour seen at them are given in :doc:`interface`. The units are
+described in the unit chapters listed at the end of this document. The
+review of the plan is kept in :doc:`design_review`.
+
+Frame sequence and throughput
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Budget (cycles of ``clk``)
+   * - Forward pass
+     - One pixel a cycle, top row first, consuming the edge stream
+     - 16,384
+   * - Backward pass
+     - One pixel a cycle, bottom row first
+     - 16,384
+   * - Transform overhead
+     - Row turnarounds and pipeline fill, both passes
+     - at most 1,232
+   * - Iteration, sample phase
+     - 512 samples, one every ``ceil(28/COLUMNS)`` cycles
+     - 2,048 at seven columns
+   * - Iteration, fill and drain
+     - Model read to last accumulation
+     - about 60
+   * - Iteration, solve and update
+     - Normalization, damped solve, pose update, tests
+     - at most 480
+
+A window transform must finish within 34,000 cycles, counted from the
+acceptance of the window's first beat to the last bank write of the backward
+pass. An iteration must finish within 2,600 cycles at seven columns, counted
+from one pass's first sample issue to the next pass's first sample issue, or
+to the load of the pose output after the last pass. The transform of one
+window and the iterations of the previous one never overlap, because the
+banks hold one map. The pose packet of a window is sent while the next
+window's transform runs, since the output holds its own copy.
+
+``COLUMNS`` is the number of multiply-accumulate columns in the accumulator,
+7 by default and 4 to 14 allowed. A sample gives 28 products (21 of the
+symmetric normal matrix, 6 of the right-hand side and the squared residual),
+so the sample interval is ``I = ceil(28/COLUMNS)`` cycles. ``I`` is at least 2
+at every allowed setting, which the gather schedule relies on.
+
+Number formats
+--------------
+
+``Qm.n`` is a two's complement number with ``m`` integer bits, sign
+included, and ``n`` fraction bits; ``UQm.n`` is unsigned. A raw value ``x``
+stands for ``x / 2**n``. Every conversion to a narrower format is stated in
+the unit chapters, with its rounding and saturation, and the reference model
+follows them bit for bit.
+
+.. list-table:: Values that cross between units
+   :header-rows: 1
+
+   * - Signal
+     - Format
+     - Meaning
+   * - ``pose_r``
+     - 9 x Q2.16, entry ``3*i+j`` at bits ``18k+17:18k``
+     - Rotation matrix, camera frame from model frame
+   * - ``pose_t``
+     - 3 x Q24.8, x at bits 31:0
+     - Translation in model units
+   * - model word A
+     - x in 15:0, y in 31:16, 16-bit integers
+     - Sample position in model units
+   * - model word B
+     - z in 15:0; normal ``nx`` in 23:16 and ``ny`` in 31:24, Q1.6
+     - Depth and the edge's normal in the model's x-y plane
+   * - ``focal``
+     - UQ12.4
+     - Focal length in pixels
+   * - ``center_x``, ``center_y``
+     - UQ8.8
+     - Principal point in window coordinates
+   * - ``near_z``
+     - Q24.8
+     - Near plane in model units
+   * - ``win_shift``
+     - 5-bit integer ``S``
+     - ``floor(log2(tz))`` of the integer part of the pose's ``tz`` at the
+       window's start, 0 when that is below 1, at most 23
+   * - ``proj_u``, ``proj_v``
+     - Q10.6, saturated
+     - Window column and row of the projected sample
+   * - ``proj_xn``, ``proj_yn``
+     - Q2.14, saturated
+     - ``X/Z`` and ``Y/Z``
+   * - ``proj_izs``
+     - UQ2.14, saturated
+     - ``2**S / Z``
+   * - ``proj_nx``, ``proj_ny``
+     - Q2.7
+     - The model normal rotated into the image plane:
+       ``R00*nx + R01*ny`` and ``R10*nx + R11*ny``
+   * - ``gat_d``
+     - 8-bit unsigned
+     - Distance at the sample's pixel, in chamfer units (3 a pixel step)
+   * - ``gat_gx``, ``gat_gy``
+     - 9-bit signed
+     - ``D(x+1,y) - D(x-1,y)`` and ``D(x,y+1) - D(x,y-1)``
+   * - ``jac_row``
+     - 6 x Q18 integers
+     - Weighted Jacobian row, columns ``wx wy wz tx ty tz``
+   * - ``jac_res``
+     - 18-bit, one fraction bit
+     - Weighted residual, 510 for a dropped sample
+   * - ``col_exp``
+     - 6 x signed 8-bit
+     - Column exponents ``c_k``: a raw Jacobian entry is the true
+       derivative times ``2**c_k``
+   * - accumulators
+     - 28 x 48-bit two's complement
+     - Index 0 to 20: ``H_ij`` for ``i <= j``, row by row; 21 to 26:
+       ``g_i``; 27: the cost
+
+The camera frame has x to the right, y down and z along the line of sight.
+A point ``m`` of the model maps to ``p = R m + t`` and to the window
+coordinates ``u = F X/Z + cx`` and ``v = F Y/Z + cy``. A pixel's centre lies
+at integer coordinates, so the sample's pixel is ``(floor(u + 1/2),
+floor(v + 1/2))``.
+
+The pose is held as a rotation matrix and a translation, so the Jacobian is
+taken with respect to a small rotation ``w`` and translation ``d`` in the
+camera frame: ``p' = p + w x p + d``. The host loads, and the pose output
+reports, roll, pitch and yaw in radians (Q4.28) and the translation (Q24.8),
+with ``R = Rz(yaw) Ry(pitch) Rx(roll)``.
+
+Iteration pipeline
+------------------
+
+The sequencer issues a sample index every ``I`` cycles (``sample_valid`` for
+one cycle) and holds the pose and ``win_shift`` stable for the whole pass.
+Every unit after it is a pipeline of fixed latency with a valid pulse for
+each sample, in order and with no back-pressure. A sample leaves each unit
+at most once every ``I`` cycles because it enters no faster.
+
+1. The projection reads both model memories at the index, forms the
+   camera-frame point, and drops the sample when ``Z < near_z``. Only then
+   does it form the depth reciprocal and the window coordinates, saturated
+   before the window test.
+2. The gather unit rounds ``u`` and ``v`` to a pixel and marks the sample out
+   of the window unless the pixel lies in rows and columns 1 to 126. It reads
+   rows ``v-1``, ``v`` and ``v+1`` in two slots: slot 0 reads the word that
+   holds column ``u-1`` and slot 1 the word that holds column ``u+1``. The
+   three rows lie in three banks, so no bank sees more than two reads a
+   sample and no arbitration is needed.
+3. The Jacobian unit forms the weighted residual and Jacobian row. A dropped
+   or out-of-window sample gives a zero row and the full residual of 255
+   (raw 510), so the cost counts it.
+4. The accumulator adds the 28 products of each row with ``COLUMNS``
+   multiply-accumulate columns and counts the valid samples and those with a
+   nonzero gradient.
+
+Bank and model memory timing
+----------------------------
+
+Every bank is read and written through its ``pte_bank_port``, which
+registers the request beside the bank. The table gives the cycle in which
+each step happens for a request presented in cycle ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Bank read
+   * - ``k``
+     - The requester drives ``req``, ``addr`` (and ``we``, ``wdata``), and the
+       crossbar's ``lane_req`` and ``lane_row``
+   * - ``k+1``
+     - The bank port's registers drive the macro's pins
+   * - ``k+2``
+     - The macro samples its pins at the rising edge; read data appears
+       after the falling edge
+   * - ``k+3``
+     - The bank port's capture register holds the word
+   * - ``k+4``
+     - The crossbar's lane registers hold the three rows
+
+The capture register loads only after a read and holds otherwise. A write
+presented in cycle ``k`` is seen by a read presented in cycle ``k+1`` or
+later. ``lane_row`` names the centre row: ``lane_up`` carries bank
+``(row-1) mod 8``, ``lane_mid`` bank ``row mod 8`` and ``lane_down`` bank
+``(row+1) mod 8``. The distance transform owns the banks while ``sel_dt`` is
+high and the gather unit otherwise.
+
+Bank ``k`` holds rows ``k``, ``k+8``, and so on. The word of row ``y`` and
+column ``x`` is at address ``(y div 8) * 32 + (x div 4)``, and byte ``b`` of
+it holds column ``4 * (x div 4) + b``.
+
+The model memories are driven straight from the projection's registers, or
+from the register block's while the engine is idle. A read presented in
+cycle ``k`` is sampled at the start of cycle ``k+1`` and must be registered
+at the start of cycle ``k+2``.
+
+Levenberg-Marquardt sequence
+----------------------------
+
+A window starts from the current pose ``P``. The first pass evaluates it and
+is always accepted. After each pass:
+
+1. A pass other than the first is accepted when its cost is below the cost
+   of the last accepted pass. On acceptance the damping is divided by its
+   step factor and the pose, cost and normalized normal equations are kept.
+   On rejection the damping is multiplied by its step factor and the kept
+   equations are solved again, with no further pass.
+2. For an accepted pass: when at least six samples are valid and the cost is
+   at most the fit limit times the number of samples, the window ends as
+   converged by fit. Otherwise, when fewer than six samples have a nonzero
+   gradient, the window ends with a loss status.
+3. When the pass count reaches the iteration limit, the window ends with the
+   limit status, and no further solve is made.
+4. The kept equations are solved with the current damping. A pivot under the
+   floor ends the window with a loss status. A step whose largest scaled
+   entry is under the step limit ends the window as converged by step.
+   Otherwise the pose is updated from the last accepted pose and the next
+   pass runs.
+
+Every window ends by sending the last accepted pose, which is also the pose
+that the next window starts from. The cost counts every sample that is
+dropped or out of the window at the full residual, so a step cannot lower
+the cost by pushing samples out of the window.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 80 MHz, 83.3 MHz at stepping B
+     - Everything but the AHB slave
+   * - ``hclk``
+     - 50 MHz, asynchronous to ``clk``
+     - AHB slave and the host side of the crossing
+
+``rst_n`` is asserted asynchronously and released through ``pte_reset_sync``
+on ``clk``, which ``test_mode`` bypasses. ``hresetn`` must be released
+synchronously to ``hclk``, as AHB requires, and is used directly by the
+``hclk`` domain so that the slave takes the first address phase after it.
+The reset behaviour seen at the ports is given in :doc:`interface`.
+
+Four clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``pte_clock_gate``)
+stop the distance transform, the projection and gather, the Jacobian and
+accumulator, and the solver while they are idle. Their test enable is
+``scan_en``.
+
+Units
+-----
+
+.. toctree::
+
+   units/host
+   units/transform
+   units/projection
+   units/jacobian
+   units/sequencer

@@ -1,0 +1,5 @@
+module pte_cordic (
+    input  wire clk,
+    input  wire rst_n
+);
+endmodule

@@ -1,0 +1,5 @@
+module pte_recip (
+    input  wire clk,
+    input  wire rst_n
+);
+endmodule

@@ -1,0 +1,46 @@
+module pte_regs (
+    input  wire         clk,
+    input  wire         rst_n,
+    // host command from the crossing
+    input  wire         cmd,
+    input  wire         cmd_write,
+    input  wire [12:0]  cmd_addr,
+    input  wire [31:0]  cmd_wdata,
+    output wire         done,
+    output wire [31:0]  rdata,
+    output wire         error,
+    // model memory access by the host
+    output wire         model_req,
+    output wire         model_we,
+    output wire         model_sel_b,
+    output wire [8:0]   model_addr,
+    output wire [31:0]  model_wdata,
+    input  wire [31:0]  model_rdata,
+    // control and configuration to the sequencer
+    output wire         enable,
+    output wire         model_valid,
+    output wire         load_pose,
+    output wire [191:0] init_pose,
+    output wire [9:0]   num_samples,
+    output wire [7:0]   max_iter,
+    output wire [15:0]  focal,
+    output wire [15:0]  center_x,
+    output wire [15:0]  center_y,
+    output wire [31:0]  near_z,
+    output wire [31:0]  step_limit,
+    output wire [31:0]  fit_limit,
+    output wire [31:0]  lambda_cfg,
+    output wire [31:0]  pivot_floor,
+    // status from the sequencer
+    input  wire         engine_idle,
+    input  wire [2:0]   engine_state,
+    input  wire         pose_loaded,
+    input  wire [31:0]  last_status,
+    input  wire [47:0]  last_cost,
+    input  wire [31:0]  perf_transform,
+    input  wire [31:0]  perf_iteration,
+    input  wire [31:0]  perf_sample_span,
+    input  wire [31:0]  windows_done,
+    input  wire [15:0]  framing_errors
+);
+endmodule

@@ -1,0 +1,5 @@
+module pte_solve (
+    input  wire clk,
+    input  wire rst_n
+);
+endmodule
