@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, with
+concrete cases worked through it: ordinary operation, limits and errors,
+mode changes, and the timing, area and power budgets. A second reading of
+the plan added DR-14 to DR-19. Each finding below was confirmed against the
+plan before the fix was taken into the specification. The last column names
+the test or run that covers it; where that has not run yet, the column says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A pixel 86 or more pixels from every edge sums to 258, which an 8-bit
+       add wraps to 2, and both passes spread the false minimum.
+     - High
+     - Chamfer sums saturate at 255, neighbours outside the window read 255
+       and 255 plus a step stays 255.
+     - Transform unit tests (no edge, corner edge, empty first row) and the
+       bench's review run.
+   * - DR-2
+     - The cost of a new pose is known only after the next pass, when the
+       pose and accumulators already hold new values, so a rejected step has
+       nothing to return to.
+     - High
+     - The sequencer keeps the last accepted pose, cost and normalized
+       equations and re-solves them with more damping.
+     - Sequencer unit tests and the bench's review run (a first step that
+       raises the cost).
+   * - DR-3
+     - A step that pushes high-residual samples out of the window lowers a
+       cost that counts only valid samples, so the fit drifts out.
+     - High
+     - Every dropped or out-of-window sample counts the full residual of 255
+       in the cost.
+     - Jacobian unit tests and the bench's review run (samples at the
+       window's edge).
+   * - DR-4
+     - An empty window, or all samples outside, gives a zero matrix and a
+       zero step that the step test calls converged. One vertical edge gives
+       a zero translation-y column.
+     - High
+     - Damping is added to the scaled matrix, pivots have a floor, and fewer
+       than six samples with a nonzero gradient or a pivot under the floor
+       ends the window with a loss status and the last accepted pose.
+     - Sequencer unit tests and the bench's review run (empty window, all
+       outside, one vertical edge).
+   * - DR-5
+     - A reset of one domain during the handshake clears its request,
+       acknowledge or held data while the other side still sees the old
+       level, so a read can return zero with OKAY or a cleared write can act.
+     - High
+     - Crossing registers take no reset, the core ignores a request until it
+       has seen it low after its reset, and the slave's core-in-reset flag
+       is captured asynchronously and synchronized to ``hclk``.
+     - Host unit tests (each reset at each handshake phase) and the bench's
+       reset run.
+   * - DR-6
+     - Stages drawn to 10.3 ns of logic miss 12.0 ns once the slow corner's
+       clock-to-output, setup, OCV and uncertainty are counted.
+     - High
+     - Stage logic is held to 9.0 ns, about seven full-adder levels, and
+       synthesized and placed timing is also reported at 12.0 ns.
+     - Trial synthesis and placement records in runs/.
+   * - DR-7
+     - With ``pose_ready`` low the next window's pose would overwrite the
+       held packet and mix beats of two windows.
+     - Medium
+     - A packet is loaded only into an empty output, and the sequencer waits
+       with ``edge_ready`` low until then.
+     - The bench's stream run (``pose_ready`` held low across a window).
+   * - DR-8
+     - At large depth the translation columns of the Jacobian are about
+       2**30 below the rotation columns, so one format rounds them to zero.
+     - Medium
+     - Each column has its own power-of-two exponent, set per window from
+       the depth of the pose, and the solve scales by the diagonal.
+     - Jacobian and sequencer unit tests, and the bench's near and far
+       tracks.
+   * - DR-9
+     - A sample at depth 0 has no reciprocal, and one at a few LSB gives
+       coordinates that overflow and can wrap into the window.
+     - Medium
+     - Samples under the near plane are dropped before the reciprocal, and
+       ``u`` and ``v`` saturate before the window test.
+     - Projection unit tests (depth -1, 0 and +1 LSB, near plane) and the
+       bench's review run.
+   * - DR-10
+     - With ``scan_en`` held in the flow the shift paths are never timed, so
+       shift hold at the fast corner gets no repair and the scan-enable tree
+       is never timed.
+     - Medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
+       the ``shift`` mode times ``scan_en`` as a tester input.
+     - Sign-off timing of both modes and the scan shift simulation on the
+       routed netlist (not yet run).
+   * - DR-11
+     - A bank row flush with the north edge does not fit west of the
+       keep-out, and flush macros put pins on the die edge.
+     - Medium
+     - The bank rows sit 340 um below the north edge with 60 um gaps and a
+       40 um west strip, and every pinned macro edge faces a channel.
+     - The floorplan check in CI, and routing with no open on a macro pin
+       (routing not yet run).
+   * - DR-12
+     - A base repaired to zero slack at 12.5 ns leaves too many endpoints
+       failing at 12.0 ns for the ECO's limits.
+     - Medium
+     - The base flow repairs setup with a margin of about 0.3 ns.
+     - Each layout's timing at 12.0 ns in runs/.
+   * - DR-13
+     - A grid sized to exactly 3% at the base power exceeds it at 83.3 MHz,
+       and the keep-out cuts the east feeds near the north edge.
+     - Medium
+     - The grid is sized for 2.7% at the 83.3 MHz workload and fed from both
+       the west and east edges.
+     - Sign-off static IR at the base and at stepping B (not yet run).
+   * - DR-14
+     - A pose that puts every sample on an edge pixel has zero central
+       differences everywhere, so the gradient-count rule reports a loss for
+       the best possible fit.
+     - High
+     - An accepted pass whose cost is at most the fit limit times the
+       sample count, with at least six valid samples, ends as converged by
+       fit before the loss tests are applied.
+     - Sequencer unit tests and the bench's review run (aligned square).
+   * - DR-15
+     - At the iteration limit the pose produced by the last solve was never
+       evaluated, yet it would be sent and used for the next window.
+     - High
+     - At the limit the last accepted pose is sent and no further solve is
+       made.
+     - Sequencer unit tests and the bench's review run (limit reached).
+   * - DR-16
+     - An overshooting step that drops every sample has no nonzero
+       gradient, so the loss rule would stop a track that damping can
+       recover.
+     - High
+     - The cost is tested first, and the gradient-count loss test applies
+       only to accepted passes. A rejected pass always leads to a solve with
+       more damping.
+     - Sequencer unit tests and the bench's review run (overshoot).
+   * - DR-17
+     - A synchronizer on ``hresetn`` holds the slave in reset after the bus
+       has already completed its first address phase, so that write is
+       lost.
+     - Medium
+     - ``hresetn`` is released synchronously to ``hclk``, as AHB requires,
+       and is used directly. Its recovery and removal are timed from the
+       port.
+     - The bench's reset run (an access in the first cycle after
+       ``hresetn`` rises) and sign-off recovery and removal checks.
+   * - DR-18
+     - A core reset close to a clock edge changes SRAM pins inside their
+       setup window and can disturb the model memories, which the host
+       would not know to reload.
+     - Medium
+     - A core reset clears MODEL_VALID. No window is accepted until the host
+       has reloaded the model and set it again.
+     - The bench's reset run (MODEL_VALID after a core reset).
+   * - DR-19
+     - The slave's core-in-reset flag changes asynchronously to ``hclk``, so
+       registers sampling it can disagree and report a lost write as OKAY.
+     - Medium
+     - The flag only captures the event. It reaches the slave through a
+       synchronizer on ``hclk`` and is held until the slave has seen it.
+     - Host unit tests (a one-cycle core reset) and the crossing check of
+       sign-off.
