@@ -85,7 +85,7 @@ follows them bit for bit.
      - x in 15:0, y in 31:16, 16-bit integers
      - Sample position in model units
    * - model word B
-     - z in 15:0; normal ``nx`` in 23:16 and ``ny`` in 31:24, Q1.6
+     - z in 15:0; normal ``nx`` in 23:16 and ``ny`` in 31:24, Q2.6
      - Depth and the edge's normal in the model's x-y plane
    * - ``focal``
      - UQ12.4
@@ -110,7 +110,7 @@ follows them bit for bit.
      - UQ2.14, saturated
      - ``2**S / Z``
    * - ``proj_nx``, ``proj_ny``
-     - Q2.7
+     - Q3.7, saturated
      - The model normal rotated into the image plane:
        ``R00*nx + R01*ny`` and ``R10*nx + R11*ny``
    * - ``gat_d``
