@@ -1,0 +1,17 @@
+PNR_EXE := $(shell command -v laypnr)
+
+# synthesis
+SYNTHESIZE = SYNTH_DIR=$(BUILD)/synth SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) \
+	NUM_CORES=$(THREADS) COLUMNS=$(COLUMNS) FLOW_SDC=constraints/kedge_pte_flow.sdc \
+	DONT_USE_CELLS="$(DONT_USE)" RTL_FILES="$(RTL_FILES)" \
+	gatesyn tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1
+
+# layout, the stock flow with laypnr and the gatesyn netlist
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/kedge_pte.v \
+	PROJECT_DIR=$(CURDIR) RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))"
+
+# a Tcl script in the layout tool on a saved database
+LAYOUT_SCRIPT = $(PNR_EXE) -exit
