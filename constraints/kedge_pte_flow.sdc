@@ -1,0 +1,117 @@
+set clk_period 12.5
+if {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+}
+
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {pose_valid pose_last pose_data[*]}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late 1.10 -cell_delay $sram
+
+# the SRAM address and mask pins carry a 0.04 ns limit that no cell meets, and a slew limit
+# can be set only on the design, ports and clocks, so they are held to this design-wide one
+set_max_transition 0.75 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# edge stream
+set core_edge [at_mean_arrival clk]
+set edge_in [get_ports {edge_valid edge_first edge_flags[*]}]
+set_input_delay {*}$core_edge -max 5.0 $edge_in
+set_input_delay {*}$core_edge -min 0.0 $edge_in
+set_output_delay {*}$core_edge -max 5.0 [get_ports edge_ready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports edge_ready]
+
+# pose stream
+set pose_out [get_ports {pose_valid pose_last pose_data[*]}]
+set_input_delay {*}$core_edge -max 6.0 [get_ports pose_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports pose_ready]
+set_output_delay {*}$core_edge -max 6.0 $pose_out
+set_output_delay {*}$core_edge -min 0.0 $pose_out
+
+# AHB-Lite slave
+set host_edge [at_mean_arrival hclk]
+set host_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set host_out [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay {*}$host_edge -max 9.0 $host_in
+set_input_delay {*}$host_edge -min 0.0 $host_in
+set_output_delay {*}$host_edge -max 9.0 $host_out
+set_output_delay {*}$host_edge -min 0.0 $host_out
+
+# hresetn is released synchronously to hclk, so it is timed for recovery and removal
+set_input_delay {*}$host_edge -max 9.0 [get_ports hresetn]
+set_input_delay {*}$host_edge -min 0.0 [get_ports hresetn]
+
+# scan ports are left free here, so that placement and repair see the shift paths and the
+# scan-enable tree, and get the quarter of the period that the tester's 10 ns takes of 40 ns
+set scan_share [expr {0.25 * $clk_period}]
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max $scan_share $core_scan_in
+set_input_delay {*}$core_edge -min 0.0 $core_scan_in
+set_output_delay {*}$core_edge -max $scan_share $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+set_input_delay {*}$host_edge -max $scan_share [get_ports {scan_in[7]}]
+set_input_delay {*}$host_edge -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$host_edge -max $scan_share -add_delay [get_ports scan_en]
+set_input_delay {*}$host_edge -min 0.0 -add_delay [get_ports scan_en]
+set_output_delay {*}$host_edge -max $scan_share [get_ports {scan_out[7]}]
+set_output_delay {*}$host_edge -min 0.0 [get_ports {scan_out[7]}]
+
+# test_mode is set by the tester before the clocks start, so it gets no share of the period
+set_input_delay {*}$core_edge 0.0 [get_ports test_mode]
+
+# scan_en carries a delay on each clock, each meant only for the registers of its own domain,
+# and the shift mode, where both clocks have one period, times the whole tree
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# the same for the hclk delay into the clk domain
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# rst_n is asserted asynchronously, so its delay is bounded without a clock and it has no hold
+# check, and with test_mode free it also reaches every reset pin through the scan bypass, which
+# the tester drives at 25 MHz, so the bound is looser than in the functional mode
+set_max_delay 20.0 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# host crossing
+set slave_hold [get_cells {u_ahb.req_q* u_ahb.write_q* u_ahb.addr_q* u_ahb.wdata_q*}]
+set core_take [get_cells {u_cdc.u_req_sync.stage1* u_cdc.write_q* u_cdc.addr_q* u_cdc.wdata_q*}]
+set core_hold [get_cells {u_cdc.ack_q* u_cdc.drained* u_cdc.rdata_q* u_cdc.error_q*}]
+set core_down [get_cells {u_cdc.down_flag*}]
+set host_down [get_cells {u_cdc.u_down_sync.stage2*}]
+
+# the request enters the core through a two-flop synchronizer and the slave holds address, write
+# data and write flag stable while it is up, so each of these needs only to arrive within 10 ns
+set_max_delay 10.0 -ignore_clock_latency -from $slave_hold -to $core_take
+# same paths as above, since held data and a synchronizer input have no hold requirement across clocks
+set_false_path -hold -from $slave_hold -to $core_take
+
+# the acknowledge and the drained flag enter hclk through synchronizers, and the read data and error
+# flag are held in the core until the request falls, so the slave samples them only after the acknowledge
+set_max_delay 10.0 -ignore_clock_latency -from $core_hold -to [all_registers -clock hclk]
+# same paths as above, since held data and synchronizer inputs have no hold requirement across clocks
+set_false_path -hold -from $core_hold -to [all_registers -clock hclk]
+
+# the core-down flag and its echo cross once each way through two-flop synchronizers
+set_max_delay 10.0 -ignore_clock_latency -from $core_down -to [get_cells {u_cdc.u_down_sync.stage1*}]
+# same path as above, since a synchronizer input has no hold requirement across clocks
+set_false_path -hold -from $core_down -to [get_cells {u_cdc.u_down_sync.stage1*}]
+# the echo of the flag back into the core, also through a synchronizer
+set_max_delay 10.0 -ignore_clock_latency -from $host_down -to [get_cells {u_cdc.u_echo_sync.stage1*}]
+# same path as above, since a synchronizer input has no hold requirement across clocks
+set_false_path -hold -from $host_down -to [get_cells {u_cdc.u_echo_sync.stage1*}]

@@ -1,0 +1,44 @@
+export DESIGN_NAME = kedge_pte
+export DESIGN_NICKNAME = kedge_pte
+export PLATFORM = sky130hd
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/kedge_pte_flow.sdc
+
+# SRAM views, run-time copies made by flow/views.sh
+export SRAM_VIEWS = $(WORK_HOME)/views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# corners
+export KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 3457.82 2469.76
+export CORE_AREA = 10.12 10.88 3447.70 2458.88
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+# the stock 40 um halo would keep the bank ports far from the dout0 pins
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# placement
+# at 0.55 the logic band packed so tightly that routing overflowed and one path ran to 16 ns
+export PLACE_DENSITY = 0.35
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
+
+# repair margins, with setup margin left for the raise to 12.0 ns
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.15
+export TNS_END_PERCENT = 100

@@ -1,0 +1,2 @@
+read_db $::env(RESULTS)/3_place.odb
+write_def $::env(PLACED_DEF)

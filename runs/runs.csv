@@ -1,0 +1,10 @@
+run,rtl,columns,stage,cells,logic_cells,design_area_um2,utilization_pct,wns_12p5_ns,tns_12p5_ns,wns_12p0_ns,tns_12p0_ns,hold_wns_ns,overflow_edges,drc,record
+p01,units partly written,7,placed,11102,-,-,-,-,-,-,-,-,-,-,
+p02,full,7,placed,77182,76082,3890311,-,-3.245,-,-,-,-,-,-,p02_first_synthesis.rst
+p03,full,7,placed,77004,-,-,45.9,-0.892,-47.971,-1.267,-127.861,-0.400,-,-,p03_reset_recovery.rst
+p04,full,7,placed,78146,-,-,45.6,0.152,0.000,-0.348,-18.895,-0.345,146579,-,p04_bank_ports.rst
+p05,full,7,placed,78146,-,-,-,-,-,-,-,-,112080,-,p08_scan_order.rst
+p06,full,7,placed,78146,-,-,-,-,-,-,-,-,142696,-,p08_scan_order.rst
+p07,full,7,placed,77071,75994,-,-,-,-,-,-,-,190055,-,p08_scan_order.rst
+p08,full,7,placed,77071,75994,3865578,45.4,-0.257,-7.279,-0.757,-52.177,-0.318,36,-,p08_scan_order.rst
+p09,full,7,placed,77071,75994,-,-,-4.419,-43.250,-4.919,-95.319,-0.377,734,-,p08_scan_order.rst
