@@ -35,8 +35,20 @@
     "files": ["tb/kedge_pte_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=streams +seed=7",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=review_transform",
+      "+test=review_loss",
+      "+test=review_steps",
+      "+test=review_depth",
+      "+test=poses"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/kedge_model.py",

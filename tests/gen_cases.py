@@ -1,0 +1,652 @@
+#!/usr/bin/env python3
+"""Write the top-level bench's cases into tests/cases.
+
+Scenes are made in floating point: a docking target of edges seen through a
+pinhole camera, rendered into the 128 by 128 edge flags of each window. The
+expected pose packets and registers come from the integer reference model.
+Every choice is seeded, so the output only changes with the model or this
+file.
+
+    python3 tests/gen_cases.py [--out tests/cases] [--only NAME ...]
+"""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import dt  # noqa: E402
+from model import kedge_model as km  # noqa: E402
+from model import lm  # noqa: E402
+
+SIZE = 128
+FOCAL_PX = 128.0
+CENTER_PX = 63.5
+
+HEADER_BASE = 0x0000
+POSE_BASE = 0x0010
+REGISTER_BASE = 0x0020
+CHANGE_BASE = 0x0080
+MAX_CHANGES = 16
+MODEL_A_BASE = 0x0100
+MODEL_B_BASE = 0x0300
+WINDOW_BASE = 0x0500
+WINDOW_STRIDE = 0x0220
+EXPECT_OFFSET = 0x0200
+CASE_WORDS = 0x2000
+MAX_REGISTER_WRITES = (CHANGE_BASE - REGISTER_BASE) // 2
+MAX_WINDOWS = (CASE_WORDS - WINDOW_BASE) // WINDOW_STRIDE
+
+DEFAULT_CONFIG = {
+    km.REG_SAMPLES: 512,
+    km.REG_MAX_ITER: 10,
+    km.REG_FOCAL: 0x0800,
+    km.REG_CENTER: 0x3F80_3F80,
+    km.REG_NEAR_Z: 0x0000_1000,
+    km.REG_STEP_LIMIT: 0x0010_0100,
+    km.REG_FIT_LIMIT: 4,
+    km.REG_LAMBDA: 0x0012_0020,
+    km.REG_PIVOT_FLOOR: 0x0010,
+}
+
+STATUS_NAMES = {1: "fit", 2: "step", 3: "limit", 4: "loss gradient", 5: "loss pivot"}
+
+
+# geometry
+
+def rotation(roll, pitch, yaw):
+    cr, sr = math.cos(roll), math.sin(roll)
+    cp, sp = math.cos(pitch), math.sin(pitch)
+    cy, sy = math.cos(yaw), math.sin(yaw)
+    return [
+        [cy * cp, cy * sp * sr - sy * cr, cy * sp * cr + sy * sr],
+        [sy * cp, sy * sp * sr + cy * cr, sy * sp * cr - cy * sr],
+        [-sp, cp * sr, cp * cr],
+    ]
+
+
+class Pose:
+    def __init__(self, roll, pitch, yaw, tx, ty, tz):
+        self.angles = (roll, pitch, yaw)
+        self.t = (tx, ty, tz)
+
+    def moved(self, roll=0.0, pitch=0.0, yaw=0.0, tx=0.0, ty=0.0, tz=0.0):
+        r, p, y = self.angles
+        x, yy, z = self.t
+        return Pose(r + roll, p + pitch, y + yaw, x + tx, yy + ty, z + tz)
+
+    def words(self):
+        """INIT_POSE0..5: angles in Q4.28 rad, translation in Q24.8 units."""
+        angles = [round(a * (1 << 28)) for a in self.angles]
+        translation = [round(t * 256) for t in self.t]
+        return angles + translation
+
+    def project(self, point, focal=FOCAL_PX, center=(CENTER_PX, CENTER_PX)):
+        rot = rotation(*self.angles)
+        p = [sum(rot[i][k] * point[k] for k in range(3)) + self.t[i] for i in range(3)]
+        if p[2] <= 1e-6:
+            return None
+        return focal * p[0] / p[2] + center[0], focal * p[1] / p[2] + center[1]
+
+
+def blank():
+    return [[0] * SIZE for _ in range(SIZE)]
+
+
+def pixel(flags, u, v):
+    col = math.floor(u + 0.5)
+    row = math.floor(v + 0.5)
+    if 0 <= col < SIZE and 0 <= row < SIZE:
+        flags[row][col] = 1
+
+
+def render(flags, pose, segments, focal=FOCAL_PX):
+    for start, end in segments:
+        a = pose.project(start, focal)
+        b = pose.project(end, focal)
+        if a is None or b is None:
+            continue
+        steps = max(2, int(4 * math.hypot(b[0] - a[0], b[1] - a[1])) + 1)
+        for n in range(steps + 1):
+            f = n / steps
+            point = [start[k] + f * (end[k] - start[k]) for k in range(3)]
+            image = pose.project(point, focal)
+            if image is not None:
+                pixel(flags, *image)
+    return flags
+
+
+def clutter(flags, rng, count):
+    """Short random edge strokes, as a real edge detector leaves."""
+    for _ in range(count):
+        u, v = rng.uniform(0, SIZE - 1), rng.uniform(0, SIZE - 1)
+        angle = rng.uniform(0, math.pi)
+        length = rng.uniform(3, 9)
+        for n in range(int(length * 3)):
+            pixel(flags, u + n / 3 * math.cos(angle), v + n / 3 * math.sin(angle))
+    return flags
+
+
+# target and model samples
+
+def normal_raw(value):
+    return max(-64, min(63, round(value * 64)))
+
+
+def sample_words(samples):
+    words_a, words_b = [], []
+    for x, y, z, nx, ny in samples:
+        words_a.append((x & 0xFFFF) | ((y & 0xFFFF) << 16))
+        words_b.append((z & 0xFFFF) | ((normal_raw(nx) & 0xFF) << 16) | ((normal_raw(ny) & 0xFF) << 24))
+    return words_a, words_b
+
+
+class Target:
+    """A square frame at z = 0 with a cross standing off towards the camera."""
+
+    def __init__(self, half, standoff=0.25, arm=0.6):
+        self.half = half
+        self.depth = -standoff * half
+        self.arm = arm * half
+
+    def segments(self):
+        h, d, a = self.half, self.depth, self.arm
+        corners = [(-h, -h, 0), (h, -h, 0), (h, h, 0), (-h, h, 0)]
+        square = [(corners[i], corners[(i + 1) % 4]) for i in range(4)]
+        cross = [((-a, 0, d), (a, 0, d)), ((0, -a, d), (0, a, d))]
+        return square + cross
+
+    def samples(self, count):
+        h, d, a = self.half, self.depth, self.arm
+        on_square = (3 * count) // 4
+        on_cross = count - on_square
+        samples = []
+        perimeter = 8 * h
+        for n in range(on_square):
+            s = (n + 0.5) * perimeter / on_square
+            side, along = divmod(s, 2 * h)
+            offset = along - h
+            if side == 0:
+                samples.append((offset, -h, 0, 0.0, -1.0))
+            elif side == 1:
+                samples.append((h, offset, 0, 1.0, 0.0))
+            elif side == 2:
+                samples.append((-offset, h, 0, 0.0, 1.0))
+            else:
+                samples.append((-h, -offset, 0, -1.0, 0.0))
+        for n in range(on_cross):
+            arm_index, k = n % 2, n // 2
+            per_arm = (on_cross + 1 - arm_index) // 2
+            s = (k + 0.5) / per_arm
+            offset = -a + 2 * a * s
+            if abs(offset) < 0.05 * a:
+                offset = 0.08 * a
+            if arm_index == 0:
+                samples.append((offset, 0, d, 0.0, 1.0))
+            else:
+                samples.append((0, offset, d, 1.0, 0.0))
+        return [(round(x), round(y), round(z), nx, ny) for x, y, z, nx, ny in samples]
+
+
+def grid_samples(tz_units, coords):
+    """Samples that land on chosen pixels at the zero-angle pose (0, 0, tz)."""
+    scale = tz_units / FOCAL_PX
+    samples = []
+    for row in coords:
+        for col in coords:
+            x = (col - CENTER_PX) * scale
+            y = (row - CENTER_PX) * scale
+            samples.append((round(x), round(y), 0, 1.0, 0.0))
+    return samples
+
+
+# cases
+
+class Case:
+    def __init__(self, name, title, samples, init_pose_words, windows, config=None):
+        self.name = name
+        self.title = title
+        self.words_a, self.words_b = sample_words(samples) if samples else ([], [])
+        self.init_words = [w & 0xFFFF_FFFF for w in init_pose_words]
+        self.windows = windows
+        self.config = dict(DEFAULT_CONFIG)
+        self.config[km.REG_SAMPLES] = len(self.words_a)
+        self.config.update(config or {})
+        self.changes = []
+        self.results = []
+
+    def change_before(self, window, address, value):
+        """A register write made during window - 1, which window takes up."""
+        self.changes.append((window, address, value))
+
+    def set_samples(self, words_a, words_b):
+        self.words_a, self.words_b = words_a, words_b
+        self.config[km.REG_SAMPLES] = len(words_a)
+
+    def register_writes(self):
+        return sorted(self.config.items())
+
+    def engine(self):
+        model = km.KedgeModel()
+        for address, value in self.register_writes():
+            assert model.write(address, value) == km.OKAY, hex(address)
+        for index, (word_a, word_b) in enumerate(zip(self.words_a, self.words_b)):
+            assert model.write(4 * index, word_a) == km.OKAY
+            assert model.write(0x0800 + 4 * index, word_b) == km.OKAY
+        for index, word in enumerate(self.init_words):
+            assert model.write(km.REG_INIT_POSE + 4 * index, word) == km.OKAY
+        assert model.write(km.REG_COMMAND, 1) == km.OKAY
+        assert model.write(km.REG_CTRL, 3) == km.OKAY
+        return model
+
+    def run(self):
+        model = self.engine()
+        self.results = []
+        for number, flags in enumerate(self.windows):
+            for window, address, value in self.changes:
+                if window == number:
+                    assert model.write(address, value) == km.OKAY
+            result = None
+            for index, beat in enumerate(km.flags_to_beats(flags)):
+                result = model.edge_beat(index == 0, beat)
+            assert result is not None
+            self.results.append(result)
+        return self.results
+
+    def summary(self):
+        lines = []
+        for index, result in enumerate(self.results):
+            code = result["status"] & 0xF
+            lines.append("  window %d: %s after %d passes, %d valid, cost %d"
+                         % (index, STATUS_NAMES.get(code, str(code)), result["passes"],
+                            result["n_valid"], result["cost"]))
+        return lines
+
+    def hex_lines(self):
+        assert len(self.register_writes()) <= MAX_REGISTER_WRITES
+        assert len(self.windows) <= MAX_WINDOWS
+        assert len(self.words_a) <= 512
+        lines = [
+            "// generated by tests/gen_cases.py from the reference model, do not edit",
+            "// case %s: %s" % (self.name, self.title),
+        ]
+        lines += self.summary_comments()
+        lines.append("@%04x" % HEADER_BASE)
+        assert len(self.changes) <= MAX_CHANGES
+        lines.append("%08x %08x %08x %08x" % (len(self.windows), len(self.words_a),
+                                              len(self.register_writes()), len(self.changes)))
+        lines.append("@%04x" % POSE_BASE)
+        lines.append(" ".join("%08x" % w for w in self.init_words))
+        lines.append("@%04x" % REGISTER_BASE)
+        for address, value in self.register_writes():
+            lines.append("%08x %08x" % (address, value & 0xFFFF_FFFF))
+        if self.changes:
+            lines.append("// register writes made during the window before the one given")
+            lines.append("@%04x" % CHANGE_BASE)
+            for window, address, value in self.changes:
+                lines.append("%08x %08x %08x" % (window, address, value & 0xFFFF_FFFF))
+        if self.words_a:
+            lines.append("@%04x" % MODEL_A_BASE)
+            lines += chunked(self.words_a)
+            lines.append("@%04x" % MODEL_B_BASE)
+            lines += chunked(self.words_b)
+        for index, (flags, result) in enumerate(zip(self.windows, self.results)):
+            beats = km.flags_to_beats(flags)
+            packed = [beats[n] | beats[n + 1] << 8 | beats[n + 2] << 16 | beats[n + 3] << 24
+                      for n in range(0, len(beats), 4)]
+            base = WINDOW_BASE + index * WINDOW_STRIDE
+            lines.append("// window %d: edge beats, four a word, first beat in the low byte" % index)
+            lines.append("@%04x" % base)
+            lines += chunked(packed)
+            lines.append("// window %d: pose packet, cost low and high" % index)
+            lines.append("@%04x" % (base + EXPECT_OFFSET))
+            cost = result["cost"]
+            expect = result["words"] + [cost & 0xFFFF_FFFF, (cost >> 32) & 0xFFFF]
+            lines += chunked(expect)
+        return lines
+
+    def summary_comments(self):
+        return ["//" + line[1:] for line in self.summary()]
+
+
+def chunked(words, per_line=8):
+    return [" ".join("%08x" % (w & 0xFFFF_FFFF) for w in words[n:n + per_line])
+            for n in range(0, len(words), per_line)]
+
+
+# pass-by-pass view of a window, used to pick scenes that show a behaviour
+
+def trace_window(case, window_index=0):
+    """Passes of one window: cost, valid and gradient counts, accepted flag."""
+    from model import accum, gather, jacobian, project
+
+    model = case.engine()
+    for flags in case.windows[:window_index]:
+        for index, beat in enumerate(km.flags_to_beats(flags)):
+            model.edge_beat(index == 0, beat)
+    dist = dt.distance_map(case.windows[window_index])
+    cfg = km.window_config(model.registers)
+    shift = lm.window_shift(model.pose_t[2])
+    col_exp = jacobian.column_exponents(cfg["focal"], shift)
+    counts = []
+
+    def pass_fn(trial_r, trial_t):
+        rows = []
+        for n in range(cfg["num_samples"]):
+            proj = project.project_sample(model.model_a[n], model.model_b[n], trial_r, trial_t,
+                                          cfg["focal"], cfg["center_x"], cfg["center_y"],
+                                          cfg["near_z"], shift)
+            rows.append(jacobian.jacobian_row(gather.gather_sample(dist, proj), proj,
+                                              cfg["focal"], shift))
+        result = accum.accumulate(rows)
+        counts.append((result["n_valid"], result["n_grad"]))
+        return result["acc"], result["n_valid"], result["n_grad"]
+
+    trace = []
+    lm.run_window(pass_fn, model.pose_r, model.pose_t, cfg, col_exp, trace)
+    passes = []
+    kept = None
+    for entry, (n_valid, n_grad) in zip([t for t in trace if t["kind"] == "pass"], counts):
+        accepted = kept is None or entry["cost"] < kept
+        if accepted:
+            kept = entry["cost"]
+        passes.append(dict(cost=entry["cost"], n_valid=n_valid, n_grad=n_grad, accepted=accepted))
+    return passes
+
+
+def first_match(label, candidates, test):
+    for case in candidates:
+        if test(case):
+            return case
+    raise SystemExit("no %s scene found among %d candidates" % (label, len(candidates)))
+
+
+# scenes
+
+def default_target_pose():
+    return Pose(0.05, -0.04, 0.08, 20.0, -15.0, 1400.0)
+
+
+def tracking_case(name, title, count, windows, config, seed, offset_scale=1.0, clutter_count=0,
+                  target_half=300.0, truth=None, motion=None):
+    rng = random.Random(seed)
+    target = Target(target_half)
+    truth = truth or default_target_pose()
+    depth = truth.t[2]
+    px = depth / FOCAL_PX
+    init = truth.moved(roll=rng.uniform(-0.03, 0.03) * offset_scale,
+                       pitch=rng.uniform(-0.03, 0.03) * offset_scale,
+                       yaw=rng.uniform(-0.04, 0.04) * offset_scale,
+                       tx=rng.uniform(-1.5, 1.5) * px * offset_scale,
+                       ty=rng.uniform(-1.5, 1.5) * px * offset_scale,
+                       tz=rng.uniform(-0.03, 0.03) * depth * offset_scale)
+    motion = motion or (lambda pose, k: pose.moved(yaw=0.01 * k, tx=0.5 * px * k, tz=-0.01 * depth * k))
+    images = []
+    for k in range(windows):
+        flags = render(blank(), motion(truth, k), target.segments())
+        if clutter_count:
+            clutter(flags, rng, clutter_count)
+        images.append(flags)
+    return Case(name, title, target.samples(count), init.words(), images, config)
+
+
+def make_workload():
+    return tracking_case("workload", "three tracked windows of 512 samples at full rate",
+                         512, 3, {km.REG_MAX_ITER: 10}, seed=11, clutter_count=6)
+
+
+def make_basic():
+    return tracking_case("basic", "short track of 32 samples for register and reset runs",
+                         32, 3, {km.REG_MAX_ITER: 2}, seed=21)
+
+
+def make_stream():
+    case = tracking_case("stream", "four tracked windows of 64 samples for the stream run",
+                         64, 4, {km.REG_MAX_ITER: 4}, seed=31, clutter_count=3)
+
+    # the window sent with source stalls also carries dense clutter, with every flag position of a beat in use
+    clutter(case.windows[1], random.Random(32), 120)
+    return case
+
+
+def make_transform_edges():
+    tz = 1024.0
+    coords = [round(1 + k * 125 / 15) for k in range(16)]
+    samples = grid_samples(tz, coords)
+    init = Pose(0, 0, 0, 0, 0, tz).words()
+    empty = blank()
+    corner = blank()
+    corner[0][0] = 1
+    low_line = blank()
+    for col in range(10, 118):
+        low_line[120][col] = 1
+    return Case("transform_edges",
+                "grid of 256 samples over windows with no edge, one corner pixel and one low line",
+                samples, init, [empty, corner, low_line], {km.REG_MAX_ITER: 1})
+
+
+def make_loss_cases():
+    cases = []
+    truth = default_target_pose()
+    target = Target(300.0)
+    samples = target.samples(64)
+    image = render(blank(), truth, target.segments())
+    config = {km.REG_MAX_ITER: 6}
+
+    cases.append(Case("loss_empty", "window without an edge", samples,
+                      truth.moved(tx=10).words(), [blank()], config))
+
+    outside = truth.moved(tx=truth.t[2] * 150 / FOCAL_PX)
+    cases.append(Case("loss_outside", "every sample projected outside the window", samples,
+                      outside.words(), [image], config))
+
+    vertical = blank()
+    for row in range(SIZE):
+        vertical[row][70] = 1
+    cases.append(Case("loss_vertical", "one straight vertical edge", samples,
+                      truth.moved(tx=10).words(), [vertical],
+                      {km.REG_MAX_ITER: 6, km.REG_LAMBDA: 0x0012_0008, km.REG_PIVOT_FLOOR: 0x0400}))
+
+    aligned = Case("aligned_square", "every sample on an edge pixel of its own", samples,
+                   truth.words(), [blank()], config)
+    aligned.windows = [aligned_image(aligned)]
+    cases.append(aligned)
+    return cases
+
+
+def aligned_image(case):
+    """Flags exactly at the pixels that the model projects the samples to."""
+    from model import project
+
+    model = case.engine()
+    cfg = km.window_config(model.registers)
+    shift = lm.window_shift(model.pose_t[2])
+    flags = blank()
+    for n in range(cfg["num_samples"]):
+        proj = project.project_sample(model.model_a[n], model.model_b[n], model.pose_r, model.pose_t,
+                                      cfg["focal"], cfg["center_x"], cfg["center_y"],
+                                      cfg["near_z"], shift)
+        if proj["drop"]:
+            continue
+        col = (proj["u"] + 32) >> 6
+        row = (proj["v"] + 32) >> 6
+        if 0 <= col < SIZE and 0 <= row < SIZE:
+            flags[row][col] = 1
+    return flags
+
+
+def make_step_cases():
+    cases = []
+    full = 255 * 255 * 4
+
+    rising = [tracking_case("rising_step", "a first step that raises the cost", 128, 1,
+                            {km.REG_MAX_ITER: 8, km.REG_LAMBDA: 0x0012_0001}, seed=100 + n,
+                            offset_scale=0.4)
+              for n in range(12)]
+
+    def second_rejected(case):
+        passes = trace_window(case)
+        return len(passes) > 1 and not passes[1]["accepted"]
+
+    cases.append(first_match("rising first step", rising, second_rejected))
+
+    # A cost over the valid samples alone would have taken the rejected step.
+    near_edge = Pose(0.02, 0.03, -0.05, -1400 * 38 / FOCAL_PX, 0.0, 1400.0)
+    edge = [tracking_case("edge_step", "samples at the window's edge with a bad step to reject",
+                          128, 1, {km.REG_MAX_ITER: 8, km.REG_LAMBDA: 0x0012_0002}, seed=200 + n,
+                          offset_scale=1.0 + n // 4, truth=near_edge, motion=lambda pose, k: pose)
+            for n in range(12)]
+
+    def bad_step_rejected(case):
+        samples = case.config[km.REG_SAMPLES]
+        kept = None
+        for entry in trace_window(case):
+            valid_cost = entry["cost"] - (samples - entry["n_valid"]) * full
+            if entry["accepted"]:
+                kept = (entry["n_valid"], valid_cost)
+            elif entry["n_valid"] < kept[0] and valid_cost < kept[1]:
+                return True
+        return False
+
+    cases.append(first_match("window edge", edge, bad_step_rejected))
+
+    # the near plane sits just short of the target, so a step towards the camera drops every sample
+    target = Target(300.0)
+    truth = Pose(0.02, -0.01, 0.03, 0.0, 0.0, 1200.0)
+    start = truth.moved(tz=200.0)
+    overshoot = Case("overshoot", "an overshooting step that drops every sample", target.samples(128),
+                     start.words(), [render(blank(), truth, target.segments())],
+                     {km.REG_MAX_ITER: 8, km.REG_LAMBDA: 0x0012_0001, km.REG_NEAR_Z: 1300 * 256})
+    first_match("overshoot", [overshoot],
+                lambda c: any(not p["accepted"] and p["n_valid"] == 0 for p in trace_window(c)))
+    cases.append(overshoot)
+
+    def limit_after_progress(case):
+        passes = trace_window(case)
+        return (len(passes) == case.config[km.REG_MAX_ITER] and not passes[-1]["accepted"]
+                and sum(p["accepted"] for p in passes) >= 2)
+
+    limits = []
+    for n in range(8):
+        for max_iter in (3, 4, 5):
+            limits.append(tracking_case("iteration_limit", "a rejected last pass at the iteration limit",
+                                        128, 1, {km.REG_MAX_ITER: max_iter, km.REG_LAMBDA: 0x0012_0001},
+                                        seed=400 + n, offset_scale=0.4))
+    cases.append(first_match("iteration limit", limits, limit_after_progress))
+    return cases
+
+
+def make_depth_cases():
+    cases = []
+    near = Pose(0.03, -0.02, 0.05, 2.0, -1.5, 96.0)
+    cases.append(tracking_case("near_track", "track at a depth of 96 units", 128, 1,
+                               {km.REG_MAX_ITER: 8, km.REG_NEAR_Z: 0x0000_0800},
+                               seed=500, target_half=22.0, truth=near,
+                               motion=lambda pose, k: pose))
+    far = Pose(0.03, -0.02, 0.05, 500.0, -400.0, 32000.0)
+    cases.append(tracking_case("far_track", "track at a depth of 32000 units", 128, 1,
+                               {km.REG_MAX_ITER: 8}, seed=501, target_half=7000.0, truth=far,
+                               motion=lambda pose, k: pose))
+    for depth_lsb, name in ((-1, "depth_minus"), (0, "depth_zero"), (1, "depth_plus")):
+        cases.append(depth_case(name, depth_lsb))
+    return cases
+
+
+def depth_case(name, depth_lsb):
+    """Samples on the optical axis at a depth of depth_lsb (2**-8 units) and
+    at, just under or just over the near plane, beside a normal track."""
+    truth = Pose(0.0, 0.0, 0.0, 0.0, 0.0, 1024.0)
+    target = Target(256.0)
+    rng = random.Random(600 + depth_lsb)
+    init = truth.moved(tx=rng.uniform(-10, 10), ty=rng.uniform(-10, 10))
+    words = init.words()
+    pose_r, _ = lm.load_pose(words)
+    r22 = pose_r[8]
+
+    # with x = y = 0 and z a multiple of 256, the depth is r22 * z / 2**16 + tz exactly
+    words[5] = depth_lsb + 4 * r22
+    z_zero = -1024
+    z_plane = -768
+    plane = depth_lsb + 4 * r22 - 3 * r22
+    near_z = plane + {-1: -1, 0: 0, 1: 1}[depth_lsb]
+
+    samples = target.samples(96)
+    samples += [(0, 0, z_zero, 1.0, 0.0)] * 4
+    samples += [(0, 0, z_plane, 0.0, 1.0)] * 4
+    samples += [(0, 0, -1280, 1.0, 0.0)] * 2
+    samples += [(20000, 0, z_plane, 1.0, 0.0), (-20000, 0, z_plane, 1.0, 0.0),
+                (0, 20000, z_plane, 0.0, 1.0), (0, -20000, z_plane, 0.0, 1.0)]
+    image = render(blank(), truth, target.segments())
+    title = ("samples at depth %+d LSB, %s the near plane" %
+             (depth_lsb, {-1: "1 LSB over", 0: "on", 1: "1 LSB under"}[depth_lsb]))
+    return Case(name, title, samples, words, [image],
+                {km.REG_MAX_ITER: 4, km.REG_NEAR_Z: near_z & 0xFFFF_FFFF})
+
+
+def make_config_change():
+    case = tracking_case("config_change", "MAX_ITER and FIT_LIMIT written during the first window",
+                         64, 2, {km.REG_MAX_ITER: 6}, seed=41, offset_scale=2.0)
+    case.change_before(1, km.REG_MAX_ITER, 2)
+    case.change_before(1, km.REG_FIT_LIMIT, 1)
+    case.run()
+
+    # the change must matter to both windows, or the case shows nothing
+    early = tracking_case("early", "", 64, 2, {km.REG_MAX_ITER: 2, km.REG_FIT_LIMIT: 1},
+                          seed=41, offset_scale=2.0)
+    late = tracking_case("late", "", 64, 2, {km.REG_MAX_ITER: 6}, seed=41, offset_scale=2.0)
+    early.run()
+    late.run()
+    assert early.results[0]["words"] != case.results[0]["words"]
+    assert late.results[1]["words"] != case.results[1]["words"]
+    return [case]
+
+
+def make_pose_cases():
+    target = Target(300.0)
+    cases = []
+    for name, angles in (("turned_track", (0.5, -0.4, 2.5)), ("inverted_track", (-0.6, 0.3, -2.9))):
+        truth = Pose(angles[0], angles[1], angles[2], 30.0, -20.0, 1500.0)
+        cases.append(tracking_case(name, "track at roll %.1f, pitch %.1f, yaw %.1f rad" % angles,
+                                   64, 1, {km.REG_MAX_ITER: 6}, seed=700 + len(cases), truth=truth,
+                                   motion=lambda pose, k: pose))
+    return cases
+
+
+BUILDERS = [
+    ("workload", lambda: [make_workload()]),
+    ("basic", lambda: [make_basic()]),
+    ("stream", lambda: [make_stream()]),
+    ("transform", lambda: [make_transform_edges()]),
+    ("loss", make_loss_cases),
+    ("steps", make_step_cases),
+    ("depth", make_depth_cases),
+    ("change", make_config_change),
+    ("poses", make_pose_cases),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="builder names: " + " ".join(n for n, _ in BUILDERS))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for group, build in BUILDERS:
+        if args.only and group not in args.only:
+            continue
+        for case in build():
+            case.run()
+            path = os.path.join(args.out, case.name + ".hex")
+            with open(path, "w") as handle:
+                handle.write("\n".join(case.hex_lines()) + "\n")
+            print("%s: %s" % (case.name, case.title))
+            for line in case.summary():
+                print(line)
+
+
+if __name__ == "__main__":
+    main()
