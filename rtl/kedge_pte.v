@@ -1,5 +1,5 @@
 module kedge_pte #(
-    parameter COLUMNS = 7
+    parameter COLUMNS = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,5 +1,5 @@
 module pte_accum #(
-    parameter COLUMNS = 7
+    parameter COLUMNS = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,

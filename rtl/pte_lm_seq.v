@@ -1,5 +1,5 @@
 module pte_lm_seq #(
-    parameter COLUMNS = 7
+    parameter COLUMNS = 4
 ) (
     input  wire         clk,
     input  wire         clk_solve,
