@@ -1,6 +1,6 @@
-COLUMNS ?= 7
+COLUMNS := $(shell sed -n 's/^ *parameter *COLUMNS *= *\([0-9][0-9]*\).*/\1/p' rtl/kedge_pte.v | head -n 1)
 THREADS ?= 8
-BUILD := build/flow
+BUILD ?= build/flow
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VIEWS := $(BUILD)/views
@@ -8,39 +8,124 @@ SRAM_LIB := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 RESULTS := $(BUILD)/results/sky130hd/kedge_pte/base
+REPORTS := $(BUILD)/reports
 SIGNOFF_SDC := constraints/kedge_pte_flow.sdc constraints/kedge_pte_func.sdc constraints/kedge_pte_shift.sdc
+STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-.PHONY: all views synth floorplan place place-reports flow-ci check-floorplan check-floorplan-test
+.PHONY: all views synth floorplan place cts grt route finish gds layout place-reports cts-reports route-reports \
+	flow-ci check-floorplan check-floorplan-test signoff signoff-slack FORCE
 
-all: place
+all: gds
+
+# A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
+# checksums and the settings that matter, and is rewritten only when these differ, so a fresh
+# checkout with new dates reruns nothing that it need not.
+define checksum
+	@mkdir -p $(STAMPS)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+FORCE:
 
 # run-time SRAM views
 views: $(SRAM_LIB) $(SRAM_LEF)
 
-$(SRAM_LIB) $(SRAM_LEF) &: flow/views.sh
+$(STAMPS)/views: flow/views.sh FORCE
+	$(call checksum,views)
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(STAMPS)/views
 	flow/views.sh $(VIEWS)
 
 # synthesis
 synth: $(BUILD)/synth/kedge_pte.v
 
-$(BUILD)/synth/kedge_pte.v: $(RTL_FILES) design.json constraints/kedge_pte_flow.sdc tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+$(STAMPS)/synth: $(RTL_FILES) design.json constraints/kedge_pte_flow.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call checksum,COLUMNS=$(COLUMNS) DONT_USE=$(DONT_USE))
+
+$(BUILD)/synth/kedge_pte.v: $(STAMPS)/synth
 	mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE)
 
-# floorplan and placement
-floorplan: synth
-	$(FLOW) floorplan
+# floorplan: pins, scan replacement, macros, regions, taps and grid
+floorplan: $(RESULTS)/2_floorplan.odb
 
-place: synth
-	$(FLOW) place
-	RESULTS=$(RESULTS) PLACED_DEF=$(BUILD)/placed.def $(LAYOUT_SCRIPT) flow/write_placed.tcl
+$(STAMPS)/floorplan: $(BUILD)/synth/kedge_pte.v flow/config.mk tools/tools.mk constraints/kedge_pte_flow.sdc \
+		flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/floorplan.tcl flow/taps.tcl flow/pdn.tcl FORCE
+	$(call checksum,floorplan)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(FLOW) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+
+# placement, with the scan chains stitched after global placement
+place: $(RESULTS)/3_place.odb $(BUILD)/placed.def
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place.tcl FORCE
+	$(call checksum,place)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(FLOW) do-place
+
+$(BUILD)/placed.def: $(RESULTS)/3_place.odb
+	RESULTS=$(RESULTS) PLACED_DEF=$@ $(LAYOUT_SCRIPT) flow/write_placed.tcl
+
+# clock trees, reset and scan-enable trees, and the repair after them
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb flow/signal_trees.tcl flow/cts_repair.tcl FORCE
+	$(call checksum,cts)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(FLOW) do-cts
+
+# global route and antenna repair
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb flow/route_layers.tcl flow/antennas.tcl FORCE
+	$(call checksum,grt)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(FLOW) do-5_1_grt
+
+# detailed route and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call checksum,route)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF and netlist
+finish: $(RESULTS)/6_final.def
+
+$(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
+	$(call checksum,finish)
+
+$(RESULTS)/6_final.def: $(STAMPS)/finish
+	$(FLOW) do-finish
+
+# GDS, with the SRAM's own layout merged in, and a picture of the routed block
+gds: $(RESULTS)/6_final.gds doc/layout.png
+
+$(STAMPS)/gds: $(RESULTS)/6_final.def FORCE
+	$(call checksum,gds)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds
+	$(FLOW) do-gds
+
+doc/layout.png: $(STAMPS)/gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
+		openroad -exit flow/image.tcl > $(BUILD)/layout_image.log
+
+layout: gds route-reports
 
 # placed timing at both periods, global-route congestion, an IR estimate and a picture
-place-reports:
+place-reports: place
 	for period in 12.5 12.0; do \
-		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$$period \
+		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$$period STAGE=3_place \
 		REPORT=$(BUILD)/timing_$$period.txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(BUILD)/timing_$$period.log || exit 1; \
 	done
 	-RESULTS=$(RESULTS) REPORT=$(BUILD)/congestion.rpt $(LAYOUT_SCRIPT) flow/congestion.tcl > $(BUILD)/congestion.log
@@ -49,6 +134,37 @@ place-reports:
 		$(LAYOUT_SCRIPT) flow/ir_estimate.tcl > $(BUILD)/ir_estimate.log
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/placed.def SRAM_LEF=$(SRAM_LEF) IMAGE=$(BUILD)/placed.png \
 		openroad -exit flow/image.tcl > $(BUILD)/image.log
+
+# clock trees at both corners, and timing after the tree at both periods
+cts-reports: cts
+	mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=4_cts CORNER=$$corner \
+		REPORT=$(REPORTS)/clocks_4_cts_$$corner.txt $(LAYOUT_SCRIPT) flow/clock_report.tcl > $(REPORTS)/clocks_4_cts_$$corner.log || exit 1; \
+	done
+	for period in 12.5 12.0; do \
+		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$$period STAGE=4_cts \
+		REPORT=$(REPORTS)/timing_4_cts_$$period.txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_4_cts_$$period.log || exit 1; \
+	done
+
+# the same on the routed database, with extracted wires
+route-reports: finish
+	mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CORNER=$$corner \
+		REPORT=$(REPORTS)/clocks_6_final_$$corner.txt $(LAYOUT_SCRIPT) flow/clock_report.tcl > $(REPORTS)/clocks_6_final_$$corner.log || exit 1; \
+	done
+	for period in 12.5 12.0; do \
+		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$$period STAGE=6_final \
+		REPORT=$(REPORTS)/timing_6_final_$$period.txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_6_final_$$period.log || exit 1; \
+	done
+
+# sign-off of the routed block, whole and between layouts
+signoff: gds
+	signoff run signoff/kedge_pte.toml -j $(THREADS) --out build/signoff/full
+
+signoff-slack: gds
+	signoff run signoff/kedge_pte.toml -j $(THREADS) --only slack,electrical --out build/signoff/slack
 
 # for CI, placement held to its constraints, legal macros, connected supplies and the floorplan targets
 flow-ci: place
@@ -68,3 +184,5 @@ check-floorplan-test:
 	fi
 	grep -q "u_bank3.u_macro lies in the keep-out" $(BUILD)/floorplan_bad.txt
 	grep -q "pin edge_valid .* is not west" $(BUILD)/floorplan_bad.txt
+
+include ci.mk

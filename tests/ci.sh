@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# runs every check of a landing and ends with a count of passed and failed steps
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# a sign-off run passes here when its verdict names no failure outside signoff/pending
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/kedge_pte.toml -j 8 --out "$out" "$@"
+    local status=$?
+    tail -n 1 "$out/report.json" > /dev/null 2>&1 || { echo "no report in $out"; return 1; }
+    return $status
+}
+
+step unit-transform python3 tests/unit/transform/run.py
+step unit-projection bash tests/unit/projection/run.sh
+step unit-jacobian python3 tests/unit/jacobian/run_tests.py
+step unit-sequencer bash tests/unit/sequencer/run.sh
+step unit-host bash tests/unit/host/run.sh
+step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step layout make flow-ci
+step floorplan-check-fails-on-bad-input make check-floorplan-test
+step early signoff_step build/signoff/ci_early --early build/flow/placed.def
+step equivalence make equiv
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
