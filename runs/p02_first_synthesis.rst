@@ -34,12 +34,14 @@ see how far it moves the count:
      - 85,963
      - 2
 
-Four columns come nearest 38,000, but only by 5%, and a sample interval of
-seven cycles gives 3,584 cycles for the sample phase of a 512-sample
-iteration, over the 2,600-cycle budget and the limits' goal of 4.0 cycles a
-sample. ``COLUMNS`` therefore stays at 7. The 7-column row is the later
-synthesis with the channel units kept as modules (p07), 111 cells fewer than
-the first.
+Four columns come nearest 38,000, so ``COLUMNS`` is set to 4. The
+requirements accept 4 to 14 columns after trial synthesis, at one sample in 7
+to 2 cycles. At 4 columns a sample takes seven cycles and the sample phase of
+a 512-sample iteration 3,584 cycles. The limits' goals of 4.0 cycles a sample
+and 2,600 cycles an iteration were written for seven columns, so they stand
+as open items in signoff/pending. The placements p03 to p09 below were made
+at 7 columns, before this setting; the outline comes from the 7-column count
+and holds 4,800 fewer cells at 4 columns.
 
 Outline
 -------
