@@ -44,6 +44,10 @@ step layout make flow-ci
 step floorplan-check-fails-on-bad-input make check-floorplan-test
 step early signoff_step build/signoff/ci_early --early build/flow/placed.def
 step equivalence make equiv
+step scan-shift make check-scan
+step scan-check-fails-on-bad-input make check-scan-test
+step four-state make check-four-state
+step four-state-fails-on-bad-input make check-four-state-test
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
