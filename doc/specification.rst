@@ -231,8 +231,10 @@ is always accepted. After each pass:
 3. When the pass count reaches the iteration limit, the window ends with the
    limit status, and no further solve is made.
 4. The kept equations are solved with the current damping. A pivot under the
-   floor ends the window with a loss status. A step whose largest scaled
-   entry is under the step limit ends the window as converged by step.
+   floor ends the window with a loss status. A step whose rotation entries
+   are all under the rotation limit and whose translation entries are all
+   under the translation limit (register STEP_LIMIT) ends the window as
+   converged by step.
    Otherwise the pose is updated from the last accepted pose and the next
    pass runs.
 
@@ -240,6 +242,40 @@ Every window ends by sending the last accepted pose, which is also the pose
 that the next window starts from. The cost counts every sample that is
 dropped or out of the window at the full residual, so a step cannot lower
 the cost by pushing samples out of the window.
+
+Timing plan
+-----------
+
+Every stage is built for 12.0 ns, the stepping-B period, because the RTL is
+frozen before the raise. At the slow corner a scan flip-flop has about
+0.72 ns of clock-to-output and 0.48 ns of setup, so a stage leaves
+(12.0 - 0.36 - 0.48) / 1.05 - 0.72 = 9.9 ns after the setup uncertainty and
+5% OCV. Clock skew and wire take their share of that, so the logic of a
+stage is held to 9.0 ns, about seven full-adder levels at 1.2 ns each.
+Multipliers wider than 8 by 8 take two stages, and the 48-bit accumulator
+adds are split at 24 bits with a registered carry.
+
+A bank read has half a period: the macro gives its data after the falling
+edge, 6.25 ns at 80 MHz and 6.0 ns at 83.3 MHz, for its clock-to-output, a
+short wire and the capture register's setup. The capture register is
+placed beside the macro's ``dout0`` pins for that reason, and the word then
+takes a full cycle to the crossbar.
+
+The layout is repaired with a setup margin of 0.3 ns at 12.5 ns, so the
+stepping-B rounds start from paths within reach of sizing. Every layout is
+also reported at 12.0 ns in runs/.
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle 1.4 times as wide as tall, at 45% utilization of
+the core less the PLL keep-out. The eight banks stand in two rows of four
+across the north half with their port-0 pins facing a shared channel, which
+holds the bank ports and the crossbar. The model memories stand at the south
+edge under the projection unit. The core clock enters on the east edge just
+below the keep-out, and its tree reaches every register and SRAM clock pin.
+The ``hclk`` tree stays in the south-east, where the host interface is
+placed. Sizes, margins and their derivation are given in :doc:`physical`.
 
 Clocks, resets and modes
 ------------------------
@@ -273,6 +309,11 @@ Units
 
 .. toctree::
 
+   interface
+   physical
+   verification
+   test_checks
+   design_review
    units/host
    units/transform
    units/projection
