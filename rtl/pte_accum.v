@@ -94,6 +94,8 @@ module pte_accum #(
     // phase sequence, shared by every column
     reg       active;
     reg [2:0] phase;
+    reg       operand_valid;
+    reg [2:0] operand_phase;
     reg       partial_valid;
     reg [2:0] partial_phase;
     reg       product_valid;
@@ -118,27 +120,31 @@ module pte_accum #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            operand_valid <= 1'b0;
             partial_valid <= 1'b0;
             product_valid <= 1'b0;
             high_valid <= 1'b0;
         end else if (clear) begin
+            operand_valid <= 1'b0;
             partial_valid <= 1'b0;
             product_valid <= 1'b0;
             high_valid <= 1'b0;
         end else begin
-            partial_valid <= active;
+            operand_valid <= active;
+            partial_valid <= operand_valid;
             product_valid <= partial_valid;
             high_valid <= product_valid;
         end
     end
 
     always @(posedge clk) begin
-        partial_phase <= phase;
+        operand_phase <= phase;
+        partial_phase <= operand_phase;
         product_phase <= partial_phase;
         high_phase <= product_phase;
     end
 
-    assign busy = active | partial_valid | product_valid | high_valid;
+    assign busy = active | operand_valid | partial_valid | product_valid | high_valid;
 
     // accumulator halves, one slot per phase and column
     wire [SLOTS*24-1:0]   low_bus;
@@ -204,8 +210,15 @@ module pte_accum #(
                 end
             end
 
-            wire signed [17:0] operand_a = source_bus[18*first_index+:18];
-            wire signed [17:0] operand_b = source_bus[18*second_index+:18];
+            reg signed [17:0] operand_a;
+            reg signed [17:0] operand_b;
+
+            always @(posedge clk) begin
+                if (active) begin
+                    operand_a <= source_bus[18*first_index+:18];
+                    operand_b <= source_bus[18*second_index+:18];
+                end
+            end
 
             // partial products, six multiplier bits each
             wire signed [6:0] b_low = {1'b0, operand_b[5:0]};
@@ -217,7 +230,7 @@ module pte_accum #(
             reg signed [23:0] partial_high;
 
             always @(posedge clk) begin
-                if (active) begin
+                if (operand_valid) begin
                     partial_low <= operand_a * b_low;
                     partial_middle <= operand_a * b_middle;
                     partial_high <= operand_a * b_high;
@@ -232,15 +245,23 @@ module pte_accum #(
                     product <= (partial_high <<< 12) + (partial_middle <<< 6) + partial_low;
             end
 
-            // low half with carry out
+            // Low half with carry out. A slot is read a cycle before its sum.
+            // Each slot is written once a sample and samples are at least
+            // INTERVAL >= 2 cycles apart, so the read never misses a write.
+            reg [23:0] low_select;
             reg [23:0] low_read;
 
             always @(*) begin
-                low_read = 24'd0;
+                low_select = 24'd0;
                 for (k = 0; k < INTERVAL; k = k + 1) begin
-                    if (product_phase == k)
-                        low_read = low_bus[24*(k*COLUMNS+column)+:24];
+                    if (partial_phase == k)
+                        low_select = low_bus[24*(k*COLUMNS+column)+:24];
                 end
+            end
+
+            always @(posedge clk) begin
+                if (partial_valid)
+                    low_read <= low_select;
             end
 
             wire [24:0] low_sum = {1'b0, low_read} + {1'b0, product[23:0]};
@@ -257,15 +278,21 @@ module pte_accum #(
                 end
             end
 
-            // high half
+            // high half, read a cycle early like the low half
+            reg [23:0] high_select;
             reg [23:0] high_read;
 
             always @(*) begin
-                high_read = 24'd0;
+                high_select = 24'd0;
                 for (k = 0; k < INTERVAL; k = k + 1) begin
-                    if (high_phase == k)
-                        high_read = high_bus[24*(k*COLUMNS+column)+:24];
+                    if (product_phase == k)
+                        high_select = high_bus[24*(k*COLUMNS+column)+:24];
                 end
+            end
+
+            always @(posedge clk) begin
+                if (product_valid)
+                    high_read <= high_select;
             end
 
             assign high_sum_bus[24*column+23:24*column] = high_read + high_addend + {23'd0, carry};

@@ -32,16 +32,16 @@ module pte_gather (
 );
 
     // sample valid pipeline, stage n is cycle n after proj_valid
-    reg [7:1] stage;
+    reg [8:1] stage;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            stage <= 7'd0;
+            stage <= 8'd0;
         else
-            stage <= {stage[6:1], proj_valid};
+            stage <= {stage[7:1], proj_valid};
     end
 
-    assign gat_valid = stage[7];
+    assign gat_valid = stage[8];
 
     // pixel and window test
     wire signed [16:0] u_half;
@@ -197,23 +197,38 @@ module pte_gather (
     // slot 1 words, column u+1 and also column u when u-1 is byte 3
     wire [1:0] right_offset;
     wire       centre_late;
-    wire [7:0] right;
-    wire [7:0] up;
-    wire [7:0] mid;
-    wire [7:0] down;
-    wire [8:0] gradient_x;
-    wire [8:0] gradient_y;
 
     assign right_offset = offset_3 + 2'd2;
     assign centre_late = offset_3 == 2'd3;
-    assign right = lane_mid[8 * right_offset +: 8];
-    assign up = centre_late ? lane_up[7:0] : centre_up;
-    assign mid = centre_late ? lane_mid[7:0] : centre_mid;
-    assign down = centre_late ? lane_down[7:0] : centre_down;
-    assign gradient_x = {1'b0, right} - {1'b0, left};
-    assign gradient_y = {1'b0, down} - {1'b0, up};
 
-    // outputs, zero out of the window
+    reg       inwin_4;
+    reg [7:0] left_4;
+    reg [7:0] right_4;
+    reg [7:0] up_4;
+    reg [7:0] mid_4;
+    reg [7:0] down_4;
+
+    always @(posedge clk) begin
+        if (stage[6]) begin
+            inwin_4 <= inwin_3;
+            left_4 <= left;
+            right_4 <= lane_mid[8 * right_offset +: 8];
+            up_4 <= centre_late ? lane_up[7:0] : centre_up;
+            mid_4 <= centre_late ? lane_mid[7:0] : centre_mid;
+            down_4 <= centre_late ? lane_down[7:0] : centre_down;
+        end
+    end
+
+    // differences a cycle after the words, so that the byte select and the
+    // subtraction are not in one stage behind the crossbar
+    wire [8:0] gradient_x;
+    wire [8:0] gradient_y;
+
+    assign gradient_x = {1'b0, right_4} - {1'b0, left_4};
+    assign gradient_y = {1'b0, down_4} - {1'b0, up_4};
+
+    // outputs, zero out of the window; the fields are taken in stage 6 and
+    // the rest in stage 7, both held until the next sample's stage 8
     reg        out_inwin;
     reg [7:0]  out_d;
     reg [8:0]  out_gx;
@@ -227,12 +242,15 @@ module pte_gather (
             out_gx <= 9'd0;
             out_gy <= 9'd0;
             out_fields <= 68'd0;
-        end else if (stage[6]) begin
-            out_inwin <= inwin_3;
-            out_d <= inwin_3 ? mid : 8'd0;
-            out_gx <= inwin_3 ? gradient_x : 9'd0;
-            out_gy <= inwin_3 ? gradient_y : 9'd0;
-            out_fields <= fields_3;
+        end else begin
+            if (stage[6])
+                out_fields <= fields_3;
+            if (stage[7]) begin
+                out_inwin <= inwin_4;
+                out_d <= inwin_4 ? mid_4 : 8'd0;
+                out_gx <= inwin_4 ? gradient_x : 9'd0;
+                out_gy <= inwin_4 ? gradient_y : 9'd0;
+            end
         end
     end
 

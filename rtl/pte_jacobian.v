@@ -148,7 +148,6 @@ module pte_jacobian (
     reg signed [15:0] s2_minus;
     reg signed [4:0]  s2_gx;
     reg signed [4:0]  s2_gy;
-    reg signed [15:0] s2_xn;
     reg signed [15:0] s2_yn;
     reg        [15:0] s2_izs;
     reg        [7:0]  s2_distance;
@@ -164,7 +163,6 @@ module pte_jacobian (
             s2_minus <= gx_difference + gy_sum;
             s2_gx <= s1_gx;
             s2_gy <= s1_gy;
-            s2_xn <= s1_xn;
             s2_yn <= s1_yn;
             s2_izs <= s1_izs;
             s2_distance <= s1_distance;
@@ -172,9 +170,22 @@ module pte_jacobian (
         end
     end
 
-    // stage 3: point times dot, x and y on the first cycle, izs on the second
-    wire signed [8:0] first_low = valid[2] ? {1'b0, s2_xn[7:0]} : {1'b0, s2_izs[7:0]};
-    wire signed [8:0] first_high = valid[2] ? {s2_xn[15], s2_xn[15:8]} : {1'b0, s2_izs[15:8]};
+    // stage 3: point times dot, x and y on the first cycle, izs on the second.
+    // The bytes of xn and then izs are registered ahead of their cycle, so
+    // that no select stands before the shared multipliers.
+    reg signed [8:0] first_low;
+    reg signed [8:0] first_high;
+
+    always @(posedge clk) begin
+        if (valid[1]) begin
+            first_low <= {1'b0, s1_xn[7:0]};
+            first_high <= {s1_xn[15], s1_xn[15:8]};
+        end else if (valid[2]) begin
+            first_low <= {1'b0, s2_izs[7:0]};
+            first_high <= {1'b0, s2_izs[15:8]};
+        end
+    end
+
     wire signed [8:0] yn_low = {1'b0, s2_yn[7:0]};
     wire signed [8:0] yn_high = {s2_yn[15], s2_yn[15:8]};
     wire signed [29:0] first_low_dot = first_low * s2_dot;

@@ -31,16 +31,16 @@ module pte_project (
     // the second, so samples must be at least two cycles apart
 
     // sample valid pipeline, stage n is cycle n after sample_valid
-    reg [17:1] stage;
+    reg [18:1] stage;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            stage <= 17'd0;
+            stage <= 18'd0;
         else
-            stage <= {stage[16:1], sample_valid};
+            stage <= {stage[17:1], sample_valid};
     end
 
-    assign proj_valid = stage[17];
+    assign proj_valid = stage[18];
 
     // model memory read
     reg       read_csb;
@@ -86,15 +86,25 @@ module pte_project (
         end
     endgenerate
 
-    // camera point, low bytes in stage 3, high bytes and t in stage 4
+    // camera point, products of the low bytes in stage 3 and of the high
+    // bytes in stage 4, summed a cycle later with the shifted low sum and t
     wire signed [8:0] model_byte [0:2];
 
     assign model_byte[0] = stage[3] ? {1'b0, word_a[7:0]} : {word_a[15], word_a[15:8]};
     assign model_byte[1] = stage[3] ? {1'b0, word_a[23:16]} : {word_a[31], word_a[31:24]};
     assign model_byte[2] = stage[3] ? {1'b0, word_b[7:0]} : {word_b[15], word_b[15:8]};
 
-    // the stage 4 addends are gated one by one rather than summed first, so
-    // that they join the product tree instead of preceding it
+    reg  signed [26:0] product [0:8];
+
+    generate
+        for (k = 0; k < 9; k = k + 1) begin : g_product
+            always @(posedge clk) begin
+                if (stage[3] || stage[4])
+                    product[k] <= rot[k] * model_byte[k % 3];
+            end
+        end
+    endgenerate
+
     reg  signed [32:0] point [0:2];
     wire signed [32:0] point_sum [0:2];
     wire signed [32:0] point_low [0:2];
@@ -102,16 +112,16 @@ module pte_project (
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_point
-            assign point_low[k] = stage[3] ? 33'sd0 : point[k] >>> 8;
-            assign point_trans[k] = stage[3] ? 32'sd0 : trans[k];
-            assign point_sum[k] = rot[3 * k] * model_byte[0]
-                                + rot[3 * k + 1] * model_byte[1]
-                                + rot[3 * k + 2] * model_byte[2]
+            assign point_low[k] = stage[4] ? 33'sd0 : point[k] >>> 8;
+            assign point_trans[k] = stage[4] ? 32'sd0 : trans[k];
+            assign point_sum[k] = product[3 * k]
+                                + product[3 * k + 1]
+                                + product[3 * k + 2]
                                 + point_low[k]
                                 + point_trans[k];
 
             always @(posedge clk) begin
-                if (stage[3] || stage[4])
+                if (stage[4] || stage[5])
                     point[k] <= point_sum[k];
             end
         end
@@ -209,7 +219,7 @@ module pte_project (
     reg [16:0] mantissa_1;
 
     always @(posedge clk) begin
-        if (stage[5]) begin
+        if (stage[6]) begin
             drop_1 <= drop;
             x_1 <= x_scaled;
             y_1 <= y_scaled;
@@ -217,21 +227,21 @@ module pte_project (
             normal_1 <= normal;
             mantissa_1 <= mantissa;
         end
-        if (stage[7]) begin
+        if (stage[8]) begin
             drop_2 <= drop_1;
             x_2 <= x_1;
             y_2 <= y_1;
             shift_2 <= shift_1;
             normal_2 <= normal_1;
         end
-        if (stage[9]) begin
+        if (stage[10]) begin
             drop_3 <= drop_2;
             x_3 <= x_2;
             y_3 <= y_2;
             shift_3 <= shift_2;
             normal_3 <= normal_2;
         end
-        if (stage[11]) begin
+        if (stage[12]) begin
             drop_4 <= drop_3;
             x_4 <= x_3;
             y_4 <= y_3;
@@ -246,24 +256,24 @@ module pte_project (
     pte_recip u_recip (
         .clk      (clk),
         .rst_n    (rst_n),
-        .in_valid (stage[6] & ~drop_1),
+        .in_valid (stage[7] & ~drop_1),
         .divisor  (mantissa_1),
         .recip    (recip)
     );
 
-    // xn in stage 13 and yn in stage 14, each from a product split at bit 9
+    // xn in stage 14 and yn in stage 15, each from a product split at bit 9
     wire signed [18:0] scaled_sel;
     wire signed [9:0]  recip_low;
     wire signed [8:0]  recip_high;
     reg  signed [27:0] quotient_low;
     reg  signed [26:0] quotient_high;
 
-    assign scaled_sel = stage[12] ? x_4 : y_4;
+    assign scaled_sel = stage[13] ? x_4 : y_4;
     assign recip_low = {1'b0, recip[8:0]};
     assign recip_high = {1'b0, recip[16:9]};
 
     always @(posedge clk) begin
-        if (stage[12] || stage[13]) begin
+        if (stage[13] || stage[14]) begin
             quotient_low <= scaled_sel * recip_low;
             quotient_high <= scaled_sel * recip_high;
         end
@@ -293,9 +303,9 @@ module pte_project (
     reg [15:0] yn;
 
     always @(posedge clk) begin
-        if (stage[13])
-            xn <= quotient;
         if (stage[14])
+            xn <= quotient;
+        if (stage[15])
             yn <= quotient;
     end
 
@@ -308,7 +318,7 @@ module pte_project (
     assign izs_rounded = izs_wide[33:17] + {16'd0, izs_wide[16]};
 
     always @(posedge clk) begin
-        if (stage[13]) begin
+        if (stage[14]) begin
             if (shift_4 == 5'd0 || izs_rounded[16])
                 izs <= 16'hffff;
             else
@@ -320,25 +330,25 @@ module pte_project (
     reg [15:0] normal_5;
 
     always @(posedge clk) begin
-        if (stage[13]) begin
-            drop_5 <= drop_4;
+        if (stage[13])
             normal_5 <= normal_4;
-        end
+        if (stage[14])
+            drop_5 <= drop_4;
     end
 
-    // window coordinates, u in stage 15 and v in stage 16
+    // window coordinates, u in stage 16 and v in stage 17
     wire signed [15:0] normalized_sel;
     wire signed [8:0]  focal_low;
     wire signed [8:0]  focal_high;
     reg  signed [23:0] coordinate_low;
     reg  signed [23:0] coordinate_high;
 
-    assign normalized_sel = stage[14] ? xn : yn;
+    assign normalized_sel = stage[15] ? xn : yn;
     assign focal_low = {1'b0, focal[7:0]};
     assign focal_high = {1'b0, focal[15:8]};
 
     always @(posedge clk) begin
-        if (stage[14] || stage[15]) begin
+        if (stage[15] || stage[16]) begin
             coordinate_low <= normalized_sel * focal_low;
             coordinate_high <= normalized_sel * focal_high;
         end
@@ -353,8 +363,8 @@ module pte_project (
 
     // a normalized value at its limit stands for any larger one, so the
     // coordinate goes to the same limit and cannot fold into the window
-    assign center_sel = stage[15] ? center_x : center_y;
-    assign limit_sel = stage[15] ? xn : yn;
+    assign center_sel = stage[16] ? center_x : center_y;
+    assign limit_sel = stage[16] ? xn : yn;
     assign center_term = {9'd0, center_sel, 10'd0};
     assign coordinate_sum = coordinate_low + (coordinate_high <<< 8) + center_term + 35'sd2048;
     assign coordinate_clamped = clamp_coordinate(coordinate_sum[34:12]);
@@ -374,29 +384,46 @@ module pte_project (
         end
     endfunction
 
-    // rotated normal, R_i0 * nx in stage 14 and R_i1 * ny added in stage 15
+    // rotated normal, products R_i0 * nx in stage 14 and R_i1 * ny in stage
+    // 15, each added a cycle later, and the sum clamped in stage 17
     wire signed [7:0]  normal_x;
     wire signed [7:0]  normal_y;
     wire signed [7:0]  normal_sel;
     wire signed [17:0] rot_x_sel;
     wire signed [17:0] rot_y_sel;
+    reg  signed [25:0] normal_x_product;
+    reg  signed [25:0] normal_y_product;
     wire signed [27:0] normal_x_sum;
     wire signed [27:0] normal_y_sum;
     reg  signed [27:0] normal_x_part;
     reg  signed [27:0] normal_y_part;
+    reg  [12:0]        normal_x_total;
+    reg  [12:0]        normal_y_total;
 
     assign normal_x = normal_5[7:0];
     assign normal_y = normal_5[15:8];
     assign normal_sel = stage[14] ? normal_x : normal_y;
     assign rot_x_sel = stage[14] ? rot[0] : rot[1];
     assign rot_y_sel = stage[14] ? rot[3] : rot[4];
-    assign normal_x_sum = rot_x_sel * normal_sel + (stage[14] ? 28'sd16384 : normal_x_part);
-    assign normal_y_sum = rot_y_sel * normal_sel + (stage[14] ? 28'sd16384 : normal_y_part);
 
     always @(posedge clk) begin
-        if (stage[14]) begin
+        if (stage[14] || stage[15]) begin
+            normal_x_product <= rot_x_sel * normal_sel;
+            normal_y_product <= rot_y_sel * normal_sel;
+        end
+    end
+
+    assign normal_x_sum = normal_x_product + (stage[15] ? 28'sd16384 : normal_x_part);
+    assign normal_y_sum = normal_y_product + (stage[15] ? 28'sd16384 : normal_y_part);
+
+    always @(posedge clk) begin
+        if (stage[15]) begin
             normal_x_part <= normal_x_sum;
             normal_y_part <= normal_y_sum;
+        end
+        if (stage[16]) begin
+            normal_x_total <= normal_x_sum[27:15];
+            normal_y_total <= normal_y_sum[27:15];
         end
     end
 
@@ -433,17 +460,17 @@ module pte_project (
             out_nx <= 10'd0;
             out_ny <= 10'd0;
         end else begin
-            if (stage[15]) begin
+            if (stage[16]) begin
                 out_drop <= drop_5;
                 out_u <= drop_5 ? 16'd0 : coordinate;
                 out_xn <= drop_5 ? 16'd0 : xn;
                 out_izs <= drop_5 ? 16'd0 : izs;
-                out_nx <= drop_5 ? 10'd0 : clamp10(normal_x_sum[27:15]);
-                out_ny <= drop_5 ? 10'd0 : clamp10(normal_y_sum[27:15]);
             end
-            if (stage[16]) begin
+            if (stage[17]) begin
                 out_v <= out_drop ? 16'd0 : coordinate;
                 out_yn <= out_drop ? 16'd0 : yn;
+                out_nx <= out_drop ? 10'd0 : clamp10(normal_x_total);
+                out_ny <= out_drop ? 10'd0 : clamp10(normal_y_total);
             end
         end
     end

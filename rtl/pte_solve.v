@@ -91,7 +91,8 @@ module pte_solve (
     localparam OP_DIV   = 2'd2;
     localparam OP_SHIFT = 2'd3;
 
-    // index of A_ij in the kept equations, either order
+    // Index of A_ij in the kept equations, either order. The start of each
+    // row is tabled less the row number, so that one add remains.
     function [6:0] a_index;
         input [2:0] row;
         input [2:0] col;
@@ -103,46 +104,55 @@ module pte_solve (
             high = (row < col) ? col : row;
             case (low)
                 3'd0: base = 7'd0;
-                3'd1: base = 7'd6;
-                3'd2: base = 7'd11;
-                3'd3: base = 7'd15;
-                3'd4: base = 7'd18;
-                default: base = 7'd20;
+                3'd1: base = 7'd5;
+                3'd2: base = 7'd9;
+                3'd3: base = 7'd12;
+                3'd4: base = 7'd14;
+                3'd5: base = 7'd15;
+                3'd6: base = 7'd14;
+                default: base = 7'd13;
             endcase
-            a_index = base + {4'd0, high} - {4'd0, low};
+            a_index = base + {4'd0, high};
         end
     endfunction
 
-    // offset of the lower-triangle entry (row > col), column by column
-    function [6:0] l_offset;
+    // Lower-triangle entry (row > col) of L and of V, column by column. Each
+    // table holds the column's start less col + 1, so that one add remains.
+    function [6:0] l_index;
         input [2:0] row;
         input [2:0] col;
         reg [6:0] base;
         begin
             case (col)
-                3'd0: base = 7'd0;
-                3'd1: base = 7'd5;
-                3'd2: base = 7'd9;
-                3'd3: base = 7'd12;
-                default: base = 7'd14;
+                3'd0: base = AD_L - 7'd1;
+                3'd1: base = AD_L + 7'd3;
+                3'd2: base = AD_L + 7'd6;
+                3'd3: base = AD_L + 7'd8;
+                3'd4: base = AD_L + 7'd9;
+                3'd5: base = AD_L + 7'd8;
+                3'd6: base = AD_L + 7'd7;
+                default: base = AD_L + 7'd6;
             endcase
-            l_offset = base + {4'd0, row} - {4'd0, col} - 7'd1;
-        end
-    endfunction
-
-    function [6:0] l_index;
-        input [2:0] row;
-        input [2:0] col;
-        begin
-            l_index = AD_L + l_offset(row, col);
+            l_index = base + {4'd0, row};
         end
     endfunction
 
     function [6:0] v_index;
         input [2:0] row;
         input [2:0] col;
+        reg [6:0] base;
         begin
-            v_index = AD_V + l_offset(row, col);
+            case (col)
+                3'd0: base = AD_V - 7'd1;
+                3'd1: base = AD_V + 7'd3;
+                3'd2: base = AD_V + 7'd6;
+                3'd3: base = AD_V + 7'd8;
+                3'd4: base = AD_V + 7'd9;
+                3'd5: base = AD_V + 7'd8;
+                3'd6: base = AD_V + 7'd7;
+                default: base = AD_V + 7'd6;
+            endcase
+            v_index = base + {4'd0, row};
         end
     endfunction
 
@@ -228,11 +238,248 @@ module pte_solve (
     reg [31:0] div_quo;
     reg [31:0] div_den;
 
+    // op of a phase and its counters
+    function [35:0] decode;
+        input [4:0] op_phase;
+        input [2:0] op_i;
+        input [2:0] op_j;
+        input [2:0] op_term;
+        reg [1:0] kind;
+        reg       first;
+        reg       last;
+        reg       neg;
+        reg [6:0] dest;
+        reg [2:0] shift;
+        reg       sat18;
+        reg [6:0] read_a;
+        reg [6:0] read_b;
+        reg       const_b;
+        reg [4:0] exp_b;
+        reg [2:0] next_col;
+        reg [2:0] prev_col;
+        begin
+            kind = OP_NONE;
+            first = (op_term == 3'd0);
+            last = 1'b0;
+            neg = 1'b0;
+            dest = 7'd0;
+            shift = SH_20;
+            sat18 = 1'b0;
+            read_a = 7'd0;
+            read_b = 7'd0;
+            const_b = 1'b0;
+            exp_b = 5'd20;
+            next_col = (op_j == 3'd2) ? 3'd0 : op_j + 3'd1;
+            prev_col = (op_j == 3'd0) ? 3'd2 : op_j - 3'd1;
+            case (op_phase)
+                PH_D: begin
+                    kind = OP_MAC;
+                    last = (op_term == op_j + 3'd1);
+                    dest = AD_D;
+                    if (op_term == 3'd0) begin
+                        read_a = a_index(op_j, op_j);
+                        const_b = 1'b1;
+                    end else if (op_term == 3'd1) begin
+                        read_a = AD_LAM;
+                        const_b = 1'b1;
+                    end else begin
+                        read_a = v_index(op_j, op_term - 3'd2);
+                        read_b = l_index(op_j, op_term - 3'd2);
+                        neg = 1'b1;
+                    end
+                end
+                PH_DIV: begin
+                    kind = OP_DIV;
+                    read_a = AD_D;
+                end
+                PH_V: begin
+                    kind = OP_MAC;
+                    last = (op_term == op_j);
+                    dest = v_index(op_i, op_j);
+                    if (op_term == 3'd0) begin
+                        read_a = a_index(op_i, op_j);
+                        const_b = 1'b1;
+                    end else begin
+                        read_a = v_index(op_i, op_term - 3'd1);
+                        read_b = l_index(op_j, op_term - 3'd1);
+                        neg = 1'b1;
+                    end
+                end
+                PH_L: begin
+                    kind = OP_MAC;
+                    last = 1'b1;
+                    dest = l_index(op_i, op_j);
+                    read_a = v_index(op_i, op_j);
+                    read_b = AD_RC + {4'd0, op_j};
+                end
+                PH_FWD: begin
+                    kind = OP_MAC;
+                    last = (op_term == op_i);
+                    dest = AD_Y + {4'd0, op_i};
+                    if (op_term == 3'd0) begin
+                        read_a = AD_B + {4'd0, op_i};
+                        const_b = 1'b1;
+                    end else begin
+                        read_a = l_index(op_i, op_term - 3'd1);
+                        read_b = AD_Y + {4'd0, op_term} - 7'd1;
+                        neg = 1'b1;
+                    end
+                end
+                PH_MUL: begin
+                    kind = OP_MAC;
+                    last = 1'b1;
+                    dest = AD_Y + {4'd0, op_i};
+                    read_a = AD_Y + {4'd0, op_i};
+                    read_b = AD_RC + {4'd0, op_i};
+                end
+                PH_BACK: begin
+                    kind = OP_MAC;
+                    last = (op_term == 3'd5 - op_i);
+                    dest = AD_Y + {4'd0, op_i};
+                    if (op_term == 3'd0) begin
+                        read_a = AD_Y + {4'd0, op_i};
+                        const_b = 1'b1;
+                    end else begin
+                        read_a = l_index(3'd6 - op_term, op_i);
+                        read_b = AD_Y + 7'd6 - {4'd0, op_term};
+                        neg = 1'b1;
+                    end
+                end
+                PH_STEP: begin
+                    kind = OP_SHIFT;
+                    read_a = AD_Y + {4'd0, op_i};
+                    dest = AD_STEP + {4'd0, op_i};
+                end
+                PH_RP: begin
+                    kind = OP_MAC;
+                    last = (op_term == 3'd2);
+                    dest = AD_RP + 7'd3 * {4'd0, op_i} + {4'd0, op_j};
+                    shift = SH_24;
+                    sat18 = 1'b1;
+                    exp_b = 5'd24;
+                    if (op_term == 3'd0) begin
+                        read_a = AD_KR + 7'd3 * {4'd0, op_i} + {4'd0, op_j};
+                        const_b = 1'b1;
+                    end else begin
+                        read_a = AD_STEP + {4'd0, cross_w(op_i, op_term[1])};
+                        read_b = AD_KR + 7'd3 * {5'd0, cross_row(op_i, op_term[1])} + {4'd0, op_j};
+                        neg = cross_neg(op_i, op_term[1]);
+                    end
+                end
+                PH_E: begin
+                    kind = OP_MAC;
+                    last = (op_term == 3'd2);
+                    dest = AD_E;
+                    shift = SH_4;
+                    read_a = AD_RP + {4'd0, op_term};
+                    read_b = AD_RP + 7'd3 + {4'd0, op_term};
+                end
+                PH_T: begin
+                    kind = OP_MAC;
+                    last = (op_term == 3'd3);
+                    dest = AD_TT + {4'd0, op_i};
+                    shift = SH_24;
+                    exp_b = 5'd24;
+                    if (op_term == 3'd0) begin
+                        read_a = AD_KT + {4'd0, op_i};
+                        const_b = 1'b1;
+                    end else if (op_term == 3'd1) begin
+                        read_a = AD_STEP + 7'd3 + {4'd0, op_i};
+                        const_b = 1'b1;
+                    end else begin
+                        read_a = AD_STEP + {4'd0, cross_w(op_i, op_term[0])};
+                        read_b = AD_KT + {5'd0, cross_row(op_i, op_term[0])};
+                        neg = cross_neg(op_i, op_term[0]);
+                    end
+                end
+                PH_A1, PH_B1: begin
+                    kind = OP_MAC;
+                    last = (op_term == 3'd1);
+                    dest = ((op_phase == PH_A1) ? AD_A1 : AD_B1) + {4'd0, op_j};
+                    shift = SH_17;
+                    exp_b = 5'd29;
+                    if (op_term == 3'd0) begin
+                        read_a = AD_RP + ((op_phase == PH_A1) ? 7'd0 : 7'd3) + {4'd0, op_j};
+                        const_b = 1'b1;
+                    end else begin
+                        read_a = AD_E;
+                        read_b = AD_RP + ((op_phase == PH_A1) ? 7'd3 : 7'd0) + {4'd0, op_j};
+                        neg = 1'b1;
+                    end
+                end
+                PH_NA, PH_NB: begin
+                    kind = OP_MAC;
+                    last = (op_term == 3'd2);
+                    dest = (op_phase == PH_NA) ? AD_NA : AD_NB;
+                    shift = SH_28;
+                    read_a = ((op_phase == PH_NA) ? AD_A1 : AD_B1) + {4'd0, op_term};
+                    read_b = ((op_phase == PH_NA) ? AD_A1 : AD_B1) + {4'd0, op_term};
+                end
+                PH_KA, PH_KB: begin
+                    kind = OP_MAC;
+                    last = (op_term == 3'd1);
+                    dest = (op_phase == PH_KA) ? AD_KA : AD_KB;
+                    shift = SH_28;
+                    const_b = 1'b1;
+                    if (op_term == 3'd0) begin
+                        read_a = AD_HALF;
+                        exp_b = 5'd28;
+                    end else begin
+                        read_a = (op_phase == PH_KA) ? AD_NA : AD_NB;
+                        exp_b = 5'd27;
+                        neg = 1'b1;
+                    end
+                end
+                PH_A2, PH_B2: begin
+                    kind = OP_MAC;
+                    last = 1'b1;
+                    dest = AD_TR + ((op_phase == PH_A2) ? 7'd0 : 7'd3) + {4'd0, op_j};
+                    shift = SH_40;
+                    sat18 = 1'b1;
+                    read_a = (op_phase == PH_A2) ? AD_KA : AD_KB;
+                    read_b = ((op_phase == PH_A2) ? AD_A1 : AD_B1) + {4'd0, op_j};
+                end
+                PH_C2: begin
+                    kind = OP_MAC;
+                    last = (op_term == 3'd1);
+                    dest = AD_TR + 7'd6 + {4'd0, op_j};
+                    shift = SH_16;
+                    sat18 = 1'b1;
+                    neg = (op_term == 3'd1);
+                    if (op_term == 3'd0) begin
+                        read_a = AD_TR + {4'd0, next_col};
+                        read_b = AD_TR + 7'd3 + {4'd0, prev_col};
+                    end else begin
+                        read_a = AD_TR + {4'd0, prev_col};
+                        read_b = AD_TR + 7'd3 + {4'd0, next_col};
+                    end
+                end
+                default: begin
+                    kind = OP_NONE;
+                end
+            endcase
+            decode = {kind, first, last, neg, dest, shift, sat18, read_a, read_b, const_b, exp_b};
+        end
+    endfunction
+
+    // The op of the current counters is held in op_q, decoded a cycle ahead
+    // from the counters that follow. The operand reads, the hazard test and
+    // the issue then start from registers instead of the counter decode.
+    reg [35:0] op_q;
+
+    wire [1:0] op_kind = op_q[35:34];
+    wire       op_first = op_q[33];
+    wire       op_last = op_q[32];
+    wire       op_neg = op_q[31];
+    wire [6:0] op_dest = op_q[30:24];
+    wire [2:0] op_shift = op_q[23:21];
+    wire       op_sat18 = op_q[20];
+    wire [6:0] a_addr = op_q[19:13];
+    wire [6:0] b_addr = op_q[12:6];
+    wire       b_const = op_q[5];
+    wire [4:0] b_exp = op_q[4:0];
+
     // operand read ports
-    reg [6:0]  a_addr;
-    reg [6:0]  b_addr;
-    reg        b_const;
-    reg [4:0]  b_exp;
     reg [31:0] a_data;
     reg [31:0] b_data;
 
@@ -307,220 +554,6 @@ module pte_solve (
         end
     endfunction
 
-    // op of the current phase and counters
-    reg [1:0] op_kind;
-    reg       op_first;
-    reg       op_last;
-    reg       op_neg;
-    reg [6:0] op_dest;
-    reg [2:0] op_shift;
-    reg       op_sat18;
-    reg [2:0] next_col;
-    reg [2:0] prev_col;
-
-    always @(*) begin
-        op_kind = OP_NONE;
-        op_first = (term == 3'd0);
-        op_last = 1'b0;
-        op_neg = 1'b0;
-        op_dest = 7'd0;
-        op_shift = SH_20;
-        op_sat18 = 1'b0;
-        a_addr = 7'd0;
-        b_addr = 7'd0;
-        b_const = 1'b0;
-        b_exp = 5'd20;
-        next_col = (idx_j == 3'd2) ? 3'd0 : idx_j + 3'd1;
-        prev_col = (idx_j == 3'd0) ? 3'd2 : idx_j - 3'd1;
-        case (phase)
-            PH_D: begin
-                op_kind = OP_MAC;
-                op_last = (term == idx_j + 3'd1);
-                op_dest = AD_D;
-                if (term == 3'd0) begin
-                    a_addr = a_index(idx_j, idx_j);
-                    b_const = 1'b1;
-                end else if (term == 3'd1) begin
-                    a_addr = AD_LAM;
-                    b_const = 1'b1;
-                end else begin
-                    a_addr = v_index(idx_j, term - 3'd2);
-                    b_addr = l_index(idx_j, term - 3'd2);
-                    op_neg = 1'b1;
-                end
-            end
-            PH_DIV: begin
-                op_kind = OP_DIV;
-                a_addr = AD_D;
-            end
-            PH_V: begin
-                op_kind = OP_MAC;
-                op_last = (term == idx_j);
-                op_dest = v_index(idx_i, idx_j);
-                if (term == 3'd0) begin
-                    a_addr = a_index(idx_i, idx_j);
-                    b_const = 1'b1;
-                end else begin
-                    a_addr = v_index(idx_i, term - 3'd1);
-                    b_addr = l_index(idx_j, term - 3'd1);
-                    op_neg = 1'b1;
-                end
-            end
-            PH_L: begin
-                op_kind = OP_MAC;
-                op_last = 1'b1;
-                op_dest = l_index(idx_i, idx_j);
-                a_addr = v_index(idx_i, idx_j);
-                b_addr = AD_RC + {4'd0, idx_j};
-            end
-            PH_FWD: begin
-                op_kind = OP_MAC;
-                op_last = (term == idx_i);
-                op_dest = AD_Y + {4'd0, idx_i};
-                if (term == 3'd0) begin
-                    a_addr = AD_B + {4'd0, idx_i};
-                    b_const = 1'b1;
-                end else begin
-                    a_addr = l_index(idx_i, term - 3'd1);
-                    b_addr = AD_Y + {4'd0, term} - 7'd1;
-                    op_neg = 1'b1;
-                end
-            end
-            PH_MUL: begin
-                op_kind = OP_MAC;
-                op_last = 1'b1;
-                op_dest = AD_Y + {4'd0, idx_i};
-                a_addr = AD_Y + {4'd0, idx_i};
-                b_addr = AD_RC + {4'd0, idx_i};
-            end
-            PH_BACK: begin
-                op_kind = OP_MAC;
-                op_last = (term == 3'd5 - idx_i);
-                op_dest = AD_Y + {4'd0, idx_i};
-                if (term == 3'd0) begin
-                    a_addr = AD_Y + {4'd0, idx_i};
-                    b_const = 1'b1;
-                end else begin
-                    a_addr = l_index(3'd6 - term, idx_i);
-                    b_addr = AD_Y + 7'd6 - {4'd0, term};
-                    op_neg = 1'b1;
-                end
-            end
-            PH_STEP: begin
-                op_kind = OP_SHIFT;
-                a_addr = AD_Y + {4'd0, idx_i};
-                op_dest = AD_STEP + {4'd0, idx_i};
-            end
-            PH_RP: begin
-                op_kind = OP_MAC;
-                op_last = (term == 3'd2);
-                op_dest = AD_RP + 7'd3 * {4'd0, idx_i} + {4'd0, idx_j};
-                op_shift = SH_24;
-                op_sat18 = 1'b1;
-                b_exp = 5'd24;
-                if (term == 3'd0) begin
-                    a_addr = AD_KR + 7'd3 * {4'd0, idx_i} + {4'd0, idx_j};
-                    b_const = 1'b1;
-                end else begin
-                    a_addr = AD_STEP + {4'd0, cross_w(idx_i, term[1])};
-                    b_addr = AD_KR + 7'd3 * {5'd0, cross_row(idx_i, term[1])} + {4'd0, idx_j};
-                    op_neg = cross_neg(idx_i, term[1]);
-                end
-            end
-            PH_E: begin
-                op_kind = OP_MAC;
-                op_last = (term == 3'd2);
-                op_dest = AD_E;
-                op_shift = SH_4;
-                a_addr = AD_RP + {4'd0, term};
-                b_addr = AD_RP + 7'd3 + {4'd0, term};
-            end
-            PH_T: begin
-                op_kind = OP_MAC;
-                op_last = (term == 3'd3);
-                op_dest = AD_TT + {4'd0, idx_i};
-                op_shift = SH_24;
-                b_exp = 5'd24;
-                if (term == 3'd0) begin
-                    a_addr = AD_KT + {4'd0, idx_i};
-                    b_const = 1'b1;
-                end else if (term == 3'd1) begin
-                    a_addr = AD_STEP + 7'd3 + {4'd0, idx_i};
-                    b_const = 1'b1;
-                end else begin
-                    a_addr = AD_STEP + {4'd0, cross_w(idx_i, term[0])};
-                    b_addr = AD_KT + {5'd0, cross_row(idx_i, term[0])};
-                    op_neg = cross_neg(idx_i, term[0]);
-                end
-            end
-            PH_A1, PH_B1: begin
-                op_kind = OP_MAC;
-                op_last = (term == 3'd1);
-                op_dest = ((phase == PH_A1) ? AD_A1 : AD_B1) + {4'd0, idx_j};
-                op_shift = SH_17;
-                b_exp = 5'd29;
-                if (term == 3'd0) begin
-                    a_addr = AD_RP + ((phase == PH_A1) ? 7'd0 : 7'd3) + {4'd0, idx_j};
-                    b_const = 1'b1;
-                end else begin
-                    a_addr = AD_E;
-                    b_addr = AD_RP + ((phase == PH_A1) ? 7'd3 : 7'd0) + {4'd0, idx_j};
-                    op_neg = 1'b1;
-                end
-            end
-            PH_NA, PH_NB: begin
-                op_kind = OP_MAC;
-                op_last = (term == 3'd2);
-                op_dest = (phase == PH_NA) ? AD_NA : AD_NB;
-                op_shift = SH_28;
-                a_addr = ((phase == PH_NA) ? AD_A1 : AD_B1) + {4'd0, term};
-                b_addr = ((phase == PH_NA) ? AD_A1 : AD_B1) + {4'd0, term};
-            end
-            PH_KA, PH_KB: begin
-                op_kind = OP_MAC;
-                op_last = (term == 3'd1);
-                op_dest = (phase == PH_KA) ? AD_KA : AD_KB;
-                op_shift = SH_28;
-                b_const = 1'b1;
-                if (term == 3'd0) begin
-                    a_addr = AD_HALF;
-                    b_exp = 5'd28;
-                end else begin
-                    a_addr = (phase == PH_KA) ? AD_NA : AD_NB;
-                    b_exp = 5'd27;
-                    op_neg = 1'b1;
-                end
-            end
-            PH_A2, PH_B2: begin
-                op_kind = OP_MAC;
-                op_last = 1'b1;
-                op_dest = AD_TR + ((phase == PH_A2) ? 7'd0 : 7'd3) + {4'd0, idx_j};
-                op_shift = SH_40;
-                op_sat18 = 1'b1;
-                a_addr = (phase == PH_A2) ? AD_KA : AD_KB;
-                b_addr = ((phase == PH_A2) ? AD_A1 : AD_B1) + {4'd0, idx_j};
-            end
-            PH_C2: begin
-                op_kind = OP_MAC;
-                op_last = (term == 3'd1);
-                op_dest = AD_TR + 7'd6 + {4'd0, idx_j};
-                op_shift = SH_16;
-                op_sat18 = 1'b1;
-                op_neg = (term == 3'd1);
-                if (term == 3'd0) begin
-                    a_addr = AD_TR + {4'd0, next_col};
-                    b_addr = AD_TR + 7'd3 + {4'd0, prev_col};
-                end else begin
-                    a_addr = AD_TR + {4'd0, prev_col};
-                    b_addr = AD_TR + 7'd3 + {4'd0, next_col};
-                end
-            end
-            default: begin
-                op_kind = OP_NONE;
-            end
-        endcase
-    end
-
     // hazards: a read waits for every write still in flight to its address
     wire a_pending = (p1_valid & p1_last & (p1_dest == a_addr))
                    | (p2_valid & p2_last & (p2_dest == a_addr))
@@ -541,7 +574,10 @@ module pte_solve (
 
     // pivot test at the divider start
     wire [21:0] floor_value = {pivot_floor, 6'd0};
-    wire        pivot_low = a_data[31] | (a_data == 32'd0) | (a_data < {10'd0, floor_value});
+    // only the divide tests the pivot, and it always reads D, so the test
+    // takes D straight from the register file rather than through the read port
+    wire [31:0] pivot = rf[AD_D[5:0]];
+    wire        pivot_low = pivot[31] | (pivot == 32'd0) | (pivot < {10'd0, floor_value});
     wire        pivot_bad = (op_kind == OP_DIV) & issue & pivot_low;
 
     // step exponent: c_k - e_k + eb, plus 3 for rotations and -13 for translations
@@ -552,8 +588,30 @@ module pte_solve (
                                     + ((idx_i < 3'd3) ? 10'sd3 : -10'sd13);
     wire signed [9:0] step_amount = -step_exponent;
 
-    // normalization inputs
-    wire [47:0] norm_mag = acc_rd_data[47] ? ~acc_rd_data : acc_rd_data;
+    // Normalization inputs are registered after the accumulator read, and the
+    // exponents and eb are written a cycle later than the read. Every
+    // exponent is still written before the cycle that first reads it.
+    reg [47:0] norm_word;
+    reg [2:0]  norm_index;
+    reg        norm_diag;
+    reg        norm_grad;
+
+    always @(posedge clk) begin
+        norm_word <= acc_rd_data;
+        norm_index <= idx_i;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            norm_diag <= 1'b0;
+            norm_grad <= 1'b0;
+        end else begin
+            norm_diag <= (phase == PH_NDIAG);
+            norm_grad <= (phase == PH_NGRAD);
+        end
+    end
+
+    wire [47:0] norm_mag = norm_word[47] ? ~norm_word : norm_word;
     reg  [5:0]  norm_bits;
     integer bit_index;
     always @(*) begin
@@ -563,9 +621,9 @@ module pte_solve (
                 norm_bits = bit_index[5:0] + 6'd1;
         end
     end
-    wire        diag_positive = ~acc_rd_data[47] & (acc_rd_data != 48'd0);
+    wire        diag_positive = ~norm_word[47] & (norm_word != 48'd0);
     wire [4:0]  diag_exp = diag_positive ? ((norm_bits - 6'd1) >> 1) : 5'd0;
-    wire signed [7:0] grad_excess = {2'b00, norm_bits} - {3'b000, exps[idx_i]};
+    wire signed [7:0] grad_excess = {2'b00, norm_bits} - {3'b000, exps[norm_index]};
     wire [7:0]  norm_sum = (norm_count < 5'd21) ? ({3'd0, exps[idx_i]} + {3'd0, exps[idx_j]})
                                                 : ({3'd0, exps[idx_i]} + {2'd0, eb});
 
@@ -578,21 +636,25 @@ module pte_solve (
         endcase
     end
 
-    // step test on the written step
-    reg step_below;
-    integer step_index;
+    // Step test on the written step. x < L is taken from the sign of x - L
+    // and x > -L from x + L > 0, both on 34 bits, so that no negation of
+    // the limit stands before the compare.
+    reg        step_below;
+    reg [15:0] step_bound;
+    reg [33:0] step_word;
+    reg [33:0] step_under;
+    reg [33:0] step_over;
+    integer    step_index;
+
     always @(*) begin
         step_below = 1'b1;
         for (step_index = 0; step_index < 6; step_index = step_index + 1) begin
-            if (step_index < 3) begin
-                if (!(($signed(rf[27 + step_index]) < $signed({16'd0, step_limit[15:0]}))
-                      && ($signed(rf[27 + step_index]) > -$signed({16'd0, step_limit[15:0]}))))
-                    step_below = 1'b0;
-            end else begin
-                if (!(($signed(rf[27 + step_index]) < $signed({16'd0, step_limit[31:16]}))
-                      && ($signed(rf[27 + step_index]) > -$signed({16'd0, step_limit[31:16]}))))
-                    step_below = 1'b0;
-            end
+            step_bound = (step_index < 3) ? step_limit[15:0] : step_limit[31:16];
+            step_word = {{2{rf[27 + step_index][31]}}, rf[27 + step_index]};
+            step_under = step_word - {18'd0, step_bound};
+            step_over = step_word + {18'd0, step_bound};
+            if (!step_under[33] || step_over[33] || step_over == 34'd0)
+                step_below = 1'b0;
         end
     end
 
@@ -600,12 +662,203 @@ module pte_solve (
     reg solving;
     wire drained = ~p1_valid & ~p2_valid & ~p3_valid & ~p4_valid & ~s1_valid & ~s2_valid & ~div_busy;
 
+    // phases that issue no op and step on their own
+    wire quiet = (phase == PH_IDLE) | (phase == PH_NDIAG) | (phase == PH_NGRAD)
+               | (phase == PH_NSCALE) | (phase == PH_FLUSH) | (phase == PH_FAIL);
+
+    reg [4:0] quiet_phase;
+    reg [2:0] quiet_i;
+    reg [2:0] quiet_j;
+    reg [2:0] quiet_term;
+
+    always @(*) begin
+        quiet_phase = phase;
+        quiet_i = idx_i;
+        quiet_j = idx_j;
+        quiet_term = term;
+        case (phase)
+            PH_IDLE: begin
+                quiet_i = 3'd0;
+                quiet_j = 3'd0;
+                quiet_term = 3'd0;
+                if (start) begin
+                    case (cmd)
+                        CMD_NORMALIZE: quiet_phase = PH_NDIAG;
+                        CMD_SOLVE: quiet_phase = PH_D;
+                        CMD_UPDATE: quiet_phase = PH_RP;
+                        default: quiet_phase = PH_IDLE;
+                    endcase
+                end
+            end
+            PH_NDIAG: begin
+                quiet_i = idx_i + 3'd1;
+                if (idx_i == 3'd5) begin
+                    quiet_i = 3'd0;
+                    quiet_phase = PH_NGRAD;
+                end
+            end
+            PH_NGRAD: begin
+                quiet_i = idx_i + 3'd1;
+                if (idx_i == 3'd5) begin
+                    quiet_i = 3'd0;
+                    quiet_j = 3'd0;
+                    quiet_phase = PH_NSCALE;
+                end
+            end
+            PH_NSCALE: begin
+                if (norm_count < 5'd20) begin
+                    if (idx_j == 3'd5) begin
+                        quiet_i = idx_i + 3'd1;
+                        quiet_j = idx_i + 3'd1;
+                    end else begin
+                        quiet_j = idx_j + 3'd1;
+                    end
+                end else if (norm_count == 5'd20) begin
+                    quiet_i = 3'd0;
+                end else if (norm_count == 5'd26) begin
+                    quiet_phase = PH_FLUSH;
+                end else begin
+                    quiet_i = idx_i + 3'd1;
+                end
+            end
+            PH_FLUSH, PH_FAIL: begin
+                if (drained)
+                    quiet_phase = PH_IDLE;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // counters once the held op has issued
+    reg [4:0] issued_phase;
+    reg [2:0] issued_i;
+    reg [2:0] issued_j;
+    reg [2:0] issued_term;
+
+    always @(*) begin
+        issued_phase = phase;
+        issued_i = idx_i;
+        issued_j = idx_j;
+        issued_term = 3'd0;
+        if (!op_last && op_kind == OP_MAC) begin
+            issued_term = term + 3'd1;
+        end else begin
+            case (phase)
+                PH_D: issued_phase = PH_DIV;
+                PH_DIV: begin
+                    issued_i = idx_j + 3'd1;
+                    if (idx_j == 3'd5) begin
+                        issued_i = 3'd0;
+                        issued_phase = PH_FWD;
+                    end else begin
+                        issued_phase = PH_V;
+                    end
+                end
+                PH_V: begin
+                    issued_i = idx_i + 3'd1;
+                    if (idx_i == 3'd5) begin
+                        issued_i = idx_j + 3'd1;
+                        issued_phase = PH_L;
+                    end
+                end
+                PH_L: begin
+                    issued_i = idx_i + 3'd1;
+                    if (idx_i == 3'd5) begin
+                        issued_j = idx_j + 3'd1;
+                        issued_phase = PH_D;
+                    end
+                end
+                PH_FWD: begin
+                    issued_i = idx_i + 3'd1;
+                    if (idx_i == 3'd5) begin
+                        issued_i = 3'd0;
+                        issued_phase = PH_MUL;
+                    end
+                end
+                PH_MUL: begin
+                    issued_i = idx_i + 3'd1;
+                    if (idx_i == 3'd5) begin
+                        issued_i = 3'd4;
+                        issued_phase = PH_BACK;
+                    end
+                end
+                PH_BACK: begin
+                    issued_i = idx_i - 3'd1;
+                    if (idx_i == 3'd0) begin
+                        issued_i = 3'd0;
+                        issued_phase = PH_STEP;
+                    end
+                end
+                PH_STEP: begin
+                    issued_i = idx_i + 3'd1;
+                    if (idx_i == 3'd5)
+                        issued_phase = PH_FLUSH;
+                end
+                PH_RP: begin
+                    issued_j = idx_j + 3'd1;
+                    if (idx_j == 3'd2) begin
+                        issued_j = 3'd0;
+                        issued_i = idx_i + 3'd1;
+                        if (idx_i == 3'd2) begin
+                            issued_i = 3'd0;
+                            issued_phase = PH_E;
+                        end
+                    end
+                end
+                PH_E: issued_phase = PH_T;
+                PH_T: begin
+                    issued_i = idx_i + 3'd1;
+                    if (idx_i == 3'd2) begin
+                        issued_i = 3'd0;
+                        issued_phase = PH_A1;
+                    end
+                end
+                PH_A1, PH_B1, PH_A2, PH_B2: begin
+                    issued_j = idx_j + 3'd1;
+                    if (idx_j == 3'd2) begin
+                        issued_j = 3'd0;
+                        issued_phase = phase + 5'd1;
+                    end
+                end
+                PH_NA, PH_NB, PH_KA, PH_KB: issued_phase = phase + 5'd1;
+                PH_C2: begin
+                    issued_j = idx_j + 3'd1;
+                    if (idx_j == 3'd2)
+                        issued_phase = PH_FLUSH;
+                end
+                default: issued_phase = PH_IDLE;
+            endcase
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= PH_IDLE;
             idx_i <= 3'd0;
             idx_j <= 3'd0;
             term <= 3'd0;
+            op_q <= decode(PH_IDLE, 3'd0, 3'd0, 3'd0);
+        end else if (quiet) begin
+            phase <= quiet_phase;
+            idx_i <= quiet_i;
+            idx_j <= quiet_j;
+            term <= quiet_term;
+            op_q <= decode(quiet_phase, quiet_i, quiet_j, quiet_term);
+        end else if (pivot_bad) begin
+            phase <= PH_FAIL;
+            op_q <= decode(PH_FAIL, idx_i, idx_j, term);
+        end else if (issue) begin
+            phase <= issued_phase;
+            idx_i <= issued_i;
+            idx_j <= issued_j;
+            term <= issued_term;
+            op_q <= decode(issued_phase, issued_i, issued_j, issued_term);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             norm_count <= 5'd0;
             done <= 1'b0;
             pivot_fail <= 1'b0;
@@ -615,63 +868,19 @@ module pte_solve (
             done <= 1'b0;
             case (phase)
                 PH_IDLE: begin
-                    idx_i <= 3'd0;
-                    idx_j <= 3'd0;
-                    term <= 3'd0;
                     norm_count <= 5'd0;
                     if (start) begin
                         case (cmd)
-                            CMD_NORMALIZE: begin
-                                phase <= PH_NDIAG;
-                                solving <= 1'b0;
-                            end
-                            CMD_SOLVE: begin
-                                phase <= PH_D;
-                                solving <= 1'b1;
-                            end
-                            CMD_UPDATE: begin
-                                phase <= PH_RP;
-                                solving <= 1'b0;
-                            end
+                            CMD_NORMALIZE: solving <= 1'b0;
+                            CMD_SOLVE: solving <= 1'b1;
+                            CMD_UPDATE: solving <= 1'b0;
                             default: done <= 1'b1;
                         endcase
                     end
                 end
-                PH_NDIAG: begin
-                    idx_i <= idx_i + 3'd1;
-                    if (idx_i == 3'd5) begin
-                        idx_i <= 3'd0;
-                        phase <= PH_NGRAD;
-                    end
-                end
-                PH_NGRAD: begin
-                    idx_i <= idx_i + 3'd1;
-                    if (idx_i == 3'd5) begin
-                        idx_i <= 3'd0;
-                        idx_j <= 3'd0;
-                        phase <= PH_NSCALE;
-                    end
-                end
-                PH_NSCALE: begin
-                    norm_count <= norm_count + 5'd1;
-                    if (norm_count < 5'd20) begin
-                        if (idx_j == 3'd5) begin
-                            idx_i <= idx_i + 3'd1;
-                            idx_j <= idx_i + 3'd1;
-                        end else begin
-                            idx_j <= idx_j + 3'd1;
-                        end
-                    end else if (norm_count == 5'd20) begin
-                        idx_i <= 3'd0;
-                    end else if (norm_count == 5'd26) begin
-                        phase <= PH_FLUSH;
-                    end else begin
-                        idx_i <= idx_i + 3'd1;
-                    end
-                end
+                PH_NSCALE: norm_count <= norm_count + 5'd1;
                 PH_FLUSH, PH_FAIL: begin
                     if (drained) begin
-                        phase <= PH_IDLE;
                         done <= 1'b1;
                         if (solving) begin
                             pivot_fail <= (phase == PH_FAIL);
@@ -680,112 +889,10 @@ module pte_solve (
                     end
                 end
                 default: begin
-                    if (pivot_bad) begin
-                        phase <= PH_FAIL;
-                    end else if (issue) begin
-                        if (!op_last && op_kind == OP_MAC) begin
-                            term <= term + 3'd1;
-                        end else begin
-                            term <= 3'd0;
-                            advance;
-                        end
-                    end
                 end
             endcase
         end
     end
-
-    // item and phase order of the solve and the update
-    task advance;
-        begin
-            case (phase)
-                PH_D: phase <= PH_DIV;
-                PH_DIV: begin
-                    idx_i <= idx_j + 3'd1;
-                    if (idx_j == 3'd5) begin
-                        idx_i <= 3'd0;
-                        phase <= PH_FWD;
-                    end else begin
-                        phase <= PH_V;
-                    end
-                end
-                PH_V: begin
-                    idx_i <= idx_i + 3'd1;
-                    if (idx_i == 3'd5) begin
-                        idx_i <= idx_j + 3'd1;
-                        phase <= PH_L;
-                    end
-                end
-                PH_L: begin
-                    idx_i <= idx_i + 3'd1;
-                    if (idx_i == 3'd5) begin
-                        idx_j <= idx_j + 3'd1;
-                        phase <= PH_D;
-                    end
-                end
-                PH_FWD: begin
-                    idx_i <= idx_i + 3'd1;
-                    if (idx_i == 3'd5) begin
-                        idx_i <= 3'd0;
-                        phase <= PH_MUL;
-                    end
-                end
-                PH_MUL: begin
-                    idx_i <= idx_i + 3'd1;
-                    if (idx_i == 3'd5) begin
-                        idx_i <= 3'd4;
-                        phase <= PH_BACK;
-                    end
-                end
-                PH_BACK: begin
-                    idx_i <= idx_i - 3'd1;
-                    if (idx_i == 3'd0) begin
-                        idx_i <= 3'd0;
-                        phase <= PH_STEP;
-                    end
-                end
-                PH_STEP: begin
-                    idx_i <= idx_i + 3'd1;
-                    if (idx_i == 3'd5)
-                        phase <= PH_FLUSH;
-                end
-                PH_RP: begin
-                    idx_j <= idx_j + 3'd1;
-                    if (idx_j == 3'd2) begin
-                        idx_j <= 3'd0;
-                        idx_i <= idx_i + 3'd1;
-                        if (idx_i == 3'd2) begin
-                            idx_i <= 3'd0;
-                            phase <= PH_E;
-                        end
-                    end
-                end
-                PH_E: phase <= PH_T;
-                PH_T: begin
-                    idx_i <= idx_i + 3'd1;
-                    if (idx_i == 3'd2) begin
-                        idx_i <= 3'd0;
-                        phase <= PH_A1;
-                    end
-                end
-                PH_A1, PH_B1, PH_A2, PH_B2: begin
-                    idx_j <= idx_j + 3'd1;
-                    if (idx_j == 3'd2) begin
-                        idx_j <= 3'd0;
-                        phase <= phase + 5'd1;
-                    end
-                end
-                PH_NA, PH_NB, PH_KA, PH_KB: phase <= phase + 5'd1;
-                PH_C2: begin
-                    idx_j <= idx_j + 3'd1;
-                    if (idx_j == 3'd2)
-                        phase <= PH_FLUSH;
-                end
-                default: phase <= PH_IDLE;
-            endcase
-        end
-    endtask
-
     // multiply: four 32 x 8 partial products, then their sum
     wire signed [32:0] mul_a = {p1_a[31], p1_a};
     wire signed [8:0]  byte0 = {1'b0, p1_b[7:0]};
@@ -951,9 +1058,9 @@ module pte_solve (
         // normalization exponents
         if (phase == PH_IDLE && start && cmd == CMD_NORMALIZE)
             eb <= 6'd0;
-        if (phase == PH_NDIAG)
-            exps[idx_i] <= diag_exp;
-        if (phase == PH_NGRAD && grad_excess > $signed({2'b00, eb}))
+        if (norm_diag)
+            exps[norm_index] <= diag_exp;
+        if (norm_grad && grad_excess > $signed({2'b00, eb}))
             eb <= grad_excess[5:0];
 
         // register file writes

@@ -352,7 +352,7 @@ and needs one 48-bit adder. At the default of seven columns:
      - J5r
      - rr
 
-Each column is a pipeline of four stages:
+Each column is a pipeline of five stages:
 
 .. list-table::
    :header-rows: 1
@@ -360,34 +360,38 @@ Each column is a pipeline of four stages:
 
    * - Stage
      - Work
+   * - Operand
+     - Operand select from the row register
    * - Partial
-     - Operand select from the row register and three 18 by 6 partial
-       products
+     - Three 18 by 6 partial products
    * - Product
-     - Sum of the partial products, 36 bits
+     - Sum of the partial products, 36 bits. The low half of the
+       accumulator is read
    * - Low
      - Low 24 bits of the accumulator plus the product, carry out
-       registered
+       registered. The high half is read
    * - High
      - High 24 bits plus the sign-extended upper product and the carry
 
-The 48-bit add is split at 24 bits with a registered carry. The same
-accumulator is written again only ``I`` cycles later, which is at least
-two, so neither half reads a value that is still being updated. An
-accumulator is valid once its high half has been written.
+The 48-bit add is split at 24 bits with a registered carry. Each half is
+read into a register in the stage before its add, so that the phase select
+and the adder are in different stages. The same accumulator is written
+again only ``I`` cycles later, which is at least two, so the early read
+never takes a value that is still being updated. An accumulator is valid
+once its high half has been written.
 
 Handshake and latency
 ~~~~~~~~~~~~~~~~~~~~~
 
 For a row with ``jac_valid`` in cycle ``k``, the counters change at the end
 of cycle ``k``, phase ``j`` runs in cycle ``k + 1 + j``, its low half is
-written at the end of cycle ``k + 3 + j`` and its high half at the end of
-cycle ``k + 4 + j``. ``busy`` is high from cycle ``k + 1`` and, after the
-last row of a pass, low from cycle ``k + I + 4`` (cycle ``k + 8`` at seven
+written at the end of cycle ``k + 4 + j`` and its high half at the end of
+cycle ``k + 5 + j``. ``busy`` is high from cycle ``k + 1`` and, after the
+last row of a pass, low from cycle ``k + I + 5`` (cycle ``k + 12`` at four
 columns). ``rows`` and ``busy`` change in the same cycle, so a pass is
 complete when ``rows`` equals the number of samples issued and ``busy`` is
 low, and ``rd_data`` is then valid for every ``rd_sel``. From the last
-``gat_valid`` of a pass to ``busy`` low takes ``I + 13`` cycles.
+``gat_valid`` of a pass to ``busy`` low takes ``I + 14`` cycles.
 
 ``clear`` zeroes every accumulator and counter at the end of its cycle and
 discards the products still in flight, so ``busy`` is low in the next

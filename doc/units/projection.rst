@@ -63,9 +63,11 @@ in Q24.8, each coordinate of ``p = R m + t`` is formed as
 ``P_i = floor(sum_j R_ij lo_j / 256) + t_i + sum_j R_ij hi_j``
 
 in Q25.8 (33 bits). This is the exact sum floored to 2**-8 model units. The
-low-byte products are summed in the first cycle and the high-byte products,
-the floored low sum and ``t`` in the second, in one tree for each row. The
-sum cannot overflow, because ``|R m| < 3 * 2 * 2**15`` and ``|t| < 2**23``.
+nine products ``R_ij lo_j`` are registered in the first cycle and the nine
+``R_ij hi_j`` in the second. The low products are summed in the second
+cycle, and the high products, the floored low sum and ``t`` in the third, in
+one tree for each row. The sum cannot overflow, because
+``|R m| < 3 * 2 * 2**15`` and ``|t| < 2**23``.
 
 Near plane
 ~~~~~~~~~~
@@ -178,30 +180,35 @@ the minimum sample interval allows.
    * - 2
      - Both macros sample their pins and drive data after the falling edge
    * - 3
-     - Words registered at the start of the cycle. ``R`` times the low bytes
+     - Words registered at the start of the cycle. Products of ``R`` and the
+       low bytes registered
    * - 4
-     - ``R`` times the high bytes, plus the low sum and ``t``: ``X``, ``Y``, ``Z``
+     - Products of ``R`` and the high bytes registered. Low sum
    * - 5
+     - High sum, plus the low sum and ``t``: ``X``, ``Y``, ``Z``
+   * - 6
      - Near-plane test, exponent, mantissa, ``Xs``, ``Ys`` and the shift of ``izs``
-   * - 6 to 11
+   * - 7 to 12
      - Reciprocal, three stages of two cycles
-   * - 12
-     - ``Xs * r`` as two partial products
    * - 13
-     - ``xn``, ``Ys * r``, ``izs``
+     - ``Xs * r`` as two partial products
    * - 14
-     - ``yn``, ``F * xn`` as two partial products, ``R00 nx`` and ``R10 nx``
+     - ``xn``, ``Ys * r``, ``izs``, products ``R00 nx`` and ``R10 nx``
    * - 15
-     - ``u``, ``F * yn``, rotated normal. ``u``, ``xn``, ``izs``, ``nx``,
-       ``ny`` and ``proj_drop`` registered
+     - ``yn``, ``F * xn`` as two partial products, products ``R01 ny`` and
+       ``R11 ny``, first sums of the normal
    * - 16
-     - ``v``. ``v`` and ``yn`` registered
+     - ``u``, ``F * yn``, sums of the normal. ``u``, ``xn``, ``izs`` and
+       ``proj_drop`` registered
    * - 17
+     - ``v``, rotated normal clamped. ``v``, ``yn``, ``nx`` and ``ny``
+       registered
+   * - 18
      - ``proj_valid``
 
-The fields are valid in the cycle of ``proj_valid``. ``u``, ``xn``, ``izs``,
-the normal and ``proj_drop`` are already valid in the cycle before it, ``v``
-and ``yn`` also in the cycle after it.
+The fields are valid in the cycle of ``proj_valid``. ``u``, ``xn``, ``izs``
+and ``proj_drop`` are already valid in the cycle before it, ``v``, ``yn``
+and the normal also in the cycle after it.
 
 .. list-table:: Multipliers
    :header-rows: 1
@@ -209,7 +216,7 @@ and ``yn`` also in the cycle after it.
    * - Use
      - Arrays
      - Size
-   * - Camera point, three product trees
+   * - Camera point
      - 9
      - 18 x 9
    * - ``Xs * r``, split at bit 9 of ``r``
@@ -222,9 +229,10 @@ and ``yn`` also in the cycle after it.
      - 2
      - 18 x 8
 
-Every product wider than 8 by 8 spans two stages: the camera point takes the
-low and high bytes in two cycles, and the quotient and coordinate products
-are registered as partial products and summed in the next cycle.
+Every product wider than 8 by 8 spans two stages. The camera point and
+rotated normal products are registered before their sums, and the quotient
+and coordinate products are registered as partial products and summed in
+the next cycle.
 
 Gather
 ------
@@ -259,9 +267,10 @@ word is the same, so the schedule does not depend on the column.
        are captured
    * - 6
      - Lanes hold the slot 1 words. ``D(u+1, v)``, and the centre column
-       from byte 0 when column ``u - 1`` was byte 3. ``gx`` and ``gy``
-       formed and registered
+       from byte 0 when column ``u - 1`` was byte 3, are captured
    * - 7
+     - ``gx`` and ``gy`` formed and registered
+   * - 8
      - ``gat_valid``
 
 ``gat_gx = D(u+1, v) - D(u-1, v)`` and ``gat_gy = D(u, v+1) - D(u, v-1)``
@@ -281,17 +290,17 @@ Latency and clock enable
      - Cycles
    * - ``sample_valid``
      - ``proj_valid``
-     - 17
+     - 18
    * - ``proj_valid``
      - ``gat_valid``
-     - 7
+     - 8
    * - ``sample_valid``
      - ``model_csb`` low
      - 1
 
 ``en_proj`` must rise at least one cycle before the first ``sample_valid`` of
 a pass and stay high until ``gat_valid`` of the last sample has fallen, which
-is 24 rising edges after the edge that samples the last ``sample_valid``. A
+is 26 rising edges after the edge that samples the last ``sample_valid``. A
 clock stopped earlier leaves ``proj_valid`` or ``gat_valid`` high, and the
 next unit would take the sample again.
 

@@ -290,6 +290,15 @@ a reciprocal while the divider runs. The divider takes 16 cycles and runs
 beside the column ops. The scaling and the step conversion use an 80-bit
 rounding shifter of two stages.
 
+The op of the current phase and counters is decoded a cycle ahead, from the
+counters that follow the issue, into an op register, so the operand read,
+the scoreboard and the issue start from registers. The pivot test reads
+``D`` straight from the register file, since only the divide tests a pivot
+and it always reads ``D``. In the normalization the accumulator word is
+registered before its exponent is found, so ``e_k`` and ``eb`` are written
+a cycle after each read. The last of them is written before the scaling
+first reads it, and no command takes longer.
+
 .. list-table:: Commands (cycles from start to done, longest seen)
    :header-rows: 1
 

@@ -6,7 +6,7 @@ module jacobian_tb;
 
     localparam INTERVAL = (28 + COLUMNS - 1) / COLUMNS;
     localparam JACOBIAN_LATENCY = 9;
-    localparam DRAIN_LATENCY = INTERVAL + 4;
+    localparam DRAIN_LATENCY = INTERVAL + 5;
     localparam MAX_PASSES = 64;
     localparam MAX_SAMPLES = 16384;
 

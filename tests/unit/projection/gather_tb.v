@@ -2,7 +2,7 @@
 
 module gather_tb;
 
-    localparam LATENCY = 7;
+    localparam LATENCY = 8;
     localparam MAP_WORDS = 4096;
 
     reg clk = 1'b0;

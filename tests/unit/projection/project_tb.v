@@ -2,7 +2,7 @@
 
 module project_tb;
 
-    localparam LATENCY = 17;
+    localparam LATENCY = 18;
     localparam MAX_WORDS = 16384;
 
     reg clk = 1'b0;
