@@ -25,3 +25,15 @@ check-four-state-test:
 	python3 tests/four_state/break_reset.py rtl/pte_pose_out.v valid_q $(CHECKS)/four_state_bad/rtl
 	if python3 tests/four_state/four_state.py --work $(CHECKS)/four_state_bad --replace rtl/pte_pose_out.v=$(CHECKS)/four_state_bad/rtl/pte_pose_out.v > $(CHECKS)/four_state_bad.txt; then echo "the four-state check passed a bad reset"; exit 1; fi
 	grep -q "^pose_valid *FAIL" $(CHECKS)/four_state_bad.txt
+
+# equivalence of the placed netlist with the RTL, and a wrong netlist that must fail
+.PHONY: equiv equiv-test
+
+equiv: $(RESULTS)/3_place.odb
+	SRAM_LIB=$(SRAM_LIB) THREADS=4 tools/equiv.sh $(RESULTS)/3_place.odb $(BUILD)/synth/stages $(BUILD)/equiv
+
+equiv-test: equiv
+	python3 tests/cases/make_wrong_netlist.py $(BUILD)/equiv/layout.v $(BUILD)/equiv_wrong.v > $(BUILD)/equiv_wrong.txt
+	if SRAM_LIB=$(SRAM_LIB) THREADS=4 tools/equiv.sh $(BUILD)/equiv_wrong.v $(BUILD)/synth/stages $(BUILD)/equiv_wrong >> $(BUILD)/equiv_wrong.txt; then \
+		echo "the equivalence check passed a wrong netlist"; exit 1; fi
+	grep -Eq "EQUIVALENCE FAIL: (no proof|the netlist differs)" $(BUILD)/equiv_wrong.txt

@@ -313,6 +313,7 @@ Units
    physical
    verification
    test_checks
+   equivalence
    design_review
    units/host
    units/transform

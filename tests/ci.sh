@@ -44,6 +44,7 @@ step layout make flow-ci
 step floorplan-check-fails-on-bad-input make check-floorplan-test
 step early signoff_step build/signoff/ci_early --early build/flow/placed.def
 step equivalence make equiv
+step equivalence-fails-on-wrong-netlist make equiv-test
 step scan-shift make check-scan
 step scan-check-fails-on-bad-input make check-scan-test
 step four-state make check-four-state
