@@ -47,7 +47,8 @@
       "+test=review_loss",
       "+test=review_steps",
       "+test=review_depth",
-      "+test=poses"
+      "+test=poses",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

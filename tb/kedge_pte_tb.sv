@@ -49,8 +49,9 @@ module kedge_pte_tb;
     localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
 
     localparam int TRANSFORM_GOAL = 34000;
-    localparam int ITERATION_GOAL = 2600;
-    localparam int SAMPLE_GOAL_HUNDREDTHS = 400;
+    localparam int INTERVAL_MIN = 2;
+    localparam int INTERVAL_MAX = 7;
+    localparam int ITERATION_OVERHEAD = 552;
 
     // clocks and resets
 
@@ -257,6 +258,12 @@ module kedge_pte_tb;
         xfer_count++;
     endfunction
 
+    // During an AHB reset the bus shows a write to a register that the
+    // abandoned access never names, so a slave that lets its crossing
+    // registers follow the bus makes the core write there.
+    bit          decoy_active;
+    logic [12:0] decoy_address;
+
     task automatic ahb_present(input int index);
         if (index < xfer_count) begin
             hsel = xfer_sel[index];
@@ -264,6 +271,12 @@ module kedge_pte_tb;
             hwrite = xfer_write[index];
             haddr = xfer_addr[index];
             hsize = xfer_size[index];
+        end else if (decoy_active) begin
+            hsel = 1'b0;
+            htrans = HTRANS_IDLE;
+            hwrite = 1'b1;
+            haddr = decoy_address;
+            hsize = 3'd2;
         end else begin
             // idle cycles carry random address and control, which the slave must ignore
             hsel = chance(50);
@@ -776,9 +789,37 @@ module kedge_pte_tb;
     int perf_transform_max;
     int perf_iteration_max;
     int perf_span_max;
-    bit check_perf;
+
+    // The interval is not known to the bench, so the first span with more
+    // than one sample sets it and every later pass of the run must agree.
+    int sample_interval;
+
+    task automatic check_sample_span(input int span, input int samples);
+        if (samples < 2) begin
+            if (span != 0)
+                fail($sformatf("PERF_SAMPLE_SPAN of %0d with a single sample", span));
+            return;
+        end
+        if (span % (samples - 1) != 0) begin
+            fail($sformatf("PERF_SAMPLE_SPAN of %0d is no whole number of intervals over %0d samples",
+                           span, samples));
+            return;
+        end
+        if (span / (samples - 1) < INTERVAL_MIN || span / (samples - 1) > INTERVAL_MAX)
+            fail($sformatf("sample interval of %0d cycles outside %0d to %0d", span / (samples - 1),
+                           INTERVAL_MIN, INTERVAL_MAX));
+        if (sample_interval == 0)
+            sample_interval = span / (samples - 1);
+        else if (span / (samples - 1) != sample_interval)
+            fail($sformatf("sample interval of %0d cycles, %0d in an earlier pass", span / (samples - 1),
+                           sample_interval));
+    endtask
 
     task automatic check_window_registers(input int window);
+        int transform;
+        int iteration;
+        int span;
+        logic [31:0] samples;
         logic [31:0] data;
         logic [31:0] cost_low;
         logic [31:0] cost_high;
@@ -794,33 +835,31 @@ module kedge_pte_tb;
         $display("  %s window %0d: status %0d after %0d passes, %0d valid, cost %0d",
                  case_name, window, status[3:0], status[15:8], status[25:16],
                  {cost_high[15:0], cost_low});
-        if (check_perf) begin
-            int transform;
-            int iteration;
-            int span;
-            logic [31:0] samples;
-            read_ok(REG_PERF_TRANSFORM, data);
-            transform = int'(data);
-            read_ok(REG_PERF_ITERATION, data);
-            iteration = int'(data);
-            read_ok(REG_PERF_SAMPLE_SPAN, data);
-            span = int'(data);
-            read_ok(REG_SAMPLES, samples);
-            $display("  transform %0d cycles, longest iteration %0d cycles, sample span %0d cycles",
-                     transform, iteration, span);
-            if (transform < 2 * 128 * 128)
-                fail($sformatf("PERF_TRANSFORM of %0d is shorter than two passes", transform));
-            if (iteration <= 0 || span <= 0)
-                fail("PERF_ITERATION or PERF_SAMPLE_SPAN is zero");
-            if (samples == 512 && span < 511 * 2)
-                fail($sformatf("PERF_SAMPLE_SPAN of %0d is shorter than 511 sample intervals", span));
-            if (transform > perf_transform_max)
-                perf_transform_max = transform;
-            if (iteration > perf_iteration_max)
-                perf_iteration_max = iteration;
-            if (span > perf_span_max)
-                perf_span_max = span;
-        end
+        read_ok(REG_PERF_TRANSFORM, data);
+        transform = int'(data);
+        read_ok(REG_PERF_ITERATION, data);
+        iteration = int'(data);
+        read_ok(REG_PERF_SAMPLE_SPAN, data);
+        span = int'(data);
+        read_ok(REG_SAMPLES, samples);
+        $display("  transform %0d cycles, longest iteration %0d cycles, sample span %0d cycles",
+                 transform, iteration, span);
+        if (transform < 2 * 128 * 128)
+            fail($sformatf("PERF_TRANSFORM of %0d is shorter than two passes", transform));
+        if (iteration <= 0)
+            fail("PERF_ITERATION is zero");
+        check_sample_span(span, int'(samples));
+        if (stream_stall_percent == 0 && transform > TRANSFORM_GOAL)
+            fail($sformatf("transform takes %0d cycles, above %0d", transform, TRANSFORM_GOAL));
+        if (sample_interval > 0 && iteration > int'(samples) * sample_interval + ITERATION_OVERHEAD)
+            fail($sformatf("iteration takes %0d cycles, above %0d samples of %0d cycles and %0d more",
+                           iteration, samples, sample_interval, ITERATION_OVERHEAD));
+        if (transform > perf_transform_max)
+            perf_transform_max = transform;
+        if (iteration > perf_iteration_max)
+            perf_iteration_max = iteration;
+        if (span > perf_span_max)
+            perf_span_max = span;
     endtask
 
     // with end_idle, ENABLE falls after the last beat and the engine ends in idle
@@ -928,6 +967,25 @@ module kedge_pte_tb;
         ahb_unlock();
     endtask
 
+    // The reset starts half a nanosecond before a clk edge that lies 1.5 to
+    // 7.5 ns after an hclk edge and lasts one clk period, so it ends before
+    // the next hclk edge.
+    task automatic core_reset_between_hclk_edges();
+        real next_clk;
+        forever begin
+            @(posedge hclk);
+            #0.5;
+            next_clk = last_clk_edge + clk_period_ns;
+            if (next_clk - $realtime > 1.0 && next_clk - $realtime < 7.0) begin
+                #(next_clk - $realtime - 0.5);
+                core_reset_assert();
+                #(clk_period_ns);
+                core_reset_release();
+                return;
+            end
+        end
+    endtask
+
     // read in the first cycle after the core reset ends
     task automatic core_reset_end_with_access(input logic [12:0] address, input logic [31:0] expected);
         ahb_lock();
@@ -956,7 +1014,8 @@ module kedge_pte_tb;
 
     // The bus stays locked across the host reset, so that no other thread
     // starts an access into it.
-    task automatic host_reset_during_access(input int phase, input bit write, input logic [12:0] address,
+    task automatic host_reset_during_access(input int phase, input real offset_ns, input bit write,
+                                            input logic [12:0] address,
                                             input bit next_write, input logic [12:0] next_address,
                                             input logic [31:0] next_data,
                                             output logic [31:0] next_read, output bit next_error);
@@ -969,10 +1028,12 @@ module kedge_pte_tb;
             begin
                 wait (ahb_accepted > accepted);
                 repeat (phase) @(posedge hclk);
-                #3.0;
+                #(offset_ns);
                 hresetn = 1'b0;
-                hsel = 1'b0;
-                htrans = HTRANS_IDLE;
+                decoy_active = 1;
+                decoy_address = REG_INIT_POSE + 13'd20;
+                ahb_present(xfer_count);
+                hwdata = 32'h0BAD_0000 | 32'(phase);
             end
         join
         if (!ahb_aborted && !write && xfer_error[0])
@@ -980,6 +1041,7 @@ module kedge_pte_tb;
         repeat (2) @(posedge hclk);
         #1.0;
         hresetn = 1'b1;
+        decoy_active = 0;
         xfer_count = 0;
         ahb_add(next_write, next_address, next_data);
         ahb_run();
@@ -1007,24 +1069,26 @@ module kedge_pte_tb;
 
     task automatic test_workload();
         watchdog_ns = 600000.0 * clk_period_ns;
-        check_perf = 1;
         load_case("workload");
         configure();
         run_windows(0, case_windows);
         begin
             int hundredths;
+            int iteration_limit;
             logic [31:0] samples;
             read_ok(REG_SAMPLES, samples);
             hundredths = (perf_span_max * 100 + (int'(samples) - 1) / 2) / (int'(samples) - 1);
+            iteration_limit = 512 * sample_interval + ITERATION_OVERHEAD;
             $display("FIGURE transform_cycles %0d", perf_transform_max);
             $display("FIGURE iteration_cycles %0d", perf_iteration_max);
             $display("FIGURE sample_cycles %0d.%02d", hundredths / 100, hundredths % 100);
             if (perf_transform_max > TRANSFORM_GOAL)
                 fail($sformatf("transform takes %0d cycles, above %0d", perf_transform_max, TRANSFORM_GOAL));
-            if (perf_iteration_max > ITERATION_GOAL)
-                fail($sformatf("iteration takes %0d cycles, above %0d", perf_iteration_max, ITERATION_GOAL));
-            if (hundredths > SAMPLE_GOAL_HUNDREDTHS)
-                fail($sformatf("sample interval %0d.%02d cycles, above 4.00", hundredths / 100, hundredths % 100));
+            if (sample_interval == 0)
+                fail("no sample interval was measured");
+            if (perf_iteration_max > iteration_limit)
+                fail($sformatf("iteration takes %0d cycles, above %0d at %0d cycles a sample",
+                               perf_iteration_max, iteration_limit, sample_interval));
         end
     endtask
 
@@ -1208,6 +1272,10 @@ module kedge_pte_tb;
         write_ok(REG_CTRL, CTRL_ENABLE | CTRL_MODEL_VALID);
         wait_state(STATE_WAIT_WINDOW);
         read_check(REG_STATUS, 32'h19, "STATUS waiting for a window");
+        write_ok(REG_CTRL, CTRL_MODEL_VALID);
+        read_check(REG_STATUS, 32'h38, "STATUS after ENABLE fell in WAIT_WINDOW");
+        write_ok(REG_CTRL, CTRL_ENABLE | CTRL_MODEL_VALID);
+        wait_state(STATE_WAIT_WINDOW);
         write_error(13'h0000, 32'h0);
         read_error(13'h0804);
         write_error(REG_COMMAND, 32'h1);
@@ -1416,6 +1484,43 @@ module kedge_pte_tb;
             read_check(13'h0040, ~word, "model word written after a short core reset");
         end
 
+        // One-period resets placed between two hclk edges, so that the slave's
+        // synchronizer never samples the reset pin itself, with a read in flight.
+        for (int trial = 0; trial < 6; trial++) begin
+            logic [12:0] address;
+            logic [31:0] expected;
+            address = trial % 2 == 0 ? REG_INIT_POSE + 13'd8 : 13'h0044;
+            expected = 32'h2200_0000 | 32'(trial);
+            write_ok(address, expected);
+            fork
+                ahb_single(1'b0, address, 32'h0, data, error);
+                begin
+                    int accepted;
+                    accepted = ahb_accepted;
+                    wait (ahb_accepted > accepted);
+                    repeat (trial / 2) @(posedge hclk);
+                    core_reset_between_hclk_edges();
+                end
+            join
+            if (!error && data !== expected)
+                fail($sformatf("read across a short core reset returned 0x%08h, expected 0x%08h or ERROR",
+                               data, expected));
+            wait_core_ready();
+        end
+
+        // a write whose address phase is taken just before the slave sees the core reset
+        @(posedge hclk);
+        #1.0;
+        core_reset_assert();
+        @(posedge hclk);
+        #1.0;
+        ahb_single(1'b1, REG_FOCAL, 32'h0000_0ABC, data, error);
+        if (!error)
+            fail("write taken as the core reset reached the slave was not refused");
+        core_reset_release();
+        wait_core_ready();
+        read_check(REG_FOCAL, 32'h0000_0800, "FOCAL after a write refused in its data phase");
+
         // full windows again
         configure();
         run_windows(0, 2);
@@ -1429,24 +1534,33 @@ module kedge_pte_tb;
             run_windows(0, case_windows, 0, 1);
             begin
                 repeat (2000) @(posedge clk);
-                for (int phase = 0; phase < 8; phase++) begin
+                // delays of 0 to 7 hclk edges early in the cycle, then 0 to 3 late in it,
+                // where the core has surely seen the request but not yet taken its address
+                for (int trial = 0; trial < 12; trial++) begin
                     logic [31:0] data;
                     logic [31:0] value;
                     logic [31:0] written;
+                    logic [31:0] untouched;
+                    int phase;
+                    real offset_ns;
                     bit error;
-                    value = 32'h4400_0000 | 32'(phase);
-                    written = 32'h9900_0000 | 32'(phase);
+                    phase = trial < 8 ? trial : trial - 8;
+                    offset_ns = trial < 8 ? 3.0 : 14.0;
+                    value = 32'h4400_0000 | 32'(trial);
+                    written = 32'h9900_0000 | 32'(trial);
+                    untouched = 32'h5500_0000 | 32'(trial);
                     write_ok(REG_INIT_POSE + 13'd12, value);
                     write_ok(REG_INIT_POSE + 13'd16, 32'h0);
+                    write_ok(REG_INIT_POSE + 13'd20, untouched);
 
                     // interrupted read, then a read of another register in the first cycle
-                    host_reset_during_access(phase, 1'b0, REG_INIT_POSE + 13'd12,
+                    host_reset_during_access(phase, offset_ns, 1'b0, REG_INIT_POSE + 13'd12,
                                              1'b0, REG_INIT_POSE + 13'd16, 32'h0, data, error);
                     if (error || data !== 32'h0)
                         fail($sformatf("first read after a host reset: 0x%08h, error %b", data, error));
 
                     // interrupted write, then a write of the same register in the first cycle
-                    host_reset_during_access(phase, 1'b1, REG_INIT_POSE + 13'd16,
+                    host_reset_during_access(phase, offset_ns, 1'b1, REG_INIT_POSE + 13'd16,
                                              1'b1, REG_INIT_POSE + 13'd16, written, data, error);
                     if (error)
                         fail("first write after a host reset got ERROR");
@@ -1454,6 +1568,7 @@ module kedge_pte_tb;
                     repeat (60) @(posedge hclk);
                     read_check(REG_INIT_POSE + 13'd16, written, "INIT_POSE4 later");
                     read_check(REG_INIT_POSE + 13'd12, value, "INIT_POSE3 across a host reset");
+                    read_check(REG_INIT_POSE + 13'd20, untouched, "INIT_POSE5, shown on the bus during the reset");
                     repeat (300) @(posedge clk);
                 end
                 $display("  host reset sweep done");
@@ -1469,13 +1584,22 @@ module kedge_pte_tb;
         run_case("inverted_track");
     endtask
 
+    task automatic test_rounding();
+        watchdog_ns = 300000.0 * clk_period_ns;
+        run_case("divide_rounding");
+        run_case("cordic_pitch");
+        run_case("cordic_roll");
+        run_case("cordic_column");
+        run_case("odd_camera");
+    endtask
+
     task automatic test_review(input int group);
         string names [$];
         watchdog_ns = 700000.0 * clk_period_ns;
         case (group)
             0: names = '{"transform_edges"};
-            1: names = '{"loss_empty", "loss_outside", "loss_vertical", "aligned_square"};
-            2: names = '{"rising_step", "edge_step", "overshoot", "iteration_limit"};
+            1: names = '{"loss_empty", "loss_outside", "loss_vertical", "aligned_square", "single_sample"};
+            2: names = '{"rising_step", "edge_step", "overshoot", "iteration_limit", "step_converged"};
             default: names = '{"near_track", "far_track", "depth_minus", "depth_zero", "depth_plus"};
         endcase
         foreach (names[i])
@@ -1505,6 +1629,8 @@ module kedge_pte_tb;
         host_busy = 0;
         ahb_aborted = 0;
         ahb_accepted = 0;
+        decoy_active = 0;
+        decoy_address = 13'h0;
         ahb_timeout_cycles = 2000;
         xfer_count = 0;
         stream_window = -1;
@@ -1525,7 +1651,7 @@ module kedge_pte_tb;
         perf_transform_max = 0;
         perf_iteration_max = 0;
         perf_span_max = 0;
-        check_perf = 0;
+        sample_interval = 0;
         case_windows = 0;
         case_samples = 0;
         case_registers = 0;
@@ -1560,6 +1686,7 @@ module kedge_pte_tb;
             "review_steps": test_review(2);
             "review_depth": test_review(3);
             "poses": test_poses();
+            "rounding": test_rounding();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -104,17 +104,17 @@ def pixel(flags, u, v):
         flags[row][col] = 1
 
 
-def render(flags, pose, segments, focal=FOCAL_PX):
+def render(flags, pose, segments, focal=FOCAL_PX, center=(CENTER_PX, CENTER_PX)):
     for start, end in segments:
-        a = pose.project(start, focal)
-        b = pose.project(end, focal)
+        a = pose.project(start, focal, center)
+        b = pose.project(end, focal, center)
         if a is None or b is None:
             continue
         steps = max(2, int(4 * math.hypot(b[0] - a[0], b[1] - a[1])) + 1)
         for n in range(steps + 1):
             f = n / steps
             point = [start[k] + f * (end[k] - start[k]) for k in range(3)]
-            image = pose.project(point, focal)
+            image = pose.project(point, focal, center)
             if image is not None:
                 pixel(flags, *image)
     return flags
@@ -455,6 +455,9 @@ def make_loss_cases():
                    truth.words(), [blank()], config)
     aligned.windows = [aligned_image(aligned)]
     cases.append(aligned)
+
+    cases.append(Case("single_sample", "one model sample", samples[:1], truth.words(), [image],
+                      {km.REG_MAX_ITER: 6}))
     return cases
 
 
@@ -537,6 +540,16 @@ def make_step_cases():
                                         128, 1, {km.REG_MAX_ITER: max_iter, km.REG_LAMBDA: 0x0012_0001},
                                         seed=400 + n, offset_scale=0.4))
     cases.append(first_match("iteration limit", limits, limit_after_progress))
+
+    # a wide step limit and no fit, so the window ends when the step is small
+    def step_status(case):
+        return all(result["status"] & 0xF == lm.STATUS_STEP for result in case.run())
+
+    steps = [tracking_case("step_converged", "a track that ends on a small step", 64, 2,
+                           {km.REG_MAX_ITER: 8, km.REG_FIT_LIMIT: 0, km.REG_STEP_LIMIT: 0x1000_FFFF},
+                           seed=450 + n, offset_scale=0.5)
+             for n in range(12)]
+    cases.append(first_match("small step", steps, step_status))
     return cases
 
 
@@ -616,6 +629,215 @@ def make_pose_cases():
     return cases
 
 
+# bit-exact cases
+
+def packets(case):
+    return [(result["words"], result["cost"]) for result in case.run()]
+
+
+def differs_with(case, module, name, replacement):
+    """True when the case's packets change with module.name replaced."""
+    expected = packets(case)
+    original = getattr(module, name)
+    setattr(module, name, replacement)
+    try:
+        changed = packets(case) != expected
+    finally:
+        setattr(module, name, original)
+    case.run()
+    return changed
+
+
+def make_cordic_column_case():
+    """A loaded pose whose third matrix column rounds differently when the
+    product cos(roll) sin(pitch), the second linear CORDIC run of the load,
+    stops one step short. Samples at depths of up to 20,000 units on either
+    side of the target and FOCAL 0xFFFF make that column move some of them
+    by a pixel in the single pass."""
+    original = lm.cordic_linear
+
+    def short_second_run():
+        calls = []
+
+        def linear(x, y, z):
+            calls.append(1)
+            if len(calls) != 2:
+                return original(x, y, z)
+            lm.CORDIC_STEPS -= 1
+            try:
+                return original(x, y, z)
+            finally:
+                lm.CORDIC_STEPS += 1
+        return linear
+
+    rng = random.Random(820)
+    focal = 0xFFFF
+    for _ in range(20000):
+        angles = (rng.uniform(-0.03, 0.03), rng.uniform(-0.03, 0.03), rng.uniform(-0.03, 0.03))
+        words = Pose(*angles, 40.0, -30.0, 30000.0).words()
+        exact, _ = lm.load_pose(words)
+        lm.cordic_linear = short_second_run()
+        try:
+            short, _ = lm.load_pose(words)
+        finally:
+            lm.cordic_linear = original
+        if exact[2] != short[2] or exact[5] != short[5]:
+            break
+    else:
+        raise SystemExit("no pose with a third column at a rounding point")
+
+    pose = Pose(*angles, 40.0, -30.0, 30000.0)
+    rotation_matrix = rotation(*pose.angles)
+    samples = []
+    while len(samples) < 128:
+        z = rng.uniform(-20000.0, 20000.0)
+        u, v = rng.uniform(8.0, 120.0), rng.uniform(8.0, 120.0)
+        depth = rotation_matrix[2][2] * z + pose.t[2]
+        want = [(u - CENTER_PX) * depth / (focal / 16.0), (v - CENTER_PX) * depth / (focal / 16.0)]
+        # solve the first two rows for x and y with z fixed, ignoring their small effect on depth
+        rows = [[rotation_matrix[i][0], rotation_matrix[i][1],
+                 want[i] - rotation_matrix[i][2] * z - pose.t[i]] for i in range(2)]
+        determinant = rows[0][0] * rows[1][1] - rows[0][1] * rows[1][0]
+        x = (rows[0][2] * rows[1][1] - rows[0][1] * rows[1][2]) / determinant
+        y = (rows[0][0] * rows[1][2] - rows[0][2] * rows[1][0]) / determinant
+        if max(abs(x), abs(y), abs(z)) < 30000:
+            samples.append((round(x), round(y), round(z), 1.0, 0.0))
+
+    image = clutter(blank(), rng, 80)
+    case = Case("cordic_column", "loaded pose at a rounding point of the third matrix column", samples,
+                pose.words(), [image],
+                {km.REG_MAX_ITER: 1, km.REG_FOCAL: focal, km.REG_FIT_LIMIT: 0})
+    assert differs_with(case, lm, "cordic_linear", short_second_run()), "the third column changes nothing"
+    return case
+
+
+def make_camera_case():
+    """A track with a focal length and principal point that use the low
+    bits of FOCAL and CENTER. Clearing any of bits 0 to 3 of FOCAL, or of
+    bits 3 to 7 of either half of CENTER, must change the packets. The
+    lower bits of CENTER move u by an LSB or less and seldom show."""
+    focal, center_x, center_y = 0x0BFF, 0x3BFF, 0x42FF
+    truth = Pose(0.04, -0.03, 0.06, 15.0, -10.0, 2400.0)
+    target = Target(300.0)
+    rng = random.Random(750)
+    init = truth.moved(yaw=0.02, tx=8.0, ty=-6.0)
+    image = render(blank(), truth, target.segments(), focal / 16.0, (center_x / 256.0, center_y / 256.0))
+    clutter(image, rng, 4)
+    config = {km.REG_MAX_ITER: 4, km.REG_FOCAL: focal, km.REG_CENTER: center_y << 16 | center_x}
+    case = Case("odd_camera", "track with FOCAL 0x0BFF and CENTER 0x42FF3BFF", target.samples(96),
+                init.words(), [image], config)
+    expected = packets(case)
+    for address, value in ((km.REG_FOCAL, focal), (km.REG_CENTER, center_x), (km.REG_CENTER, center_y << 16)):
+        for bit in range(4) if address == km.REG_FOCAL else range(3, 8):
+            low = 1 << bit if address == km.REG_FOCAL or value < 0x10000 else 1 << (16 + bit)
+            assert config[address] & low, hex(address)
+            case.config[address] = config[address] & ~low
+            assert packets(case) != expected, "bit %d of 0x%04x changes nothing" % (bit, address)
+            case.config[address] = config[address]
+    case.run()
+    return case
+
+
+def make_divide_case():
+    """Samples spread over the window whose X/Z or Y/Z product at the loaded
+    pose lies within 32 LSB under the rounding point of the perspective
+    divide, at a pixel that changes when it rounds up. The focal length is
+    the largest that FOCAL holds, so one LSB of X/Z moves the sample by a
+    quarter pixel and the cost of the single pass sees a wrong rounding."""
+    from model import project
+
+    # a fractional translation keeps the products off a coarse lattice
+    truth = Pose(0.0, 0.0, 0.0, 0.37, -0.21, 16384.0)
+    pose_r, pose_t = lm.load_pose(truth.words())
+    focal = 0xFFFF
+    center = 0x3F80
+    half = 1 << 18
+    window = 32
+
+    def pixel_moves(value, translation, exponent, recip):
+        scaled = ((value * 256 + translation) << 16) >> exponent
+        if not -window <= (scaled * recip) % (1 << 19) - half < 0:
+            return False
+        quotient = project.divide(scaled, recip)
+        now = project.window_coordinate(quotient, focal, center)
+        later = project.window_coordinate(quotient + 1, focal, center)
+        return 64 <= now < 127 * 64 and (now + 32) >> 6 != (later + 32) >> 6
+
+    rng = random.Random(900)
+    samples = []
+    while len(samples) < 96:
+        z = rng.randint(-3000, 3000)
+        depth = project.camera_point(0, z & 0xFFFF, pose_r, pose_t)[2]
+        exponent = depth.bit_length() - 1
+        recip = project.recip_mantissa((depth << (31 - exponent)) >> 15)
+        reach = int(60 * (16384 + z) / 4096)
+        other = rng.randint(-reach, reach)
+        for along in range(-reach, reach + 1):
+            if pixel_moves(along, pose_t[0], exponent, recip):
+                samples.append((along, other, z, 1.0, 0.0))
+                break
+            if pixel_moves(along, pose_t[1], exponent, recip):
+                samples.append((other, along, z, 0.0, 1.0))
+                break
+
+    target = Target(150.0)
+    image = render(blank(), truth, target.segments(), focal=focal / 16.0)
+    clutter(image, rng, 20)
+    case = Case("divide_rounding", "96 samples within 32 LSB under a rounding point of the divide",
+                samples, truth.words(), [image],
+                {km.REG_MAX_ITER: 1, km.REG_FOCAL: focal, km.REG_CENTER: center << 16 | center})
+
+    # rounding either half of those samples early must change the packet or the cost
+    for parity in (0, 1):
+        def early(scaled, recip, parity=parity):
+            product = scaled * recip
+            if -window <= product % (1 << 19) - half < 0 and (scaled >> 2) % 2 == parity:
+                product += window
+            return max(project.Q16_MIN, min(project.Q16_MAX, (product + half) >> 19))
+
+        assert differs_with(case, project, "divide", early), "rounding early leaves the packet unchanged"
+    return case
+
+
+def make_cordic_cases():
+    """Initial poses whose matrix entries round differently when the CORDIC
+    rotation stops one step short, each tracked on an empty window so that
+    the packet reports the loaded pose."""
+    original = lm.cos_sin
+
+    def short_cos_sin(angle):
+        lm.CORDIC_STEPS -= 1
+        try:
+            return original(angle)
+        finally:
+            lm.CORDIC_STEPS += 1
+
+    target = Target(300.0)
+    samples = target.samples(64)
+    cases = []
+    for name, start in (("cordic_pitch", (0.31, -0.52, 1.17)), ("cordic_roll", (-0.44, 0.23, -2.06))):
+        rng = random.Random(800 + len(cases))
+        for _ in range(20000):
+            angles = [a + rng.uniform(-0.01, 0.01) for a in start]
+            words = Pose(*angles, 20.0, -15.0, 1400.0).words()
+            exact, _ = lm.load_pose(words)
+            lm.cos_sin = short_cos_sin
+            try:
+                short, _ = lm.load_pose(words)
+            finally:
+                lm.cos_sin = original
+            if any(exact[i] != short[i] for i in (0, 3, 6, 7, 8)):
+                break
+        else:
+            raise SystemExit("no %s pose found" % name)
+        case = Case(name, "loaded pose at a rounding point of the CORDIC's last step", samples, words,
+                    [blank()], {km.REG_MAX_ITER: 2})
+        assert differs_with(case, lm, "cos_sin", short_cos_sin)
+        cases.append(case)
+    cases.append(make_cordic_column_case())
+    return cases
+
+
 BUILDERS = [
     ("workload", lambda: [make_workload()]),
     ("basic", lambda: [make_basic()]),
@@ -626,6 +848,9 @@ BUILDERS = [
     ("depth", make_depth_cases),
     ("change", make_config_change),
     ("poses", make_pose_cases),
+    ("divide", lambda: [make_divide_case()]),
+    ("cordic", make_cordic_cases),
+    ("camera", lambda: [make_camera_case()]),
 ]
 
 

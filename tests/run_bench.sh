@@ -5,10 +5,11 @@
 #   tests/run_bench.sh                 all runs
 #   tests/run_bench.sh workload streams
 #   PERIOD_NS=12.0 tests/run_bench.sh
+#   BUILD_DIR=build/mine THREADS=4 tests/run_bench.sh
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${BUILD_DIR:-build/tb}
 period=${PERIOD_NS:-12.5}
 threads=${THREADS:-4}
 mkdir -p "$build"
