@@ -6,10 +6,14 @@ SYNTHESIZE = SYNTH_DIR=$(BUILD)/synth SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) 
 	DONT_USE_CELLS="$(DONT_USE)" RTL_FILES="$(RTL_FILES)" \
 	gatesyn tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1
 
+# laypnr's tree builder spends skew on setup unless it is bounded, and port registers must
+# stay within 2% of the period of the mean arrival at sign-off
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.2
+
 # layout, the stock flow with laypnr and the gatesyn netlist
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CTS_ARGS="$(CTS_ARGS)" \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/kedge_pte.v \
 	PROJECT_DIR=$(CURDIR) RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))"
 
