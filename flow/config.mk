@@ -9,6 +9,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/kedge_pte_flow.sdc
 export SRAM_VIEWS = $(WORK_HOME)/views
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 # corners
 export KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -42,3 +43,20 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
+
+# clock trees, then the timing repair that the tree's latency decides
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/signal_trees.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+
+# global route, with antenna repair kept apart so that it can keep a margin
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
+
+# detailed route and finish
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# the drop is judged at sign-off from the workload and the edge feeds, not from every strap
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

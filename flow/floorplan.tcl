@@ -91,8 +91,10 @@ set channel_y1 [lindex $banks 4 1]
 set lane_y0 [expr {$channel_y0 + $port_depth}]
 set lane_y1 [expr {$channel_y1 - $port_depth}]
 set transform_x1 [lindex $banks 0 2]
-set middle_x0 [expr {[lindex $banks 1 2] - 300 * $dbu}]
-set middle_x1 [expr {[lindex $banks 2 0] + 300 * $dbu}]
+# the crossbar ends 100 um past the west edge of banks 2 and 6, so that its own wiring stays
+# clear of their port-0 pin fields, where the buses along the channel take every track
+set middle_x0 [expr {[lindex $banks 1 2] - 400 * $dbu}]
+set middle_x1 [expr {[lindex $banks 2 0] + 100 * $dbu}]
 set gather_x1 [expr {[lindex $banks 3 0] + 300 * $dbu}]
 set channel_x1 [lindex $banks 3 2]
 unit_region transform u_dt [$core xMin] $lane_y0 $transform_x1 $lane_y1

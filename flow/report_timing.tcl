@@ -1,14 +1,8 @@
-set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-read_liberty $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $::env(SRAM_LIB)
-read_db $::env(RESULTS)/3_place.odb
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-source $::env(PROJECT_DIR)/constraints/kedge_pte_flow.sdc
-estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/load_stage.tcl
 
 set period $::env(CLK_PERIOD)
 set out [open $::env(REPORT) w]
-puts $out "placed timing at ss_100C_1v60, clk $period ns, flow constraints (scan ports free), 5% OCV"
+puts $out "$stage timing at the $corner corner, clk $period ns, [file tail $sdc], 5% OCV"
 foreach {check side} {setup max hold min} {
     sta::with_output_to_variable wns {report_worst_slack -$side -digits 3}
     sta::with_output_to_variable tns {report_tns -$side -digits 3}

@@ -8,3 +8,10 @@ p06,full,7,placed,78146,-,-,-,-,-,-,-,-,142696,-,p08_scan_order.rst
 p07,full,7,placed,77071,75994,-,-,-,-,-,-,-,190055,-,p08_scan_order.rst
 p08,full,7,placed,77071,75994,3865578,45.4,-0.257,-7.279,-0.757,-52.177,-0.318,36,-,p08_scan_order.rst
 p09,full,7,placed,77071,75994,-,-,-4.419,-43.250,-4.919,-95.319,-0.377,734,-,p08_scan_order.rst
+p10,full,7,cts,-,-,-,-,0.657,0.000,0.157,0.000,0.388,-,-,p10_clock_trees.rst
+p11,full,7,grt,-,-,-,-,0.857,-,-,-,-,5652,-,p11_global_route.rst
+p12,full,7,grt,-,-,-,-,0.263,-,-,-,-,1402,-,p11_global_route.rst
+p13,full,4,grt,-,-,-,-,0.579,-,-,-,-,333,-,p11_global_route.rst
+p14,full,4,grt,-,-,-,-,0.279,-,-,-,-,-,-,p11_global_route.rst
+p15,full,4,routed,98518,-,3798727,45.7,1.426,0.000,0.926,0.000,0.180,336,0,p11_global_route.rst
+p16,full,4,routed,96563,-,3774895,45.4,1.500,0.000,1.000,0.000,0.081,26,0,p16_first_route.rst

@@ -1,0 +1,240 @@
+Physical design
+===============
+
+Kedge-PTE is laid out flat in sky130hd on a die of 3457.82 by 2469.76 um,
+with ten SRAM macros, a keep-out for the chip PLL in the north-east corner
+and signal routing on met1 to met4. This chapter gives the floorplan, the
+power grid, the clock, reset and scan-enable trees and the routing set-up,
+with the derivation of each main size and margin. The flow scripts that
+build them are in ``flow/`` and the settings in ``flow/config.mk``. The tools
+that run each step are listed in ``tools/README.rst``.
+
+.. image:: layout.png
+   :width: 100%
+
+Outline
+-------
+
+The outline was fixed from the first synthesis at seven accumulator columns.
+The standard cells took 0.73 mm2 before scan. Scan flip-flops add 6.3 um2 a
+register (0.08 mm2) and repair was allowed 8%, which gives 0.87 mm2. With the
+ten macros (2.85 mm2) the placed area is 3.72 mm2. At 45% of the core less
+the keep-out the core must hold 8.27 mm2 plus the keep-out's 0.10 mm2. At
+1.4 to 1 this is a core of 7473 sites by 900 rows (3437.6 by 2448.0 um), and
+a margin of 10.12 um (x) and 10.88 um (y) gives the die.
+
+The outline stays fixed when the netlist changes. Placed utilization,
+counted as cells and macros over the core less the keep-out, must stay
+between 40% and 50%.
+
+Keep-out
+--------
+
+The PLL keep-out is a 300 um square at the north-east corner with a 20 um
+halo, so 320 by 320 um of the die is closed. It carries a placement blockage
+and an obstruction on li1 and on met1 to met5, and the rows that reach it are
+cut at its west edge, so no cell, tap or filler lands in it. The met5 straps
+that would cross it stop at its edge, which is why the east feeds of the
+grid end 320 um below the north edge.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Place
+     - Orientation
+   * - ``u_bank0.u_macro`` to ``u_bank3.u_macro``
+     - Upper row, top edge 340 um below the core's north edge
+     - R0, port-0 pins facing south into the channel
+   * - ``u_bank4.u_macro`` to ``u_bank7.u_macro``
+     - Lower row, 200 um below the upper row
+     - MX, port-0 pins facing north into the channel
+   * - ``u_model_a.u_macro``, ``u_model_b.u_macro``
+     - 40 um above the core's south edge, from a fifth of the core width
+     - MX, port-0 pins facing north to the projection unit
+
+The four bank columns take 40 + 4 x 683.1 + 3 x 60 = 2952.4 um, which leaves
+485 um east of the rows for the clock entry, the sequencer and the pose
+output. From the north edge, 340 um, two rows of 416.54 um and the channel
+take 1373 um, which leaves 1075 um for the logic band and the model
+memories. The 40 um strip on the west and the 60 um gaps exist because every
+macro edge that carries a used or tied pin must face a channel that can be
+routed. A row's top edge is snapped to 0.8 um above a multiple of 6.9 um
+(the global-route gcell), which lets the pins on that edge reach a track.
+
+Channel regions
+---------------
+
+Read data leaves each bank after the falling edge of ``clk``, so the capture
+register in ``pte_bank_port`` has half a period and the macro's ``dout0``
+pins drive at most 27.6 fF. Each bank port is therefore held in an exclusive
+region 45 um deep along its bank's ``dout0`` pins, from 130 to 540 um east of
+the bank's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Unit
+     - Span in x
+   * - ``transform``
+     - ``u_dt``
+     - West end of the core to the east edge of banks 0 and 4
+   * - ``crossbar``
+     - ``u_xbar``
+     - 400 um west of the east edge of banks 1 and 5, to 100 um east of the
+       west edge of banks 2 and 6
+   * - ``gather``
+     - ``u_gather``
+     - East end of the crossbar to 300 um east of the west edge of banks 3
+       and 7
+
+The three regions fill the channel between the two strips of bank-port
+regions. The rest of the channel carries soft blockages, as do the 60 um
+gaps, the west strip and the strip above the upper row, so that global
+placement leaves them to repair buffers and the tie-offs of port 1. The
+crossbar stops 100 um into banks 2 and 6. Their dense port-0 pin field lies
+75 to 300 um east of their west edges, in the middle of the channel, where
+every bus between its two halves also passes, and crossbar wiring there took
+the last horizontal tracks (see the routing section).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and span
+   * - ``edge_*``
+     - West, from 260 to 60 um below the lower bank row
+   * - ``clk``, ``rst_n``
+     - East, from 380 to 340 um below the north edge, just under the keep-out
+   * - ``pose_*``
+     - East, from 200 um below the lower bank row to 520 um below the north edge
+   * - ``h*`` (AHB-Lite, ``hclk``, ``hresetn``)
+     - South, from 80 um east of the model memories to 300 um from the east edge
+   * - ``scan_*``, ``test_mode``
+     - South, from 100 um to 80 um west of the model memories
+
+Pins are on met3 (west and east) and met2 (south and north), at least four
+tracks apart.
+
+Power grid
+----------
+
+The rails are met1 at 0.48 um, under every row. Straps run on met4 (1.6 um
+wide at a 54.28 um pitch) and met5 (3.2 um at a 108.8 um pitch), and the met5
+straps over each SRAM drop onto its met4 ``vccd1`` and ``vssd1`` pins. The met5
+straps run out to the west and east die edges, where the grid is fed. The
+sign-off configuration names those strap ends as its power sources; they are
+generated from the DEF by ``flow/power_sources.py``.
+
+The grid is sized for a static drop of at most 2.7% of each rail, against
+the specification's 3%, because it is frozen before the stepping-B raise. The
+placed estimate at the typical corner, with 5 mW for each SRAM and an
+activity of one toggle in ten cycles at 12.0 ns, was about 72 mW and 0.6% of
+each rail. The sign-off figure comes from the workload on the routed block.
+
+Clock trees
+-----------
+
+``clk`` enters on the east edge below the keep-out and its tree covers the
+die, including the ``clk0`` pins of all ten SRAMs. ``hclk`` enters on the
+south edge and its tree stays in the south-east, where the AHB slave and the
+``hclk`` half of the host crossing are placed. The four unit clock gates sit
+inside the ``clk`` tree, and their branches are balanced against the free
+branches.
+
+The tree builder's skew is bounded at 0.2 ns. Sign-off holds the registers
+on port paths to the larger of 2% of the period and 300 ps from the mean
+arrival, which is 0.3 ns for ``clk`` and 0.4 ns for ``hclk``, and 0.2 ns of
+tree skew keeps every register inside that with room for routing. Without
+the bound the builder spends skew on setup paths.
+
+The timing repair after the tree reads the constraints again with the tree
+built, so that every port delay counts from the tree's mean arrival, and the
+clocks are propagated from then on. It repairs setup with a margin of 0.3 ns
+and hold with 0.15 ns. The setup margin keeps the paths of the base layout
+within reach of sizing when the clock is raised to 12.0 ns. The hold margin
+covers the difference between the flow's estimate at the fast corner and
+sign-off's extraction.
+
+``flow/clock_report.tcl`` reports, for a stage and a corner, each clock's
+insertion delay and skew at its registers, the insertion at the SRAM clock
+pins, the registers on port paths against the mean arrival, and the skew as
+the timer counts it between launch and capture. It reads one corner a
+session (``ss_100C_1v60`` with maximum RC, ``ff_n40C_1v95`` with minimum RC,
+the kit's extraction rules once routed), and it fails when a section cannot
+be produced. ``make cts-reports`` and ``make route-reports`` run it at both
+corners.
+
+Reset and scan-enable trees
+---------------------------
+
+Placement repair drives a high-fanout net as a chain of buffers: the core
+reset reached its 3,315 reset pins through 33 levels and ``scan_en`` its
+12,088 scan-enable pins through 21. Before the clock trees are built,
+``flow/signal_trees.tcl`` takes those buffers off the core reset (after the
+synchronizer's scan bypass), ``rst_n``, ``hresetn`` and ``scan_en``, and builds
+each as a balanced tree. Loads are grouped by recursive bisection of their
+positions into groups of at most 24, each driven by a ``buf_4`` at its
+centre, and the buffers into groups of at most 8 driven by ``buf_8``. A load
+that received the net inverted keeps one inverter of its own. The core
+reset then has three levels of buffers and ``scan_en`` three.
+
+Routing
+-------
+
+Signals route on met1 to met4, and the clock trees on met3 and met4. met5 is
+left to the grid. Global routing keeps a reserve on each layer for what
+detailed routing needs beyond the gcell model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Reserve
+   * - met1
+     - Horizontal
+     - 0.25
+   * - met2
+     - Vertical
+     - 0.2
+   * - met3
+     - Horizontal
+     - 0.05
+   * - met4
+     - Vertical
+     - 0.05
+
+met3 and met4 carry no cell pins, so their reserve is small. met1 and met2
+keep room for pin access. The bank channel has only met1 and met3 for the
+buses along it, since the SRAMs close met1 to met4 over their whole area.
+The channel is therefore the tightest part of the die. Its busiest point is
+at the west end of the port-0 pin field of banks 2 and 6, where the buses
+between the two halves of the channel pass over the pins.
+
+After global routing, antennas are repaired with a 30% margin on the ratio,
+so that the wire that detailed routing adds near each pin does not break the
+rule. The SRAM pins carry a gate area of 0.06 um2 in the flow's copy of the
+LEF, which the kit's LEF does not give, so that nets into them are repaired
+too. Detailed routing runs on the same layers and repairs any antenna left
+in up to three rounds.
+
+Filler cells close the rows after detailed routing. No metal density fill is
+added. The GDS is streamed from the final DEF in the results folder, with
+the technology file's LEF paths relative to that folder (otherwise the signal
+vias are lost with only a warning), and the SRAMs' own GDS from the PDK is
+merged in place.
+
+Timing views
+------------
+
+Every layout is timed at 12.5 ns and at 12.0 ns at the slow corner with
+``flow/report_timing.tcl``. The placed stage uses ideal clocks, later stages
+the propagated tree, and the routed stage extracted parasitics.

@@ -1,0 +1,4 @@
+# the margin leaves room for the wires that detailed routing adds on the way to each pin
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
