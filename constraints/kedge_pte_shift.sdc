@@ -55,6 +55,11 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 set_input_delay {*}$host_edge -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$host_edge -min 0.0 -add_delay [get_ports scan_en]
 
+# each of the two scan_en delays is the tester's timing against its own clock, so the hclk
+# delay is not held against clk registers, whose tree is about 2 ns deeper, nor the other way
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # host crossing
 set slave_hold [get_cells {u_ahb.req_q* u_ahb.write_q* u_ahb.addr_q* u_ahb.wdata_q*}]
 set core_take [get_cells {u_cdc.u_req_sync.stage1* u_cdc.write_q* u_cdc.addr_q* u_cdc.wdata_q*}]

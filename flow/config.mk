@@ -43,6 +43,10 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
+# routed SRAM dout0 nets reached 64 fF against the 27.6 fF limit, and long nets 1.2 ns of slew,
+# where repair had judged them by placement estimates
+export CAP_MARGIN = 50
+export SLEW_MARGIN = 30
 
 # clock trees, then the timing repair that the tree's latency decides
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/signal_trees.tcl

@@ -142,7 +142,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     # the output was tied low until now, and a buffer beside the last flip-flop drives it
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     drop_driver $out_net
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer\[$chain\]"]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out_net
     $buffer setLocation {*}[[lindex $flops end] getLocation]
