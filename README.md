@@ -37,8 +37,7 @@ The throughput goals are the requirements' seven-column figures. The first
 synthesis gave 72,309 logic cells at 4 columns, 75,994 at 7 and 85,963 at 14
 (`runs/p02_first_synthesis.rst`), so 4 columns came nearest the planned size
 and a sample takes 7 cycles. The design is about twice the planned
-38,000 cells, mostly in the solver, whose register file and datapath take
-about 18,500 cells in the first synthesis against a plan of 8,000 (`runs/p02_first_synthesis.rst`).
+38,000 cells at every setting.
 
 Open items after p17 are in `signoff/pending`. Run p18 carries fixes for the
 crossings, parasitics, power, IR, shift-mode hold and register-check misses.
