@@ -49,16 +49,11 @@ set_input_delay {*}$host_edge -min 0.0 $host_in
 set_output_delay {*}$host_edge -max 10.0 $host_out
 set_output_delay {*}$host_edge -min 0.0 $host_out
 
-# scan enable reaches both domains
+# scan enable, timed against clk alone
+# the tester's scan_en follows clk, whose tree is about 2 ns deeper than hclk's, so an hclk
+# delay would break hold at every clk register, and hclk registers take it as a clk path
 set_input_delay {*}$core_edge -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
-set_input_delay {*}$host_edge -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$host_edge -min 0.0 -add_delay [get_ports scan_en]
-
-# each of the two scan_en delays is the tester's timing against its own clock, so the hclk
-# delay is not held against clk registers, whose tree is about 2 ns deeper, nor the other way
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # host crossing
 set slave_hold [get_cells {u_ahb.req_q* u_ahb.write_q* u_ahb.addr_q* u_ahb.wdata_q*}]
