@@ -19,19 +19,19 @@ against its latest measurement and the run that made it.
 
 | Target | Requirement | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at ss with 5% OCV | 12.5 ns (80 MHz) | +0.907 ns worst slack, both modes | p17 sign-off | met |
-| Core clock after ECO | 12.0 ns (83.3 MHz) | +1.210 ns in the flow's own report, no ECO yet | p17 flow | not started |
-| Hold at ss and ff | 0 ns | functional met; shift -2.401 ns from the hclk budget of `scan_en` | p17 sign-off | open, constraint fixed for p18 |
-| Slew and capacitance | library limits, 0.75 ns | 63 SRAM `dout0` pins up to 63.99 fF against 27.56 fF | p17 sign-off | open |
-| Static IR drop | 3% per rail | not measured: the analysis could not read the parasitics | p17 sign-off | open, fixed for p18 |
-| Standard cells | about 38,000 | 76,744 after synthesis at `COLUMNS` = 4 | p17 sign-off | open, see below |
+| Core clock, setup at ss with 5% OCV | 12.5 ns (80 MHz) | +1.142 ns worst slack, both modes | p18 sign-off | met |
+| Core clock after ECO | 12.0 ns (83.3 MHz) | +1.330 ns in the flow's own report, no ECO yet | p18 flow | not started |
+| Hold at ss and ff | 0 ns | +0.122 ns, both modes | p18 sign-off | met |
+| Slew and capacitance | library limits, 0.75 ns | 51 SRAM `dout0` pins up to 72.97 fF against 27.56 fF, 51 pins up to 1.412 ns | p18 sign-off | open |
+| Static IR drop | 3% per rail | passes (estimate, typical-only SRAM view) | p18 sign-off | met |
+| Standard cells | about 38,000 | 76,744 after synthesis at `COLUMNS` = 4 | p18 sign-off | open, see below |
 | Transform cycles | 34,000 | 32,781 | bench, workload run | met |
 | Iteration cycles, 512 samples | 2,600 at 7 columns | 3,990 at 4 columns | bench, workload run | open |
 | Cycles a sample | 4 at 7 columns, 7 at 4 columns | 7 | bench, workload run | open |
 | Outline | 1.4:1 at 45% utilization | 3457.82 by 2469.76 um die, 47.2% | p17 | open |
-| DRC, LVS, antennas | clean | clean | p17 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 12 of 20 | p17 sign-off | open |
-| Coverage | 90% of lines and branches | passes | p17 sign-off | met |
+| DRC, LVS, antennas | clean | clean | p18 sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 12 of 20 | p18 sign-off | open |
+| Coverage | 90% of lines and branches | passes | p18 sign-off | met |
 
 The throughput goals are the requirements' seven-column figures. The first
 synthesis gave 72,309 logic cells at 4 columns, 75,994 at 7 and 85,963 at 14
@@ -39,8 +39,10 @@ synthesis gave 72,309 logic cells at 4 columns, 75,994 at 7 and 85,963 at 14
 and a sample takes 7 cycles. The design is about twice the planned
 38,000 cells at every setting.
 
-Open items after p17 are in `signoff/pending`. Run p18 carries fixes for the
-crossings, parasitics, power, IR, shift-mode hold and register-check misses.
+Open items after p18 are in `signoff/pending`: SRAM output capacitance and
+slew, the shift-mode bound on `scan_en` (fixed after p18, full run not yet
+repeated), mutants, the seven-column throughput goals, the cell count and the
+outline.
 
 
 ## RTL freeze
