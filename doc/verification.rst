@@ -85,6 +85,42 @@ first window of a run that has more than one sample sets it. The checks are:
      - At most ``SAMPLES * I + 552`` cycles (60 of fill and drain, 480 of
        solve and update, 12 spare)
 
+Crossing delays
+~~~~~~~~~~~~~~~
+
+The interface bounds the ERROR window of a core reset and the extra wait of
+the first access after an AHB reset only from above. Two checks hold them to
+the cycle instead, as the present crossing makes them, because an early end
+of either is otherwise invisible at the ports. They must be updated with the
+crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Check
+   * - End of the ERROR window
+     - ``rst_n`` is held low for three ``clk`` cycles and released 1 ns after
+       a ``clk`` edge. The core clears its core-down flag at the fourth
+       ``clk`` edge after the release, and the slave sees it through two
+       ``hclk`` flip-flops. A read of ID whose address phase is taken at the
+       second ``hclk`` edge after that ``clk`` edge must get ERROR, and one
+       taken at the third edge must get OKAY with the ID value. The release
+       is placed at each of eight phases of ``clk`` against ``hclk`` (bins of
+       2.5 ns), and each phase is run twice, once for each read.
+   * - First access after an AHB reset
+     - The bus has been idle for eight ``hclk`` cycles when ``hresetn`` falls
+       for at least three cycles. A read of ID is taken at the first ``hclk`` edge
+       after the release. Its request leaves three edges later, once the
+       core has been seen without a request, so the read must take exactly
+       three ``hclk`` cycles more than a plain read whose address phase falls
+       on the same phase of ``clk``. The release is placed at each of five
+       phases of ``hclk`` against ``clk``.
+
+At a ``clk`` period other than 12.5 ns some phases do not occur. The bench
+then prints that they were skipped.
+
 Reference model and cases
 -------------------------
 
@@ -185,7 +221,8 @@ run that ends a window also makes the register and throughput checks above.
        a register or model read in flight, each of which must be answered,
        with ERROR or the old value. A write whose address phase is taken as
        the slave learns of the reset, which must get ERROR and change
-       nothing. Two full windows at the end.
+       nothing. The end of the ERROR window at eight phases of ``clk``
+       against ``hclk`` (see Crossing delays). Two full windows at the end.
      - DR-5, DR-18, DR-19, requirement on resets
    * - ``test=host_reset``
      - Twelve AHB resets with a read and then a write in flight, while
@@ -194,7 +231,9 @@ run that ends a window also makes the register and throughput checks above.
        the request but not yet taken its address. The first access after
        ``hresetn`` rises is OKAY with the right data, a write is not applied
        late, INIT_POSE5, shown on the bus during the reset, keeps its value,
-       and every packet matches the model.
+       and every packet matches the model. Then five AHB resets on an idle
+       bus, one at each phase of ``hclk`` against ``clk``, each followed by
+       a read in the first cycle (see Crossing delays).
      - DR-5, DR-17, requirement on resets
    * - ``test=review_transform``
      - 256 samples on a grid covering the window, one pass each, on a window
@@ -245,7 +284,7 @@ Results
 -------
 
 Every run passes on the current RTL at 12.5 ns. The bench takes about
-50 s to build in Verilator 5.046 and all runs together about 13 s. The
+50 s to build in Verilator 5.046 and all runs together about 9 s. The
 figures are those of the workload run at 4 columns.
 
 .. list-table::
@@ -306,112 +345,110 @@ Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's coverage and mutant checks were run on the RTL with
-the fifteen runs, four threads and the cases of this revision:
+the eleven runs, four threads and the cases of this revision:
 
 .. code-block:: none
 
-   signoff run signoff/kedge_pte.toml --only bench,coverage -j 4
-   signoff run signoff/kedge_pte.toml --only bench,mutants -j 4 [--seed N]
+   signoff run signoff/kedge_pte.toml -j 4 --only lock,design,bench,coverage,mutants
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Draw
      - Result
      - Bar
    * - Line coverage
-     -
-     - 98.5%
+     - 98.5% (2,033 of 2,064)
      - 90%
    * - Branch coverage
-     -
-     - 97.0%
+     - 97.0% (1,052 of 1,085)
      - 90%
    * - Mutants, all modules
-     - default
-     - 26 of 30
+     - 25 of 30
      - 26
    * - Mutants, control logic
-     - default
-     - 14 of 20
-     - 14
-   * - Mutants, all modules
-     - ``--seed 2``
-     - 29 of 30
-     - 26
-   * - Mutants, control logic
-     - ``--seed 2``
-     - 17 of 20
-     - 14
-   * - Mutants, all modules
-     - ``--seed 1``
-     - 26 of 30
-     - 26
-   * - Mutants, control logic
-     - ``--seed 1``
-     - 18 of 20
+     - 15 of 20
      - 14
 
-The seed 1 figures were taken before the ``cordic_column`` and
-``odd_camera`` cases were added, which can only catch more. The
-synchronizers ``pte_sync`` and ``pte_reset_sync`` carry no mutants
-(``[[mutants.keep]]``), because in a zero-delay simulation they are a delay
-of two clock edges. Their mutants that do not stop every access move the
-moment a level is seen by one cycle, which the four-phase handshake waits
-out and the interface bounds only from above.
+The bar over all modules is missed and the control bar is met. One mutant of the draw was proved equivalent
+and replaced by the sign-off command. The seeded draws were not run for
+this revision.
 
-The mutants of the default draw that survive change no output under any
-input that the specification allows, as far as the reasoning below goes.
-The proof of the sign-off command did not settle them within its time.
+The synchronizers ``pte_sync`` and ``pte_reset_sync`` carry mutants. Their
+mutants that do not stop every access move the moment at which a level is
+seen by one cycle. The checks under Crossing delays catch the three that
+the default draw takes. The other ten survivors of the draw change no
+output under any input, as far as the reasoning below goes. The proof of
+the sign-off command did not settle them within its time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 32 14 54
 
    * - Mutant
-     - Why no test reaches it
+     - State
+     - Reason
+   * - ``pte_reset_sync.v:11``, ``stage1`` of the core reset synchronizer
+       stuck at 1
+     - caught by ``test=core_reset``
+     - The core reset ends one ``clk`` edge early, so the ERROR window ends
+       one ``clk`` cycle early.
+   * - ``pte_host_cdc.v:50``, ``core_up`` never reset
+     - caught by ``test=core_reset``
+     - The core-down flag clears on the echo alone, one ``clk`` cycle early.
+   * - ``pte_sync.v:11``, ``stage1`` of the drained synchronizer never reset
+     - caught by ``test=host_reset``
+     - The slave sees the core drained one ``hclk`` cycle early after an AHB
+       reset, so the first access is answered early.
+   * - ``pte_dt.v:331``, ``a_valid`` stuck at 1 as the enable of ``b_first``
+     - survives
+     - ``a_first`` changes only at an issue, and ``a_valid`` is high in the
+       next cycle, which copies it. The extra loads write the value that
+       ``b_first`` already holds.
+   * - ``pte_dt.v:262``, bit 7 of the flag register inverted
+     - survives
+     - The inverted hold path toggles the bit every cycle. The forward pass
+       never stalls between the load of a beat and its pixel 7, because the
+       neighbour words are fetched up to three words ahead, so pixel 7 is always
+       read seven edges after the load and sees the true flag.
    * - ``pte_project.v:277``, bit 5 of ``scaled_sel * recip_low`` stuck
        at 1
-     - The quotient keeps bits 36 to 19 of the sum. Setting a bit that is
-       0 adds no carry, so bit 5 never reaches bit 19.
-   * - ``pte_recip.v:102``, enable of stage b stuck at 1, and
-       ``pte_recip.v:77``, enable of stage a stuck at 1
-     - Stage c reads stage b, and stage b reads stage a, only in the cycle
-       after the second step. The extra loads come later and are
-       overwritten by the next sample, which arrives at least two cycles
-       after the last.
+     - survives
+     - Bits 8 to 0 of the quotient sum come from this product alone, so
+       setting a bit that is 0 adds no carry. The quotient keeps bits 36
+       to 19.
+   * - ``pte_recip.v:102``, enable of stage b stuck at 1
+     - survives
+     - Stage c reads stage b only in the cycle after the second step, and
+       stage b reads its own result only in the cycle after the first. The
+       extra steps come later and are overwritten by the next sample.
+   * - ``pte_recip.v:77``, enable of ``divisor_a`` stuck at 1
+     - survives
+     - Without ``in_valid`` the register loads its own value.
    * - ``pte_sram_512x32.v:14``, chip select of model memory B stuck at 0
-     - The extra reads only change the memory's output. The projection
-       registers the word in the cycle after its own read and a host read
-       of memory A selects the other output, so no extra read is ever used.
-   * - ``pte_dt.v:262``, bit 7 of the flag register inverted
-     - The inverted hold path toggles the bit every cycle. The forward pass
-       never stalls inside a beat, so pixel 7 is always read seven edges
-       after the load and sees the true flag.
-   * - ``pte_host_cdc.v:50``, ``core_up`` never reset
-     - The core-down flag then clears on the echo alone, at most one
-       ``clk`` cycle earlier than with ``core_up``, inside the interface's
-       bound for the ERROR window.
-   * - ``pte_jacobian.v:231``, enable of stage 4 stuck at 1, and
-       ``pte_project.v:424``, enable of stage 17 stuck at 1
-     - Pipeline registers that are read in one fixed stage. The extra loads
-       fall after that stage.
+     - survives
+     - The extra reads only change the memory's output. The write enable is
+       active only for a host write to memory B, which selects it anyway. The
+       projection registers the word in the cycle after
+       its own read and a host read of memory A selects the other output,
+       so no extra read is ever used.
+   * - ``pte_jacobian.v:231``, enable of ``izs_low_dot`` stuck at 1, and
+       ``pte_project.v:424``, enable of ``normal_x_total`` stuck at 1
+     - survive
+     - Pipeline registers that are read only in the cycle after their own
+       load. The extra loads fall after that cycle.
    * - ``pte_lm_seq.v:350``, ``dt_done`` stuck at 1 as the condition of
        the damping load
-     - The damping is reloaded from the held LAMBDA copy in every transform
+     - survives
+     - The damping is loaded from the held LAMBDA copy in every transform
        cycle, with the value that the last cycle loads anyway, and is used
        only while iterating.
-   * - ``pte_lm_seq.v:182``, ``state == ENG_ITERATE`` stuck at 1
-     - Outside ITERATE the phase is P_RESTART only between a core reset and
-       the first LOAD_POSE, so the solver sees restart commands while it
-       holds nothing, and every window starts with a restart anyway.
-
-The seeded draws leave survivors of the same kinds (redundant pipeline
-enables, a case match whose extra loads repeat the same value, reset values
-that are written before use) and a rounding constant of the ``tz`` bracket
-in ``pte_jacobian.v``, whose change by 1 or 2 shows only at one residue in
-2\ :sup:`14` of the product before the bracket is rounded.
+   * - ``pte_lm_seq.v:182``, ``state == ENG_ITERATE`` stuck at 1 in the
+       solver command
+     - survives
+     - Outside ITERATE the phase is P_RESTART, P_FINISH or a LOAD_POSE
+       phase, and each of them gives the restart command with the state
+       test or without it.
 
 Coverage needs no exclusion. The lines and branches left uncovered are
 these:
@@ -458,10 +495,11 @@ Limits of the bench
   the requirements at the measured interval, not against a model. The
   locked goals of 4.0 cycles a sample and 2,600 cycles an iteration were
   set for 7 columns and are not checked by the bench.
-* The wait states of an access and the length of the ERROR window after a
-  core reset are given by the interface only as measured figures and
-  bounds, so the bench checks that every access is answered and what the
-  answer is, not in which cycle.
+* The wait states of an access are given by the interface only as measured
+  figures, so the bench checks that every access is answered and what the
+  answer is, not in which cycle. The end of the ERROR window and the first
+  access after an AHB reset are the exceptions described under Crossing
+  delays.
 * Scan, ``test_mode`` and the clock gates' test enable are held at 0 and are
   not exercised by this bench.
 

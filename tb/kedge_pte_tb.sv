@@ -72,14 +72,28 @@ module kedge_pte_tb;
     end
 
     // hclk starts off the clk grid, so no two edges coincide
+    localparam real HCLK_PERIOD_NS = 20.0;
+    localparam real HCLK_FIRST_EDGE_NS = 13.3;
+
     initial begin
         hclk = 1'b0;
-        #3.3;
+        #(HCLK_FIRST_EDGE_NS - HCLK_PERIOD_NS / 2.0);
         forever begin
-            #10.0;
+            #(HCLK_PERIOD_NS / 2.0);
             hclk = ~hclk;
         end
     end
+
+    // time since the last rising edge, from the clock definitions above
+    function automatic real since_clk_edge(input real at_ns);
+        real first;
+        first = clk_period_ns / 2.0;
+        return at_ns - first - clk_period_ns * $floor((at_ns - first) / clk_period_ns);
+    endfunction
+
+    function automatic real since_hclk_edge(input real at_ns);
+        return at_ns - HCLK_FIRST_EDGE_NS - HCLK_PERIOD_NS * $floor((at_ns - HCLK_FIRST_EDGE_NS) / HCLK_PERIOD_NS);
+    endfunction
 
     // design under test
 
@@ -1065,6 +1079,130 @@ module kedge_pte_tb;
         fail("the slave still answered ERROR long after power-up");
     endtask
 
+    // crossing delays
+
+    // one read of ID whose address phase is taken at the hclk edge at edge_ns
+    task automatic read_id_at(input real edge_ns, output logic [31:0] data, output bit error,
+                              output int cycles);
+        real start;
+        ahb_lock();
+        if ($realtime > edge_ns - HCLK_PERIOD_NS + 1.01)
+            fail($sformatf("address phase at %0.2f ns asked for at %0.2f ns", edge_ns, $realtime));
+        else if ($realtime < edge_ns - HCLK_PERIOD_NS + 0.99)
+            #(edge_ns - HCLK_PERIOD_NS + 1.0 - $realtime);
+        start = $realtime;
+        ahb_add(1'b0, REG_ID, 32'h0);
+        ahb_run();
+        data = xfer_rdata[0];
+        error = xfer_error[0];
+        cycles = int'(($realtime - start) / HCLK_PERIOD_NS);
+        ahb_unlock();
+    endtask
+
+    // The slave learns that the core is up from a flag that the core clears
+    // one clk edge after its own reset ends, through two hclk flip-flops. The
+    // last refused address phase is therefore the second hclk edge after the
+    // fourth clk edge after rst_n rises. Each of eight phases of clk against
+    // hclk is run twice, once with the read at that edge and once an edge later.
+    task automatic core_reset_window_sweep();
+        for (int bin = 0; bin < 8; bin++) begin
+            for (int late = 0; late < 2; late++) begin
+                logic [31:0] data;
+                bit error;
+                bit found;
+                int cycles;
+                real rise;
+                real clk_up;
+                real window_end;
+                found = 0;
+                for (int i = 0; i < 40 && !found; i++) begin
+                    @(posedge clk);
+                    found = int'($floor(since_hclk_edge($realtime) / (HCLK_PERIOD_NS / 8.0))) == bin;
+                end
+                if (!found) begin
+                    $display("  no clk edge in phase %0d of hclk at this period, skipped", bin);
+                    break;
+                end
+                #1.0;
+                rst_n = 1'b0;
+                repeat (3) @(posedge clk);
+                #1.0;
+                rst_n = 1'b1;
+                rise = $realtime;
+                clk_up = rise - since_clk_edge(rise) + 4.0 * clk_period_ns;
+                window_end = clk_up - since_hclk_edge(clk_up) + 3.0 * HCLK_PERIOD_NS;
+                read_id_at(window_end - (late ? 0.0 : HCLK_PERIOD_NS), data, error, cycles);
+                if (!late && !error)
+                    fail($sformatf("read taken %0.2f ns after rst_n rose was not refused",
+                                   window_end - HCLK_PERIOD_NS - rise));
+                if (late && (error || data !== ID_VALUE))
+                    fail($sformatf("read taken %0.2f ns after rst_n rose got 0x%08h with error %b",
+                                   window_end - rise, data, error));
+                repeat (4) @(posedge hclk);
+            end
+        end
+        $display("  ERROR window sweep done");
+    endtask
+
+    // After an AHB reset the slave holds a first read until the core has been
+    // seen without a request, which on an idle bus sends the request three
+    // hclk edges after the address phase instead of at it. Five phases of hclk
+    // against clk are run, each compared with a plain read whose request
+    // leaves at the same phase of clk.
+    task automatic host_reset_first_access_sweep();
+        for (int bin = 0; bin < 5; bin++) begin
+            logic [31:0] data;
+            bit error;
+            bit found;
+            int first_cycles;
+            int plain_cycles;
+            real request_edge;
+            real plain_edge;
+            // the core has seen the last request leave before the reset
+            ahb_lock();
+            repeat (8) @(posedge hclk);
+            #1.0;
+            hresetn = 1'b0;
+            repeat (2) @(posedge hclk);
+            found = 0;
+            for (int i = 0; i < 20 && !found; i++) begin
+                @(posedge hclk);
+                found = int'($floor(since_clk_edge($realtime) / (clk_period_ns / 5.0))) == bin;
+            end
+            #1.0;
+            hresetn = 1'b1;
+            ahb_unlock();
+            if (!found) begin
+                $display("  no hclk edge in phase %0d of clk at this period, skipped", bin);
+                continue;
+            end
+            request_edge = $realtime - 1.0 + 4.0 * HCLK_PERIOD_NS;
+            read_id_at($realtime - 1.0 + HCLK_PERIOD_NS, data, error, first_cycles);
+            if (error || data !== ID_VALUE)
+                fail($sformatf("first read after a host reset got 0x%08h with error %b", data, error));
+            repeat (10) @(posedge hclk);
+            found = 0;
+            plain_edge = request_edge;
+            for (int n = 1; n < 400 && !found; n++) begin
+                real offset;
+                plain_edge = request_edge + n * HCLK_PERIOD_NS;
+                offset = since_clk_edge(plain_edge) - since_clk_edge(request_edge);
+                found = plain_edge > $realtime + HCLK_PERIOD_NS && offset < 0.001 && offset > -0.001;
+            end
+            if (!found) begin
+                $display("  no hclk edge at the phase of clk of the first read, compare skipped");
+                continue;
+            end
+            read_id_at(plain_edge, data, error, plain_cycles);
+            if (error || data !== ID_VALUE)
+                fail($sformatf("read of ID got 0x%08h with error %b", data, error));
+            if (first_cycles != plain_cycles + 3)
+                fail($sformatf("first read after a host reset took %0d hclk cycles, a plain read %0d at the same phase",
+                               first_cycles, plain_cycles));
+        end
+        $display("  first access sweep done");
+    endtask
+
     // tests
 
     task automatic test_workload();
@@ -1521,6 +1659,9 @@ module kedge_pte_tb;
         wait_core_ready();
         read_check(REG_FOCAL, 32'h0000_0800, "FOCAL after a write refused in its data phase");
 
+        core_reset_window_sweep();
+        wait_core_ready();
+
         // full windows again
         configure();
         run_windows(0, 2);
@@ -1574,6 +1715,7 @@ module kedge_pte_tb;
                 $display("  host reset sweep done");
             end
         join
+        host_reset_first_access_sweep();
         read_check(REG_WINDOWS, 32'(case_windows), "WINDOWS");
         read_check(REG_LAST_STATUS, expected_word(case_windows - 1, 6), "LAST_STATUS");
     endtask
