@@ -30,7 +30,7 @@ against its latest measurement and the run that made it.
 | Cycles a sample | 4 at 7 columns, 7 at 4 columns | 7 | bench, workload run | open |
 | Outline | 1.4:1 at 45% utilization | 3457.82 by 2469.76 um die, 47.2% | p17 | open |
 | DRC, LVS, antennas | clean | clean | p18 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 12 of 20 | p18 sign-off | open |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | sign-off function checks on the present bench | open (all modules) |
 | Coverage | 90% of lines and branches | passes | p18 sign-off | met |
 
 The throughput goals are the requirements' seven-column figures. The first
