@@ -62,7 +62,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 # placement, with the scan chains stitched after global placement
 place: $(RESULTS)/3_place.odb $(BUILD)/placed.def
 
-$(STAMPS)/place: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place.tcl FORCE
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place.tcl flow/macro_buffers.tcl flow/regions.tcl FORCE
 	$(call checksum,place)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
@@ -74,7 +74,7 @@ $(BUILD)/placed.def: $(RESULTS)/3_place.odb
 # clock trees, reset and scan-enable trees, and the repair after them
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts: $(RESULTS)/3_place.odb flow/signal_trees.tcl flow/cts_repair.tcl FORCE
+$(STAMPS)/cts: $(RESULTS)/3_place.odb flow/signal_trees.tcl flow/cts_repair.tcl flow/regions.tcl FORCE
 	$(call checksum,cts)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
@@ -83,7 +83,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 # global route and antenna repair
 grt: $(RESULTS)/5_1_grt.odb
 
-$(STAMPS)/grt: $(RESULTS)/4_cts.odb flow/route_layers.tcl flow/antennas.tcl FORCE
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb flow/route_layers.tcl flow/antennas.tcl flow/regions.tcl FORCE
 	$(call checksum,grt)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt

@@ -37,6 +37,7 @@ export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/macro_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 
 # repair margins, with setup margin left for the raise to 12.0 ns

@@ -8,6 +8,9 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 
+# hold buffers are the smallest cells, and some drive long nets to SRAM data pins
+repair_design_helper
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -1,3 +1,4 @@
+source $::env(PROJECT_DIR)/flow/regions.tcl
 # met3 and met4 carry no cell pins and keep a small reserve. met1 and met2 keep a quarter and
 # a fifth for pin access, which the logic band needs and the bank channel and its gaps, at a
 # quarter of their area in cells, can spare for the buses that run through them.

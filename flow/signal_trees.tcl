@@ -1,3 +1,4 @@
+source $::env(PROJECT_DIR)/flow/regions.tcl
 global signal_tree_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
