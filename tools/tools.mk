@@ -19,3 +19,6 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # a Tcl script in the layout tool on a saved database
 LAYOUT_SCRIPT = $(PNR_EXE) -exit
+
+# a Tcl script that changes the layout, at a fixed thread count so that it repeats exactly
+LAYOUT_RUN = $(PNR_EXE) -threads $(THREADS) -exit
