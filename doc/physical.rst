@@ -1,7 +1,7 @@
 Physical design
 ===============
 
-Kedge-PTE is laid out flat in sky130hd on a die of 3457.82 by 2469.76 um,
+Kedge-PTE is laid out flat in sky130hd on a die of 3531.42 by 2529.60 um,
 with ten SRAM macros, a keep-out for the chip PLL in the north-east corner
 and signal routing on met1 to met4. This chapter gives the floorplan, the
 power grid, the clock, reset and scan-enable trees and the routing set-up,
@@ -15,13 +15,30 @@ that run each step are listed in ``tools/README.rst``.
 Outline
 -------
 
-The outline was fixed from the first synthesis at seven accumulator columns.
-The standard cells took 0.73 mm2 before scan. Scan flip-flops add 6.3 um2 a
-register (0.08 mm2) and repair was allowed 8%, which gives 0.87 mm2. With the
-ten macros (2.85 mm2) the placed area is 3.72 mm2. At 45% of the core less
-the keep-out the core must hold 8.27 mm2 plus the keep-out's 0.10 mm2. At
-1.4 to 1 this is a core of 7473 sites by 900 rows (3437.6 by 2448.0 um), and
-a margin of 10.12 um (x) and 10.88 um (y) gives the die.
+The outline was derived again at RTL freeze from the routed design, since
+the first one rested on the seven-column synthesis. The cells and macros of
+the routed block take 3.920 mm2 (run p19, before the outline changed). At
+45% of the core less the keep-out, the core must hold 8.712 mm2 plus the
+0.096 mm2 of the keep-out that lies in it, 8.807 mm2 in all. At 1.4 to 1
+this is a core of 7633 sites by 922 rows (3511.18 by 2507.84 um), and a
+margin of 10.12 um (x) and 10.88 um (y) gives the die of 3531.42 by
+2529.60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First outline (7 columns)
+     - At freeze (4 columns)
+   * - Placed or routed area
+     - 3.72 mm2, estimated
+     - 3.920 mm2, routed
+   * - Core
+     - 3437.58 by 2448.00 um
+     - 3511.18 by 2507.84 um
+   * - Die
+     - 3457.82 by 2469.76 um
+     - 3531.42 by 2529.60 um
 
 The outline stays fixed when the netlist changes. Placed utilization,
 counted as cells and macros over the core less the keep-out, must stay
@@ -57,9 +74,9 @@ Macros
      - MX, port-0 pins facing north to the projection unit
 
 The four bank columns take 40 + 4 x 683.1 + 3 x 60 = 2952.4 um, which leaves
-485 um east of the rows for the clock entry, the sequencer and the pose
+559 um east of the rows for the clock entry, the sequencer and the pose
 output. From the north edge, 340 um, two rows of 416.54 um and the channel
-take 1373 um, which leaves 1075 um for the logic band and the model
+take 1373 um, which leaves 1135 um for the logic band and the model
 memories. The 40 um strip on the west and the 60 um gaps exist because every
 macro edge that carries a used or tied pin must face a channel that can be
 routed. A row's top edge is snapped to 0.8 um above a multiple of 6.9 um

@@ -18,8 +18,8 @@ export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDIT
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # floorplan
-export DIE_AREA = 0 0 3457.82 2469.76
-export CORE_AREA = 10.12 10.88 3447.70 2458.88
+export DIE_AREA = 0 0 3531.42 2529.60
+export CORE_AREA = 10.12 10.88 3521.30 2518.72
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

@@ -4,7 +4,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN kedge_pte ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3457820 2469760 ) ;
+DIEAREA ( 0 0 ) ( 3531420 2529600 ) ;
 COMPONENTS 10 ;
     - u_bank0.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 50120 1695660 ) N ;
     - u_bank4.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 50120 1074660 ) FS ;
@@ -21,11 +21,11 @@ PINS 3 ;
     - edge_valid + NET edge_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met3 ( -70 -70 ) ( 70 70 )
-        + PLACED ( 3457820 850000 ) N ;
+        + PLACED ( 3531420 850000 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met3 ( -70 -70 ) ( 70 70 )
-        + PLACED ( 3457820 2100000 ) N ;
+        + PLACED ( 3531420 2100000 ) N ;
     - hclk + NET hclk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met2 ( -70 -70 ) ( 70 70 )

@@ -3,7 +3,7 @@
 
 import os
 
-DIE = (3457.82, 2469.76)
+DIE = (3531.42, 2529.60)
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 
