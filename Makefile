@@ -14,10 +14,10 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-.PHONY: all views synth floorplan place cts grt route finish gds layout place-reports cts-reports route-reports \
+.PHONY: all views synth floorplan place cts grt route finish gds eco layout place-reports cts-reports route-reports \
 	flow-ci check-floorplan check-floorplan-test signoff signoff-slack FORCE
 
-all: gds
+all: gds eco
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
 # checksums and the settings that matter, and is rewritten only when these differ, so a fresh
@@ -119,6 +119,27 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds
 doc/layout.png: $(STAMPS)/gds flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
 		openroad -exit flow/image.tcl > $(BUILD)/layout_image.log
+
+# timing ECO on the routed database at 12.0 ns: sizes and buffers only, routed cells kept in place
+ECO_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/eco
+ECO_PERIOD := 12.0
+FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/eco: $(RESULTS)/6_final.odb flow/eco.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
+	$(call checksum,eco ECO_PERIOD=$(ECO_PERIOD) THREADS=$(THREADS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	BASE_RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
+		CLK_PERIOD=$(ECO_PERIOD) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+		$(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco.log
+	grep "^eco " $(BUILD)/eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 layout: gds route-reports
 
