@@ -181,10 +181,10 @@ route-reports: finish
 	done
 
 # sign-off of the routed block, whole and between layouts
-signoff: gds
+signoff: gds eco
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --out build/signoff/full
 
-signoff-slack: gds
+signoff-slack: eco
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --only slack,electrical --out build/signoff/slack
 
 # for CI, placement held to its constraints, legal macros, connected supplies and the floorplan targets

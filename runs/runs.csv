@@ -17,3 +17,5 @@ p15,full,4,routed,98518,-,3798727,45.7,1.426,0.000,0.926,0.000,0.180,336,0,p11_g
 p16,full,4,routed,96563,-,3774895,45.4,1.500,0.000,1.000,0.000,0.081,26,0,p16_first_route.rst
 p17,full,4,signoff,-,-,3921592,47.2,1.710,0.000,1.210,0.000,0.021,-,0,p17_first_signoff.rst
 p18,full,4,signoff,-,-,3908523,47.0,1.830,0.000,1.330,0.000,0.097,-,0,p18_second_signoff.rst
+p19,full,4,routed,-,-,3920227,47.1,-,-,1.184,0.000,0.071,0,0,p19_region_buffers.rst
+p20,full,4,routed,-,-,3900923,44.8,2.015,0.000,0.943,0.000,-0.021,0,0,p20_outline.rst
