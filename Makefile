@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-.PHONY: all views synth floorplan place cts grt route finish gds eco layout place-reports cts-reports route-reports \
+.PHONY: all views synth floorplan place cts grt route finish gds eco handoff layout place-reports cts-reports route-reports \
 	flow-ci check-floorplan check-floorplan-test signoff signoff-slack FORCE
 
 all: gds eco
@@ -140,6 +140,20 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# views for integration from the ECO result: LEF abstract, Liberty and SPEF a corner, netlist,
+# layout and the sign-off constraints
+HANDOFF := build/handoff
+
+handoff: $(ECO_RESULTS)/6_final.gds constraints/kedge_pte_views.sdc flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		CORNER=$$corner HANDOFF_DIR=$(HANDOFF) ECO_RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
+		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/kedge_pte.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/kedge_pte.v
+	cp constraints/kedge_pte_func.sdc constraints/kedge_pte_shift.sdc $(HANDOFF)/
 
 layout: gds route-reports
 

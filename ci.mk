@@ -27,7 +27,7 @@ check-four-state-test:
 	grep -q "^pose_valid *FAIL" $(CHECKS)/four_state_bad.txt
 
 # equivalence of the placed netlist with the RTL, and a wrong netlist that must fail
-.PHONY: equiv equiv-test
+.PHONY: equiv equiv-test equiv-final
 
 equiv: $(RESULTS)/3_place.odb
 	SRAM_LIB=$(SRAM_LIB) THREADS=4 tools/equiv.sh $(RESULTS)/3_place.odb $(BUILD)/synth/stages $(BUILD)/equiv
@@ -37,3 +37,8 @@ equiv-test: equiv
 	if SRAM_LIB=$(SRAM_LIB) THREADS=4 tools/equiv.sh $(BUILD)/equiv_wrong.v $(BUILD)/synth/stages $(BUILD)/equiv_wrong >> $(BUILD)/equiv_wrong.txt; then \
 		echo "the equivalence check passed a wrong netlist"; exit 1; fi
 	grep -Eq "EQUIVALENCE FAIL: (no proof|the netlist differs)" $(BUILD)/equiv_wrong.txt
+
+# the routed netlist after the timing ECO against the RTL, which stands in for the register file
+# that the sign-off command's random runs do not reach
+equiv-final: $(ECO_RESULTS)/6_final.gds
+	SRAM_LIB=$(SRAM_LIB) THREADS=4 tools/equiv.sh $(ECO_RESULTS)/6_final.odb $(BUILD)/synth/stages $(BUILD)/equiv_final
