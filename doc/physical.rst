@@ -118,6 +118,14 @@ crossbar stops 100 um into banks 2 and 6. Their dense port-0 pin field lies
 every bus between its two halves also passes, and crossbar wiring there took
 the last horizontal tracks (see the routing section).
 
+Cells that repair and the tree builder add belong to no region, so
+legalization would push each one that lands in a region out past its edge.
+Before every legalization, such a cell that lies in a region, or within
+10 um of it, joins that region. Each used SRAM output also gets a ``buf_4``
+just past the macro halo before the first repair, and the short net to it is
+kept out of later repair. The SRAM output then drives a few microns of wire
+instead of the bus to its loads (run p19).
+
 Pins
 ----
 
@@ -255,3 +263,31 @@ Timing views
 Every layout is timed at 12.5 ns and at 12.0 ns at the slow corner with
 ``flow/report_timing.tcl``. The placed stage uses ideal clocks, later stages
 the propagated tree, and the routed stage extracted parasitics.
+
+Timing ECO
+----------
+
+The routed block is taken from 12.5 ns to 12.0 ns (83.3 MHz) by a scripted
+ECO on the routed database (``flow/eco.tcl``, ``make eco``). It extracts the
+routed wires at the slow and fast corners with the kit's rules, reads the
+functional constraints at 12.0 ns, and repairs slew and capacitance, then
+setup with a margin of 0.05 ns at the slow corner and hold with a margin of
+0.05 ns at the fast one. Repair may only size cells and add buffers, and
+rebuilds no logic. The routed
+cells are locked while the new and resized ones are legalized, the nets on
+every new, resized or moved cell are routed again, and filler cells close
+the rows. The functional constraints are used rather than the flow's,
+because the flow's leave ``test_mode`` free and so time the scan reset
+bypass at the functional period. Sign-off judges the result against the
+routed base with its check of frozen logic, pins and outline.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for integration into ``build/handoff``
+from the ECO result: a LEF abstract, a Liberty timing model and SPEF for the
+slow and fast corners, the netlist, the GDS and the functional and shift
+constraints. Each corner's model is written in a session of its own, so that
+it holds that corner's delays alone, from ``constraints/kedge_pte_views.sdc``,
+which sets the clocks at 12.0 and 20.0 ns, holds scan and test mode off, and
+leaves drivers, loads and port budgets to the level above.

@@ -1,7 +1,5 @@
-# Cells that repair or the tree builder add join no group, so legalization pushes every one
-# that lands in an exclusive unit region out past its edge: the buffer meant for an SRAM's
-# dout0 pin ended 300 um from it, and the routed net carried 73 fF against the 27.6 fF limit.
-# Before each legalization, a new cell whose centre lies in or next to a region joins its group.
+# cells added by repair or the tree builder join no group, so legalization pushed those landing
+# in an exclusive region out past its edge (an SRAM's dout0 buffer ended 300 um from its pin)
 proc ::join_regions {} {
     set block [ord::get_db_block]
     set regions {}
@@ -20,7 +18,7 @@ proc ::join_regions {} {
     set reach [expr {10 * [$block getDbUnitsPerMicron]}]
     set joined 0
     foreach inst [$block getInsts] {
-        # only cells that repair or the tree builder added, which it marks as of timing's source
+        # repair marks its own cells with the source type TIMING
         if {[$inst getSourceType] ne "TIMING" || [$inst getGroup] ne "NULL" || [$inst isFixed]} continue
         if {[[$inst getMaster] getType] ne "CORE"} continue
         set box [$inst getBBox]

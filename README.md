@@ -13,25 +13,27 @@ The block is one flat level, `kedge_pte`, with ten
 
 ## Status
 
-The design is **not signed off**. The items still open are listed in
-`signoff/pending` with their figures, and the table below gives each target
-against its latest measurement and the run that made it.
+The design is **not signed off**. The last full sign-off run (p21) passed
+every check but `rtl` and the mutant and goal bars, all of which are listed
+in `signoff/pending` with their figures and reasons. The table gives each
+target against its latest measurement and the run that made it.
 
 | Target | Requirement | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at ss with 5% OCV | 12.5 ns (80 MHz) | +1.142 ns worst slack, both modes | p18 sign-off | met |
-| Core clock after ECO | 12.0 ns (83.3 MHz) | +1.330 ns in the flow's own report, no ECO yet | p18 flow | not started |
-| Hold at ss and ff | 0 ns | +0.122 ns, both modes | p18 sign-off | met |
-| Slew and capacitance | library limits, 0.75 ns | 51 SRAM `dout0` pins up to 72.97 fF against 27.56 fF, 51 pins up to 1.412 ns | p18 sign-off | open |
-| Static IR drop | 3% per rail | passes (estimate, typical-only SRAM view) | p18 sign-off | met |
-| Standard cells | about 38,000 | 76,744 after synthesis at `COLUMNS` = 4 | p18 sign-off | open, see below |
+| Core clock at sign-off, setup at ss with 5% OCV | 12.5 ns (80 MHz) | +0.228 ns worst slack, both modes, before the ECO | p20 slack run | met |
+| Core clock after the timing ECO | 12.0 ns (83.3 MHz) | +0.227 ns worst slack (a 10 ns scan-out bound), register paths +0.95 ns | p21 sign-off | met |
+| Hold at ss, tt and ff | 0 ns | +0.128 ns, both modes | p21 sign-off | met |
+| Slew and capacitance | library limits, 0.75 ns | no pin over | p21 sign-off | met |
+| Power and static IR drop | 3% per rail | see `runs/p21_eco_signoff.rst` (estimates, typical-only SRAM view) | p21 | met |
+| Standard cells | about 38,000 | 76,744 after synthesis at `COLUMNS` = 4 | p21 sign-off | open, see below |
 | Transform cycles | 34,000 | 32,781 | bench, workload run | met |
 | Iteration cycles, 512 samples | 2,600 at 7 columns | 3,990 at 4 columns | bench, workload run | open |
 | Cycles a sample | 4 at 7 columns, 7 at 4 columns | 7 | bench, workload run | open |
-| Outline | 1.4:1 at 45% utilization | 3457.82 by 2469.76 um die, 47.2% | p17 | open |
-| DRC, LVS, antennas | clean | clean | p18 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | sign-off function checks on the present bench | open (all modules) |
-| Coverage | 90% of lines and branches | passes | p18 sign-off | met |
+| Outline | 1.4:1 at 45% utilization | 3531.42 by 2529.60 um die, 44.3% | p21 sign-off | met |
+| DRC, LVS, antennas, router | clean | clean | p21 sign-off | met |
+| Equivalence with the RTL | proved | `equiv` passes; `rtl` stops (see below), the project's proof of the routed netlist passes | p21 | open |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | p21 sign-off | open (all modules) |
+| Coverage | 90% of lines and branches | 98.5% and 97.0% | p21 sign-off | met |
 
 The throughput goals are the requirements' seven-column figures. The first
 synthesis gave 72,309 logic cells at 4 columns, 75,994 at 7 and 85,963 at 14
@@ -39,22 +41,27 @@ synthesis gave 72,309 logic cells at 4 columns, 75,994 at 7 and 85,963 at 14
 and a sample takes 7 cycles. The design is about twice the planned
 38,000 cells at every setting.
 
-Open items after p18 are in `signoff/pending`: SRAM output capacitance and
-slew, the shift-mode bound on `scan_en` (fixed after p18, full run not yet
-repeated), mutants, the seven-column throughput goals, the cell count and the
-outline.
+Two items are open because the sign-off command cannot serve them on this
+design, and their `signoff/pending` rows start with `tool:`:
 
+- `rtl`: the check stops because nothing behind the solver's register file
+  (listed under `[[retimed]]`) changed in its random runs of 20,000 cycles.
+  The solver runs only after a whole transform of 32,781 cycles. The
+  project's own equivalence proof of the routed netlist after the ECO
+  against the RTL stands in (`make equiv-final`, which passes).
+- `mutants`: the ten survivors change no output port in any cycle in a
+  lockstep comparison over 13 million cycles, but the command's proof does
+  not settle them within its time (`doc/verification.rst`, Mutants).
 
 ## RTL freeze
 
 RTL freeze is declared at commit `042998c`. The RTL has not changed since,
 and from now on an RTL change needs a reason from a report, a review or a
-failing test. The outline stays at the die of 3457.82 by 2469.76 um
-(core 3437.6 by 2448.0 um, 1.4 to 1), derived in `doc/physical.rst`. Derived
-again from the routed area of p17 (3.92 mm2 at 45% of the core less the
-keep-out) the core would be 8.81 mm2, 4.7% more than the present 8.42 mm2,
-whose utilization is 47.2%. That change of outline is open in
-`signoff/pending`.
+failing test. The outline was derived at freeze from the routed area
+(3.920 mm2 at 45% of the core less the keep-out, 1.4 to 1), which gives a
+core of 3511.18 by 2507.84 um and a die of 3531.42 by 2529.60 um
+(`doc/physical.rst`, Outline; `runs/p20_outline.rst`). The sign-off
+configuration holds the die area as a goal.
 
 ## Building
 
@@ -64,7 +71,10 @@ The repository builds from its own checkout with the installed tools:
 |---|---|
 | `make ci` | The landing checks: unit tests, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the early constraint check, equivalence of the placed netlist with the RTL, the scan shift and four-state simulations |
 | `make synth`, `make place`, `make route` | The layout flow stage by stage, in `build/flow` |
-| `make signoff` | The whole flow to GDS and the full sign-off run |
+| `make gds`, `make eco` | The routed block, and the timing ECO on it at 12.0 ns in `build/flow/results/.../eco` |
+| `make signoff` | The whole flow, the ECO and the full sign-off run |
+| `make handoff` | LEF, Liberty and SPEF a corner, netlist, GDS and constraints for integration, in `build/handoff` |
+| `make equiv-final` | The equivalence proof of the routed netlist after the ECO against the RTL |
 | `tests/run_bench.sh` | The top-level testbench in Verilator |
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
