@@ -290,4 +290,6 @@ slow and fast corners, the netlist, the GDS and the functional and shift
 constraints. Each corner's model is written in a session of its own, so that
 it holds that corner's delays alone, from ``constraints/kedge_pte_views.sdc``,
 which sets the clocks at 12.0 and 20.0 ns, holds scan and test mode off, and
-leaves drivers, loads and port budgets to the level above.
+leaves drivers, loads and port budgets to the level above. The functional
+constraints take the clock period from ``CLK_PERIOD``, which is 12.5 ns
+unless set, and sign-off sets it to 12.0 ns for the ECO result.
