@@ -24,7 +24,7 @@ target against its latest measurement and the run that made it.
 | Core clock after the timing ECO | 12.0 ns (83.3 MHz) | +0.227 ns worst slack (a 10 ns scan-out bound), register paths +0.95 ns | p21 sign-off | met |
 | Hold at ss, tt and ff | 0 ns | +0.128 ns, both modes | p21 sign-off | met |
 | Slew and capacitance | library limits, 0.75 ns | no pin over | p21 sign-off | met |
-| Power and static IR drop | 3% per rail | see `runs/p21_eco_signoff.rst` (estimates, typical-only SRAM view) | p21 | met |
+| Static IR drop | 3% per rail | 0.61% (10.9 mV) at 114.55 mW with the workload at 12.0 ns, an estimate from the SRAM's typical-only view | p21 power and IR run | met |
 | Standard cells | about 38,000 | 76,744 after synthesis at `COLUMNS` = 4 | p21 sign-off | open, see below |
 | Transform cycles | 34,000 | 32,781 | bench, workload run | met |
 | Iteration cycles, 512 samples | 2,600 at 7 columns | 3,990 at 4 columns | bench, workload run | open |
