@@ -263,7 +263,9 @@ takes a full cycle to the crossbar.
 
 The layout is repaired with a setup margin of 0.3 ns at 12.5 ns, so the
 stepping-B rounds start from paths within reach of sizing. Every layout is
-also reported at 12.0 ns in runs/.
+also reported at 12.0 ns in runs/. The raise to 12.0 ns is made by a
+timing ECO on the routed database, which the physical design document
+describes under Timing ECO.
 
 Floorplan and clocking
 ----------------------
