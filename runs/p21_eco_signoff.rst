@@ -84,3 +84,12 @@ row. The project's equivalence proof of the routed netlist after the ECO
 against the RTL (``make equiv-final``) passed in 21 s. The die area goal of
 the outline passed in a separate run of the goals and placement checks.
 The full run took 43 minutes on eight threads.
+
+A second full run of the committed configuration on the same layout (41
+minutes), with the workload period, the die area goal and the ``rtl`` row in
+place, ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN kedge_pte (not signed off): 28 passed; open: mutants, rtl, goals; not applicable: rebuilt, levels, faults
+
+Every item that did not pass is listed in ``signoff/pending``.

@@ -13,9 +13,10 @@ The block is one flat level, `kedge_pte`, with ten
 
 ## Status
 
-The design is **not signed off**. The last full sign-off run (p21) passed
-every check but `rtl` and the mutant and goal bars, all of which are listed
-in `signoff/pending` with their figures and reasons. The table gives each
+The design is **not signed off**. The last full sign-off run of the ECO
+result (p21) ended `SIGNOFF OPEN` with 28 checks passed. Three stay open:
+`rtl`, the mutant bar and the two throughput goals, and all of them are
+listed in `signoff/pending` with their figures and reasons. The table gives each
 target against its latest measurement and the run that made it.
 
 | Target | Requirement | Measured | Run | State |
