@@ -158,5 +158,6 @@ timing, the behaviour before the first reset or the contents of the SRAM
 macros. The scan shift simulation covers the scan path, and sign-off covers
 the crossings and timing. Registers that synthesis removed because nothing
 reads them (112 bits at ``COLUMNS`` = 4) have no partner in the netlist, and
-the proof holds without them. The script has not yet been run on a routed
-database, whose antenna diodes are new to it.
+the proof holds without them. On the routed database after the timing ECO
+(``make equiv-final``, run p21) the proof passed in 21 s, with the cells that
+only load a net (antenna diodes among them) let off.
