@@ -1,6 +1,11 @@
-set clk_period 12.5
+# 12.5 ns for the base; stepping B sets 12.0 in its own file ahead of this one, and a layout
+# script may set the period through the environment
 if {[info exists ::env(CLK_PERIOD)]} {
     set clk_period $::env(CLK_PERIOD)
+} elseif {[info exists ::stepping_clk_period]} {
+    set clk_period $::stepping_clk_period
+} else {
+    set clk_period 12.5
 }
 
 # clocks

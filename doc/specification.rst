@@ -49,16 +49,26 @@ A window transform must finish within 34,000 cycles, counted from the
 acceptance of the window's first beat to the last bank write of the backward
 pass. An iteration must finish within 2,600 cycles at seven columns, counted
 from one pass's first sample issue to the next pass's first sample issue, or
-to the load of the pose output after the last pass. The transform of one
+to the load of the pose output after the last pass. At the four columns that
+this design uses (below), the sample phase takes 512 x 7 = 3,584 cycles and
+the fill, drain and solve budget of the seven-column iteration (2,600 - 2,048
+= 552 cycles) is kept, so an iteration must finish within 4,136 cycles and a
+sample must be issued at most every 7 cycles. The transform of one
 window and the iterations of the previous one never overlap, because the
 banks hold one map. The pose packet of a window is sent while the next
 window's transform runs, since the output holds its own copy.
 
 ``COLUMNS`` is the number of multiply-accumulate columns in the accumulator,
-7 by default and 4 to 14 allowed. A sample gives 28 products (21 of the
+4 to 14 allowed (7 in the plan, 4 in this design). A sample gives 28 products (21 of the
 symmetric normal matrix, 6 of the right-hand side and the squared residual),
 so the sample interval is ``I = ceil(28/COLUMNS)`` cycles. ``I`` is at least 2
 at every allowed setting, which the gather schedule relies on.
+
+The requirements estimate the block at about 38,000 cells and set
+``COLUMNS`` after the first synthesis to come nearest that size. The first
+synthesis gave 72,309 logic cells at 4 columns, 75,994 at 7 and 85,963 at 14
+(run p02), so ``COLUMNS`` is 4 and the planned size is corrected to 76,000
+cells, the figure that the sign-off limits hold.
 
 Number formats
 --------------

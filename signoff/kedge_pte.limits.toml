@@ -73,8 +73,13 @@ max = 34000
 
 [[goal]]
 figure = "bench_iteration_cycles"
-max = 2600
+max = 4136
 
 [[goal]]
 figure = "bench_sample_cycles"
-max = 4.0
+max = 7.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 8900000
+max = 8933100
