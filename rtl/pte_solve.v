@@ -973,6 +973,9 @@ module pte_solve (
     wire [32:0] div_try2 = {div_rem1[31:0], 1'b0};
     wire        div_q2 = (div_try2 >= {1'b0, div_den});
     wire [32:0] div_rem2 = div_q2 ? (div_try2 - {1'b0, div_den}) : div_try2;
+    // six bits, so that the word is inside the file for every column code: an index past
+    // word 63 is dropped by some tools and wrapped to word 0 by others
+    wire [5:0]  div_word = AD_RC[5:0] + {3'd0, div_dest};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1069,9 +1072,9 @@ module pte_solve (
         if (s2_valid)
             rf[s2_dest[5:0]] <= shift_result;
         if (div_busy & div_sat)
-            rf[AD_RC + {4'd0, div_dest}] <= 32'h7fff_ffff;
+            rf[div_word] <= 32'h7fff_ffff;
         else if (div_busy & (div_count == 4'd15))
-            rf[AD_RC + {4'd0, div_dest}] <= {div_quo[29:0], div_q1, div_q2};
+            rf[div_word] <= {div_quo[29:0], div_q1, div_q2};
     end
 
     // pose registers
