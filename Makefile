@@ -13,9 +13,10 @@ SIGNOFF_SDC := constraints/kedge_pte_flow.sdc constraints/kedge_pte_func.sdc con
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
+include flow/checks.mk
 
 .PHONY: all views synth floorplan place cts grt route finish gds eco handoff layout place-reports cts-reports route-reports \
-	flow-ci check-floorplan check-floorplan-test signoff signoff-slack FORCE
+	flow-ci check-floorplan check-floorplan-test signoff signoff-slack scan-report own-checks FORCE
 
 all: gds eco
 
@@ -194,12 +195,38 @@ route-reports: finish
 		REPORT=$(REPORTS)/timing_6_final_$$period.txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_6_final_$$period.log || exit 1; \
 	done
 
-# sign-off of the routed block, whole and between layouts
+# sign-off of both revisions: the base at 12.5 ns and stepping B, the ECO at 12.0 ns, each under its
+# own configuration, then the project's own checks on the routed layouts
 signoff: gds eco
-	signoff run signoff/kedge_pte.toml -j $(THREADS) --out build/signoff/full
+	signoff run signoff/kedge_pte.toml -j $(THREADS) --out build/signoff/kedge_pte
+	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --out build/signoff/kedge_pte_b
+	$(MAKE) --no-print-directory own-checks
 
-signoff-slack: eco
-	signoff run signoff/kedge_pte.toml -j $(THREADS) --only slack,electrical --out build/signoff/slack
+signoff-slack: gds eco
+	signoff run signoff/kedge_pte.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_slack
+	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_b_slack
+
+# the project's own checks on the routed layouts of both revisions: placement targets, scan shift
+# through every chain, the scan-out paths, the macros and met4 straps that stepping B keeps, the
+# half-period bank reads, and the proof of the routed ECO netlist against the RTL
+own-checks: gds eco
+	$(MAKE) --no-print-directory check-floorplan
+	DATABASE=$(RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte
+	DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_b
+	$(MAKE) --no-print-directory scan-report check-layouts bank-reads equiv-final
+
+# each chain's length, the distance of its ends from its scan pins and its scan-out path in both
+# modes, for the base at 12.5 ns and stepping B at 12.0 ns
+scan-report: gds eco
+	mkdir -p $(REPORTS)
+	for mode in func shift; do \
+		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=12.5 \
+		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_base_$$mode.txt \
+		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_base_$$mode.log || exit 1; \
+		RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(ECO_PERIOD) \
+		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_b_$$mode.txt \
+		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_b_$$mode.log || exit 1; \
+	done
 
 # for CI, placement held to its constraints, legal macros, connected supplies and the floorplan targets
 flow-ci: place

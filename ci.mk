@@ -4,7 +4,7 @@ ci:
 	tests/ci.sh
 
 # own checks: scan shift through every chain, and control outputs after reset
-CHECKS := build/checks
+CHECKS ?= build/checks
 
 .PHONY: check-scan check-scan-test check-four-state check-four-state-test
 

@@ -64,7 +64,7 @@ Macros
      - Place
      - Orientation
    * - ``u_bank0.u_macro`` to ``u_bank3.u_macro``
-     - Upper row, top edge 340 um below the core's north edge
+     - Upper row, top edge 33.9 um below the core's north edge
      - R0, port-0 pins facing south into the channel
    * - ``u_bank4.u_macro`` to ``u_bank7.u_macro``
      - Lower row, 200 um below the upper row
@@ -75,8 +75,12 @@ Macros
 
 The four bank columns take 40 + 4 x 683.1 + 3 x 60 = 2952.4 um, which leaves
 559 um east of the rows for the clock entry, the sequencer and the pose
-output. From the north edge, 340 um, two rows of 416.54 um and the channel
-take 1373 um, which leaves 1135 um for the logic band and the model
+output. The upper row ends 249 um west of the keep-out, so it can stand
+against the north edge. Its port-1 pins on that edge (``addr1[1:0]`` and
+``clk1``) are tied off, and the strip above it is sized for those ties and
+their taps: the row's top edge is 27.6 um below the north edge, snapped down
+to 33.9 um. From the north edge, the strip, two rows of 416.54 um and the
+channel take 1071 um, which leaves 1437 um for the logic band and the model
 memories. The 40 um strip on the west and the 60 um gaps exist because every
 macro edge that carries a used or tied pin must face a channel that can be
 routed. A row's top edge is snapped to 0.8 um above a multiple of 6.9 um
@@ -143,10 +147,12 @@ Pins
    * - ``h*`` (AHB-Lite, ``hclk``, ``hresetn``)
      - South, from 80 um east of the model memories to 300 um from the east edge
    * - ``scan_*``, ``test_mode``
-     - South, from 100 um to 80 um west of the model memories
+     - South, from 15 to 75 um east of the model memories, where the logic
+       band reaches the south edge
 
-Pins are on met3 (west and east) and met2 (south and north), at least four
-tracks apart.
+Pins are on met3 (west and east) and met2 (south and north). In the routed
+layout of run p20 the closest pins stand 0.92 um apart on met2 and 1.36 um
+on met3, two tracks.
 
 Power grid
 ----------
@@ -210,6 +216,28 @@ positions into groups of at most 24, each driven by a ``buf_4`` at its
 centre, and the buffers into groups of at most 8 driven by ``buf_8``. A load
 that received the net inverted keeps one inverter of its own. The core
 reset then has three levels of buffers and ``scan_en`` three.
+
+Scan chains
+-----------
+
+Every flip-flop is swapped for its scan twin after the floorplan
+(``flow/scan_replace.tcl``) and stitched into eight chains after global
+placement (``flow/scan_stitch.tcl``). Chains 0 to 6 hold the ``clk``
+registers, chain 7 the ``hclk`` registers, and no chain mixes clocks, so no
+lockup latch is needed. Each chain begins at the free register nearest its
+``scan_in`` pin and ends at the free register nearest its ``scan_out`` pin,
+where a ``buf_2`` drives the port. A chain never ends on a synchronizer's
+first stage. Between its ends, each core chain takes one of seven strips of
+equal register count from west to east, runs north up the west half of its
+strip and back south down the east half, in bands of 40 um, so it leaves the
+south edge and returns to it. The scan-out path is then a register beside
+the pin and a short wire in both modes. The link from the pins to the far
+strips is a shift path alone, timed at 40 ns.
+
+``make scan-report`` traces each chain on the routed databases of both
+revisions and reports its length, the distance of its ends from its pins,
+and the arrival and slack of its scan-out path in the functional and shift
+modes. The chains and their figures are recorded in run p22.
 
 Routing
 -------

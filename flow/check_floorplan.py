@@ -12,11 +12,13 @@ UTILIZATION = (0.40, 0.50)
 KEEPOUT = 320.0
 BANK_GAP = 60.0
 WEST_STRIP = 40.0
-UPPER_ROW_DROP = 340.0
+TIE_STRIP = (14.0, 45.0)
 CHANNEL = (190.0, 215.0)
 MODEL_LIFT = 40.0
 SIGNAL_LAYERS = ("met1", "met4")
 CORE_CHAINS = 7
+# a chain begins and ends within this Manhattan distance of its scan pins
+CHAIN_END = 150.0
 BUFFER = re.compile(r"__(clk)?buf_\d+$")
 TAP_OR_FILL = re.compile(r"tapvpwrvgnd|__fill_|__decap_|__fakediode")
 
@@ -231,8 +233,8 @@ class Checker:
                 if abs(right[0] - left[2] - BANK_GAP) > 1.0:
                     self.miss("banks %.1f um apart, not %.0f" % (right[0] - left[2], BANK_GAP))
         drop = core[3] - max(b[3] for b in upper)
-        if not UPPER_ROW_DROP <= drop <= UPPER_ROW_DROP + 7.0:
-            self.miss("upper bank row top %.1f um below the north edge, not %.0f" % (drop, UPPER_ROW_DROP))
+        if not TIE_STRIP[0] <= drop <= TIE_STRIP[1]:
+            self.miss("upper bank row top %.1f um below the north edge, not %.0f to %.0f" % ((drop,) + TIE_STRIP))
         channel = min(b[1] for b in upper) - max(b[3] for b in lower)
         self.figures.append("bank channel %.1f um" % channel)
         if not CHANNEL[0] <= channel <= CHANNEL[1]:
@@ -242,7 +244,6 @@ class Checker:
         x0, y0, x1, y1 = self.layout.die
         boxes = {name: self.box(name) for name in self.macros()} if len(self.macros()) == 10 else {}
         banks_bottom = min((b[1] for n, b in boxes.items() if n.startswith("u_bank")), default=y1)
-        models_west = min((b[0] for n, b in boxes.items() if n.startswith("u_model")), default=x0)
         models_east = max((b[2] for n, b in boxes.items() if n.startswith("u_model")), default=x1)
         clk_y = self.layout.pins.get("clk", (0, 0))[1]
         rules = [
@@ -250,7 +251,8 @@ class Checker:
             (r"pose_", "east", lambda x, y: x >= x1 - 1 and y < clk_y),
             (r"(clk|rst_n)$", "east below the keep-out", lambda x, y: x >= x1 - 1 and y1 - KEEPOUT - 100 <= y < y1 - KEEPOUT),
             (r"(h\w+)$", "south east of the model memories", lambda x, y: y <= y0 + 1 and x > models_east),
-            (r"(scan_|test_mode)", "south west of the model memories", lambda x, y: y <= y0 + 1 and x < models_west),
+            (r"(scan_|test_mode)", "south, just east of the model memories",
+             lambda x, y: y <= y0 + 1 and models_east < x < models_east + 80),
         ]
         for name, (x, y, layer, use) in sorted(self.layout.pins.items()):
             if use in ("POWER", "GROUND"):
@@ -349,6 +351,14 @@ class Checker:
                 continue
             if not reaches_port(net, "scan_out[%d]" % chain):
                 self.miss("chain %d does not end at scan_out[%d]" % (chain, chain))
+            for end, port in ((members[0], "scan_in[%d]" % chain), (members[-1], "scan_out[%d]" % chain)):
+                location = self.layout.components[end][1]
+                if port not in self.layout.pins or location is None:
+                    self.miss("chain %d: no location for %s or %s" % (chain, end, port))
+                    continue
+                distance = abs(location[0] - self.layout.pins[port][0]) + abs(location[1] - self.layout.pins[port][1])
+                if distance > CHAIN_END:
+                    self.miss("chain %d: %s is %.0f um from %s" % (chain, end, distance, port))
             if re.search(r"sync\.stage1", members[-1]):
                 self.miss("chain %d ends on the synchronizer stage %s" % (chain, members[-1]))
             wanted = "hclk" if chain == CORE_CHAINS else "clk"

@@ -20,6 +20,11 @@ switch -glob $stage {
     default {
         set rules [dict get {slow max fast min} $corner]
         extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        # the timer sees the extracted wires only once they are written out and read back
+        set extracted [file join [file dirname $::env(REPORT)] [file rootname [file tail $::env(REPORT)]].spef]
+        write_spef $extracted
+        read_spef $extracted
+        file delete $extracted
     }
 }
 

@@ -25,7 +25,8 @@ proc on_site {x} {
 lassign [macro_size u_bank0.u_macro] bank_w bank_h
 set west_strip 40.0
 set bank_gap 60.0
-set upper_top [snap_top [expr {$core_y1 - 340.0}]]
+# the strip above the upper row holds the tie-offs of its port-1 pins on the north edge
+set upper_top [snap_top [expr {$core_y1 - 27.6}]]
 set lower_top [snap_top [expr {$upper_top - $bank_h - 200.0}]]
 
 for {set i 0} {$i < 4} {incr i} {
