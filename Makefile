@@ -13,7 +13,6 @@ SIGNOFF_SDC := constraints/kedge_pte_flow.sdc constraints/kedge_pte_func.sdc con
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
-include flow/checks.mk
 
 .PHONY: all views synth floorplan place cts grt route finish gds eco handoff layout place-reports cts-reports route-reports \
 	flow-ci check-floorplan check-floorplan-test signoff signoff-slack scan-report own-checks FORCE
@@ -142,20 +141,6 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# views for integration from the ECO result: LEF abstract, Liberty and SPEF a corner, netlist,
-# layout and the sign-off constraints
-HANDOFF := build/handoff
-
-handoff: $(ECO_RESULTS)/6_final.gds constraints/kedge_pte_views.sdc flow/handoff.tcl
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-		CORNER=$$corner HANDOFF_DIR=$(HANDOFF) ECO_RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
-		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log || exit 1; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/kedge_pte.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/kedge_pte.v
-	cp constraints/kedge_pte_func.sdc constraints/kedge_pte_shift.sdc $(HANDOFF)/
-
 layout: gds route-reports
 
 # placed timing at both periods, global-route congestion, an IR estimate and a picture
@@ -247,4 +232,6 @@ check-floorplan-test:
 	grep -q "u_bank3.u_macro lies in the keep-out" $(BUILD)/floorplan_bad.txt
 	grep -q "pin edge_valid .* is not west" $(BUILD)/floorplan_bad.txt
 
+include flow/checks.mk
+include flow/handoff.mk
 include ci.mk
