@@ -4,7 +4,8 @@ Design review
 The plan was reviewed from the requirements and the plan alone, with
 concrete cases worked through it: ordinary operation, limits and errors,
 mode changes, and the timing, area and power budgets. A second reading of
-the plan added DR-14 to DR-19. Each finding below was confirmed against the
+the plan added DR-14 to DR-19, and the floorplan's changes at closure
+DR-20 and DR-21. Each finding below was confirmed against the
 plan before the fix was taken into the specification. The last column names
 the test or run that covers it; where that has not run yet, the column says
 so.
@@ -107,7 +108,9 @@ so.
        keep-out, and flush macros put pins on the die edge.
      - Medium
      - The bank rows sit 340 um below the north edge with 60 um gaps and a
-       40 um west strip, and every pinned macro edge faces a channel.
+       40 um west strip, and every pinned macro edge faces a channel. On
+       the frozen outline the rows fit west of the keep-out and stand
+       against the north edge (DR-21).
      - The floorplan check in CI, and sign-off's routing and LVS checks on
        the routed block (p21: no open, no router violation).
    * - DR-12
@@ -177,3 +180,23 @@ so.
        synchronizer on ``hclk`` and is held until the slave has seen it.
      - Host unit tests (a one-cycle core reset) and the crossing check of
        sign-off.
+   * - DR-20
+     - Each scan chain ended in the north of its strip while the scan pins
+       sat in the south-west corner, so the functional bound of 10 ns on
+       ``scan_out[5]`` held 9.77 ns of wire and buffers (p21).
+     - Medium
+     - The scan pins stand on the south edge just east of the model
+       memories, and each chain begins and ends at the register nearest its
+       own pins.
+     - The floorplan check in CI (each chain's ends within 150 um of its
+       pins) and ``make scan-report`` on the routed layouts (p22: chain ends
+       16 to 147 um from their pins, scan-out arrival at most 6.91 ns).
+   * - DR-21
+     - On the frozen outline the upper bank row ends 249 um west of the
+       keep-out, so the 340 um strip above it, an eighth of the core, held
+       only the port-1 tie-offs while the logic band's south-east had the
+       densest routing.
+     - Medium
+     - Both bank rows move north, leaving a 33.9 um strip for the tie-offs.
+     - The global-route trial of p22 (overflow 27 to 4 gcell edges, clock
+       skew 0.155 to 0.053 ns) and the floorplan check in CI.
