@@ -295,29 +295,55 @@ the propagated tree, and the routed stage extracted parasitics.
 Timing ECO
 ----------
 
-The routed block is taken from 12.5 ns to 12.0 ns (83.3 MHz) by a scripted
-ECO on the routed database (``flow/eco.tcl``, ``make eco``). It extracts the
-routed wires at the slow and fast corners with the kit's rules, reads the
-functional constraints at 12.0 ns, and repairs slew and capacitance, then
-setup with a margin of 0.05 ns at the slow corner and hold with a margin of
-0.05 ns at the fast one. Repair may only size cells and add buffers, and
-rebuilds no logic. The routed
-cells are locked while the new and resized ones are legalized, the nets on
-every new, resized or moved cell are routed again, and filler cells close
-the rows. The functional constraints are used rather than the flow's,
-because the flow's leave ``test_mode`` free and so time the scan reset
-bypass at the functional period. Sign-off judges the result against the
-routed base with its check of frozen logic, pins and outline.
+Stepping B takes the routed base from 12.5 ns to 12.0 ns (83.3 MHz) by a
+scripted round on the routed database (``flow/eco.tcl``, ``make eco``), run
+on the base that make rebuilds. RTL, macros, pins, the power grid and the
+clock tree stay frozen. The round extracts the routed wires at the slow and
+fast corners with the kit's rules, reads the functional constraints at
+12.0 ns, and repairs slew and capacitance, then setup with a margin of
+0.05 ns at the slow corner and hold with a margin of 0.05 ns at the fast
+one. Repair may only size cells and add buffers, and rebuilds no logic and
+adds no register. The routed cells are locked while the new and resized
+ones are legalized, the nets on every new, resized or moved cell are routed
+again, and filler cells close the rows. The functional constraints are used
+rather than the flow's, because the flow's leave ``test_mode`` free and so
+time the scan reset bypass at the functional period.
+
+The repair is the layout tool's stock ``repair_design`` and
+``repair_timing``, which size and buffer path by path, not the
+criticality-weighted sizing of gates and wires that the plan names, in
+which each path's delay is weighted by a Lagrange multiplier that grows
+with its violation (Post-layout Interconnect Optimization by Simultaneous
+Gate and Wire Sizing Based on Lagrangian Relaxation, section Lagrangian
+Relaxation). The stock repair suffices because the
+base meets 12.0 ns before the round: its worst setup slack at 12.0 ns is
++0.648 ns at the slow corner with the functional constraints (run p24), so
+the round has only the narrow hold endpoints of the fast corner and a few
+sizes to settle. A base that missed 12.0 ns by more than sizing can reach
+would need the weighted method.
+
+Sign-off of stepping B (``signoff/kedge_pte_b.toml``) judges the result
+against the routed base: frozen logic, pins, outline, clock tree and the met5
+and via4 of the grid, and as goals the round's counts (added and resized
+cells at most 3% of the base's instances, at most 400 moved).
+``flow/compare_layouts.py`` holds the macros' placement and the met4 straps,
+which the sign-off command does not, and ``make equiv-final`` proves the
+round's netlist equal to the RTL.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views for integration into ``build/handoff``
-from the ECO result: a LEF abstract, a Liberty timing model and SPEF for the
-slow and fast corners, the netlist, the GDS and the functional and shift
-constraints. Each corner's model is written in a session of its own, so that
-it holds that corner's delays alone, from ``constraints/kedge_pte_views.sdc``,
-which sets the clocks at 12.0 and 20.0 ns, holds scan and test mode off, and
-leaves drivers, loads and port budgets to the level above. The functional
-constraints take the clock period from ``CLK_PERIOD``, which is 12.5 ns
-unless set, and sign-off sets it to 12.0 ns for the ECO result.
+``make handoff`` writes one set of views for each revision, from its final
+database, into ``build/handoff/kedge_pte`` (the base) and
+``build/handoff/kedge_pte_b`` (stepping B): the GDS, a LEF abstract whose
+obstructions leave the north-east keep-out open, Liberty and SPEF for the
+slow and fast corners, the netlist, and the functional and shift constraints
+for each corner. Each corner's views are written in a session of their own,
+so that they hold that corner's delays alone. The Liberty models are written
+from ``constraints/kedge_pte_views.sdc``, which sets the revision's clock
+periods, holds scan and test mode off, and leaves drivers, loads and port
+budgets to the level above. The constraints stand alone: the port delays
+that the sign-off procedures refer to a register's clock arrival are
+written out as numbers, and a fresh session checks that they give the same
+port slack as the project's constraints. A manifest names the sign-off
+configuration, the commit and each file's checksum.
