@@ -344,12 +344,13 @@ The cases end as follows in the model, which the RTL matches.
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage and mutant checks were run on the RTL with
-the eleven runs, four threads and the cases of this revision:
+The sign-off command's coverage and mutant checks ran on the RTL with the
+eleven runs and the cases of this revision, in the full sign-off of the base
+(run p23):
 
 .. code-block:: none
 
-   signoff run signoff/kedge_pte.toml -j 4 --only lock,design,bench,coverage,mutants
+   signoff run signoff/kedge_pte.toml -j 6 --record --out build/signoff/kedge_pte
 
 .. list-table::
    :header-rows: 1
@@ -364,106 +365,336 @@ the eleven runs, four threads and the cases of this revision:
      - 97.0% (1,052 of 1,085)
      - 90%
    * - Mutants, all modules
-     - 25 of 30
+     - 26 of 30
      - 26
    * - Mutants, control logic
      - 15 of 20
      - 14
 
-The bar over all modules is missed and the control bar is met. One mutant of the draw was proved equivalent
-and replaced by the sign-off command. The seeded draws were not run for
-this revision.
+Both bars are met. The sign-off command's own proof settled two mutants of
+the draw over all modules as equivalent (mutant 0 below and mutant 2,
+``state[1]`` stuck at 0 in the sequencer's pose load) and one of the control
+draw, and replaced them. In the earlier run p21, on the RTL before the
+solver's address fix, the same proof left mutant 0 undecided and the draw
+over all modules ended at 25 of 30. The seeded draws were not run for this
+revision.
 
 The synchronizers ``pte_sync`` and ``pte_reset_sync`` carry mutants. Their
 mutants that do not stop every access move the moment at which a level is
 seen by one cycle. The checks under Crossing delays catch the three that
-the default draw takes. The other ten survivors of the draw change no
-output under any input, as far as the reasoning below goes. The proof of
-the sign-off command did not settle them within its time, and its proof
-logs are empty.
-
-A lockstep comparison was run against each of the ten survivors, outside
-the repository, on the mutated designs that the sign-off command builds.
-The original and the mutant took the same random inputs (configurations,
-stream stalls and flipped flags, pose back-pressure, core and host resets
-in mid-window) and every output port was compared in every cycle, valid or
-not. Over 32 seeds, about 13 million ``clk`` cycles and 238 packets, no
-survivor differed at any port, while mutant 13 of the draw, which the
-testbench catches, was flagged on every seed. The same port traces were
-recorded in all eleven testbench runs, with the same result. No check of
-the outputs that the specification defines can therefore catch these
-mutants, and the bar of 26 stays open until a proof settles them.
+the default draw takes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 14 54
+   :widths: 40 22 38
 
    * - Mutant
-     - State
-     - Reason
-   * - ``pte_reset_sync.v:11``, ``stage1`` of the core reset synchronizer
-       stuck at 1
-     - caught by ``test=core_reset``
+     - Caught by
+     - Effect
+   * - 20, ``pte_reset_sync.v:11``, ``stage1`` of the core reset
+       synchronizer stuck at 1
+     - ``test=core_reset``
      - The core reset ends one ``clk`` edge early, so the ERROR window ends
        one ``clk`` cycle early.
-   * - ``pte_host_cdc.v:50``, ``core_up`` never reset
-     - caught by ``test=core_reset``
+   * - 92 (control draw), ``pte_host_cdc.v:50``, ``core_up`` never reset
+     - ``test=core_reset``
      - The core-down flag clears on the echo alone, one ``clk`` cycle early.
-   * - ``pte_sync.v:11``, ``stage1`` of the drained synchronizer never reset
-     - caught by ``test=host_reset``
+   * - 16, ``pte_sync.v:11``, ``stage1`` of the drained synchronizer never
+       reset
+     - ``test=host_reset``
      - The slave sees the core drained one ``hclk`` cycle early after an AHB
        reset, so the first access is answered early.
-   * - ``pte_dt.v:331``, ``a_valid`` stuck at 1 as the enable of ``b_first``
-     - survives
-     - ``a_first`` changes only at an issue, and ``a_valid`` is high in the
-       next cycle, which copies it. The extra loads write the value that
-       ``b_first`` already holds.
-   * - ``pte_dt.v:262``, bit 7 of the flag register inverted
-     - survives
-     - The mutation inverts the bit on the load as well as on each hold, so
-       after the load it toggles every cycle. The forward pass never stalls
-       between the load of a beat and its pixel 7, because the neighbour
-       words are fetched up to three words ahead. Pixel 7 is therefore read
-       seven edges after the load, after eight inversions, and sees the true
-       flag.
-   * - ``pte_project.v:277``, bit 5 of ``scaled_sel * recip_low`` stuck
+
+Survivors over all modules
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The five survivors of the draw over all modules in run p21 were each planted by hand
+in a copy of the RTL, exactly as the sign-off command's mutated netlist
+places them, and followed from the changed signal to every register that
+reads it. None of them can change an output in any cycle under any input
+sequence, so no test can catch them. In run p21 the sign-off command's
+own proof gave up on each of them at its limit of 20 s of CPU time. In run
+p23 it proved mutant 0 equivalent, and the other four still survive.
+
+Two further kinds of evidence were gathered outside the repository, on the
+hand-planted copies:
+
+* A unit proof compares the unit that holds the mutant with its mutated
+  copy, starting from a reset, with every input of the unit free in every
+  cycle after it. That covers every sequence that the rest of the engine
+  can apply and more. The equivalence checker ran it with a budget of
+  600 s unless stated otherwise. The same set-up was seen to report a
+  difference for copies with a visible change (bit 9 of the product in
+  place of bit 5, the enable of stage b of the reciprocal reduced to
+  ``first_b``, and bit 6 of the flag register inverted in place of bit 7).
+* A bench probe is a copy of the RTL with checks of the step of an argument
+  that depends on timing. It was run in all eleven runs of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Mutant
+     - Verdict
+     - Evidence
+   * - 0, ``pte_dt.v:331``, ``a_valid`` stuck at 1 as the enable of
+       ``b_first``
+     - equivalent
+     - Argument below, unit proof of ``pte_dt`` passes
+   * - 11, ``pte_project.v:277``, bit 5 of ``scaled_sel * recip_low``
+       stuck at 1
+     - equivalent
+     - Argument below, unit proof of ``pte_project`` passes
+   * - 15, ``pte_recip.v:102``, ``first_b || second_b`` stuck at 1 as the
+       enable of ``quotient_b``
+     - equivalent
+     - Argument below, unit proof of ``pte_recip`` passes
+   * - 18, ``pte_sram_512x32.v:14``, ``csb0`` of model memory B
+       (``u_model_b.u_macro``) stuck at 0
+     - equivalent
+     - Argument below and bench probe. A unit proof does not apply, because
+       the change lies at the pins of a macro.
+   * - 22, ``pte_dt.v:262``, bit 7 of the flag register inverted after the
+       load multiplexer
+     - equivalent
+     - Argument below and bench probe. The unit proof of ``pte_dt`` gave no
+       answer with budgets of 600 s and 1,500 s.
+
+Mutant 0
+""""""""
+
+The mutation makes ``b_first`` take ``a_first`` at every ``clk_dt`` edge.
+``b_leave`` and ``b_near`` keep their enable ``a_valid`` (lines 331 to 335).
+Cycles are counted in edges of ``clk_dt``.
+
+#. ``b_first`` has one reader, ``take_near`` (line 163), which feeds
+   ``dist_next`` (line 164). ``dist_next`` is taken by ``last_dist`` and
+   ``recent`` only when ``b_valid`` is high (line 336), and by ``wdata_q``
+   through ``wr_data`` only when ``write_go`` is high (lines 167 and 360),
+   which needs ``b_valid``.
+#. ``b_valid`` is cleared by the reset and otherwise takes ``a_valid`` at
+   each edge (lines 312 to 319). A cycle with ``b_valid`` high therefore
+   follows a cycle with ``a_valid`` high, with no reset between them.
+#. In that cycle both designs load ``b_first`` from ``a_first``, so
+   ``b_first`` is equal in both in every cycle in which it is read. The
+   mutation touches no other register, so no output can differ.
+
+Mutant 11
+"""""""""
+
+The mutation ORs 32 into the product, so ``quotient_low`` differs from the
+original in bit 5 alone, in the cycles in which that bit of the product is
+0.
+
+#. ``quotient_low`` has one reader, ``quotient_sum`` (line 286), and only
+   bits 36 to 19 of the sum are used (line 287).
+#. The other two terms of the sum, ``quotient_high <<< 9`` and 2\
+   :sup:`18`, have bits 8 to 0 at zero. Bits 8 to 0 of the sum are
+   therefore ``quotient_low[8:0]``, and no carry passes from bit 8 into
+   bit 9 whatever these bits hold.
+#. Bits 36 to 9 of the sum depend only on ``quotient_low[27:9]``,
+   ``quotient_high`` and the constant, which the mutation does not touch.
+   ``quotient``, ``xn``, ``yn`` and all that follows are unchanged.
+
+Mutant 15
+"""""""""
+
+The mutation makes ``quotient_b`` load ``{b_quotient_in, b_bits}`` at every
+``clk_proj`` edge. ``remainder_b`` and ``divisor_b`` keep the enable
+``first_b || second_b`` (lines 101 to 107). Cycles are counted in edges
+of ``clk_proj``.
+
+#. ``quotient_b`` is read by ``b_quotient_in`` (line 95), which is used only
+   by ``quotient_b`` itself, and by ``c_quotient_in`` (line 119), which
+   selects it only when ``first_c`` is high. ``quotient_c`` loads only when
+   ``first_c`` is high, and ``recip`` takes ``quotient_c`` when ``first_c``
+   is low (lines 124 to 138). The value of ``quotient_b`` reaches an output
+   only in a cycle with ``first_c`` high.
+#. The phase bits are cleared by the reset and shift one stage at each edge
+   (lines 45 to 59). A cycle ``t`` with ``first_c`` high therefore has
+   ``second_b`` high in cycle ``t-1`` and ``first_b`` high in cycle
+   ``t-2``, with no reset in between.
+#. At the end of cycle ``t-2`` both designs load ``quotient_b`` with
+   ``first_b`` high, which selects ``quotient_a``, ``remainder_a`` and
+   ``divisor_a`` (lines 93 to 95). None of these depends on ``quotient_b``,
+   so both load the same value.
+#. At the end of cycle ``t-1`` both designs load again. With ``first_b``
+   low the inputs are ``quotient_b[8:0]``, equal after step 3, and
+   ``remainder_b`` and ``divisor_b``, whose enable is unchanged. With
+   ``first_b`` high (samples one cycle apart) step 3 applies again. Both
+   load the same value.
+#. ``quotient_b`` is thus equal in both designs in every cycle with
+   ``first_c`` high. The extra loads in other cycles are never read. This
+   holds for any spacing of ``in_valid`` and after any core reset.
+
+Mutant 18
+"""""""""
+
+The mutation selects port 0 of model memory B at every ``clk`` edge. The
+write enable ``~(host_b & model_we)`` is unchanged (``kedge_pte.v`` line
+610).
+
+#. Writes. ``web0`` is low only when ``host_b`` and ``model_we`` are high.
+   ``host_b`` needs ``model_req``, and the original then drives ``csb0``
+   with ``~host_b``, which is low. Both designs write the same words at the
+   same edges, so memory B holds the same contents at all times.
+#. Reads. At each edge where the original leaves memory B deselected, the
+   mutant reads it. That changes only ``model_b_dout`` in the following
+   cycle, which holds a word in the mutant and the fixed pattern of the
+   bench's memory model in the original.
+#. ``model_b_dout`` has two readers. ``word_b`` in ``pte_project`` takes it
+   at a ``clk_proj`` edge of a cycle with ``stage[2]`` high (lines 68 to
+   73). ``model_host_rdata`` (``kedge_pte.v`` line 598) is taken into
+   ``model_word`` only in a cycle with ``read_capture`` high
+   (``pte_regs.v`` line 340). No output port sees it without a register in
+   between.
+#. Projection. The clock of ``pte_project`` runs without a break from
+   P_PASS_EN to the end of P_DRAIN, samples are issued only in P_ISSUE, and
+   P_DRAIN ends only when every sample has reached the accumulator
+   (``pte_lm_seq.v`` lines 148 to 162 and 380 to 383). A sample therefore
+   moves one stage at every ``clk`` edge. Let ``c`` be a cycle in which
+   ``word_b`` takes memory B, with ``stage[2]`` high. Then ``stage[1]`` and
+   ``read_csb`` were set at the start of cycle ``c-1`` from
+   ``sample_valid`` in cycle ``c-2`` (``pte_project.v`` lines 49 to 58).
+   ``read_csb`` is therefore low in ``c-1``, and the engine was in
+   ENG_ITERATE in ``c-2``. ``model_req`` in
+   ``c-1`` would need ``model_go`` in ``c-2``, which needs ENG_IDLE
+   (``pte_regs.v`` lines 95 and 96). So ``model_req`` is low in ``c-1``,
+   memory B is selected by ``read_csb`` in both designs, both read it at
+   the end of ``c-1``, and ``word_b`` takes the same word.
+#. Host reads. ``read_capture`` is high in cycle ``c`` only after
+   ``model_req`` with ``model_we`` low in ``c-1`` (``pte_regs.v`` line
+   328). The crossing starts the next command only after ``done``
+   (``pte_host_cdc.v`` lines 48 and 68 to 71), which for a model read is
+   ``read_done`` in ``c+1``. ``model_sel_b`` is therefore the same in
+   ``c-1`` and ``c``. When it selects memory B, the original drives
+   ``csb0`` low in ``c-1``, both designs read the same address, and
+   ``model_word`` takes the same word. When it selects memory A, memory B
+   is not used.
+#. Neither reader ever takes a word that depends on the extra reads, so no
+   output differs.
+
+The argument relies on the memory's read timing only in that a word taken
+at an edge comes from a read at the edge before it. The bench's model and
+the macro agree on that. The bench probe checks steps 4 and 5 at every
+take. Over the eleven runs the projection took memory B 20,638 times and
+the host 32 times, each time after a read.
+
+Mutant 22
+"""""""""
+
+The mutation makes bit 7 of ``flags`` take the complement of the load
+multiplexer at every ``clk_dt`` edge. A load thus stores the complement of
+the beat's bit 7, and every following edge inverts it again. Bits 6 to 0
+are unchanged (lines 260 to 263). Cycles are counted in edges of
+``clk_dt``, which runs in every ``clk`` cycle of a transform.
+
+#. ``flags`` has one reader, ``self_in`` in the forward pass (line 151),
+   which is taken into ``a_self`` only at an issue (line 329). It reads bit
+   ``col[2:0]``, so bit 7 is read only at the issue of a pixel with
+   ``col[2:0]`` equal to 7.
+#. A beat is loaded (``beat_pop``, line 249) only while ``beat_full`` is low
+   or at the issue of a pixel with ``col[2:0]`` equal to 7
+   (``beat_used``), and ``col`` is 0 at the start of a window. Each beat
+   therefore serves the eight pixels of one row with ``col[2:0]`` from 0
+   to 7, and the pixel that reads bit 7 belongs to the beat last loaded.
+#. Once a beat is loaded in the forward pass, ``active`` and ``beat_full``
+   stay high and ``issue_done`` stays low until its pixel 7 has issued. Of
+   the terms of ``issue`` (line 102) only ``neighbour_ready`` can then hold
+   a pixel back, and it is needed only in rows 1 to 127, at the first pixel
+   of a word and at the last pixel of a word that is not the last of its
+   row.
+#. ``neighbour_ready`` is always high when needed. Number the neighbour
+   words as the forward pass reads them, ``q = 32 * row + word`` for rows 1
+   to 127. Word ``q`` is popped at the issue of the first pixel of its own
+   word (line 104), in cycle ``e(q)``, with ``e(q+1)`` at least
+   ``e(q) + 4``. It is needed first at the last pixel of word ``q-1``, no
+   earlier than ``e(q-3) + 11``, or at its own first pixel if word
+   ``q-1`` ends a row. Its read (line 188) waits for three conditions:
+   ``q-3`` has been popped, which gives room from cycle ``e(q-3) + 1``
+   (line 187, three entries, for ``q`` from 35 on), word ``q-32`` of the
+   row above has been written, which holds from cycle ``i(q) + 3`` where
+   ``i(q)`` is the issue of that word's last pixel (lines 167 and 186), and
+   no write goes in the same cycle. A write goes two cycles after the
+   issue of a last pixel, so never in two cycles running. Let ``T(q)`` be
+   the later of ``e(q-3) + 1`` and ``i(q) + 3``. ``T(q+1)`` is at least
+   ``T(q) + 4``, so by induction the read of ``q-1`` has gone before
+   ``T(q)`` and the read of ``q`` goes by ``T(q) + 1``. The word is counted
+   in the FIFO six cycles after its read (five flight stages, line 266,
+   then the count). It is therefore there by ``e(q-3) + 8`` or
+   ``i(q) + 10``, whichever is later. It is needed no earlier than
+   ``e(q-3) + 11``, and no earlier than ``i(q) + 124`` because the pixel
+   that needs it comes 124 pixels after the last pixel of word ``q-32``.
+#. The eight pixels of a beat therefore issue in the eight cycles that
+   follow its load, whatever the edge source does after the load.
+   ``beat_valid`` enters ``issue`` only through ``beat_full``. If the load
+   is at the end of cycle ``c``, pixel ``k`` issues in cycle ``c + 1 + k``,
+   when the complement stored by the load has been inverted ``k`` times.
+   Pixel 7 reads it after seven inversions and sees the beat's own flag. A
+   load of the next beat in the same cycle takes effect only after the
+   edge.
+#. The backward pass and the time between windows do not read ``flags``. A
+   core reset clears ``beat_full``, ``row`` and ``col`` (lines 196, 197 and
+   253), so every read again follows a load. No output can differ.
+
+The bench probe checks the result of step 4 in every cycle of the forward
+pass. It found no pixel held back inside a beat in the 88,662 beats of the
+eleven runs, random source stalls included. With bit 6 inverted in place
+of bit 7, the unit proof reports a difference, because pixel 6 reads its
+bit after an even number of inversions since the load.
+
+Survivors of the control draw
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The control draw passes its bar, and its five survivors were reasoned as
+below. Only mutant 108 was settled by a unit proof. The unit proofs of
+mutants 94 and 101 gave no answer within 300 s and 600 s, and mutants 103
+and 109 were not tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Reason
+   * - 108, ``pte_recip.v:77``, ``second_a`` stuck at 1 in the enable of
+       stage a
+     - Stage a loads at every edge. Stage b reads it only when ``first_b``
+       is high, one cycle after ``second_a``, when both designs load it.
+       The unit proof of ``pte_recip`` passes.
+   * - 94, ``pte_jacobian.v:231``, enable of ``izs_low_dot`` stuck at 1,
+       and 101, ``pte_project.v:424``, enable of ``normal_x_total`` stuck
        at 1
-     - survives
-     - Bits 8 to 0 of the quotient sum come from this product alone, so
-       setting a bit that is 0 adds no carry. The quotient keeps bits 36
-       to 19.
-   * - ``pte_recip.v:102``, enable of stage b stuck at 1
-     - survives
-     - Stage c reads stage b only in the cycle after the second step, and
-       stage b reads its own result only in the cycle after the first. The
-       extra steps come later and are overwritten by the next sample.
-   * - ``pte_recip.v:77``, enable of ``divisor_a`` stuck at 1
-     - survives
-     - Without ``in_valid`` the register loads its own value.
-   * - ``pte_sram_512x32.v:14``, chip select of model memory B stuck at 0
-     - survives
-     - The extra reads only change the memory's output. The write enable is
-       active only for a host write to memory B, which selects it anyway. The
-       projection registers the word in the cycle after
-       its own read and a host read of memory A selects the other output,
-       so no extra read is ever used.
-   * - ``pte_jacobian.v:231``, enable of ``izs_low_dot`` stuck at 1, and
-       ``pte_project.v:424``, enable of ``normal_x_total`` stuck at 1
-     - survive
      - Pipeline registers that are read only in the cycle after their own
        load. The extra loads fall after that cycle.
-   * - ``pte_lm_seq.v:350``, ``dt_done`` stuck at 1 as the condition of
+   * - 103, ``pte_lm_seq.v:350``, ``dt_done`` stuck at 1 as the condition of
        the damping load
-     - survives
      - The damping is loaded from the held LAMBDA copy in every transform
        cycle, with the value that the last cycle loads anyway, and is used
        only while iterating.
-   * - ``pte_lm_seq.v:182``, ``state == ENG_ITERATE`` stuck at 1 in the
-       solver command
-     - survives
+   * - 109, ``pte_lm_seq.v:182``, ``state == ENG_ITERATE`` stuck at 1 in
+       the solver command
      - Outside ITERATE the phase is P_RESTART, P_FINISH or a LOAD_POSE
        phase, and each of them gives the restart command with the state
        test or without it.
+
+Random comparison
+^^^^^^^^^^^^^^^^^
+
+A random comparison was run against each of the ten survivors, outside the
+repository, on the mutated designs that the sign-off command builds. The
+original and the mutant took the same random inputs (configurations, stream
+stalls and flipped flags, pose back-pressure, core and host resets in
+mid-window), and every output port was compared in every cycle, valid or
+not. Over 32 seeds, about 13 million ``clk`` cycles and 238 packets, no
+survivor differed at any port, while mutant 13 of the draw, which the
+testbench catches, was flagged on every seed. The same port traces were
+recorded in all eleven testbench runs, with the same result. A random
+comparison samples the inputs and proves nothing for the sequences it did
+not draw. It only backs the arguments above.
+
+Uncovered code
+^^^^^^^^^^^^^^
 
 Coverage needs no exclusion. The lines and branches left uncovered are
 these:

@@ -2,16 +2,16 @@ name,figure,value
 kedge_pte,bench_iteration_cycles,3990
 kedge_pte,bench_sample_cycles,7
 kedge_pte,bench_transform_cycles,32781
-kedge_pte,cell_area_um2,958469
+kedge_pte,cell_area_um2,980067
 kedge_pte,core_area_um2,8.80548e+06
 kedge_pte,die_area_um2,8.93308e+06
 kedge_pte,excepted_endpoints,454
 kedge_pte,exceptions,28
-kedge_pte,hold_slack_ns,0.127745
+kedge_pte,hold_slack_ns,0.130578
 kedge_pte,max_delays_ns,10
-kedge_pte,period_ns,12
-kedge_pte,power_mw,114.546
-kedge_pte,setup_slack_ns,0.226956
-kedge_pte,synth_cells,76744
+kedge_pte,period_ns,12.5
+kedge_pte,power_mw,111.634
+kedge_pte,setup_slack_ns,1.23767
+kedge_pte,synth_cells,73962
 kedge_pte,timed_endpoints,67065
-kedge_pte,wire_length_um,6.1084e+06
+kedge_pte,wire_length_um,6.24965e+06
