@@ -80,9 +80,10 @@ expected delay is taken from the clock edges of its flip-flops.
 Results
 ~~~~~~~
 
-The table gives the run on the routed netlist written from ``6_final.odb``
-(759,359 instances with fill and tap cells, 12,437 flip-flops, none outside
-the chains). Earlier placed and clock-tree netlists passed in the same way.
+The table gives the run on the routed base of run p22, with the netlist
+written from ``6_final.odb`` (814,146 instances with fill and tap cells,
+12,518 flip-flops, none outside the chains). ``make own-checks`` runs the
+same check on the stepping-B netlist.
 
 .. list-table::
    :header-rows: 1
@@ -93,22 +94,22 @@ the chains). Earlier placed and clock-tree netlists passed in the same way.
      - Result
    * - 0 to 5
      - ``clk``
-     - 1,763 each
+     - 1,774 each
      - pass
    * - 6
      - ``clk``
-     - 1,758
+     - 1,773
      - pass
    * - 7
      - ``hclk``
      - 101
      - pass
 
-The core domain has 12,336 flip-flops in seven strips of
-``ceil(12336 / 7)`` = 1,763, which leaves 1,758 for the last. The run shifts
-2,063 cycles. With the four-state simulator it took 21 s, of which 9 s were
-simulation and most of the rest reading the Liberty and the netlist.
-Verilator gave the same result in 142 s, most of it to build.
+The core domain has 12,417 flip-flops. Each chain's first and last register
+are the ones nearest its pins, and the other 12,403 are cut into seven
+strips of ``ceil(12403 / 7)`` = 1,772, which leaves 1,771 for the last. The
+run shifts 2,074 cycles and took 9 s with the four-state simulator, 2 s of
+it simulation.
 
 Running
 ~~~~~~~
