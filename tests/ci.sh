@@ -40,6 +40,7 @@ step unit-jacobian python3 tests/unit/jacobian/run_tests.py
 step unit-sequencer bash tests/unit/sequencer/run.sh
 step unit-host bash tests/unit/host/run.sh
 step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step stepping-b-configuration signoff validate signoff/kedge_pte_b.toml
 step layout make flow-ci
 step floorplan-check-fails-on-bad-input make check-floorplan-test
 step early signoff_step build/signoff/ci_early --early build/flow/placed.def
@@ -47,6 +48,7 @@ step equivalence make equiv
 step equivalence-fails-on-wrong-netlist make equiv-test
 step scan-shift make check-scan
 step scan-check-fails-on-bad-input make check-scan-test
+step layouts-check-fails-on-bad-input make check-layouts-test
 step four-state make check-four-state
 step four-state-fails-on-bad-input make check-four-state-test
 
