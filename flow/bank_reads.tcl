@@ -6,7 +6,7 @@ source $::env(PROJECT_DIR)/flow/load_stage.tcl
 
 set wires "extracted wires"
 if {[info exists ::env(SPEF)]} {
-    set wires [file tail $::env(SPEF)]
+    set wires "wires of $::env(SPEF)"
     read_spef $::env(SPEF)
 }
 

@@ -17,16 +17,17 @@ check-layouts-test:
 		test $$? -eq 2 || { echo "the layout comparison passed a layout without a met4 grid"; exit 1; }
 	grep -q "no met4 wire on a supply net" $(BUILD)/layouts_no_grid.txt
 
-# half-period bank reads of both layouts at both periods, at the slow corner with extracted wires
+# half-period bank reads of both layouts at both periods, at the slow corner with the wires that
+# each revision's sign-off run extracted
 BANK_READS = RESULTS=$(1) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CORNER=slow CLK_PERIOD=$(3) \
 	REPORT=build/reports/bank_reads_$(2)_$(3).txt $(LAYOUT_SCRIPT) flow/bank_reads.tcl > build/reports/bank_reads_$(2)_$(3).log
 
 bank-reads:
 	mkdir -p build/reports
-	$(call BANK_READS,$(RESULTS),base,12.5)
-	$(call BANK_READS,$(RESULTS),base,12.0)
-	$(call BANK_READS,$(ECO_RESULTS),eco,12.0)
-	$(call BANK_READS,$(ECO_RESULTS),eco,12.5)
+	SPEF=build/signoff/kedge_pte/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(RESULTS),base,12.5)
+	SPEF=build/signoff/kedge_pte/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(RESULTS),base,12.0)
+	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.0)
+	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.5)
 
 # read data of bank 3 left untimed must fail the report
 bank-reads-test:
