@@ -20,3 +20,5 @@ p18,full,4,signoff,-,-,3908523,47.0,1.830,0.000,1.330,0.000,0.097,-,0,p18_second
 p19,full,4,routed,-,-,3920227,47.1,-,-,1.184,0.000,0.071,0,0,p19_region_buffers.rst
 p20,full,4,routed,-,-,3900923,44.8,2.015,0.000,0.943,0.000,-0.021,0,0,p20_outline.rst
 p21,full,4,signoff,-,-,3900978,44.8,-,-,0.227,0.000,0.128,0,0,p21_eco_signoff.rst
+p22,full,4,routed,73962,73181,3922429,44.5,1.148,0.000,0.648,0.000,0.132,0,0,p22_floorplan_scan.rst
+p23,full,4,signoff,73962,73181,3922429,44.5,1.238,0.000,-,-,0.131,0,0,p23_base_signoff.rst
