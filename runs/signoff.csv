@@ -15,3 +15,20 @@ kedge_pte,setup_slack_ns,1.23767
 kedge_pte,synth_cells,73962
 kedge_pte,timed_endpoints,67065
 kedge_pte,wire_length_um,6.24965e+06
+kedge_pte_b,bench_iteration_cycles,3990
+kedge_pte_b,bench_sample_cycles,7
+kedge_pte_b,bench_transform_cycles,32781
+kedge_pte_b,cell_area_um2,980138
+kedge_pte_b,core_area_um2,8.80548e+06
+kedge_pte_b,die_area_um2,8.93308e+06
+kedge_pte_b,eco_changed_pct,0.0302014
+kedge_pte_b,excepted_endpoints,454
+kedge_pte_b,exceptions,28
+kedge_pte_b,hold_slack_ns,0.130578
+kedge_pte_b,max_delays_ns,10
+kedge_pte_b,period_ns,12
+kedge_pte_b,power_mw,114.283
+kedge_pte_b,setup_slack_ns,0.737672
+kedge_pte_b,synth_cells,73962
+kedge_pte_b,timed_endpoints,67065
+kedge_pte_b,wire_length_um,6.24988e+06
