@@ -22,3 +22,4 @@ p20,full,4,routed,-,-,3900923,44.8,2.015,0.000,0.943,0.000,-0.021,0,0,p20_outlin
 p21,full,4,signoff,-,-,3900978,44.8,-,-,0.227,0.000,0.128,0,0,p21_eco_signoff.rst
 p22,full,4,routed,73962,73181,3922429,44.5,1.148,0.000,0.648,0.000,0.132,0,0,p22_floorplan_scan.rst
 p23,full,4,signoff,73962,73181,3922429,44.5,1.238,0.000,-,-,0.131,0,0,p23_base_signoff.rst
+p24,full,4,signoff,73962,73181,3922499,44.5,-,-,0.738,0.000,0.131,0,0,p24_stepping_b.rst
