@@ -101,8 +101,9 @@ so.
      - Medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
        the ``shift`` mode times ``scan_en`` as a tester input.
-     - Sign-off timing of both modes (p21: hold +0.128 ns in shift mode at
-       every corner) and the scan shift simulation of every chain in CI.
+     - Sign-off timing of both modes (p23 and p24: hold +0.131 ns in shift
+       mode at every corner) and the scan shift simulation of every chain in
+       CI and on both routed layouts.
    * - DR-11
      - A bank row flush with the north edge does not fit west of the
        keep-out, and flush macros put pins on the die edge.
@@ -112,23 +113,23 @@ so.
        the frozen outline the rows fit west of the keep-out and stand
        against the north edge (DR-21).
      - The floorplan check in CI, and sign-off's routing and LVS checks on
-       the routed block (p21: no open, no router violation).
+       the routed block (p23 and p24: no open, no router violation).
    * - DR-12
      - A base repaired to zero slack at 12.5 ns leaves too many endpoints
        failing at 12.0 ns for the ECO's limits.
      - Medium
      - The base flow repairs setup with a margin of about 0.3 ns.
-     - Each layout's timing at 12.0 ns in runs/, and the timing ECO of p21,
-       which found no setup miss at 12.0 ns and met it with +0.227 ns.
+     - Each layout's timing at 12.0 ns in runs/, and the stepping-B round of
+       p24: the base met 12.0 ns with +0.648 ns before it, and the round
+       added and resized 30 cells of 99,333 and moved none.
    * - DR-13
      - A grid sized to exactly 3% at the base power exceeds it at 83.3 MHz,
        and the keep-out cuts the east feeds near the north edge.
      - Medium
      - The grid is sized for 2.7% at the 83.3 MHz workload and fed from both
        the west and east edges.
-     - Sign-off static IR with the workload at 12.0 ns (p21: 0.61% at
-       114.55 mW). The base at 12.5 ns was not run separately, since its
-       power is lower.
+     - Sign-off static IR of both revisions: 0.74% at 111.63 mW with the
+       workload at 12.5 ns (p23), 0.75% at 114.28 mW at 12.0 ns (p24).
    * - DR-14
      - A pose that puts every sample on an edge pixel has zero central
        differences everywhere, so the gradient-count rule reports a loss for
