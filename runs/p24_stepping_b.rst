@@ -45,7 +45,9 @@ traced.
      - none (clock tree frozen and unchanged)
    * - Nets routed again
      - -
-     - 76
+     - 59 by the round; 76 whose wires differ from the base in the sign-off
+       command's comparison, which also counts neighbours that the router
+       moved
    * - Router violations after the round
      - 0
      - 0
