@@ -220,7 +220,7 @@ flow-ci: place
 	done
 	python3 flow/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk
 
-check-floorplan:
+check-floorplan: $(BUILD)/placed.def
 	python3 flow/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk
 
 # the floorplan check must reject a floorplan that breaks its targets
