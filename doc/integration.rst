@@ -1,0 +1,1042 @@
+Integration notes
+=================
+
+Kedge-PTE is delivered as one hard block, ``kedge_pte``, in sky130hd, with
+ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, a keep-out for the
+chip PLL at its north-east corner, signal pins on the west, east and south
+edges and supply pins on met5. Two revisions are handed over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Layout
+     - Sign-off
+     - Views
+   * - Base
+     - 12.5 ns (80 MHz)
+     - Routed database of run p22
+     - ``signoff/kedge_pte.toml``, SIGNOFF PASS in run p23
+     - ``build/handoff/kedge_pte``
+   * - Stepping B
+     - 12.0 ns (83.3 MHz)
+     - Timing ECO of sizes and buffers on the p22 database, run p24
+     - ``signoff/kedge_pte_b.toml``, SIGNOFF PASS in run p24
+     - ``build/handoff/kedge_pte_b``
+
+Both revisions share the outline, macros, pins, power grid and clock tree,
+so everything in this document holds for both unless a table gives a
+column for each. Every figure names the run it comes from. The runs are
+recorded in ``runs/``, and the figures of each recorded sign-off run are in
+``runs/signoff.csv`` under the name of its configuration.
+
+Block
+-----
+
+The die is a rectangle 1.4 times as wide as it is tall. Its core is placed
+10.12 um inside the die in x and 10.88 um in y, and the keep-out takes the
+north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Corners
+   * - Die
+     - 3531.42 by 2529.60 um
+     - (0.00, 0.00) to (3531.42, 2529.60)
+   * - Core
+     - 3511.18 by 2507.84 um
+     - (10.12, 10.88) to (3521.30, 2518.72)
+   * - Keep-out with halo
+     - 320.00 by 320.00 um
+     - (3211.42, 2209.60) to (3531.42, 2529.60)
+
+The eight distance banks stand in two rows of four in the north of the die,
+with the bank channel between them. The upper row stands 33.9 um below the
+core's north edge, a strip that holds only the tie-offs of its port-1 pins.
+The two model memories stand 40 um above the core's south edge. The origin
+is the lower-left corner of the placed macro. N is the unrotated
+orientation (R0) and FS the mirror about the x axis (MX in the placement
+scripts), which turns the port-0 pins of the lower bank row and of the model
+memories to the north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Upper corner (um)
+   * - ``u_bank0.u_macro``
+     - (50.14, 2068.26)
+     - N
+     - (733.24, 2484.80)
+   * - ``u_bank1.u_macro``
+     - (793.04, 2068.26)
+     - N
+     - (1476.14, 2484.80)
+   * - ``u_bank2.u_macro``
+     - (1536.40, 2068.26)
+     - N
+     - (2219.50, 2484.80)
+   * - ``u_bank3.u_macro``
+     - (2279.30, 2068.26)
+     - N
+     - (2962.40, 2484.80)
+   * - ``u_bank4.u_macro``
+     - (50.14, 1447.26)
+     - FS
+     - (733.24, 1863.80)
+   * - ``u_bank5.u_macro``
+     - (793.04, 1447.26)
+     - FS
+     - (1476.14, 1863.80)
+   * - ``u_bank6.u_macro``
+     - (1536.40, 1447.26)
+     - FS
+     - (2219.50, 1863.80)
+   * - ``u_bank7.u_macro``
+     - (2279.30, 1447.26)
+     - FS
+     - (2962.40, 1863.80)
+   * - ``u_model_a.u_macro``
+     - (712.54, 50.88)
+     - FS
+     - (1395.64, 467.42)
+   * - ``u_model_b.u_macro``
+     - (1455.44, 50.88)
+     - FS
+     - (2138.54, 467.42)
+
+Standard cells take 980,067 um2 in the base (p23) and 980,138 um2 in
+stepping B (p24), and the ten macros 2,845,385 um2, a utilization of 44.5%
+in both sign-off runs. The design holds 12,518 registers, all of them scan
+flip-flops. Signals are routed on met1 to met4, and met5 carries only the
+power grid. No metal density fill is inserted in the block. The floorplan
+and its derivation are given in :doc:`physical`.
+
+The outline, macro, pin, pin order and supply-feed tables of this document
+are printed by ``flow/pin_table.py`` from the routed DEF of the base (p22),
+and the DEF of stepping B gives the same tables:
+
+.. code-block:: sh
+
+   python3 flow/pin_table.py \
+       --def build/flow/results/sky130hd/kedge_pte/base/6_final.def \
+       --lef build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+Keep-out
+--------
+
+The chip PLL takes a 300 um square at the north-east corner of the block,
+and a 20 um halo around it is also kept clear, so 320 by 320 um of the die
+is closed (corners in the outline table). The layout database carries a
+placement blockage and obstructions on li1 and met1 to met5 there, and the
+rows stop at its west edge, so it is closed to cells, macros, signal wires,
+grid straps and fill. The DEF gives only the placement blockage. The met5
+straps that would cross it end at x = 3209.82 um, so the three VDD and three
+VSS straps above y = 2209.60 um are fed from the west edge only. No cell,
+wire or strap of the routed DEFs of either revision lies in the keep-out.
+The LEF abstract obstructs the rest of the outline on every layer and leaves
+the keep-out open.
+
+Pins
+----
+
+Pins on the west and east edges are met3 rectangles of 0.8 by 0.3 um, and
+pins on the south edge are met2 rectangles of 0.14 by 0.485 um, each on a
+routing track at the die edge. The north edge has no pins. Spans are
+measured from the die origin. The edge stream and pose pins were placed as
+ordered groups, so their bits are in order along the edge. The test and
+AHB-Lite pins were placed without an order, and the Pin order section lists
+them as placed. The test pins stand just east of the model memories, where
+the logic band reaches the south edge. ``htrans[0]`` is not read by the
+slave (NONSEQ and SEQ are treated alike), has no load inside the block and
+stands apart from the other AHB-Lite pins. The LEF abstract gives the exact
+pin shapes.
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Count
+     - Layer
+     - Span in y (um)
+     - Minimum pitch (um)
+     - First
+     - Last
+   * - Edge stream
+     - ``edge_valid``, ``edge_ready``, ``edge_first``, ``edge_flags[7:0]``
+     - 11
+     - met3
+     - 1376.66 to 1390.26
+     - 1.36
+     - ``edge_valid``
+     - ``edge_flags[0]``
+
+.. list-table:: East edge
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Count
+     - Layer
+     - Span in y (um)
+     - Minimum pitch (um)
+     - First
+     - Last
+   * - Pose stream
+     - ``pose_valid``, ``pose_ready``, ``pose_last``, ``pose_data[31:0]``
+     - 35
+     - met3
+     - 1251.54 to 1297.78
+     - 1.36
+     - ``pose_valid``
+     - ``pose_data[0]``
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - met3
+     - 2150.50 to 2151.86
+     - 1.36
+     - ``clk``
+     - ``rst_n``
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Count
+     - Layer
+     - Span in x (um)
+     - Minimum pitch (um)
+     - First
+     - Last
+   * - Test
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
+     - 18
+     - met2
+     - 2147.51 to 2205.47
+     - 0.92
+     - ``scan_en``
+     - ``scan_in[7]``
+   * - AHB-Lite, hclk, hresetn
+     - ``haddr[12:0]``, ``hrdata[31:0]``, ``hclk``, ``hreadyout``, ``hresetn``, ``hresp``, ``hwdata[31:0]``, ``hsel``, ``hready``, ``htrans[1]``, ``hsize[2:0]``, ``hwrite``
+     - 88
+     - met2
+     - 2212.83 to 2292.87
+     - 0.92
+     - ``haddr[10]``
+     - ``hwrite``
+   * - AHB-Lite, hclk, hresetn
+     - ``htrans[0]``
+     - 1
+     - met2
+     - 3224.83
+     -
+     - ``htrans[0]``
+     - ``htrans[0]``
+
+.. list-table:: Closest pins
+   :header-rows: 1
+
+   * - Layer
+     - Closest pitch (um)
+     - Pairs at that pitch
+     - Edges
+   * - met2
+     - 0.92
+     - 95
+     - south
+   * - met3
+     - 1.36
+     - 45
+     - west, east
+
+The closest pins are two routing tracks apart on either layer.
+
+Clocks
+------
+
+The block has a core clock and an AHB clock, and the shift mode runs both at
+25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Base
+     - Stepping B
+     - Domain
+   * - ``clk``
+     - east, below the keep-out
+     - 12.5 ns (80 MHz)
+     - 12.0 ns (83.3 MHz)
+     - Everything but the AHB slave
+   * - ``hclk``
+     - south, among the AHB-Lite pins
+     - 20.0 ns (50 MHz)
+     - 20.0 ns (50 MHz)
+     - AHB slave and the host side of the crossing
+   * - Shift, both clocks
+     - as above
+     - 40.0 ns (25 MHz)
+     - 40.0 ns (25 MHz)
+     - Chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+
+The two clocks are asynchronous to each other. The crossing recovers from
+an AHB reset correctly only while two ``clk`` periods are shorter than four
+``hclk`` periods, which holds with a wide margin at the nominal clocks. The
+``clk`` tree covers the whole die, including the clock pins of all ten
+SRAMs, and the ``hclk`` tree stays in the south-east. Four clock gates
+(``sky130_fd_sc_hd__sdlclkp``) sit inside the ``clk`` tree, with
+``scan_en`` as their test enable.
+
+The port budgets below are counted from the clock edge as it reaches the
+block's registers on average, not from the clock pin. The level above
+either balances its tree to that arrival or takes the difference from
+its share of the budget. The Liberty models time their arcs from the clock
+pins, so they include the insertion delay. The standalone constraints of
+the views have the arrival written into each port delay, so their delays
+count from the clock pin and differ between the corners.
+
+.. list-table:: Mean clock arrival at the registers, p23 and p24 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 4.392
+     - 2.472
+     - 1.672
+   * - ``hclk``
+     - 0.579
+     - 0.337
+     - 0.236
+
+At ss the ``clk`` skew over all registers is 0.378 ns, and the 277 registers
+on ``clk`` port paths lie within 0.124 ns of the mean arrival. The 94
+registers on ``hclk`` port paths lie within 0.003 ns. Both revisions give
+these figures, since stepping B keeps the tree.
+
+Resets
+------
+
+Each clock domain has its own reset, and either can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+   * - ``rst_n`` (core)
+     - Asynchronous, active low, acts at once
+     - Through the core reset synchronizer ``u_core_reset`` (two flip-flops
+       on ``clk``), so the core leaves reset at the second rising edge of
+       ``clk`` after ``rst_n`` rises. ``clk`` must run for the release.
+       ``test_mode`` = 1 bypasses the synchronizer.
+   * - ``hresetn`` (AHB)
+     - Asynchronous, active low, acts at once on the slave only
+     - Must be released synchronously to ``hclk`` by the level above, as AHB
+       requires. It drives the ``hclk`` domain directly, so the slave takes
+       the first address phase after the release.
+
+The two resets can be released in either order. At power-up, with both
+asserted, the slave answers every access with ERROR until it has seen the
+core domain out of reset, which is at most about six ``hclk`` cycles plus
+three ``clk`` cycles after the later of the two releases. The host reads ID
+(0x1000) until it returns OKAY before it uses the block.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - Core reset alone
+     - The engine returns to IDLE and every register takes its reset value,
+       MODEL_VALID and ENABLE included. A pose packet in the output is
+       dropped with ``pose_valid`` falling at once, and ``edge_ready`` is
+       low. The model memories keep their contents, but a host write in
+       progress can be lost. The slave answers every access with ERROR
+       from at most three ``hclk`` cycles after ``rst_n`` falls until it has
+       seen the core out of reset, and a reset of one ``clk`` cycle is seen
+       in the same way.
+   * - AHB reset alone
+     - ``hreadyout`` returns high and ``hresp`` low. An access in flight is
+       abandoned without an answer, and the core either completes it once
+       or drops it. The first access after the release waits about four
+       ``hclk`` cycles longer. The engine, registers and both streams are
+       not affected.
+
+The behaviour at the ports is specified in :doc:`interface` (Resets).
+
+Port budgets
+------------
+
+The budgets are the sign-off constraints
+(``constraints/kedge_pte_func.sdc`` and ``constraints/kedge_pte_shift.sdc``)
+and the limits file (``signoff/kedge_pte.limits.toml``). They are in
+nanoseconds and stay the same at stepping B. The inputs are driven by
+``sky130_fd_sc_hd__buf_4``, and the minimum input and output delay is 0 ns
+on all timed ports. Setup is checked at ss with 0.36 ns of uncertainty and
+5% OCV (10% on the SRAMs), hold at ss, tt and ff with 0.05 ns.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``edge_valid``, ``edge_first``, ``edge_flags[7:0]``, ``edge_ready``
+     - ``clk``
+     - 5.0 ns
+     - 5.0 ns
+     - 10 fF
+   * - ``pose_ready``, ``pose_valid``, ``pose_last``, ``pose_data[31:0]``
+     - ``clk``
+     - 6.0 ns
+     - 6.0 ns
+     - 20 fF
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hreadyout``, ``hrdata``, ``hresp``
+     - ``hclk``
+     - 9.0 ns
+     - 9.0 ns
+     - 10 fF
+   * - ``rst_n``
+     - none
+     - Path to the synchronizer and the core-down flag at most 10 ns, no
+       hold check
+     -
+     -
+   * - ``hresetn``
+     - none
+     - Path to its reset pins at most 10 ns (recovery), removal not timed
+       in this mode
+     -
+     -
+   * - ``scan_out[7:0]``
+     - none
+     -
+     - Path from the last register of each chain at most 10 ns
+     - 10 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - none
+     - Held at 0
+     -
+     -
+
+In functional operation ``scan_en`` and ``test_mode`` must be 0, and
+``scan_in`` must be held low, since the chain heads are not timed from it.
+``scan_out`` follows functional registers and toggles in this mode. The
+``hresetn`` release must come from a register on ``hclk``. The layout flow
+times it against ``hclk`` with 9.0 ns left to the level above, as for the
+AHB-Lite inputs.
+
+.. list-table:: Shift mode (``shift``), both clocks at 40 ns
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``edge_*``, ``pose_*``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 10.0 ns
+     - 10.0 ns
+     - 10 fF (20 fF on ``pose_*``)
+   * - ``scan_en``
+     - ``clk``
+     - 10.0 ns
+     -
+     -
+   * - AHB-Lite ports, ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 10.0 ns
+     - 10.0 ns
+     - 10 fF
+   * - ``test_mode``, ``rst_n``, ``hresetn``
+     - none
+     - Held at 1
+     -
+     -
+
+``scan_en`` is timed against ``clk`` alone, because the tester drives it in
+step with ``clk``, whose tree is far deeper than that of ``hclk`` (Clocks).
+Its tree inside the block has three levels of buffers.
+
+The worst setup slack in ``func`` at ss is on a register path inside the
+accumulator (``u_accum``), +1.238 ns for the base at 12.5 ns (p23) and
++0.738 ns for stepping B at 12.0 ns (p24). The worst output path
+(``pose_data[21]``) keeps +1.545 ns and +1.045 ns. Both revisions keep
++0.131 ns of hold, at ff, and no pin is over its slew or capacitance limit.
+The ``scan_out`` paths keep at least 3.09 ns of their 10 ns bound in the
+scan report of p22 (Scan).
+
+Scan
+----
+
+All registers are scan flip-flops, stitched by location into eight chains
+after global placement. Chains 0 to 6 hold the ``clk`` domain in shares of
+equal count and chain 7 the ``hclk`` domain, so no chain changes clock.
+Each chain begins at the register nearest its ``scan_in`` pin and ends at
+the register nearest its ``scan_out`` pin, where a buffer drives the port.
+The scan pins stand on the south edge (South edge table). The chains of
+both routed layouts, as ``make scan-report`` traces them, are the same:
+
+.. list-table:: Chains of the routed base, p22 (slow corner)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - First register from ``scan_in`` (um)
+     - Last register from ``scan_out`` (um)
+     - ``scan_out`` slack, ``func`` (ns)
+     - ``scan_out`` slack, ``shift`` (ns)
+   * - 0
+     - ``clk``
+     - 1,774
+     - 101
+     - 114
+     - +3.741
+     - +27.772
+   * - 1
+     - ``clk``
+     - 1,774
+     - 108
+     - 119
+     - +3.726
+     - +27.757
+   * - 2
+     - ``clk``
+     - 1,774
+     - 119
+     - 121
+     - +3.764
+     - +27.794
+   * - 3
+     - ``clk``
+     - 1,774
+     - 127
+     - 130
+     - +3.897
+     - +27.927
+   * - 4
+     - ``clk``
+     - 1,774
+     - 132
+     - 133
+     - +3.856
+     - +27.886
+   * - 5
+     - ``clk``
+     - 1,774
+     - 135
+     - 147
+     - +3.092
+     - +27.123
+   * - 6
+     - ``clk``
+     - 1,773
+     - 117
+     - 146
+     - +3.796
+     - +27.827
+   * - 7
+     - ``hclk``
+     - 101
+     - 16
+     - 31
+     - +8.161
+     - +28.387
+
+The tester sets ``test_mode`` to 1 before the clocks start and holds it,
+which bypasses the core reset synchronizer, and holds ``rst_n`` and
+``hresetn`` at 1 during shift. ``scan_en`` at 1 selects shift and also opens
+the four clock gates. Both clocks shift at 25 MHz (40 ns), with the 10 ns
+budgets of the shift table. The longest chain therefore shifts in 1,774
+cycles, or 71.0 us.
+
+Supplies and power grid
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Layer
+     - Connected inside
+   * - ``VDD``
+     - Power, 1.8 V nominal
+     - met5
+     - ``VPWR`` and ``VPB`` of every cell, ``vccd1`` of every SRAM
+   * - ``VSS``
+     - Ground
+     - met5
+     - ``VGND`` and ``VNB`` of every cell, ``vssd1`` of every SRAM
+
+The grid is built by ``flow/pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Use
+   * - met1
+     - horizontal
+     - 0.48 um
+     - every row
+     - Cell rails
+   * - met4
+     - vertical
+     - 1.6 um
+     - 54.28 um, VDD and VSS 27.14 um apart
+     - Core straps
+   * - met5
+     - horizontal
+     - 3.2 um
+     - 108.8 um, VDD and VSS 54.4 um apart
+     - Straps and supply pins, which also drop onto the met4 supply pins of
+       every SRAM
+
+The met5 straps run out to the west and east die edges, and the grid must
+be fed at those strap ends. The sign-off configurations name the same ends
+as their power sources (``[power]`` in ``signoff/kedge_pte.toml``, generated
+by ``flow/power_sources.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - met5 ends, west
+     - met5 ends, east
+     - Width (um)
+     - Pitch (um)
+   * - VDD
+     - 23, y 92.48 to 2486.08
+     - 20, y 92.48 to 2159.68
+     - 3.20
+     - 108.80
+   * - VSS
+     - 23, y 38.08 to 2431.68
+     - 20, y 38.08 to 2105.28
+     - 3.20
+     - 108.80
+
+The figures below are from the sign-off runs, at the typical corner
+(tt_025C_1v80) with the activity of the bench's workload run at the
+revision's ``clk`` period (``test=workload +period_ns=12.5`` and ``12.0``).
+The SRAM has only a typical Liberty view, and its power rests on that view
+and on the 5 mW for each SRAM that the limits file assumes, so the power and
+the IR drop are estimates.
+
+.. list-table:: Power and static IR drop (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Base at 12.5 ns (p23)
+     - Stepping B at 12.0 ns (p24)
+   * - Total power
+     - 111.63 mW
+     - 114.28 mW
+   * - SRAMs
+     - 72.28 mW
+     - 73.20 mW
+   * - Clock network
+     - 14.85 mW
+     - 15.49 mW
+   * - Registers
+     - 19.38 mW
+     - 20.23 mW
+   * - Combinational logic
+     - 5.12 mW
+     - 5.36 mW
+   * - Leakage (included above)
+     - 0.18 mW
+     - 0.18 mW
+   * - Static drop, VDD
+     - 0.61% (11.1 mV)
+     - 0.62% (11.2 mV)
+   * - Static drop, VSS
+     - 0.74% (13.3 mV)
+     - 0.75% (13.5 mV)
+
+The drop is computed from ideal supplies at the 43 strap ends of each net
+in the feed table, against a limit of 3% for each rail. The drop of the
+chip grid up to those ends adds to the block's drop, so the two levels
+share the 3%. The worst drop of both rails lies at ``u_bank2.u_macro``, and
+with 0.75% taken in the block (stepping B), 2.25% remains for the chip grid.
+
+Revisions
+---------
+
+Stepping B is the base layout after a scripted timing ECO (``flow/eco.tcl``,
+``make eco``), which only sizes cells and adds buffers on the routed
+database and rebuilds no logic. The RTL, macros, pins, power grid and clock
+tree are frozen (Requirements, Late change). A round may resize or add up
+to 3% of the instances and move up to 400, with no new registers. The
+stepping-B configuration judges the ECO result against the base DEF with
+its ``[frozen]`` table. In p24 the round's own timing at 12.0 ns, over the
+slow and fast corners, gives +0.648 ns of setup slack and
++0.133 ns of hold slack, both before and after the round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (p23)
+     - Stepping B (p24)
+   * - ``clk`` period
+     - 12.5 ns
+     - 12.0 ns
+   * - Verdict
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - Worst setup slack at ss, ``func``
+     - +1.238 ns (register path)
+     - +0.738 ns (the same path)
+   * - Worst setup slack at ss, ``shift``
+     - +7.400 ns
+     - +7.400 ns
+   * - Worst hold slack
+     - +0.131 ns, at ff
+     - +0.131 ns, at ff
+   * - Slew and capacitance
+     - No pin over
+     - No pin over
+   * - Mean ``clk`` arrival at ss, skew, port-register spread
+     - 4.392 ns, 0.378 ns, 0.124 ns
+     - 4.392 ns, 0.378 ns, 0.124 ns
+   * - Power with the workload, static IR drop (estimates)
+     - 111.63 mW at 12.5 ns, 0.74%
+     - 114.28 mW at 12.0 ns, 0.75%
+   * - Frozen logic, pins, outline, clock tree, met5 and via4
+     -
+     - No change
+   * - Cells changed by the ECO round
+     -
+     - 13 hold buffers added and 18 resizes, 30 cells changed (0.030% of
+       the instances), none moved, 59 nets routed again
+
+Bank reads
+~~~~~~~~~~
+
+Read data leaves each bank after the falling edge of ``clk``, so the capture
+register beside the bank has half a period. The table gives the worst slack
+of that path for each bank at the slow corner with the functional
+constraints, as ``make bank-reads`` (``flow/bank_reads.tcl``) reports it on
+both layouts at both periods. Each layout is timed with the wires that its
+own sign-off run extracted (p23 and p24).
+
+.. list-table:: Half-period slack of the bank read data (ns)
+   :header-rows: 1
+
+   * - Bank
+     - Base, 12.5 ns
+     - Base, 12.0 ns
+     - Stepping B, 12.0 ns
+     - Stepping B, 12.5 ns
+   * - 0
+     - +3.810
+     - +3.560
+     - +3.560
+     - +3.810
+   * - 1
+     - +3.861
+     - +3.611
+     - +3.611
+     - +3.861
+   * - 2
+     - +3.803
+     - +3.553
+     - +3.552
+     - +3.802
+   * - 3
+     - +3.540
+     - +3.290
+     - +3.290
+     - +3.540
+   * - 4
+     - +2.813
+     - +2.563
+     - +2.563
+     - +2.813
+   * - 5
+     - +2.828
+     - +2.578
+     - +2.578
+     - +2.828
+   * - 6
+     - +2.744
+     - +2.494
+     - +2.494
+     - +2.744
+   * - 7
+     - +3.800
+     - +3.550
+     - +3.550
+     - +3.800
+
+The raise to 12.0 ns takes 0.25 ns, half the change of period, from every
+bank, and the ECO round leaves these paths as they were. Banks 4 to 6 keep
+0.7 to 1.1 ns less than the others, and bank 6 keeps the least, +2.494 ns at
+12.0 ns. These slacks rest on the SRAM's typical-only view.
+
+Views
+-----
+
+``make handoff`` builds the views of both revisions from the routed
+databases in ``build/flow/results``, the base into
+``build/handoff/kedge_pte/`` and stepping B into
+``build/handoff/kedge_pte_b/``, with their logs in ``build/handoff/logs/``.
+It reads the routed base and the ECO result (``make gds``, ``make eco``),
+which rebuild the two layouts from the RTL. Each folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``kedge_pte.gds``
+     - The routed block with the SRAM layout merged in
+   * - ``kedge_pte.lef``
+     - Abstract: outline, signal pins on met2 and met3, ``VDD`` and ``VSS``
+       on met5, obstructions over the outline but for the keep-out
+   * - ``kedge_pte_ss_100C_1v60.lib``, ``kedge_pte_ff_n40C_1v95.lib``
+     - Timing models in functional mode (``scan_en`` and ``test_mode`` at
+       0) at the revision's ``clk`` period, with drivers, loads and port
+       budgets left to the level above
+   * - ``kedge_pte_ss_100C_1v60.spef``, ``kedge_pte_ff_n40C_1v95.spef``
+     - Routed parasitics from the PDK's extraction rules, maximum RC at ss
+       and minimum RC at ff
+   * - ``kedge_pte.v``
+     - Gate-level netlist with the scan chains stitched, without the
+       physical-only cells (the SPEF still names the antenna diodes)
+   * - ``kedge_pte_func_<corner>.sdc``, ``kedge_pte_shift_<corner>.sdc``
+     - Standalone constraints for each mode and corner, to be used with that
+       corner's Liberty and SPEF
+   * - ``manifest.rst``
+     - The sign-off configuration, the commit and state of the working
+       tree, the clocks, every file with its SHA-256, the reference
+       registers of the port delays and the check of each constraints file
+
+The SRAM timing inside the Liberty models rests on its typical-only view,
+so the timing of paths into and out of the banks is an estimate at ss and
+ff. Shift-mode timing at the level above needs the netlist, the SPEF and
+the shift constraints, because the Liberty models cover functional mode
+only.
+
+Open items
+----------
+
+Both revisions are signed off (p23 and p24, and again in the release run
+p25 from an empty build folder). The targets that stay open for
+the project as a whole are listed in the README (Status). For integration
+the following remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Scan shift simulation
+     - ``make check-scan`` passes on the routed netlists of both revisions
+       (``make own-checks`` in the release run p25, :doc:`test_checks`,
+       Results).
+   * - SRAM views
+     - Power, IR drop and the timing of every path into or out of an SRAM
+       rest on the SRAM's typical-only view, so they are estimates.
+
+Pin order
+---------
+
+The tables give the pins of each edge in order of position from the die
+origin, as ``flow/pin_table.py --section order`` prints them from the routed
+DEF of the base.
+
+.. csv-table:: West edge, pin order
+   :header: "y (um)", "Pin", "Direction"
+   :widths: 20, 40, 20
+
+   1376.66, ``edge_valid``, input
+   1378.02, ``edge_ready``, output
+   1379.38, ``edge_first``, input
+   1380.74, ``edge_flags[7]``, input
+   1382.10, ``edge_flags[6]``, input
+   1383.46, ``edge_flags[5]``, input
+   1384.82, ``edge_flags[4]``, input
+   1386.18, ``edge_flags[3]``, input
+   1387.54, ``edge_flags[2]``, input
+   1388.90, ``edge_flags[1]``, input
+   1390.26, ``edge_flags[0]``, input
+
+.. csv-table:: East edge, pin order
+   :header: "y (um)", "Pin", "Direction"
+   :widths: 20, 40, 20
+
+   1251.54, ``pose_valid``, output
+   1252.90, ``pose_ready``, input
+   1254.26, ``pose_last``, output
+   1255.62, ``pose_data[31]``, output
+   1256.98, ``pose_data[30]``, output
+   1258.34, ``pose_data[29]``, output
+   1259.70, ``pose_data[28]``, output
+   1261.06, ``pose_data[27]``, output
+   1262.42, ``pose_data[26]``, output
+   1263.78, ``pose_data[25]``, output
+   1265.14, ``pose_data[24]``, output
+   1266.50, ``pose_data[23]``, output
+   1267.86, ``pose_data[22]``, output
+   1269.22, ``pose_data[21]``, output
+   1270.58, ``pose_data[20]``, output
+   1271.94, ``pose_data[19]``, output
+   1273.30, ``pose_data[18]``, output
+   1274.66, ``pose_data[17]``, output
+   1276.02, ``pose_data[16]``, output
+   1277.38, ``pose_data[15]``, output
+   1278.74, ``pose_data[14]``, output
+   1280.10, ``pose_data[13]``, output
+   1281.46, ``pose_data[12]``, output
+   1282.82, ``pose_data[11]``, output
+   1284.18, ``pose_data[10]``, output
+   1285.54, ``pose_data[9]``, output
+   1286.90, ``pose_data[8]``, output
+   1288.26, ``pose_data[7]``, output
+   1289.62, ``pose_data[6]``, output
+   1290.98, ``pose_data[5]``, output
+   1292.34, ``pose_data[4]``, output
+   1293.70, ``pose_data[3]``, output
+   1295.06, ``pose_data[2]``, output
+   1296.42, ``pose_data[1]``, output
+   1297.78, ``pose_data[0]``, output
+   2150.50, ``clk``, input
+   2151.86, ``rst_n``, input
+
+.. csv-table:: South edge, pin order
+   :header: "x (um)", "Pin", "Direction"
+   :widths: 20, 40, 20
+
+   2147.51, ``scan_en``, input
+   2148.43, ``scan_in[1]``, input
+   2149.35, ``scan_in[2]``, input
+   2150.27, ``scan_in[3]``, input
+   2151.19, ``scan_in[0]``, input
+   2152.11, ``scan_in[5]``, input
+   2153.03, ``scan_in[4]``, input
+   2154.87, ``scan_out[0]``, output
+   2157.63, ``scan_out[1]``, output
+   2159.47, ``scan_out[2]``, output
+   2161.31, ``scan_out[3]``, output
+   2164.07, ``scan_out[4]``, output
+   2164.99, ``scan_out[5]``, output
+   2166.83, ``scan_out[6]``, output
+   2169.59, ``scan_out[7]``, output
+   2185.23, ``test_mode``, input
+   2204.55, ``scan_in[6]``, input
+   2205.47, ``scan_in[7]``, input
+   2212.83, ``haddr[10]``, input
+   2213.75, ``haddr[11]``, input
+   2214.67, ``haddr[12]``, input
+   2215.59, ``haddr[2]``, input
+   2216.51, ``haddr[3]``, input
+   2217.43, ``haddr[4]``, input
+   2218.35, ``haddr[5]``, input
+   2219.27, ``haddr[6]``, input
+   2220.19, ``haddr[7]``, input
+   2221.11, ``haddr[8]``, input
+   2222.03, ``haddr[9]``, input
+   2222.95, ``hrdata[0]``, output
+   2223.87, ``hrdata[11]``, output
+   2224.79, ``hclk``, input
+   2225.71, ``hrdata[12]``, output
+   2226.63, ``hrdata[13]``, output
+   2227.55, ``hrdata[15]``, output
+   2228.47, ``hrdata[16]``, output
+   2229.39, ``hrdata[17]``, output
+   2230.31, ``hrdata[18]``, output
+   2231.23, ``hrdata[19]``, output
+   2232.15, ``hrdata[1]``, output
+   2233.07, ``hrdata[20]``, output
+   2233.99, ``hrdata[21]``, output
+   2234.91, ``hrdata[14]``, output
+   2235.83, ``hrdata[10]``, output
+   2236.75, ``hrdata[22]``, output
+   2237.67, ``hrdata[23]``, output
+   2238.59, ``hrdata[24]``, output
+   2239.51, ``hrdata[25]``, output
+   2240.43, ``hrdata[26]``, output
+   2241.35, ``hrdata[27]``, output
+   2242.27, ``hrdata[28]``, output
+   2243.19, ``hrdata[29]``, output
+   2244.11, ``hrdata[2]``, output
+   2245.03, ``hrdata[30]``, output
+   2245.95, ``hrdata[31]``, output
+   2246.87, ``hrdata[3]``, output
+   2247.79, ``hrdata[4]``, output
+   2248.71, ``hrdata[5]``, output
+   2249.63, ``hrdata[6]``, output
+   2250.55, ``hrdata[7]``, output
+   2251.47, ``hrdata[8]``, output
+   2252.39, ``hrdata[9]``, output
+   2253.31, ``hreadyout``, output
+   2254.23, ``hresetn``, input
+   2255.15, ``hresp``, output
+   2256.07, ``hwdata[0]``, input
+   2256.99, ``hwdata[10]``, input
+   2257.91, ``hwdata[11]``, input
+   2258.83, ``hwdata[12]``, input
+   2259.75, ``hwdata[13]``, input
+   2260.67, ``hwdata[14]``, input
+   2261.59, ``hwdata[15]``, input
+   2262.51, ``hwdata[16]``, input
+   2263.43, ``hwdata[17]``, input
+   2264.35, ``hwdata[18]``, input
+   2265.27, ``hwdata[19]``, input
+   2266.19, ``hwdata[1]``, input
+   2267.11, ``hwdata[20]``, input
+   2268.03, ``hwdata[21]``, input
+   2268.95, ``hwdata[22]``, input
+   2269.87, ``hwdata[23]``, input
+   2270.79, ``hwdata[24]``, input
+   2271.71, ``hwdata[25]``, input
+   2272.63, ``hwdata[26]``, input
+   2273.55, ``hwdata[27]``, input
+   2274.47, ``hwdata[28]``, input
+   2275.39, ``hwdata[29]``, input
+   2276.31, ``hwdata[2]``, input
+   2277.23, ``hwdata[30]``, input
+   2278.15, ``hwdata[31]``, input
+   2279.07, ``hwdata[3]``, input
+   2279.99, ``hsel``, input
+   2280.91, ``hready``, input
+   2281.83, ``htrans[1]``, input
+   2282.75, ``hwdata[4]``, input
+   2283.67, ``hwdata[5]``, input
+   2284.59, ``hsize[1]``, input
+   2285.51, ``hwdata[6]``, input
+   2286.43, ``hwdata[7]``, input
+   2287.35, ``hwdata[8]``, input
+   2288.27, ``hsize[0]``, input
+   2289.19, ``haddr[1]``, input
+   2290.11, ``haddr[0]``, input
+   2291.03, ``hsize[2]``, input
+   2291.95, ``hwdata[9]``, input
+   2292.87, ``hwrite``, input
+   3224.83, ``htrans[0]``, input
