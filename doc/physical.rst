@@ -151,7 +151,7 @@ Pins
        band reaches the south edge
 
 Pins are on met3 (west and east) and met2 (south and north). In the routed
-layout of run p20 the closest pins stand 0.92 um apart on met2 and 1.36 um
+layout of run p22 the closest pins stand 0.92 um apart on met2 and 1.36 um
 on met3, two tracks.
 
 Power grid
