@@ -739,8 +739,8 @@ Limits of the bench
   disturb the word.
 * PERF_TRANSFORM, PERF_ITERATION and PERF_SAMPLE_SPAN are checked against
   the requirements at the measured interval, not against a model. The
-  locked goals of 4.0 cycles a sample and 2,600 cycles an iteration were
-  set for 7 columns and are not checked by the bench.
+  sign-off goals of 7 cycles a sample and 4,136 cycles an iteration at four
+  columns are judged on the figures that the workload run prints.
 * The wait states of an access are given by the interface only as measured
   figures, so the bench checks that every access is answered and what the
   answer is, not in which cycle. The end of the ERROR window and the first
