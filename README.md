@@ -13,56 +13,58 @@ The block is one flat level, `kedge_pte`, with ten
 
 ## Status
 
-The design is **not signed off**. The last full sign-off run of the ECO
-result (p21) ended `SIGNOFF OPEN` with 28 checks passed. Three stay open:
-`rtl`, the mutant bar and the two throughput goals, and all of them are
-listed in `signoff/pending` with their figures and reasons. The table gives each
-target against its latest measurement and the run that made it.
+Both revisions are **signed off**. The release run p25 rebuilt both from an
+empty build folder at commit `2fb4d18` and ended `SIGNOFF PASS` for the base
+(`signoff/kedge_pte.toml`, 29 checks passed) and for stepping B
+(`signoff/kedge_pte_b.toml`, 30 checks passed), and the project's own checks
+passed. `signoff/pending` holds no row. The figures below are that run's.
 
-| Target | Requirement | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock at sign-off, setup at ss with 5% OCV | 12.5 ns (80 MHz) | +0.228 ns worst slack, both modes, before the ECO | p20 slack run | met |
-| Core clock after the timing ECO | 12.0 ns (83.3 MHz) | +0.227 ns worst slack (a 10 ns scan-out bound), register paths +0.95 ns | p21 sign-off | met |
-| Hold at ss, tt and ff | 0 ns | +0.128 ns, both modes | p21 sign-off | met |
-| Slew and capacitance | library limits, 0.75 ns | no pin over | p21 sign-off | met |
-| Static IR drop | 3% per rail | 0.61% (10.9 mV) at 114.55 mW with the workload at 12.0 ns, an estimate from the SRAM's typical-only view | p21 power and IR run | met |
-| Standard cells | about 38,000 | 76,744 after synthesis at `COLUMNS` = 4 | p21 sign-off | open, see below |
-| Transform cycles | 34,000 | 32,781 | bench, workload run | met |
-| Iteration cycles, 512 samples | 2,600 at 7 columns | 3,990 at 4 columns | bench, workload run | open |
-| Cycles a sample | 4 at 7 columns, 7 at 4 columns | 7 | bench, workload run | open |
-| Outline | 1.4:1 at 45% utilization | 3531.42 by 2529.60 um die, 44.3% | p21 sign-off | met |
-| DRC, LVS, antennas, router | clean | clean | p21 sign-off | met |
-| Equivalence with the RTL | proved | `equiv` passes; `rtl` stops (see below), the project's proof of the routed netlist passes | p21 | open |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | p21 sign-off | open (all modules) |
-| Coverage | 90% of lines and branches | 98.5% and 97.0% | p21 sign-off | met |
+| Target | Requirement | Base, 80 MHz | Stepping B, 83.3 MHz |
+|---|---|---|---|
+| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns | +1.238 ns | +0.738 ns |
+| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns |
+| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss |
+| Port registers from the mean clock arrival (register skew) | 0.3 ns (2% of the period or 300 ps) | 0.213 ns (0.378 ns) | 0.213 ns (0.378 ns) |
+| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW |
+| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist |
+| Transform cycles | 34,000 | 32,781 | 32,781 |
+| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 |
+| Cycles a sample | 7 at 4 columns | 7 | 7 |
+| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same |
+| DRC, LVS, antennas, router | clean | clean | clean |
+| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
+| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% |
+| ECO round: added plus resized, moved | 3% of instances, 400 | - | 30 of 99,333 (0.03%), 0 |
+| Frozen against the base | RTL, macros, pins, grid, clock tree | - | pass, and `make check-layouts` |
 
-The throughput goals are the requirements' seven-column figures. The first
-synthesis gave 72,309 logic cells at 4 columns, 75,994 at 7 and 85,963 at 14
-(`runs/p02_first_synthesis.rst`), so 4 columns came nearest the planned size
-and a sample takes 7 cycles. The design is about twice the planned
-38,000 cells at every setting.
+Power and IR drop rest on the SRAM's typical-only Liberty view and 5 mW a
+macro, and paths through the SRAMs on its typical timing, so those figures
+are estimates. The planned size of 76,000 cells is the requirements'
+estimate of about 38,000 corrected after the first synthesis
+(`doc/specification.rst`, Frame sequence and throughput). The records of the two sign-offs
+are `runs/p23_base_signoff.rst` and `runs/p24_stepping_b.rst`; the floorplan
+and scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
-Two items are open because the sign-off command cannot serve them on this
-design, and their `signoff/pending` rows start with `tool:`:
+## Release
 
-- `rtl`: the check stops because nothing behind the solver's register file
-  (listed under `[[retimed]]`) changed in its random runs of 20,000 cycles.
-  The solver runs only after a whole transform of 32,781 cycles. The
-  project's own equivalence proof of the routed netlist after the ECO
-  against the RTL stands in (`make equiv-final`, which passes).
-- `mutants`: the ten survivors change no output port in any cycle in a
-  lockstep comparison over 13 million cycles, but the command's proof does
-  not settle them within its time (`doc/verification.rst`, Mutants).
+Release 1.0 is commit `2fb4d18`: the RTL, scripts and configurations of both
+revisions as signed off in run p25 (`runs/p25_release.rst`). From a clean
+checkout with an empty build folder, `make signoff` rebuilds both revisions
+to GDS, the ECO included, runs both sign-off configurations and the
+project's own checks, and `make handoff` writes the views of both.
 
 ## RTL freeze
 
-RTL freeze is declared at commit `042998c`. The RTL has not changed since,
-and from now on an RTL change needs a reason from a report, a review or a
-failing test. The outline was derived at freeze from the routed area
-(3.920 mm2 at 45% of the core less the keep-out, 1.4 to 1), which gives a
-core of 3511.18 by 2507.84 um and a die of 3531.42 by 2529.60 um
-(`doc/physical.rst`, Outline; `runs/p20_outline.rst`). The sign-off
-configuration holds the die area as a goal.
+RTL freeze was declared at commit `042998c`. Since then the RTL has changed
+once, with a report as its reason: commit `28c240a` keeps the solver's
+divider write address inside its register file, after the `rtl` check
+proved word 0's next state different from the RTL
+(`runs/p23_base_signoff.rst`). The outline was derived at freeze from the
+routed area (3.920 mm2 at 45% of the core less the keep-out, 1.4 to 1),
+which gives a core of 3511.18 by 2507.84 um and a die of 3531.42 by
+2529.60 um (`doc/physical.rst`, Outline; `runs/p20_outline.rst`). The
+limits hold the die area as a goal.
 
 ## Building
 
@@ -70,16 +72,18 @@ The repository builds from its own checkout with the installed tools:
 
 | Command | Result |
 |---|---|
-| `make ci` | The landing checks: unit tests, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the early constraint check, equivalence of the placed netlist with the RTL, the scan shift and four-state simulations |
+| `make ci` | The landing checks: unit tests, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the early constraint check, equivalence of the placed netlist with the RTL, the scan shift and four-state simulations, and the bad inputs of the project's checks |
 | `make synth`, `make place`, `make route` | The layout flow stage by stage, in `build/flow` |
-| `make gds`, `make eco` | The routed block, and the timing ECO on it at 12.0 ns in `build/flow/results/.../eco` |
-| `make signoff` | The whole flow, the ECO and the full sign-off run |
-| `make handoff` | LEF, Liberty and SPEF a corner, netlist, GDS and constraints for integration, in `build/handoff` |
-| `make equiv-final` | The equivalence proof of the routed netlist after the ECO against the RTL |
+| `make gds`, `make eco` | The routed base, and the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco` |
+| `make signoff` | Both revisions to GDS, both sign-off runs (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`), then `make own-checks` |
+| `make own-checks` | Floorplan targets, scan shift through every chain of both netlists, scan-out paths, macros and met4 straps of stepping B, half-period bank reads, and the proof of the routed ECO netlist against the RTL |
+| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte` and `build/handoff/kedge_pte_b`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest |
 | `tests/run_bench.sh` | The top-level testbench in Verilator |
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
-a folder outside the checkout.
+a folder outside the checkout. `make signoff` from an empty build folder
+took about 95 minutes at eight threads in p25. The two sign-off runs must
+not run side by side on a machine with 48 GB of memory.
 
 ## Tools
 
@@ -96,7 +100,8 @@ step that each one runs.
 |---|---|
 | `doc/specification.rst` | The specification: frame sequence, formats, pipeline, timing plan, floorplan and clocking, with a chapter for each unit |
 | `doc/interface.rst` | Ports, registers, streams and reset behaviour, as verified |
-| `doc/physical.rst` | Floorplan, power grid, clock trees and routing, with their derivations |
+| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round and the hand-off views, with their derivations |
+| `doc/integration.rst` | Integration notes for both revisions: pins, clocks and resets, port budgets, scan, supplies, views and open items |
 | `doc/design_review.rst` | The review of the plan and the test or run that covers each finding |
 | `doc/verification.rst` | The test plan and its results |
 | `doc/test_checks.rst`, `doc/equivalence.rst` | The project's own checks |
