@@ -30,13 +30,17 @@ def main():
             if pin in ("X", "Y"):
                 drivers[net.strip()] = match
 
+    # the dual must be a cell of the library in the same drive strength, such as one the netlist uses
+    masters = set(match.group(1) for match in instances)
+
     chosen = None
     for match in instances:
         if "df" not in match.group(2) or not match.group(4).lstrip("\\").startswith(args.prefix):
             continue
         pins = dict((pin, net.strip()) for pin, net in PIN.findall(match.group(5)))
         driver = drivers.get(pins.get("D"))
-        if driver is not None and driver.group(2) in DUALS:
+        if driver is not None and driver.group(2) in DUALS \
+                and CELL + DUALS[driver.group(2)] + "_" + driver.group(3) in masters:
             chosen = driver
             flop = match.group(4)
             break
