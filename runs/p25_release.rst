@@ -61,3 +61,12 @@ sign-off runs with SIGNOFF PASS and stopped in the own checks, because the
 floorplan check read ``build/flow/placed.def`` without naming it as a
 prerequisite, and the routed flow does not write it. Commit 2fb4d18 adds the
 prerequisite and changes nothing else; the whole run was then repeated.
+
+CI, run on the release candidate in a clean clone with an empty ``HOME``,
+failed one step: ``equivalence-fails-on-wrong-netlist``. Its generator of a
+wrong netlist had turned an ``o21ai_0`` of the rebuilt netlist into an
+``a21oi_0``, which the library does not have, so the checker refused the
+netlist rather than finding it different. Commit 0211ed9 lets the generator
+choose only a dual that the netlist already uses, and is the release 1.0
+commit (tag ``v1.0``). It changes nothing that ``make signoff`` reads, so the
+run above stands for it.

@@ -48,11 +48,14 @@ and scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
 
-Release 1.0 is commit `2fb4d18`: the RTL, scripts and configurations of both
-revisions as signed off in run p25 (`runs/p25_release.rst`). From a clean
-checkout with an empty build folder, `make signoff` rebuilds both revisions
-to GDS, the ECO included, runs both sign-off configurations and the
-project's own checks, and `make handoff` writes the views of both.
+Release 1.0 is commit `0211ed9` (tag `v1.0`). Run p25 (`runs/p25_release.rst`)
+built commit `2fb4d18` from a clean checkout with an empty build folder:
+`make signoff` rebuilt both revisions to GDS, the ECO included, ran both
+sign-off configurations and the project's own checks, and `make handoff`
+wrote the views of both. Commit `0211ed9` differs from it only in the
+generator of a CI test input (`tests/cases/make_wrong_netlist.py`) and in
+documents, none of which the flow or the sign-off reads; CI passes on it in
+a clean checkout with an empty `HOME`.
 
 ## RTL freeze
 
