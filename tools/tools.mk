@@ -22,3 +22,9 @@ LAYOUT_SCRIPT = $(PNR_EXE) -exit
 
 # a Tcl script that changes the layout, at a fixed thread count so that it repeats exactly
 LAYOUT_RUN = $(PNR_EXE) -threads $(THREADS) -exit
+
+# options of laypnr's own for repair on a routed database: sizes and buffers only, with routed
+# cells left where they stand, no logic rebuilt and no register copied; hold padding only at
+# endpoints that miss
+REPAIR_IN_PLACE = -skip_remap -skip_cell_moves -skip_placing_again -copy_registers off
+HOLD_MISSED_ONLY = -hold_missed_only
