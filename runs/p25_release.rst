@@ -19,9 +19,9 @@ revisions.
    SIGNOFF PASS kedge_pte: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS kedge_pte_b: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The ``lock`` check has nothing to judge in a clone that stands alone, and
-says so (``there is no ../shared/lock``); it passed in p23 and p24 in the
-working checkout. Both ``record`` checks passed: every main figure lies
+The ``lock`` check has nothing to compare in a checkout that stands alone,
+so it reports not applicable. It passed in p23 and p24 in the working
+checkout. Both ``record`` checks passed: every main figure lies
 within 2% of ``runs/signoff.csv``, which p23 and p24 wrote. The rebuilt
 base and stepping-B DEFs are byte for byte those of p22 and p24.
 
@@ -68,5 +68,5 @@ wrong netlist had turned an ``o21ai_0`` of the rebuilt netlist into an
 ``a21oi_0``, which the library does not have, so the checker refused the
 netlist rather than finding it different. Commit 0211ed9 lets the generator
 choose only a dual that the netlist already uses, and is the release 1.0
-commit (tag ``v1.0``). It changes nothing that ``make signoff`` reads, so the
-run above stands for it.
+commit. It changes nothing that ``make signoff`` reads, so the run above
+stands for it.
