@@ -15,9 +15,9 @@ STAMPS := $(BUILD)/stamps
 include tools/tools.mk
 
 .PHONY: all views synth floorplan place cts grt route finish gds eco handoff layout place-reports cts-reports route-reports \
-	flow-ci check-floorplan check-floorplan-test signoff signoff-slack scan-report own-checks FORCE
+	eco-c flow-ci check-floorplan check-floorplan-test signoff signoff-slack scan-report own-checks FORCE
 
-all: gds eco
+all: gds eco eco-c
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
 # checksums and the settings that matter, and is rewritten only when these differ, so a fresh
@@ -128,18 +128,48 @@ FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__f
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(STAMPS)/eco: $(RESULTS)/6_final.odb flow/eco.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
-	$(call checksum,eco ECO_PERIOD=$(ECO_PERIOD) THREADS=$(THREADS))
+	$(call checksum,eco ECO_PERIOD=$(ECO_PERIOD) THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	BASE_RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
-		CLK_PERIOD=$(ECO_PERIOD) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+		CLK_PERIOD=$(ECO_PERIOD) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" \
 		$(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco.log
 	grep "^eco " $(BUILD)/eco.log
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# stepping C: timing ECO rounds on the routed stepping-B database at 11.0 ns, under the same rules
+ECO_C_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/eco_c
+ECO_C_PERIOD := 11.0
+ECO_C_METHOD := weighted
+ECO_C_MARGIN := 0.02
+ECO_C_PASSES := 4
+ECO_C_BUDGET := 2500
+ECO_C_DISPLACED := 300
+ECO_C_BUFFERING := 1
+ECO_C_SPACED := 100
+
+eco-c: $(ECO_C_RESULTS)/6_final.gds
+
+$(STAMPS)/eco_c: $(ECO_RESULTS)/6_final.odb flow/eco_c.tcl flow/sizing.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
+	$(call checksum,eco_c ECO_C_PERIOD=$(ECO_C_PERIOD) ECO_C_METHOD=$(ECO_C_METHOD) ECO_C_MARGIN=$(ECO_C_MARGIN) ECO_C_PASSES=$(ECO_C_PASSES) ECO_C_BUDGET=$(ECO_C_BUDGET) ECO_C_DISPLACED=$(ECO_C_DISPLACED) ECO_C_BUFFERING=$(ECO_C_BUFFERING) ECO_C_SPACED=$(ECO_C_SPACED) THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE) HOLD_MISSED_ONLY=$(HOLD_MISSED_ONLY))
+
+$(ECO_C_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_c
+	mkdir -p $(ECO_C_RESULTS)
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_C_RESULTS)/5_route.sdc
+	START_RESULTS=$(ECO_RESULTS) ECO_RESULTS=$(ECO_C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
+		CLK_PERIOD=$(ECO_C_PERIOD) ECO_C_METHOD=$(ECO_C_METHOD) SETUP_MARGIN=$(ECO_C_MARGIN) \
+		SIZING_PASSES=$(ECO_C_PASSES) SIZING_BUDGET=$(ECO_C_BUDGET) SIZING_DISPLACED=$(ECO_C_DISPLACED) \
+		BUFFERING=$(ECO_C_BUFFERING) SPACED_LENGTH=$(ECO_C_SPACED) REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" \
+		HOLD_MISSED_ONLY="$(HOLD_MISSED_ONLY)" DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+		$(LAYOUT_RUN) flow/eco_c.tcl > $(BUILD)/eco_c.log
+	grep "^eco_c" $(BUILD)/eco_c.log
+
+$(ECO_C_RESULTS)/6_final.gds: $(ECO_C_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco_c do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 layout: gds route-reports
 
@@ -180,29 +210,33 @@ route-reports: finish
 		REPORT=$(REPORTS)/timing_6_final_$$period.txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_6_final_$$period.log || exit 1; \
 	done
 
-# sign-off of both revisions: the base at 12.5 ns and stepping B, the ECO at 12.0 ns, each under its
-# own configuration, then the project's own checks on the routed layouts
-signoff: gds eco
+# sign-off of the three revisions, one after the other since two runs side by side exhaust memory:
+# the base at 12.5 ns, stepping B at 12.0 ns and stepping C at 11.0 ns, each under its own
+# configuration, then the project's own checks on the routed layouts
+signoff: gds eco eco-c
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --out build/signoff/kedge_pte
 	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --out build/signoff/kedge_pte_b
+	signoff run signoff/kedge_pte_c.toml -j $(THREADS) --out build/signoff/kedge_pte_c
 	$(MAKE) --no-print-directory own-checks
 
-signoff-slack: gds eco
+signoff-slack: gds eco eco-c
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_slack
 	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_b_slack
+	signoff run signoff/kedge_pte_c.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_c_slack
 
-# the project's own checks on the routed layouts of both revisions: placement targets, scan shift
-# through every chain, the scan-out paths, the macros and met4 straps that stepping B keeps, the
-# half-period bank reads, and the proof of the routed ECO netlist against the RTL
-own-checks: gds eco
+# the project's own checks on the routed layouts of the three revisions: placement targets, scan
+# shift through every chain, the scan-out paths, the macros and met4 straps that steppings B and C
+# keep, the half-period bank reads, and the proofs of the routed ECO netlists against the RTL
+own-checks: gds eco eco-c
 	$(MAKE) --no-print-directory check-floorplan
 	DATABASE=$(RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte
 	DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_b
-	$(MAKE) --no-print-directory scan-report check-layouts bank-reads equiv-final
+	DATABASE=$(ECO_C_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
+	$(MAKE) --no-print-directory scan-report check-layouts bank-reads equiv-final equiv-final-c
 
 # each chain's length, the distance of its ends from its scan pins and its scan-out path in both
-# modes, for the base at 12.5 ns and stepping B at 12.0 ns
-scan-report: gds eco
+# modes, for the base at 12.5 ns, stepping B at 12.0 ns and stepping C at 11.0 ns
+scan-report: gds eco eco-c
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
 		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=12.5 \
@@ -211,6 +245,9 @@ scan-report: gds eco
 		RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(ECO_PERIOD) \
 		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_b_$$mode.txt \
 		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_b_$$mode.log || exit 1; \
+		RESULTS=$(ECO_C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(ECO_C_PERIOD) \
+		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_c_$$mode.txt \
+		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_c_$$mode.log || exit 1; \
 	done
 
 # for CI, placement held to its constraints, legal macros, connected supplies and the floorplan targets

@@ -1,10 +1,13 @@
-# the ECO result keeps the base's macros and met4 supply grid, which the sign-off command does not hold
+# each ECO result keeps the macros and met4 supply grid of the layout that it started from, which the
+# sign-off command does not hold
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(SRAM_LEF)
 
 .PHONY: check-layouts check-layouts-test bank-reads bank-reads-test
 
 check-layouts:
 	python3 flow/compare_layouts.py $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+	python3 flow/compare_layouts.py --labels eco eco_c $(addprefix --lef ,$(LAYOUT_LEFS)) $(ECO_RESULTS)/6_final.def \
+		$(ECO_C_RESULTS)/6_final.def
 
 # a macro one site off and a strap one row short must be found, and a grid without met4 must not pass
 check-layouts-test:
@@ -17,8 +20,8 @@ check-layouts-test:
 		test $$? -eq 2 || { echo "the layout comparison passed a layout without a met4 grid"; exit 1; }
 	grep -q "no met4 wire on a supply net" $(BUILD)/layouts_no_grid.txt
 
-# half-period bank reads of both layouts at both periods, at the slow corner with the wires that
-# each revision's sign-off run extracted
+# half-period bank reads of each layout at its own period and at that of the revision before or after
+# it, at the slow corner with the wires that each revision's sign-off run extracted
 BANK_READS = RESULTS=$(1) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CORNER=slow CLK_PERIOD=$(3) \
 	REPORT=build/reports/bank_reads_$(2)_$(3).txt $(LAYOUT_SCRIPT) flow/bank_reads.tcl > build/reports/bank_reads_$(2)_$(3).log
 
@@ -28,6 +31,8 @@ bank-reads:
 	SPEF=build/signoff/kedge_pte/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(RESULTS),base,12.0)
 	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.0)
 	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.5)
+	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_C_RESULTS),eco_c,11.0)
+	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_C_RESULTS),eco_c,12.0)
 
 # read data of bank 3 left untimed must fail the report
 bank-reads-test:

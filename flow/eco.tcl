@@ -49,7 +49,7 @@ remove_fillers
 global_route -start_incremental
 # sizes and buffers only, with routed cells left where they stand and no logic rebuilt
 repair_design -slew_margin 10 -cap_margin 10
-set moves {-skip_remap -skip_cell_moves -skip_placing_again -copy_registers off}
+set moves $::env(REPAIR_IN_PLACE)
 repair_timing -setup -setup_margin 0.05 {*}$moves
 repair_timing -hold -hold_margin 0.05 {*}$moves
 

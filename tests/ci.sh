@@ -41,6 +41,7 @@ step unit-sequencer bash tests/unit/sequencer/run.sh
 step unit-host bash tests/unit/host/run.sh
 step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step stepping-b-configuration signoff validate signoff/kedge_pte_b.toml
+step stepping-c-configuration signoff validate signoff/kedge_pte_c.toml
 step layout make flow-ci
 step floorplan-check-fails-on-bad-input make check-floorplan-test
 step early signoff_step build/signoff/ci_early --early build/flow/placed.def
