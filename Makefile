@@ -141,32 +141,39 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# stepping C: timing ECO rounds on the routed stepping-B database at 11.0 ns, under the same rules
+# the final databases come with the DEF and the GDS, and the next ECO starts from them
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
+
+# stepping C: two timing ECO rounds at 11.0 ns, the first on the routed stepping-B database and the
+# second on the first's result with its wires extracted; sizes and buffers chosen by path
+# criticality, routed cells kept in place but for at most 400, no logic rebuilt, the tree untouched
 ECO_C_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/eco_c
 ECO_C_PERIOD := 11.0
-ECO_C_METHOD := weighted
 ECO_C_MARGIN := 0.02
-ECO_C_PASSES := 4
-ECO_C_BUDGET := 2500
-ECO_C_DISPLACED := 300
-ECO_C_BUFFERING := 1
-ECO_C_SPACED := 100
+ECO_C_DISPLACED := 300 100
+ECO_C_SETTINGS := ECO_C_METHOD=weighted SETUP_MARGIN=$(ECO_C_MARGIN) SIZING_PASSES=4 SIZING_BUDGET=2500 \
+	BUFFERING=1 SPACED_LENGTH=100
+
+define eco_c_round
+	START_DB=$(1) OUT_DB=$(2) ROUND=$(3) SIZING_DISPLACED=$(4) $(ECO_C_SETTINGS) \
+		ECO_RESULTS=$(ECO_C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(ECO_C_PERIOD) \
+		REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" HOLD_MISSED_ONLY="$(HOLD_MISSED_ONLY)" \
+		DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_RUN) flow/eco_c.tcl > $(BUILD)/eco_c_$(3).log
+	grep "^eco_c" $(BUILD)/eco_c_$(3).log
+endef
 
 eco-c: $(ECO_C_RESULTS)/6_final.gds
 
 $(STAMPS)/eco_c: $(ECO_RESULTS)/6_final.odb flow/eco_c.tcl flow/sizing.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
-	$(call checksum,eco_c ECO_C_PERIOD=$(ECO_C_PERIOD) ECO_C_METHOD=$(ECO_C_METHOD) ECO_C_MARGIN=$(ECO_C_MARGIN) ECO_C_PASSES=$(ECO_C_PASSES) ECO_C_BUDGET=$(ECO_C_BUDGET) ECO_C_DISPLACED=$(ECO_C_DISPLACED) ECO_C_BUFFERING=$(ECO_C_BUFFERING) ECO_C_SPACED=$(ECO_C_SPACED) THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE) HOLD_MISSED_ONLY=$(HOLD_MISSED_ONLY))
+	$(call checksum,eco_c ECO_C_PERIOD=$(ECO_C_PERIOD) ECO_C_DISPLACED=$(ECO_C_DISPLACED) $(ECO_C_SETTINGS) \
+		THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE) HOLD_MISSED_ONLY=$(HOLD_MISSED_ONLY))
 
 $(ECO_C_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_c
 	mkdir -p $(ECO_C_RESULTS)
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_C_RESULTS)/5_route.sdc
-	START_RESULTS=$(ECO_RESULTS) ECO_RESULTS=$(ECO_C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
-		CLK_PERIOD=$(ECO_C_PERIOD) ECO_C_METHOD=$(ECO_C_METHOD) SETUP_MARGIN=$(ECO_C_MARGIN) \
-		SIZING_PASSES=$(ECO_C_PASSES) SIZING_BUDGET=$(ECO_C_BUDGET) SIZING_DISPLACED=$(ECO_C_DISPLACED) \
-		BUFFERING=$(ECO_C_BUFFERING) SPACED_LENGTH=$(ECO_C_SPACED) REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" \
-		HOLD_MISSED_ONLY="$(HOLD_MISSED_ONLY)" DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
-		$(LAYOUT_RUN) flow/eco_c.tcl > $(BUILD)/eco_c.log
-	grep "^eco_c" $(BUILD)/eco_c.log
+	$(call eco_c_round,$(ECO_RESULTS)/6_final.odb,$(ECO_C_RESULTS)/round_1.odb,round_1,$(word 1,$(ECO_C_DISPLACED)))
+	$(call eco_c_round,$(ECO_C_RESULTS)/round_1.odb,$@,round_2,$(word 2,$(ECO_C_DISPLACED)))
 
 $(ECO_C_RESULTS)/6_final.gds: $(ECO_C_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco_c do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

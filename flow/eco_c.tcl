@@ -1,5 +1,5 @@
-set start $::env(START_RESULTS)
 set out $::env(ECO_RESULTS)
+set round $::env(ROUND)
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
@@ -9,18 +9,18 @@ read_liberty -corner slow $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner slow $::env(SRAM_LIB)
 read_liberty -corner fast $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner fast $::env(SRAM_LIB)
-read_db $start/6_final.odb
+read_db $::env(START_DB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc extract_both {label} {
-    global rules out
+    global rules out round
     foreach {corner extremum} {slow max fast min} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rules.$extremum.calibre
-        write_spef $out/eco_c_${label}_$corner.spef
-        read_spef -corner $corner $out/eco_c_${label}_$corner.spef
+        write_spef $out/${round}_${label}_$corner.spef
+        read_spef -corner $corner $out/${round}_${label}_$corner.spef
     }
 }
 extract_both before
@@ -31,16 +31,16 @@ set_propagated_clock [all_clocks]
 
 # worst slack, total negative slack and failing endpoints, with the worst paths in a file
 proc eco_report {label} {
-    global out
+    global out round
     set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
     set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
     set failing [sta::endpoint_violation_count max]
     set hold_failing [sta::endpoint_violation_count min]
-    puts "eco_c $label: setup [format %.3f $setup] ns, tns [format %.3f $tns] ns, $failing failing,\
+    puts "eco_c $round $label: setup [format %.3f $setup] ns, tns [format %.3f $tns] ns, $failing failing,\
         hold [format %.3f $hold] ns, $hold_failing failing,\
         slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
-    set report $out/eco_c_$label.rpt
+    set report $out/${round}_$label.rpt
     sta::with_output_to_variable ends {report_checks -path_delay max -group_path_count 80 -format end}
     sta::with_output_to_variable paths {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3}
     sta::with_output_to_variable holds {report_checks -path_delay min -group_path_count 20 -format end}
@@ -119,7 +119,9 @@ dict for {name count} $clock_nets {
 # long nets on the worst paths get double spacing, which takes most of their coupling off
 set spaced {}
 if {$::env(SPACED_LENGTH) > 0} {
-    create_ndr -name late_spaced -spacing {met2:met4 *2}
+    if {[$block findNonDefaultRule late_spaced] eq "NULL"} {
+        create_ndr -name late_spaced -spacing {met2:met4 *2}
+    }
     set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $::env(SETUP_MARGIN)]
     set units [$block getDbUnitsPerMicron]
@@ -152,7 +154,7 @@ if {$::env(SPACED_LENGTH) > 0} {
         }
     }
 }
-puts "eco_c: [dict size $spaced] nets on late paths get double spacing"
+puts "eco_c $round: [dict size $spaced] nets on late paths get double spacing"
 
 # routed cells stay where they are, and only new and resized ones are legalized
 set touched {}
@@ -207,10 +209,10 @@ dict for {name net} $rerouted {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco_c: $added added, $resized resized, $moved moved, [dict size $rerouted] nets to route again"
+puts "eco_c $round: $added added, $resized resized, $moved moved, [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $out/eco_c_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/${round}_route_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -218,4 +220,4 @@ check_placement
 extract_both after
 eco_report after
 
-write_db $out/6_1_fill.odb
+write_db $::env(OUT_DB)
