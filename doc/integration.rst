@@ -4,7 +4,8 @@ Integration notes
 Kedge-PTE is delivered as one hard block, ``kedge_pte``, in sky130hd, with
 ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, a keep-out for the
 chip PLL at its north-east corner, signal pins on the west, east and south
-edges and supply pins on met5. Two revisions are handed over:
+edges and supply pins on met5. Three revisions are handed over. The base
+and stepping B are signed off, and stepping C is for evaluation only:
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +25,19 @@ edges and supply pins on met5. Two revisions are handed over:
      - Timing ECO of sizes and buffers on the p22 database, run p24
      - ``signoff/kedge_pte_b.toml``, SIGNOFF PASS in run p24
      - ``build/handoff/kedge_pte_b``
+   * - Stepping C
+     - 11.0 ns (90.9 MHz)
+     - Two timing ECO rounds of sizes, buffers and at most 400 moves on the
+       stepping-B database, run p26
+     - ``signoff/kedge_pte_c.toml``, SIGNOFF OPEN in run p27, setup at ss
+       missed
+     - ``build/handoff/kedge_pte_c``, for evaluation only
 
-Both revisions share the outline, macros, pins, power grid and clock tree,
-so everything in this document holds for both unless a table gives a
-column for each. Every figure names the run it comes from. The runs are
-recorded in ``runs/``, and the figures of each recorded sign-off run are in
-``runs/signoff.csv`` under the name of its configuration.
+The three revisions share the outline, macros, pins, power grid and clock
+tree, so everything in this document holds for all three unless a table
+gives a column for each. Every figure names the run it comes from. The runs
+are recorded in ``runs/``, and the figures of each recorded sign-off run are
+in ``runs/signoff.csv`` under the name of its configuration.
 
 Block
 -----
@@ -120,7 +128,7 @@ and its derivation are given in :doc:`physical`.
 
 The outline, macro, pin, pin order and supply-feed tables of this document
 are printed by ``flow/pin_table.py`` from the routed DEF of the base (p22),
-and the DEF of stepping B gives the same tables:
+and the DEFs of steppings B and C give the same tables:
 
 .. code-block:: sh
 
@@ -139,7 +147,7 @@ rows stop at its west edge, so it is closed to cells, macros, signal wires,
 grid straps and fill. The DEF gives only the placement blockage. The met5
 straps that would cross it end at x = 3209.82 um, so the three VDD and three
 VSS straps above y = 2209.60 um are fed from the west edge only. No cell,
-wire or strap of the routed DEFs of either revision lies in the keep-out.
+wire or strap of the routed DEF of any revision lies in the keep-out.
 The LEF abstract obstructs the rest of the outline on every layer and leaves
 the keep-out open.
 
@@ -273,19 +281,23 @@ The block has a core clock and an AHB clock, and the shift mode runs both at
      - Pin
      - Base
      - Stepping B
+     - Stepping C
      - Domain
    * - ``clk``
      - east, below the keep-out
      - 12.5 ns (80 MHz)
      - 12.0 ns (83.3 MHz)
+     - 11.0 ns (90.9 MHz)
      - Everything but the AHB slave
    * - ``hclk``
      - south, among the AHB-Lite pins
      - 20.0 ns (50 MHz)
      - 20.0 ns (50 MHz)
+     - 20.0 ns (50 MHz)
      - AHB slave and the host side of the crossing
    * - Shift, both clocks
      - as above
+     - 40.0 ns (25 MHz)
      - 40.0 ns (25 MHz)
      - 40.0 ns (25 MHz)
      - Chains 0 to 6 on ``clk``, chain 7 on ``hclk``
@@ -324,8 +336,12 @@ count from the clock pin and differ between the corners.
 
 At ss the ``clk`` skew over all registers is 0.378 ns, and the 277 registers
 on ``clk`` port paths lie within 0.124 ns of the mean arrival. The 94
-registers on ``hclk`` port paths lie within 0.003 ns. Both revisions give
-these figures, since stepping B keeps the tree.
+registers on ``hclk`` port paths lie within 0.003 ns. In shift mode
+``scan_en`` puts every ``clk`` register on a port path, and all 12,417 lie
+within 0.213 ns. The base and stepping B give these figures, since stepping
+B keeps the tree. Stepping C keeps the tree as well, and its sign-off run
+(p27) gives a skew of 0.380 ns at ss and a largest port-register spread
+of 0.214 ns.
 
 Resets
 ------
@@ -385,9 +401,11 @@ Port budgets
 The budgets are the sign-off constraints
 (``constraints/kedge_pte_func.sdc`` and ``constraints/kedge_pte_shift.sdc``)
 and the limits file (``signoff/kedge_pte.limits.toml``). They are in
-nanoseconds and stay the same at stepping B. The inputs are driven by
-``sky130_fd_sc_hd__buf_4``, and the minimum input and output delay is 0 ns
-on all timed ports. Setup is checked at ss with 0.36 ns of uncertainty and
+nanoseconds and stay the same at steppings B and C, so at 11.0 ns the block
+keeps 6.0 ns of the cycle for the edge stream and 5.0 ns for the pose
+stream. The ``hclk`` ports keep their 20 ns clock in every revision. The
+inputs are driven by ``sky130_fd_sc_hd__buf_4``, and the minimum input and
+output delay is 0 ns on all timed ports. Setup is checked at ss with 0.36 ns of uncertainty and
 5% OCV (10% on the SRAMs), hold at ss, tt and ff with 0.05 ns.
 
 .. list-table:: Functional mode (``func``)
@@ -482,6 +500,9 @@ accumulator (``u_accum``), +1.238 ns for the base at 12.5 ns (p23) and
 +0.738 ns for stepping B at 12.0 ns (p24). The worst output path
 (``pose_data[21]``) keeps +1.545 ns and +1.045 ns. Both revisions keep
 +0.131 ns of hold, at ff, and no pin is over its slew or capacitance limit.
+Stepping C misses setup at 11.0 ns, with a worst slack of -0.147 ns on
+register paths inside the accumulator (Revisions), and keeps +0.131 ns
+of hold (p27).
 The ``scan_out`` paths keep at least 3.09 ns of their 10 ns bound in the
 scan report of p22 (Scan).
 
@@ -642,7 +663,8 @@ by ``flow/power_sources.py``).
 
 The figures below are from the sign-off runs, at the typical corner
 (tt_025C_1v80) with the activity of the bench's workload run at the
-revision's ``clk`` period (``test=workload +period_ns=12.5`` and ``12.0``).
+revision's ``clk`` period (``test=workload +period_ns=12.5``, ``12.0`` and
+``11.0``).
 The SRAM has only a typical Liberty view, and its power rests on that view
 and on the 5 mW for each SRAM that the limits file assumes, so the power and
 the IR drop are estimates.
@@ -683,6 +705,8 @@ in the feed table, against a limit of 3% for each rail. The drop of the
 chip grid up to those ends adds to the block's drop, so the two levels
 share the 3%. The worst drop of both rails lies at ``u_bank2.u_macro``, and
 with 0.75% taken in the block (stepping B), 2.25% remains for the chip grid.
+Stepping C draws 120.02 mW with the workload at 11.0 ns, and its static
+drop is 0.77% (p27), also estimates.
 
 Revisions
 ---------
@@ -697,43 +721,70 @@ its ``[frozen]`` table. In p24 the round's own timing at 12.0 ns, over the
 slow and fast corners, gives +0.648 ns of setup slack and
 +0.133 ns of hold slack, both before and after the round.
 
+Stepping C is stepping B after two timing ECO rounds at 11.0 ns
+(``flow/eco_c.tcl``, ``make eco-c``) under the same rules, with the counts
+taken against stepping B's instances. The rounds size cells by path
+criticality, move at most 400 of them, add buffers on side loads and space
+long nets on the late paths. The stepping-C configuration judges the result
+against the stepping-B DEF, and ``make equiv-final-c`` proves its netlist
+equal to the RTL. Stepping C is not signed off. Its worst paths run through
+the carry ripple of the accumulator's high words, which no size or buffer
+shortens while the logic and the clock tree are frozen, so it meets about
+11.15 ns rather than 11.0 ns (:doc:`physical`, Stepping-C rounds).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base (p23)
      - Stepping B (p24)
+     - Stepping C (p27)
    * - ``clk`` period
      - 12.5 ns
      - 12.0 ns
+     - 11.0 ns
    * - Verdict
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF OPEN, setup at ss in ``func`` pending
    * - Worst setup slack at ss, ``func``
      - +1.238 ns (register path)
      - +0.738 ns (the same path)
+     - -0.147 ns, 23 endpoints missed, total -1.820 ns
    * - Worst setup slack at ss, ``shift``
      - +7.400 ns
      - +7.400 ns
+     - met
    * - Worst hold slack
      - +0.131 ns, at ff
      - +0.131 ns, at ff
+     - +0.131 ns
    * - Slew and capacitance
      - No pin over
      - No pin over
-   * - Mean ``clk`` arrival at ss, skew, port-register spread
+     - No pin over
+   * - Mean ``clk`` arrival at ss, skew, port-register spread in ``func``
      - 4.392 ns, 0.378 ns, 0.124 ns
      - 4.392 ns, 0.378 ns, 0.124 ns
+     - stepping B's tree, skew 0.380 ns
+   * - Largest port-register spread, both modes
+     - 0.213 ns, in ``shift``
+     - 0.213 ns, in ``shift``
+     - 0.214 ns
    * - Power with the workload, static IR drop (estimates)
      - 111.63 mW at 12.5 ns, 0.74%
      - 114.28 mW at 12.0 ns, 0.75%
+     - 120.02 mW at 11.0 ns, 0.77%
    * - Frozen logic, pins, outline, clock tree, met5 and via4
      -
-     - No change
-   * - Cells changed by the ECO round
+     - No change against the base
+     - No change against stepping B
+   * - Cells changed by the ECO rounds
      -
      - 13 hold buffers added and 18 resizes, 30 cells changed (0.030% of
        the instances), none moved, 59 nets routed again
+     - 1,151 added and 1,173 resized (2.34% of
+       stepping B's instances), 370 moved
 
 Bank reads
 ~~~~~~~~~~
@@ -799,15 +850,24 @@ bank, and the ECO round leaves these paths as they were. Banks 4 to 6 keep
 0.7 to 1.1 ns less than the others, and bank 6 keeps the least, +2.494 ns at
 12.0 ns. These slacks rest on the SRAM's typical-only view.
 
+At 11.0 ns every read loses a further 0.5 ns. In the flow's timing of
+stepping C the least slack is about +1.99 ns, at bank 6. ``make bank-reads``
+also times stepping C at 11.0 and 12.0 ns with the wires of its own sign-off
+run (``build/reports/bank_reads_eco_c_11.0.txt`` and
+``bank_reads_eco_c_12.0.txt``).
+
 Views
 -----
 
-``make handoff`` builds the views of both revisions from the routed
+``make handoff`` builds the views of the three revisions from the routed
 databases in ``build/flow/results``, the base into
-``build/handoff/kedge_pte/`` and stepping B into
-``build/handoff/kedge_pte_b/``, with their logs in ``build/handoff/logs/``.
-It reads the routed base and the ECO result (``make gds``, ``make eco``),
-which rebuild the two layouts from the RTL. Each folder holds:
+``build/handoff/kedge_pte/``, stepping B into ``build/handoff/kedge_pte_b/``
+and stepping C into ``build/handoff/kedge_pte_c/``, with their logs in
+``build/handoff/logs/``. It reads the routed base and the ECO results
+(``make gds``, ``make eco``, ``make eco-c``), which rebuild the layouts from
+the RTL. The stepping-C set describes a layout that is not signed off at
+11.0 ns, and its manifest is titled "Kedge-PTE stepping C hand-off views at
+90.9 MHz". Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -846,20 +906,27 @@ only.
 Open items
 ----------
 
-Both revisions are signed off (p23 and p24, and again in the release run
-p25 from an empty build folder). The targets that stay open for
-the project as a whole are listed in the README (Status). For integration
-the following remain:
+The base and stepping B are signed off (p23 and p24, and again in the
+release runs p25 and p27 from an empty build folder). Stepping C is not.
+The targets that stay open for the project as a whole are listed in the
+README (Status). For integration the following remain:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
+   * - Stepping C
+     - SIGNOFF OPEN in p27, with one pending row for setup at ss in
+       functional mode. The worst slack is -0.147 ns at 11.0 ns. The carry
+       ripple of the accumulator's high words cannot be shortened with the
+       logic and the clock tree frozen, so 11.0 ns needs an RTL or
+       clock-tree change and a new base layout. Use stepping B for
+       83.3 MHz, and treat the views of stepping C as for evaluation only.
    * - Scan shift simulation
-     - ``make check-scan`` passes on the routed netlists of both revisions
-       (``make own-checks`` in the release run p25, :doc:`test_checks`,
-       Results).
+     - ``make check-scan`` passes on the routed netlists of the three
+       revisions (``make own-checks`` in the release run p27,
+       :doc:`test_checks`, Results).
    * - SRAM views
      - Power, IR drop and the timing of every path into or out of an SRAM
        rest on the SRAM's typical-only view, so they are estimates.

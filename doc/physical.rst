@@ -181,10 +181,16 @@ inside the ``clk`` tree, and their branches are balanced against the free
 branches.
 
 The tree builder's skew is bounded at 0.2 ns. Sign-off holds the registers
-on port paths to the larger of 2% of the period and 300 ps from the mean
-arrival, which is 0.3 ns for ``clk`` and 0.4 ns for ``hclk``, and 0.2 ns of
-tree skew keeps every register inside that with room for routing. Without
-the bound the builder spends skew on setup paths.
+on port paths within 3% of the period or 500 ps of the mean arrival,
+whichever is larger, since the block contains macros. That is 0.5 ns for
+``clk`` at each revision's period and 0.6 ns for ``hclk`` in functional
+mode, and 1.2 ns in shift mode. In shift mode ``scan_en`` is timed against
+``clk`` and reaches every scan flip-flop, so every ``clk`` register is on a
+port path there and the spread is that of the whole tree. In p23 the 277
+functional port registers of ``clk`` lie within 0.124 ns of the mean and all
+12,417 ``clk`` registers within 0.213 ns in shift mode, while the skew over
+all of them is 0.378 ns. Without the bound the builder spends skew on setup
+paths.
 
 The timing repair after the tree reads the constraints again with the tree
 built, so that every port delay counts from the tree's mean arrival, and the
@@ -234,7 +240,7 @@ south edge and returns to it. The scan-out path is then a register beside
 the pin and a short wire in both modes. The link from the pins to the far
 strips is a shift path alone, timed at 40 ns.
 
-``make scan-report`` traces each chain on the routed databases of both
+``make scan-report`` traces each chain on the routed databases of the three
 revisions and reports its length, the distance of its ends from its pins,
 and the arrival and slack of its scan-out path in the functional and shift
 modes. The chains and their figures are recorded in run p22.
@@ -314,8 +320,8 @@ The repair is the layout tool's stock ``repair_design`` and
 criticality-weighted sizing of gates and wires that the plan names, in
 which each path's delay is weighted by a Lagrange multiplier that grows
 with its violation (Post-layout Interconnect Optimization by Simultaneous
-Gate and Wire Sizing Based on Lagrangian Relaxation, section Lagrangian
-Relaxation). The stock repair suffices because the
+Gate and Wire Sizing Based on Lagrangian Relaxation, slide Lagrangian
+Relaxation Framework). The stock repair suffices because the
 base meets 12.0 ns before the round: its worst setup slack at 12.0 ns is
 +0.648 ns at the slow corner with the functional constraints (run p24), so
 the round has only the narrow hold endpoints of the fast corner and a few
@@ -330,15 +336,136 @@ cells at most 3% of the base's instances, at most 400 moved).
 which the sign-off command does not, and ``make equiv-final`` proves the
 round's netlist equal to the RTL.
 
+Stepping-C rounds
+-----------------
+
+Stepping C takes the routed stepping-B database from 12.0 ns to 11.0 ns
+(90.9 MHz) by two scripted rounds (``flow/eco_c.tcl`` with
+``flow/sizing.tcl``, ``make eco-c``). The first round starts from stepping B
+and the second from the first round's result, with its wires extracted
+again. The rules are those of stepping B: RTL, macros, pins, power grid and
+clock tree frozen, no new register, and the two rounds together may add and
+resize at most 3% of stepping B's instances and move at most 400 of them.
+
+Each round extracts the routed wires at the slow and fast corners, reads
+the functional constraints at 11.0 ns and repairs setup with a margin of
+0.02 ns at the slow corner. Sizing is weighted by path criticality as the
+reference describes it (Post-layout Interconnect Optimization by
+Simultaneous Gate and Wire Sizing Based on Lagrangian Relaxation, slides
+Lagrangian Relaxation Framework and Weighted Minimization). At each of four
+passes, every endpoint under the target adds its miss to its multiplier,
+every cell on the worst path to that endpoint carries the sum of the
+multipliers through it, and the weighted cells are visited in order of
+arrival. Each gets the size of its family that leaves the most setup slack
+around it without breaking hold there. Registers, clock cells and ties keep
+their size. A cell that grows past the free space beside it must move, and
+at most 300 such cells are allowed in the first round and 100 in the
+second. The layout tool's repair then adds buffers that take side loads off
+the paths still under the target, and hold is repaired only at endpoints
+that miss. Nets of 100 um or more on those late paths get double spacing on
+met2 to met4, to reduce their coupling. The reference sizes wires as well
+as gates, and the spacing stands in for that part.
+
+The routed cells are locked while the new and resized cells are legalized,
+and the nets on those cells and the spaced nets are routed again. The round
+stops with an error if a clock net gains or loses a sink or a clock cell is
+resized.
+
+Three ways of repair were judged, and the third was adopted. The slacks of
+the first two are the flow's own timing after routing, at the slow corner
+and 11.0 ns, and that of the third is the sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Worst setup slack
+     - Cells changed
+     - Outcome
+   * - The layout tool's stock repair, sizes and buffers path by path
+     - -0.241 ns
+     - 2,820 added, 7,441 resized, 1,951 moved
+     - Rejected, far over the limits of the rounds
+   * - Weighted sizing in place, no cell moved
+     - -0.335 ns, total negative slack from -29.9 ns to -20.1 ns
+     - 731 resized, none moved
+     - The worst path does not move
+   * - Weighted sizing with moves, buffers on side loads and spaced nets,
+       in two rounds
+     - -0.147 ns
+     - 1,151 added, 1,173 resized, 370 moved
+     - Adopted
+
+On these register paths the flow's timing is about 0.09 ns more pessimistic
+than the sign-off command's. The result against stepping B, from the
+sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping B (p24)
+     - Stepping C (p27)
+   * - ``clk`` period
+     - 12.0 ns
+     - 11.0 ns
+   * - Worst setup slack at ss, ``func``
+     - +0.738 ns
+     - -0.147 ns
+   * - Failing endpoints, total negative slack
+     - none
+     - 23, -1.820 ns
+   * - Worst hold slack
+     - +0.131 ns
+     - +0.131 ns
+   * - Cells added, resized and moved, share of the instances
+     - 13, 17 and 0 against the base, 0.030%
+     - 1,151, 1,173 and 370 against stepping B,
+       2.34%
+   * - ``clk`` skew, port-register spread at ss
+     - 0.378 ns, 0.213 ns
+     - 0.380 ns, 0.214 ns
+   * - Power with the workload at the period, static IR drop (estimates)
+     - 114.28 mW, 0.75%
+     - 120.02 mW, 0.77%
+
+The paths that stay late start at the registered carry and the low bit of
+the high addend of column 2 (``u_accum.lane[2].carry`` and
+``u_accum.lane[2].high_addend[0]``) and end at bits 21 to 23 of the high
+words that column 2 writes (``u_accum.accumulator[N].used.high``, N = 2, 6,
+10 and so on to 26). At the slow corner such a path has the launch register
+(about 0.68 ns from clock to Q), a ripple of six ``fa_2`` carry stages of
+about 0.76 ns each, two ``fa_1`` stages and about 20 further gates. The
+capture register (``sdfrtp_1``) needs 0.66 ns of setup for a falling D, and
+that figure is the same at every drive strength. The capture clock arrives
+about 0.49 ns before the launch clock, of which 0.30 ns returns as
+reconvergence credit. The carry already enters each full adder on its
+fastest input (CIN), so no size or buffer shortens the ripple, and the
+clock arrivals belong to the frozen tree. Meeting 11.0 ns needs an RTL
+change (a faster adder for the high words, or a pipeline stage) or a change
+of the clock tree, and either means a new base layout, which the stepping
+rules exclude. Stepping C therefore ends SIGNOFF OPEN, with setup at the
+slow corner in functional mode as its one pending row, and the layout meets
+about 11.15 ns.
+
+Sign-off of stepping C (``signoff/kedge_pte_c.toml``) judges the result
+against the routed stepping B as stepping B's configuration does against
+the base. ``constraints/kedge_pte_c_clock.sdc`` sets the period, the
+workload runs at 11.0 ns, and the goals are ``eco_changed_pct`` at most 3,
+``cells_moved`` at most 400 and ``period_clk_ns`` at most 11.0.
+``make check-layouts`` compares the macros and met4 straps with stepping B,
+and ``make equiv-final-c`` proves the routed netlist equal to the RTL.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes one set of views for each revision, from its final
-database, into ``build/handoff/kedge_pte`` (the base) and
-``build/handoff/kedge_pte_b`` (stepping B): the GDS, a LEF abstract whose
-obstructions leave the north-east keep-out open, Liberty and SPEF for the
-slow and fast corners, the netlist, and the functional and shift constraints
-for each corner. Each corner's views are written in a session of their own,
+database, into ``build/handoff/kedge_pte`` (the base),
+``build/handoff/kedge_pte_b`` (stepping B) and ``build/handoff/kedge_pte_c``
+(stepping C, a layout that is not signed off at 11.0 ns): the GDS, a LEF
+abstract whose obstructions leave the north-east keep-out open, Liberty and
+SPEF for the slow and fast corners, the netlist, and the functional and
+shift constraints for each corner. Each corner's views are written in a session of their own,
 so that they hold that corner's delays alone. The Liberty models are written
 from ``constraints/kedge_pte_views.sdc``, which sets the revision's clock
 periods, holds scan and test mode off, and leaves drivers, loads and port

@@ -277,6 +277,44 @@ also reported at 12.0 ns in runs/. The raise to 12.0 ns is made by a
 timing ECO on the routed database, which the physical design document
 describes under Timing ECO.
 
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk`` period
+     - Layout
+     - Status
+   * - Base
+     - 12.5 ns (80 MHz)
+     - Layout flow from the frozen RTL
+     - Signed off
+   * - Stepping B
+     - 12.0 ns (83.3 MHz)
+     - One timing ECO round on the routed base
+     - Signed off
+   * - Stepping C
+     - 11.0 ns (90.9 MHz)
+     - Two timing ECO rounds on the routed stepping B
+     - Not signed off, setup misses at the slow corner
+
+Stepping C runs the frozen RTL at 11.0 ns, under the rules of stepping B.
+At that period the stage budget above leaves
+(11.0 - 0.36 - 0.48) / 1.05 - 0.72 = 8.96 ns for logic, skew and wire
+together, less than the 9.0 ns that the logic of a stage alone was given.
+The longest stages are the high words of the accumulator adds. Synthesis
+built each 24-bit high-word add, which takes the registered carry of the
+low word, partly as a ripple of full adders, and every adder of the ripple
+already takes the carry on its fastest input, so sizing and buffering
+cannot shorten it. The worst setup slack of stepping C is -0.147 ns at
+11.0 ns, and the layout meets about 11.15 ns. Meeting 11.0 ns
+needs a faster adder for the high words, a further pipeline stage or a
+different clock tree, and each of these needs a new base layout, which the
+stepping rules exclude. The rounds and the limiting path are given in
+:doc:`physical` (Stepping-C rounds).
+
 Floorplan and clocking
 ----------------------
 
@@ -299,7 +337,8 @@ Clocks, resets and modes
      - Frequency
      - Domain
    * - ``clk``
-     - 80 MHz, 83.3 MHz at stepping B
+     - 80 MHz, 83.3 MHz at stepping B, 90.9 MHz at stepping C (not
+       signed off)
      - Everything but the AHB slave
    * - ``hclk``
      - 50 MHz, asynchronous to ``clk``

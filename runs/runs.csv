@@ -1,25 +1,28 @@
-run,rtl,columns,stage,cells,logic_cells,design_area_um2,utilization_pct,wns_12p5_ns,tns_12p5_ns,wns_12p0_ns,tns_12p0_ns,hold_wns_ns,overflow_edges,drc,record
-p01,units partly written,7,placed,11102,-,-,-,-,-,-,-,-,-,-,
-p02,full,7,placed,77182,76082,3890311,-,-3.245,-,-,-,-,-,-,p02_first_synthesis.rst
-p03,full,7,placed,77004,-,-,45.9,-0.892,-47.971,-1.267,-127.861,-0.400,-,-,p03_reset_recovery.rst
-p04,full,7,placed,78146,-,-,45.6,0.152,0.000,-0.348,-18.895,-0.345,146579,-,p04_bank_ports.rst
-p05,full,7,placed,78146,-,-,-,-,-,-,-,-,112080,-,p08_scan_order.rst
-p06,full,7,placed,78146,-,-,-,-,-,-,-,-,142696,-,p08_scan_order.rst
-p07,full,7,placed,77071,75994,-,-,-,-,-,-,-,190055,-,p08_scan_order.rst
-p08,full,7,placed,77071,75994,3865578,45.4,-0.257,-7.279,-0.757,-52.177,-0.318,36,-,p08_scan_order.rst
-p09,full,7,placed,77071,75994,-,-,-4.419,-43.250,-4.919,-95.319,-0.377,734,-,p08_scan_order.rst
-p10,full,7,cts,-,-,-,-,0.657,0.000,0.157,0.000,0.388,-,-,p10_clock_trees.rst
-p11,full,7,grt,-,-,-,-,0.857,-,-,-,-,5652,-,p11_global_route.rst
-p12,full,7,grt,-,-,-,-,0.263,-,-,-,-,1402,-,p11_global_route.rst
-p13,full,4,grt,-,-,-,-,0.579,-,-,-,-,333,-,p11_global_route.rst
-p14,full,4,grt,-,-,-,-,0.279,-,-,-,-,-,-,p11_global_route.rst
-p15,full,4,routed,98518,-,3798727,45.7,1.426,0.000,0.926,0.000,0.180,336,0,p11_global_route.rst
-p16,full,4,routed,96563,-,3774895,45.4,1.500,0.000,1.000,0.000,0.081,26,0,p16_first_route.rst
-p17,full,4,signoff,-,-,3921592,47.2,1.710,0.000,1.210,0.000,0.021,-,0,p17_first_signoff.rst
-p18,full,4,signoff,-,-,3908523,47.0,1.830,0.000,1.330,0.000,0.097,-,0,p18_second_signoff.rst
-p19,full,4,routed,-,-,3920227,47.1,-,-,1.184,0.000,0.071,0,0,p19_region_buffers.rst
-p20,full,4,routed,-,-,3900923,44.8,2.015,0.000,0.943,0.000,-0.021,0,0,p20_outline.rst
-p21,full,4,signoff,-,-,3900978,44.8,-,-,0.227,0.000,0.128,0,0,p21_eco_signoff.rst
-p22,full,4,routed,73962,73181,3922429,44.5,1.148,0.000,0.648,0.000,0.132,0,0,p22_floorplan_scan.rst
-p23,full,4,signoff,73962,73181,3922429,44.5,1.238,0.000,-,-,0.131,0,0,p23_base_signoff.rst
-p24,full,4,signoff,73962,73181,3922499,44.5,-,-,0.738,0.000,0.131,0,0,p24_stepping_b.rst
+run,rtl,columns,stage,cells,logic_cells,design_area_um2,utilization_pct,wns_12p5_ns,tns_12p5_ns,wns_12p0_ns,tns_12p0_ns,wns_11p0_ns,tns_11p0_ns,hold_wns_ns,overflow_edges,drc,record
+p01,units partly written,7,placed,11102,-,-,-,-,-,-,-,-,-,-,-,-,
+p02,full,7,placed,77182,76082,3890311,-,-3.245,-,-,-,-,-,-,-,-,p02_first_synthesis.rst
+p03,full,7,placed,77004,-,-,45.9,-0.892,-47.971,-1.267,-127.861,-,-,-0.400,-,-,p03_reset_recovery.rst
+p04,full,7,placed,78146,-,-,45.6,0.152,0.000,-0.348,-18.895,-,-,-0.345,146579,-,p04_bank_ports.rst
+p05,full,7,placed,78146,-,-,-,-,-,-,-,-,-,-,112080,-,p08_scan_order.rst
+p06,full,7,placed,78146,-,-,-,-,-,-,-,-,-,-,142696,-,p08_scan_order.rst
+p07,full,7,placed,77071,75994,-,-,-,-,-,-,-,-,-,190055,-,p08_scan_order.rst
+p08,full,7,placed,77071,75994,3865578,45.4,-0.257,-7.279,-0.757,-52.177,-,-,-0.318,36,-,p08_scan_order.rst
+p09,full,7,placed,77071,75994,-,-,-4.419,-43.250,-4.919,-95.319,-,-,-0.377,734,-,p08_scan_order.rst
+p10,full,7,cts,-,-,-,-,0.657,0.000,0.157,0.000,-,-,0.388,-,-,p10_clock_trees.rst
+p11,full,7,grt,-,-,-,-,0.857,-,-,-,-,-,-,5652,-,p11_global_route.rst
+p12,full,7,grt,-,-,-,-,0.263,-,-,-,-,-,-,1402,-,p11_global_route.rst
+p13,full,4,grt,-,-,-,-,0.579,-,-,-,-,-,-,333,-,p11_global_route.rst
+p14,full,4,grt,-,-,-,-,0.279,-,-,-,-,-,-,-,-,p11_global_route.rst
+p15,full,4,routed,98518,-,3798727,45.7,1.426,0.000,0.926,0.000,-,-,0.180,336,0,p11_global_route.rst
+p16,full,4,routed,96563,-,3774895,45.4,1.500,0.000,1.000,0.000,-,-,0.081,26,0,p16_first_route.rst
+p17,full,4,signoff,-,-,3921592,47.2,1.710,0.000,1.210,0.000,-,-,0.021,-,0,p17_first_signoff.rst
+p18,full,4,signoff,-,-,3908523,47.0,1.830,0.000,1.330,0.000,-,-,0.097,-,0,p18_second_signoff.rst
+p19,full,4,routed,-,-,3920227,47.1,-,-,1.184,0.000,-,-,0.071,0,0,p19_region_buffers.rst
+p20,full,4,routed,-,-,3900923,44.8,2.015,0.000,0.943,0.000,-,-,-0.021,0,0,p20_outline.rst
+p21,full,4,signoff,-,-,3900978,44.8,-,-,0.227,0.000,-,-,0.128,0,0,p21_eco_signoff.rst
+p22,full,4,routed,73962,73181,3922429,44.5,1.148,0.000,0.648,0.000,-,-,0.132,0,0,p22_floorplan_scan.rst
+p23,full,4,signoff,73962,73181,3922429,44.5,1.238,0.000,-,-,-,-,0.131,0,0,p23_base_signoff.rst
+p24,full,4,signoff,73962,73181,3922499,44.5,-,-,0.738,0.000,-,-,0.131,0,0,p24_stepping_b.rst
+p26,full,4,eco round stock,73962,73181,-,-,-,-,-,-,-0.241,-7.850,0.133,0,0,p26_stepping_c.rst
+p26,full,4,eco round sizing in place,73962,73181,-,-,-,-,-,-,-0.335,-20.066,0.133,0,0,p26_stepping_c.rst
+p26,full,4,eco rounds 1 and 2 (stepping C),73962,73181,-,-,-,-,-,-,-0.259,-7.658,0.133,0,0,p26_stepping_c.rst

@@ -13,49 +13,68 @@ The block is one flat level, `kedge_pte`, with ten
 
 ## Status
 
-Both revisions are **signed off**. The release run p25 rebuilt both from an
-empty build folder at commit `2fb4d18` and ended `SIGNOFF PASS` for the base
-(`signoff/kedge_pte.toml`, 29 checks passed) and for stepping B
-(`signoff/kedge_pte_b.toml`, 30 checks passed), and the project's own checks
-passed. `signoff/pending` holds no row. The figures below are that run's.
+Three revisions are built. The base (80 MHz) and stepping B (83.3 MHz) are
+**signed off**: the release run p27 rebuilt all three from an empty build
+folder and ended `SIGNOFF PASS` for the base (`signoff/kedge_pte.toml`) and
+for stepping B (`signoff/kedge_pte_b.toml`), and the project's own checks
+passed. Stepping C (90.9 MHz, `signoff/kedge_pte_c.toml`) ends
+`SIGNOFF OPEN`, because the carry chains of the accumulator's high words
+cannot be brought within 11.0 ns by sizing and buffering while the logic
+and the clock tree stay frozen. `signoff/pending` holds one row for it,
+setup at the slow corner in functional mode. Its worst setup slack is
+-0.147 ns at 11.0 ns, so the layout meets about 11.15 ns.
 
-| Target | Requirement | Base, 80 MHz | Stepping B, 83.3 MHz |
-|---|---|---|---|
-| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns | +1.238 ns | +0.738 ns |
-| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns |
-| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss |
-| Port registers from the mean clock arrival (register skew) | 0.3 ns (2% of the period or 300 ps) | 0.213 ns (0.378 ns) | 0.213 ns (0.378 ns) |
-| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW |
-| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist |
-| Transform cycles | 34,000 | 32,781 | 32,781 |
-| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 |
-| Cycles a sample | 7 at 4 columns | 7 | 7 |
-| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same |
-| DRC, LVS, antennas, router | clean | clean | clean |
-| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
-| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% |
-| ECO round: added plus resized, moved | 3% of instances, 400 | - | 30 of 99,333 (0.03%), 0 |
-| Frozen against the base | RTL, macros, pins, grid, clock tree | - | pass, and `make check-layouts` |
+| Target | Requirement | Base, 80 MHz (p27) | Stepping B, 83.3 MHz (p27) | Stepping C, 90.9 MHz (p27) |
+|---|---|---|---|---|
+| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | -0.147 ns, 23 endpoints miss (total -1.820 ns) |
+| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.131 ns |
+| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss |
+| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.214 ns |
+| Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.380 ns |
+| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.77% at 120.02 mW |
+| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist | same netlist |
+| Transform cycles | 34,000 | 32,781 | 32,781 | same RTL |
+| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | same RTL |
+| Cycles a sample | 7 at 4 columns | 7 | 7 | same RTL |
+| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same |
+| DRC, LVS, antennas, router | clean | clean | clean | clean |
+| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass, and `make equiv-final-c` |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | both bars met |
+| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | same RTL and testbench |
+| ECO rounds: added plus resized, moved | 3% of instances, 400 | - | 30 of 99,333 (0.03%), 0 | 1,151 added and 1,173 resized (2.34%), 370 moved |
+| Frozen against the layout the round started from | RTL, macros, pins, grid, clock tree | - | pass against the base, and `make check-layouts` | pass against stepping B, and `make check-layouts` |
 
-Power and IR drop rest on the SRAM's typical-only Liberty view and 5 mW a
-macro, and paths through the SRAMs on its typical timing, so those figures
-are estimates. The planned size of 76,000 cells is the requirements'
-estimate of about 38,000 corrected after the first synthesis
-(`doc/specification.rst`, Frame sequence and throughput). The records of the two sign-offs
-are `runs/p23_base_signoff.rst` and `runs/p24_stepping_b.rst`; the floorplan
-and scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
+The spread is the sign-off command's port-register figure, the largest
+distance of a register on a port path from the mean clock arrival over both
+modes. It is largest in shift mode, where `scan_en` puts every `clk`
+register on a port path. The skew is taken over all `clk` registers and has
+no bar of its own. Power and IR drop rest on the SRAM's typical-only
+Liberty view and 5 mW a macro, and paths through the SRAMs on its typical
+timing, so those figures are estimates. The planned size of 76,000 cells is
+the requirements' estimate of about 38,000 corrected after the first
+synthesis (`doc/specification.rst`, Frame sequence and throughput). The
+revisions are recorded in `runs/p23_base_signoff.rst`,
+`runs/p24_stepping_b.rst` and `runs/p26_stepping_c.rst`, and the release
+runs in `runs/p25_release.rst` and `runs/p27_release.rst`. The floorplan and
+scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
 
-Release 1.0 is commit `0211ed9` (tag `v1.0`). Run p25 (`runs/p25_release.rst`)
-built commit `2fb4d18` from a clean checkout with an empty build folder:
-`make signoff` rebuilt both revisions to GDS, the ECO included, ran both
-sign-off configurations and the project's own checks, and `make handoff`
-wrote the views of both. Commit `0211ed9` differs from it only in the
-generator of a CI test input (`tests/cases/make_wrong_netlist.py`) and in
-documents, none of which the flow or the sign-off reads; CI passes on it in
-a clean checkout with an empty `HOME`.
+Release 1.1 is commit `@REL_COMMIT@`. Run p27 (`runs/p27_release.rst`)
+built it from a clean checkout with an empty build folder: `make signoff`
+rebuilt the three revisions to GDS, the ECO rounds included, and ran the
+three sign-off configurations and the project's own checks. The base and
+stepping B ended `SIGNOFF PASS` and stepping C `SIGNOFF OPEN`. Release 1.1
+ships the base and stepping B as signed-off revisions, and stepping C for
+evaluation only.
+
+Release 1.0 is commit `0211ed9`, and run p25 (`runs/p25_release.rst`)
+stands for it. That run built commit `2fb4d18` from a clean checkout with an
+empty build folder and signed off the base and stepping B. Commit `0211ed9`
+differs from it only in the generator of a CI test input
+(`tests/cases/make_wrong_netlist.py`) and in documents, none of which the
+flow or the sign-off reads. CI passes on it in a clean checkout with an
+empty `HOME`.
 
 ## RTL freeze
 
@@ -77,16 +96,16 @@ The repository builds from its own checkout with the installed tools:
 |---|---|
 | `make ci` | The landing checks: unit tests, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the early constraint check, equivalence of the placed netlist with the RTL, the scan shift and four-state simulations, and the bad inputs of the project's checks |
 | `make synth`, `make place`, `make route` | The layout flow stage by stage, in `build/flow` |
-| `make gds`, `make eco` | The routed base, and the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco` |
-| `make signoff` | Both revisions to GDS, both sign-off runs (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`), then `make own-checks` |
-| `make own-checks` | Floorplan targets, scan shift through every chain of both netlists, scan-out paths, macros and met4 straps of stepping B, half-period bank reads, and the proof of the routed ECO netlist against the RTL |
-| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte` and `build/handoff/kedge_pte_b`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest |
+| `make gds`, `make eco`, `make eco-c` | The routed base, the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco`, and the two stepping-C rounds on stepping B at 11.0 ns in `build/flow/results/.../eco_c` |
+| `make signoff` | The three revisions to GDS, their three sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`), then `make own-checks` |
+| `make own-checks` | Floorplan targets, scan shift through every chain of the three netlists, scan-out paths, macros and met4 straps of steppings B and C against the layout each started from, half-period bank reads, and the proofs of both routed ECO netlists against the RTL (`make equiv-final`, `make equiv-final-c`) |
+| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b` and `build/handoff/kedge_pte_c`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. The stepping-C set describes a layout that is not signed off at 11.0 ns |
 | `tests/run_bench.sh` | The top-level testbench in Verilator |
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
 a folder outside the checkout. `make signoff` from an empty build folder
-took about 95 minutes at eight threads in p25. The two sign-off runs must
-not run side by side on a machine with 48 GB of memory.
+took about @SIGNOFF_MINUTES@ minutes in p27. Two sign-off runs must not
+run side by side on a machine with 48 GB of memory.
 
 ## Tools
 
@@ -101,10 +120,10 @@ step that each one runs.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | The specification: frame sequence, formats, pipeline, timing plan, floorplan and clocking, with a chapter for each unit |
+| `doc/specification.rst` | The specification: frame sequence, formats, pipeline, timing plan and revisions, floorplan and clocking, with a chapter for each unit |
 | `doc/interface.rst` | Ports, registers, streams and reset behaviour, as verified |
-| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round and the hand-off views, with their derivations |
-| `doc/integration.rst` | Integration notes for both revisions: pins, clocks and resets, port budgets, scan, supplies, views and open items |
+| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round, the stepping-C rounds and the hand-off views, with their derivations |
+| `doc/integration.rst` | Integration notes for the base and steppings B and C: pins, clocks and resets, port budgets, scan, supplies, views and open items |
 | `doc/design_review.rst` | The review of the plan and the test or run that covers each finding |
 | `doc/verification.rst` | The test plan and its results |
 | `doc/test_checks.rst`, `doc/equivalence.rst` | The project's own checks |
