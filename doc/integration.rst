@@ -340,7 +340,7 @@ registers on ``hclk`` port paths lie within 0.003 ns. In shift mode
 ``scan_en`` puts every ``clk`` register on a port path, and all 12,417 lie
 within 0.213 ns. The base and stepping B give these figures, since stepping
 B keeps the tree. Stepping C keeps the tree as well, and its sign-off run
-(p27) gives a skew of 0.380 ns at ss and a largest port-register spread
+(p26) gives a skew of 0.380 ns at ss and a largest port-register spread
 of 0.214 ns.
 
 Resets
@@ -502,7 +502,7 @@ accumulator (``u_accum``), +1.238 ns for the base at 12.5 ns (p23) and
 +0.131 ns of hold, at ff, and no pin is over its slew or capacitance limit.
 Stepping C misses setup at 11.0 ns, with a worst slack of -0.147 ns on
 register paths inside the accumulator (Revisions), and keeps +0.131 ns
-of hold (p27).
+of hold (p26).
 The ``scan_out`` paths keep at least 3.09 ns of their 10 ns bound in the
 scan report of p22 (Scan).
 
@@ -706,7 +706,7 @@ chip grid up to those ends adds to the block's drop, so the two levels
 share the 3%. The worst drop of both rails lies at ``u_bank2.u_macro``, and
 with 0.75% taken in the block (stepping B), 2.25% remains for the chip grid.
 Stepping C draws 120.02 mW with the workload at 11.0 ns, and its static
-drop is 0.77% (p27), also estimates.
+drop is 0.77% (p26), also estimates.
 
 Revisions
 ---------
@@ -738,7 +738,7 @@ shortens while the logic and the clock tree are frozen, so it meets about
    * - Figure
      - Base (p23)
      - Stepping B (p24)
-     - Stepping C (p27)
+     - Stepping C (p26)
    * - ``clk`` period
      - 12.5 ns
      - 12.0 ns

@@ -405,7 +405,7 @@ sign-off runs:
 
    * - Figure
      - Stepping B (p24)
-     - Stepping C (p27)
+     - Stepping C (p26)
    * - ``clk`` period
      - 12.0 ns
      - 11.0 ns
