@@ -193,6 +193,52 @@ high words, or a pipeline stage in it) or a clock tree that delays the
 accumulator's capture clock, both changes to a new base layout, which the
 stepping rules exclude.
 
+Own checks
+----------
+
+``make own-checks`` on the three layouts, with stepping C as above, passed:
+the scan shift through every chain of each netlist (``9 passed, 0 failed``
+three times), the layout comparison of stepping C against stepping B
+(``10 macros, 391 met4 wires and 41801 vias to met4 on VDD and VSS
+compared, 0 differences``), and the proof of stepping C's routed netlist
+against the RTL (``make equiv-final-c``: ``EQUIVALENCE PASS in 20 s``).
+The half-period bank reads of stepping C, timed with the wires of its
+sign-off run, keep +1.990 ns at 11.0 ns (bank 6, the worst) and lose
+exactly the 0.5 ns of the shorter half period against 12.0 ns:
+
+.. list-table:: Worst slack of the bank reads of stepping C at the slow corner (ns)
+   :header-rows: 1
+
+   * - Bank
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - At 11.0 ns
+     - 3.060
+     - 3.111
+     - 3.052
+     - 2.789
+     - 2.063
+     - 2.076
+     - 1.990
+     - 3.050
+   * - At 12.0 ns
+     - 3.560
+     - 3.611
+     - 3.552
+     - 3.289
+     - 2.563
+     - 2.576
+     - 2.490
+     - 3.550
+
+The SRAM's timing is typical only, so these slacks are estimates.
+
 What was not run
 ----------------
 
