@@ -14,9 +14,9 @@ The block is one flat level, `kedge_pte`, with ten
 ## Status
 
 Three revisions are built. The base (80 MHz) and stepping B (83.3 MHz) are
-**signed off**: the release run p25 rebuilt both from an empty build folder
-and ended `SIGNOFF PASS` for the base (`signoff/kedge_pte.toml`) and for
-stepping B (`signoff/kedge_pte_b.toml`), and the project's own checks
+**signed off**: the release run p27 rebuilt all three from an empty build
+folder and ended `SIGNOFF PASS` for the base (`signoff/kedge_pte.toml`) and
+for stepping B (`signoff/kedge_pte_b.toml`), and the project's own checks
 passed. Stepping C (90.9 MHz, `signoff/kedge_pte_c.toml`) ends
 `SIGNOFF OPEN`, because the carry chains of the accumulator's high words
 cannot be brought within 11.0 ns by sizing and buffering while the logic
@@ -24,7 +24,7 @@ and the clock tree stay frozen. `signoff/pending` holds one row for it,
 setup at the slow corner in functional mode. Its worst setup slack is
 -0.147 ns at 11.0 ns, so the layout meets about 11.15 ns.
 
-| Target | Requirement | Base, 80 MHz (p23, p25) | Stepping B, 83.3 MHz (p24, p25) | Stepping C, 90.9 MHz (p26) |
+| Target | Requirement | Base, 80 MHz (p23, p27) | Stepping B, 83.3 MHz (p24, p27) | Stepping C, 90.9 MHz (p26, p27) |
 |---|---|---|---|---|
 | Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | -0.147 ns, 23 endpoints miss (total -1.820 ns) |
 | Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.131 ns |
@@ -60,10 +60,16 @@ scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
 
-Release 1.1 is not yet out. Its run, p27, builds commit `4573f66` from a
-clean checkout with an empty build folder (`make signoff` for the three
-revisions and the project's own checks); until it has ended, the figures
-above are those of the runs named in the table.
+Release 1.1 is the commit that records run p27 (`runs/p27_release.rst`).
+That run built commit `4573f66` from a clean checkout with an empty build
+folder: `make signoff` rebuilt the three revisions to GDS, the ECO rounds
+included, and ran the three sign-off configurations and the project's own
+checks in 126 minutes. The base and stepping B ended `SIGNOFF PASS` and
+stepping C `SIGNOFF OPEN`, with the figures of the table. The later commits
+change only records and documents, which neither the flow nor the sign-off
+reads. CI passes on `4573f66` in a clean checkout with an empty `HOME`.
+Release 1.1 ships the base and stepping B as signed-off revisions, and
+stepping C, which is not signed off, for evaluation only.
 
 Release 1.0 is commit `0211ed9`, and run p25 (`runs/p25_release.rst`)
 stands for it. That run built commit `2fb4d18` from a clean checkout with an
@@ -101,8 +107,7 @@ The repository builds from its own checkout with the installed tools:
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
 a folder outside the checkout. `make signoff` from an empty build folder
-took about 95 minutes for the base and stepping B in p25, and the
-stepping-C round and sign-off add about 50. Two sign-off runs must not
+took 126 minutes at eight threads in p27. Two sign-off runs must not
 run side by side on a machine with 48 GB of memory.
 
 ## Tools
