@@ -178,6 +178,154 @@ $(ECO_C_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_c
 $(ECO_C_RESULTS)/6_final.gds: $(ECO_C_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco_c do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# stepping C: an all-layer revision at 11.0 ns on a copy of the frozen RTL with the patch of
+# eco/stepping_c applied, synthesized, placed, clocked and routed anew in its own results folder
+# with the base's floorplan, macros, pins and grid
+C_PERIOD := 11.0
+C_DIR := build/stepping_c
+C_PATCH := eco/stepping_c/pte_accum.patch
+C_DESIGN := eco/stepping_c/design.json
+C_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(C_DESIGN)"))["files"]))')
+C_SYNTH := $(BUILD)/synth_c
+C_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c
+C_REPORTS := $(BUILD)/reports_stepping_c
+
+include tools/stepping_c.mk
+
+.PHONY: rtl-c synth-c floorplan-c place-c cts-c grt-c route-c finish-c gds-c place-reports-c cts-reports-c \
+	route-reports-c equiv-rtl-c equiv-rtl-c-test
+
+rtl-c: $(C_RTL_FILES)
+
+$(STAMPS)/rtl_c: $(RTL_FILES) $(C_PATCH) FORCE
+	$(call checksum,rtl_c)
+
+$(C_RTL_FILES) &: $(STAMPS)/rtl_c
+	rm -rf $(C_DIR)/rtl
+	mkdir -p $(C_DIR)
+	cp -r rtl $(C_DIR)/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C_DIR) < $(C_PATCH)
+
+synth-c: $(C_SYNTH)/kedge_pte.v
+
+$(STAMPS)/synth_c: $(C_RTL_FILES) constraints/kedge_pte_flow.sdc tools/synth.tcl tools/stepping_c.mk $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call checksum,COLUMNS=$(COLUMNS) DONT_USE=$(DONT_USE) CLK_PERIOD=$(C_PERIOD))
+
+$(C_SYNTH)/kedge_pte.v: $(STAMPS)/synth_c
+	mkdir -p $(C_SYNTH)
+	$(SYNTHESIZE_C)
+
+floorplan-c: $(C_RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan_c: $(C_SYNTH)/kedge_pte.v flow/config.mk flow/config_c.mk tools/stepping_c.mk constraints/kedge_pte_flow.sdc \
+		flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/floorplan.tcl flow/taps.tcl flow/pdn.tcl FORCE
+	$(call checksum,floorplan_c THREADS=$(THREADS))
+
+$(C_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan_c
+	$(FLOW_C) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+
+place-c: $(C_RESULTS)/3_place.odb $(BUILD)/placed_c.def
+
+$(STAMPS)/place_c: $(C_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place.tcl flow/macro_buffers.tcl flow/regions.tcl FORCE
+	$(call checksum,place_c)
+
+$(C_RESULTS)/3_place.odb: $(STAMPS)/place_c
+	$(FLOW_C) do-place
+
+$(BUILD)/placed_c.def: $(C_RESULTS)/3_place.odb
+	RESULTS=$(C_RESULTS) PLACED_DEF=$@ $(LAYOUT_SCRIPT) flow/write_placed.tcl
+
+cts-c: $(C_RESULTS)/4_cts.odb
+
+$(STAMPS)/cts_c: $(C_RESULTS)/3_place.odb flow/signal_trees.tcl flow/cts_repair.tcl flow/regions.tcl FORCE
+	$(call checksum,cts_c)
+
+$(C_RESULTS)/4_cts.odb: $(STAMPS)/cts_c
+	$(FLOW_C) do-cts
+
+grt-c: $(C_RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt_c: $(C_RESULTS)/4_cts.odb flow/route_layers.tcl flow/antennas.tcl flow/regions.tcl FORCE
+	$(call checksum,grt_c)
+
+$(C_RESULTS)/5_1_grt.odb: $(STAMPS)/grt_c
+	$(FLOW_C) do-5_1_grt
+
+route-c: $(C_RESULTS)/5_route.odb
+
+$(STAMPS)/route_c: $(C_RESULTS)/5_1_grt.odb FORCE
+	$(call checksum,route_c)
+
+$(C_RESULTS)/5_route.odb: $(STAMPS)/route_c
+	$(FLOW_C) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish-c: $(C_RESULTS)/6_final.def
+
+$(STAMPS)/finish_c: $(C_RESULTS)/5_route.odb FORCE
+	$(call checksum,finish_c)
+
+$(C_RESULTS)/6_final.def: $(STAMPS)/finish_c
+	$(FLOW_C) do-finish
+
+gds-c: $(C_RESULTS)/6_final.gds
+
+$(STAMPS)/gds_c: $(C_RESULTS)/6_final.def FORCE
+	$(call checksum,gds_c)
+
+$(C_RESULTS)/6_final.gds: $(STAMPS)/gds_c
+	$(FLOW_C) do-gds
+
+$(C_RESULTS)/6_final.odb: $(C_RESULTS)/6_final.def ;
+
+# timing of stepping C at its period after placement, after the tree and after routing, with its
+# clock tree at both corners and the congestion of global routing
+define timing_c
+	RESULTS=$(C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) STAGE=$(1) \
+		REPORT=$(C_REPORTS)/timing_$(1).txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(C_REPORTS)/timing_$(1).log
+endef
+
+define clocks_c
+	for corner in slow fast; do \
+		RESULTS=$(C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=$(1) CORNER=$$corner CLK_PERIOD=$(C_PERIOD) \
+		REPORT=$(C_REPORTS)/clocks_$(1)_$$corner.txt $(LAYOUT_SCRIPT) flow/clock_report.tcl > $(C_REPORTS)/clocks_$(1)_$$corner.log || exit 1; \
+	done
+endef
+
+place-reports-c: place-c
+	mkdir -p $(C_REPORTS)
+	$(call timing_c,3_place)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/placed_c.def SRAM_LEF=$(SRAM_LEF) IMAGE=$(C_REPORTS)/placed.png \
+		openroad -exit flow/image.tcl > $(C_REPORTS)/image.log
+
+cts-reports-c: cts-c
+	mkdir -p $(C_REPORTS)
+	$(call clocks_c,4_cts)
+	$(call timing_c,4_cts)
+
+route-reports-c: gds-c
+	mkdir -p $(C_REPORTS)
+	$(call clocks_c,6_final)
+	$(call timing_c,6_final)
+	-RESULTS=$(C_RESULTS) REPORT=$(C_REPORTS)/congestion.rpt $(LAYOUT_SCRIPT) flow/congestion.tcl > $(C_REPORTS)/congestion.log
+
+# the patched RTL against the frozen RTL, register by register, and a patch with one wrong sum bit
+# that the proof must reject
+equiv-rtl-c: $(C_RTL_FILES) $(SRAM_LIB)
+	SRAM_LIB=$(SRAM_LIB) THREADS=4 $(PROVE_RTL) design.json $(C_DESIGN) $(BUILD)/equiv_rtl_c
+
+C_BAD_DIR := build/stepping_c_bad
+
+equiv-rtl-c-test: $(SRAM_LIB)
+	rm -rf $(C_BAD_DIR)
+	mkdir -p $(C_BAD_DIR)
+	cp -r rtl $(C_BAD_DIR)/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C_BAD_DIR) < tests/cases/stepping_c_wrong_sum_bit.patch
+	sed 's|build/stepping_c/rtl/|$(C_BAD_DIR)/rtl/|' $(C_DESIGN) > $(C_BAD_DIR)/design.json
+	if SRAM_LIB=$(SRAM_LIB) THREADS=4 $(PROVE_RTL) design.json $(C_BAD_DIR)/design.json $(BUILD)/equiv_rtl_c_bad \
+			> $(BUILD)/equiv_rtl_c_bad.txt; then \
+		echo "the proof passed a patch with a wrong sum bit"; exit 1; fi
+	grep -q "RTL EQUIVALENCE FAIL: the patched RTL differs from the frozen RTL" $(BUILD)/equiv_rtl_c_bad.txt
+
 layout: gds route-reports
 
 # placed timing at both periods, global-route congestion, an IR estimate and a picture
