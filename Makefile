@@ -15,9 +15,9 @@ STAMPS := $(BUILD)/stamps
 include tools/tools.mk
 
 .PHONY: all views synth floorplan place cts grt route finish gds eco handoff layout place-reports cts-reports route-reports \
-	eco-c flow-ci check-floorplan check-floorplan-test signoff signoff-slack scan-report own-checks FORCE
+	flow-ci check-floorplan check-floorplan-test signoff signoff-slack scan-report own-checks FORCE
 
-all: gds eco eco-c
+all: gds eco gds-c
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
 # checksums and the settings that matter, and is rewritten only when these differ, so a fresh
@@ -145,39 +145,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
 
-# stepping C: two timing ECO rounds at 11.0 ns, the first on the routed stepping-B database and the
-# second on the first's result with its wires extracted; sizes and buffers chosen by path
-# criticality, routed cells kept in place but for at most 400, no logic rebuilt, the tree untouched
-ECO_C_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/eco_c
-ECO_C_PERIOD := 11.0
-ECO_C_MARGIN := 0.02
-ECO_C_DISPLACED := 300 100
-ECO_C_SETTINGS := ECO_C_METHOD=weighted SETUP_MARGIN=$(ECO_C_MARGIN) SIZING_PASSES=4 SIZING_BUDGET=2500 \
-	BUFFERING=1 SPACED_LENGTH=100
-
-define eco_c_round
-	START_DB=$(1) OUT_DB=$(2) ROUND=$(3) SIZING_DISPLACED=$(4) $(ECO_C_SETTINGS) \
-		ECO_RESULTS=$(ECO_C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(ECO_C_PERIOD) \
-		REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" HOLD_MISSED_ONLY="$(HOLD_MISSED_ONLY)" \
-		DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_RUN) flow/eco_c.tcl > $(BUILD)/eco_c_$(3).log
-	grep "^eco_c" $(BUILD)/eco_c_$(3).log
-endef
-
-eco-c: $(ECO_C_RESULTS)/6_final.gds
-
-$(STAMPS)/eco_c: $(ECO_RESULTS)/6_final.odb flow/eco_c.tcl flow/sizing.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
-	$(call checksum,eco_c ECO_C_PERIOD=$(ECO_C_PERIOD) ECO_C_DISPLACED=$(ECO_C_DISPLACED) $(ECO_C_SETTINGS) \
-		THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE) HOLD_MISSED_ONLY=$(HOLD_MISSED_ONLY))
-
-$(ECO_C_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_c
-	mkdir -p $(ECO_C_RESULTS)
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO_C_RESULTS)/5_route.sdc
-	$(call eco_c_round,$(ECO_RESULTS)/6_final.odb,$(ECO_C_RESULTS)/round_1.odb,round_1,$(word 1,$(ECO_C_DISPLACED)))
-	$(call eco_c_round,$(ECO_C_RESULTS)/round_1.odb,$@,round_2,$(word 2,$(ECO_C_DISPLACED)))
-
-$(ECO_C_RESULTS)/6_final.gds: $(ECO_C_RESULTS)/6_1_fill.odb
-	$(FLOW) FLOW_VARIANT=eco_c do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
 # stepping C: an all-layer revision at 11.0 ns on a copy of the frozen RTL with the patch of
 # eco/stepping_c applied, synthesized, placed, clocked and routed anew in its own results folder
 # with the base's floorplan, macros, pins and grid
@@ -192,7 +159,7 @@ C_REPORTS := $(BUILD)/reports_stepping_c
 
 include tools/stepping_c.mk
 
-.PHONY: rtl-c synth-c floorplan-c place-c cts-c grt-c route-c finish-c gds-c place-reports-c cts-reports-c \
+.PHONY: check-floorplan-c rtl-c synth-c floorplan-c place-c cts-c grt-c route-c finish-c gds-c place-reports-c cts-reports-c \
 	route-reports-c equiv-rtl-c equiv-rtl-c-test
 
 rtl-c: $(C_RTL_FILES)
@@ -237,7 +204,7 @@ $(BUILD)/placed_c.def: $(C_RESULTS)/3_place.odb
 
 cts-c: $(C_RESULTS)/4_cts.odb
 
-$(STAMPS)/cts_c: $(C_RESULTS)/3_place.odb flow/signal_trees.tcl flow/cts_repair.tcl flow/regions.tcl FORCE
+$(STAMPS)/cts_c: $(C_RESULTS)/3_place.odb flow/config_c.mk flow/signal_trees.tcl flow/cts_repair_c.tcl flow/regions.tcl FORCE
 	$(call checksum,cts_c)
 
 $(C_RESULTS)/4_cts.odb: $(STAMPS)/cts_c
@@ -368,30 +335,31 @@ route-reports: finish
 # sign-off of the three revisions, one after the other since two runs side by side exhaust memory:
 # the base at 12.5 ns, stepping B at 12.0 ns and stepping C at 11.0 ns, each under its own
 # configuration, then the project's own checks on the routed layouts
-signoff: gds eco eco-c
+signoff: gds eco gds-c
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --out build/signoff/kedge_pte
 	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --out build/signoff/kedge_pte_b
 	signoff run signoff/kedge_pte_c.toml -j $(THREADS) --out build/signoff/kedge_pte_c
 	$(MAKE) --no-print-directory own-checks
 
-signoff-slack: gds eco eco-c
+signoff-slack: gds eco gds-c
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_slack
 	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_b_slack
 	signoff run signoff/kedge_pte_c.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_c_slack
 
 # the project's own checks on the routed layouts of the three revisions: placement targets, scan
 # shift through every chain, the scan-out paths, the macros and met4 straps that steppings B and C
-# keep, the half-period bank reads, and the proofs of the routed ECO netlists against the RTL
-own-checks: gds eco eco-c
-	$(MAKE) --no-print-directory check-floorplan
+# keep, the half-period bank reads, the proof of the routed stepping-B netlist against the RTL, and
+# that of stepping C's patched RTL against the frozen RTL
+own-checks: gds eco gds-c
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-c
 	DATABASE=$(RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte
 	DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_b
-	DATABASE=$(ECO_C_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
-	$(MAKE) --no-print-directory scan-report check-layouts bank-reads equiv-final equiv-final-c
+	DATABASE=$(C_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
+	$(MAKE) --no-print-directory scan-report check-layouts bank-reads equiv-final equiv-rtl-c
 
 # each chain's length, the distance of its ends from its scan pins and its scan-out path in both
 # modes, for the base at 12.5 ns, stepping B at 12.0 ns and stepping C at 11.0 ns
-scan-report: gds eco eco-c
+scan-report: gds eco gds-c
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
 		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=12.5 \
@@ -400,7 +368,7 @@ scan-report: gds eco eco-c
 		RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(ECO_PERIOD) \
 		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_b_$$mode.txt \
 		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_b_$$mode.log || exit 1; \
-		RESULTS=$(ECO_C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(ECO_C_PERIOD) \
+		RESULTS=$(C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(C_PERIOD) \
 		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_c_$$mode.txt \
 		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_c_$$mode.log || exit 1; \
 	done
@@ -414,6 +382,10 @@ flow-ci: place
 
 check-floorplan: $(BUILD)/placed.def
 	python3 flow/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk
+
+# stepping C's placement, held to the same targets
+check-floorplan-c: $(BUILD)/placed_c.def
+	python3 flow/check_floorplan.py --def $(BUILD)/placed_c.def --config flow/config.mk
 
 # the floorplan check must reject a floorplan that breaks its targets
 check-floorplan-test:

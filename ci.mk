@@ -27,7 +27,7 @@ check-four-state-test:
 	grep -q "^pose_valid *FAIL" $(CHECKS)/four_state_bad.txt
 
 # equivalence of the placed netlist with the RTL, and a wrong netlist that must fail
-.PHONY: equiv equiv-test equiv-final equiv-final-c
+.PHONY: equiv equiv-test equiv-final
 
 equiv: $(RESULTS)/3_place.odb
 	SRAM_LIB=$(SRAM_LIB) THREADS=4 tools/equiv.sh $(RESULTS)/3_place.odb $(BUILD)/synth/stages $(BUILD)/equiv
@@ -42,7 +42,3 @@ equiv-test: equiv
 # that the sign-off command's random runs do not reach
 equiv-final: $(ECO_RESULTS)/6_final.gds
 	SRAM_LIB=$(SRAM_LIB) THREADS=4 tools/equiv.sh $(ECO_RESULTS)/6_final.odb $(BUILD)/synth/stages $(BUILD)/equiv_final
-
-# the same proof on the routed netlist of stepping C
-equiv-final-c: $(ECO_C_RESULTS)/6_final.gds
-	SRAM_LIB=$(SRAM_LIB) THREADS=4 tools/equiv.sh $(ECO_C_RESULTS)/6_final.odb $(BUILD)/synth/stages $(BUILD)/equiv_final_c

@@ -5,3 +5,6 @@ include $(PROJECT_DIR)/flow/config.mk
 # the base kept 0.3 ns of setup margin for the raise to 12.0 ns; stepping C is timed at its own
 # period, and the margin only covers the difference between placed and extracted wires
 export SETUP_SLACK_MARGIN = 0.15
+
+# timing repair after the tree holds the reset and scan-enable trees
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair_c.tcl

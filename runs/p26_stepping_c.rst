@@ -1,6 +1,10 @@
 p26: stepping C, timing ECO rounds at 11.0 ns and their sign-off
 =================================================================
 
+Release 1.2 replaced these rounds with an all-layer revision (p28). The
+round scripts ``flow/eco_c.tcl`` and ``flow/sizing.tcl`` and the target
+``make eco-c`` left the tree after commit ``fdb741b``, which holds them.
+
 Stepping C runs the core clock at 11.0 ns (90.9 MHz). Its rounds start from
 the routed stepping-B database that make rebuilds, under the stepping rules:
 RTL, macros, pins, power grid and clock tree frozen, at most 3% of stepping

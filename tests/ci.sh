@@ -47,6 +47,8 @@ step floorplan-check-fails-on-bad-input make check-floorplan-test
 step early signoff_step build/signoff/ci_early --early build/flow/placed.def
 step equivalence make equiv
 step equivalence-fails-on-wrong-netlist make equiv-test
+step stepping-c-rtl-proof make equiv-rtl-c
+step stepping-c-rtl-proof-fails-on-wrong-patch make equiv-rtl-c-test
 step scan-shift make check-scan
 step scan-check-fails-on-bad-input make check-scan-test
 step layouts-check-fails-on-bad-input make check-layouts-test
