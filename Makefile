@@ -193,7 +193,12 @@ $(C_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan_c
 
 place-c: $(C_RESULTS)/3_place.odb $(BUILD)/placed_c.def
 
-$(STAMPS)/place_c: $(C_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place.tcl flow/macro_buffers.tcl flow/regions.tcl FORCE
+# the base's pins, which stepping C keeps
+$(BUILD)/base_pins.txt: $(RESULTS)/3_place.odb flow/pins_export.tcl
+	BASE_PLACED=$(RESULTS)/3_place.odb PINS=$@ $(LAYOUT_SCRIPT) flow/pins_export.tcl
+
+$(STAMPS)/place_c: $(C_RESULTS)/2_floorplan.odb $(BUILD)/base_pins.txt flow/pins_c.tcl flow/scan_stitch.tcl flow/place.tcl \
+		flow/macro_buffers.tcl flow/regions.tcl FORCE
 	$(call checksum,place_c)
 
 $(C_RESULTS)/3_place.odb: $(STAMPS)/place_c
@@ -234,7 +239,7 @@ $(STAMPS)/finish_c: $(C_RESULTS)/5_route.odb FORCE
 $(C_RESULTS)/6_final.def: $(STAMPS)/finish_c
 	$(FLOW_C) do-finish
 
-gds-c: $(C_RESULTS)/6_final.gds
+gds-c: $(C_RESULTS)/6_final.gds doc/layout_stepping_c.png
 
 $(STAMPS)/gds_c: $(C_RESULTS)/6_final.def FORCE
 	$(call checksum,gds_c)
@@ -244,8 +249,13 @@ $(C_RESULTS)/6_final.gds: $(STAMPS)/gds_c
 
 $(C_RESULTS)/6_final.odb: $(C_RESULTS)/6_final.def ;
 
+doc/layout_stepping_c.png: $(STAMPS)/gds_c flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(C_RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
+		openroad -exit flow/image.tcl > $(BUILD)/layout_image_c.log
+
 # timing of stepping C at its period after placement, after the tree and after routing, with its
-# clock tree at both corners and the congestion of global routing
+# clock tree at both corners, the congestion of global routing, and the accumulator's high-word
+# paths of the routed base and stepping C, both timed at 11.0 ns
 define timing_c
 	RESULTS=$(C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) STAGE=$(1) \
 		REPORT=$(C_REPORTS)/timing_$(1).txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(C_REPORTS)/timing_$(1).log
@@ -273,6 +283,11 @@ route-reports-c: gds-c
 	mkdir -p $(C_REPORTS)
 	$(call clocks_c,6_final)
 	$(call timing_c,6_final)
+	for db in base stepping_c; do \
+		RESULTS=$(BUILD)/results/sky130hd/kedge_pte/$$db PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) STAGE=6_final \
+		SDC=$(CURDIR)/constraints/kedge_pte_func.sdc REPORT=$(C_REPORTS)/accumulator_$${db}_6_final.txt \
+		$(LAYOUT_SCRIPT) flow/accumulator_paths.tcl > $(C_REPORTS)/accumulator_$$db.log || exit 1; \
+	done
 	-RESULTS=$(C_RESULTS) REPORT=$(C_REPORTS)/congestion.rpt $(LAYOUT_SCRIPT) flow/congestion.tcl > $(C_REPORTS)/congestion.log
 
 # the patched RTL against the frozen RTL, register by register, and a patch with one wrong sum bit

@@ -78,6 +78,18 @@ foreach clock [all_clocks] {
         $name [llength $ports] [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] $bound \
         [expr {[lindex $worst 0] <= $bound ? "within" : "OVER"}]]
 
+    # the pose output registers, whose branch the tree must not delay past the mean
+    set pose [lmap entry $ports {
+        if {[string match u_pose_out.* [lindex $entry 1]]} {lindex $entry 0} else continue
+    }]
+    if {[llength $pose] > 0} {
+        lassign [spread $pose] pose_low pose_mean pose_high
+        puts $out [format "%s: %d pose output registers, insertion %.3f to %.3f ns, latest %+.3f ns from the register mean" \
+            $name [llength $pose] $pose_low $pose_high [expr {$pose_high - $mean}]]
+    } elseif {$name eq "clk"} {
+        lappend missing "pose output registers of clk"
+    }
+
     # skew as the timer counts it between launch and capture
     sta::with_output_to_variable text {report_clock_skew -setup -clock $name -digits 3}
     if {![regexp {setup skew} $text]} {

@@ -8,3 +8,8 @@ export SETUP_SLACK_MARGIN = 0.15
 
 # timing repair after the tree holds the reset and scan-enable trees
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair_c.tcl
+
+# every pin as the base has it, and the host crossing registers above the scan pins, before
+# global placement
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pins_c.tcl
+export BASE_PINS = $(WORK_HOME)/base_pins.txt

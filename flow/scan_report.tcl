@@ -8,7 +8,7 @@ proc center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# scan data loads of a net, through the buffers that repair put on it
+# scan data loads of a net, through the buffers and inverters that repair put on it
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -17,14 +17,36 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
             lappend found $inst
-        } elseif {[string match *buf* $master] || [string match *dly* $master]} {
-            set output [$inst findITerm X]
+        } elseif {[string match *buf* $master] || [string match *dly* $master] || [string match *inv* $master]} {
+            # repair at 11.0 ns also drives scan data through pairs of inverters
+            set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend found {*}[scan_loads [$output getNet]]
             }
         }
     }
     return $found
+}
+
+# whether a net reaches a port, through buffers and inverters
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *buf* $master] || [string match *dly* $master] || [string match *inv* $master]} {
+            set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 set out [open $::env(REPORT) w]
@@ -45,6 +67,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     if {[llength $flops] == 0} {
         error "scan report: chain $chain has no flip-flop"
+    }
+    if {[llength $loads] > 1 || ![reaches_port $net "scan_out\[$chain\]"]} {
+        error "scan report: chain $chain stops at [[lindex $flops end] getName] short of scan_out\[$chain\]"
     }
     lassign [center [[$block findBTerm "scan_in\[$chain\]"] getBBox]] in_x in_y
     lassign [center [[$block findBTerm "scan_out\[$chain\]"] getBBox]] out_x out_y
