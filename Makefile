@@ -155,6 +155,7 @@ C_DESIGN := eco/stepping_c/design.json
 C_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(C_DESIGN)"))["files"]))')
 C_SYNTH := $(BUILD)/synth_c
 C_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c
+C_ECO_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c_eco
 C_REPORTS := $(BUILD)/reports_stepping_c
 
 include tools/stepping_c.mk
@@ -239,7 +240,7 @@ $(STAMPS)/finish_c: $(C_RESULTS)/5_route.odb FORCE
 $(C_RESULTS)/6_final.def: $(STAMPS)/finish_c
 	$(FLOW_C) do-finish
 
-gds-c: $(C_RESULTS)/6_final.gds doc/layout_stepping_c.png
+gds-c: $(C_ECO_RESULTS)/6_final.gds doc/layout_stepping_c.png
 
 $(STAMPS)/gds_c: $(C_RESULTS)/6_final.def FORCE
 	$(call checksum,gds_c)
@@ -249,41 +250,60 @@ $(C_RESULTS)/6_final.gds: $(STAMPS)/gds_c
 
 $(C_RESULTS)/6_final.odb: $(C_RESULTS)/6_final.def ;
 
-doc/layout_stepping_c.png: $(STAMPS)/gds_c flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(C_RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
+# the last misses at sign-off, mended on the routed database by the in-place timing ECO of
+# stepping B at 11.0 ns: sizes and buffers, routed cells left where they stand
+
+$(STAMPS)/eco_c: $(C_RESULTS)/6_final.odb flow/eco.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
+	$(call checksum,eco_c C_PERIOD=$(C_PERIOD) THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE))
+
+$(C_ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_c
+	mkdir -p $(C_ECO_RESULTS)
+	cp $(C_RESULTS)/6_final.sdc $(C_ECO_RESULTS)/5_route.sdc
+	BASE_RESULTS=$(C_RESULTS) ECO_RESULTS=$(C_ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
+		CLK_PERIOD=$(C_PERIOD) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" \
+		$(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco_c.log
+	grep "^eco " $(BUILD)/eco_c.log
+
+$(C_ECO_RESULTS)/6_final.gds: $(C_ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_C) FLOW_VARIANT=stepping_c_eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(C_ECO_RESULTS)/6_final.odb: $(C_ECO_RESULTS)/6_final.gds ;
+
+doc/layout_stepping_c.png: $(C_ECO_RESULTS)/6_final.gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(C_ECO_RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
 		openroad -exit flow/image.tcl > $(BUILD)/layout_image_c.log
 
 # timing of stepping C at its period after placement, after the tree and after routing, with its
 # clock tree at both corners, the congestion of global routing, and the accumulator's high-word
 # paths of the routed base and stepping C, both timed at 11.0 ns
 define timing_c
-	RESULTS=$(C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) STAGE=$(1) \
+	RESULTS=$(2) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) STAGE=$(1) \
 		REPORT=$(C_REPORTS)/timing_$(1).txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(C_REPORTS)/timing_$(1).log
 endef
 
 define clocks_c
 	for corner in slow fast; do \
-		RESULTS=$(C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=$(1) CORNER=$$corner CLK_PERIOD=$(C_PERIOD) \
+		RESULTS=$(2) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=$(1) CORNER=$$corner CLK_PERIOD=$(C_PERIOD) \
 		REPORT=$(C_REPORTS)/clocks_$(1)_$$corner.txt $(LAYOUT_SCRIPT) flow/clock_report.tcl > $(C_REPORTS)/clocks_$(1)_$$corner.log || exit 1; \
 	done
 endef
 
 place-reports-c: place-c
 	mkdir -p $(C_REPORTS)
-	$(call timing_c,3_place)
+	$(call timing_c,3_place,$(C_RESULTS))
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/placed_c.def SRAM_LEF=$(SRAM_LEF) IMAGE=$(C_REPORTS)/placed.png \
 		openroad -exit flow/image.tcl > $(C_REPORTS)/image.log
 
 cts-reports-c: cts-c
 	mkdir -p $(C_REPORTS)
-	$(call clocks_c,4_cts)
-	$(call timing_c,4_cts)
+	$(call clocks_c,4_cts,$(C_RESULTS))
+	$(call timing_c,4_cts,$(C_RESULTS))
 
 route-reports-c: gds-c
 	mkdir -p $(C_REPORTS)
-	$(call clocks_c,6_final)
-	$(call timing_c,6_final)
-	for db in base stepping_c; do \
+	$(call clocks_c,6_final,$(C_ECO_RESULTS))
+	$(call timing_c,6_final,$(C_ECO_RESULTS))
+	for db in base stepping_c_eco; do \
 		RESULTS=$(BUILD)/results/sky130hd/kedge_pte/$$db PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) STAGE=6_final \
 		SDC=$(CURDIR)/constraints/kedge_pte_func.sdc REPORT=$(C_REPORTS)/accumulator_$${db}_6_final.txt \
 		$(LAYOUT_SCRIPT) flow/accumulator_paths.tcl > $(C_REPORTS)/accumulator_$$db.log || exit 1; \
@@ -369,7 +389,7 @@ own-checks: gds eco gds-c
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-c
 	DATABASE=$(RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte
 	DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_b
-	DATABASE=$(C_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
+	DATABASE=$(C_ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
 	$(MAKE) --no-print-directory scan-report check-layouts bank-reads equiv-final equiv-rtl-c
 
 # each chain's length, the distance of its ends from its scan pins and its scan-out path in both
@@ -383,7 +403,7 @@ scan-report: gds eco gds-c
 		RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(ECO_PERIOD) \
 		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_b_$$mode.txt \
 		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_b_$$mode.log || exit 1; \
-		RESULTS=$(C_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(C_PERIOD) \
+		RESULTS=$(C_ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(C_PERIOD) \
 		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_c_$$mode.txt \
 		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_c_$$mode.log || exit 1; \
 	done

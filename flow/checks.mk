@@ -7,7 +7,7 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(SRAM_L
 check-layouts:
 	python3 flow/compare_layouts.py $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
 	python3 flow/compare_layouts.py --labels base stepping_c $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def \
-		$(C_RESULTS)/6_final.def
+		$(C_ECO_RESULTS)/6_final.def
 
 # a macro one site off and a strap one row short must be found, and a grid without met4 must not pass
 check-layouts-test:
@@ -31,8 +31,8 @@ bank-reads:
 	SPEF=build/signoff/kedge_pte/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(RESULTS),base,12.0)
 	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.0)
 	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.5)
-	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_RESULTS),stepping_c,11.0)
-	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_RESULTS),stepping_c,12.0)
+	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_ECO_RESULTS),stepping_c,11.0)
+	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_ECO_RESULTS),stepping_c,12.0)
 
 # read data of bank 3 left untimed must fail the report
 bank-reads-test:

@@ -46,8 +46,8 @@ handoff-base: $(RESULTS)/6_final.gds $(HANDOFF_SOURCES)
 handoff-b: $(ECO_RESULTS)/6_final.gds $(HANDOFF_SOURCES)
 	$(call handoff_set,kedge_pte_b,$(ECO_RESULTS),$(ECO_PERIOD),signoff/kedge_pte_b.toml,Kedge-PTE stepping B hand-off views at 83.3 MHz)
 
-handoff-c: $(C_RESULTS)/6_final.gds $(HANDOFF_SOURCES)
-	$(call handoff_set,kedge_pte_c,$(C_RESULTS),$(C_PERIOD),signoff/kedge_pte_c.toml,Kedge-PTE stepping C hand-off views at 90.9 MHz)
+handoff-c: $(C_ECO_RESULTS)/6_final.gds $(HANDOFF_SOURCES)
+	$(call handoff_set,kedge_pte_c,$(C_ECO_RESULTS),$(C_PERIOD),signoff/kedge_pte_c.toml,Kedge-PTE stepping C hand-off views at 90.9 MHz)
 
 # on the base set of make handoff, the check must reject constraints that lose a budget, and the
 # project's own, which source the sign-off procedures

@@ -8,8 +8,8 @@ patience = 6
 # routed anew at 11.0 ns in its own results folder
 [files]
 synth = "build/flow/results/sky130hd/kedge_pte/stepping_c/1_2_yosys.v"
-def = "build/flow/results/sky130hd/kedge_pte/stepping_c/6_final.def"
-gds = "build/flow/results/sky130hd/kedge_pte/stepping_c/6_final.gds"
+def = "build/flow/results/sky130hd/kedge_pte/stepping_c_eco/6_final.def"
+gds = "build/flow/results/sky130hd/kedge_pte/stepping_c_eco/6_final.gds"
 
 # a drop-in for the base: pin shapes, pin order, outline and the met5 straps of the grid stay as
 # the base has them; the macros' placement and the met4 straps are compared by the project's own
