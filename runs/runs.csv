@@ -26,3 +26,7 @@ p24,full,4,signoff,73962,73181,3922499,44.5,-,-,0.738,0.000,-,-,0.131,0,0,p24_st
 p26,full,4,eco round stock,73962,73181,-,-,-,-,-,-,-0.241,-7.850,0.133,0,0,p26_stepping_c.rst
 p26,full,4,eco round sizing in place,73962,73181,-,-,-,-,-,-,-0.335,-20.066,0.133,0,0,p26_stepping_c.rst
 p26,full,4,eco rounds 1 and 2 (stepping C),73962,73181,-,-,-,-,-,-,-0.259,-7.658,0.133,0,0,p26_stepping_c.rst
+p28,patched,4,routed stepping C (own pin placement),77190,-,3925248,44.6,-,-,-,-,0.902,0.000,0.401,0,0,p28_stepping_c_all_layers.rst
+p28,patched,4,routed stepping C (base pins),77190,-,-,-,-,-,-,-,0.413,0.000,0.364,0,0,p28_stepping_c_all_layers.rst
+p28,patched,4,routed stepping C (base pins and scan ends),77190,-,3918524,44.5,-,-,-,-,0.591,0.000,0.446,0,0,p28_stepping_c_all_layers.rst
+p28,patched,4,signoff stepping C,77180,75977,-,44.5,-,-,-,-,0.773,0.000,0.140,0,0,p28_stepping_c_all_layers.rst

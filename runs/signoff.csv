@@ -35,17 +35,16 @@ kedge_pte_b,wire_length_um,6.24988e+06
 kedge_pte_c,bench_iteration_cycles,3990
 kedge_pte_c,bench_sample_cycles,7
 kedge_pte_c,bench_transform_cycles,32781
-kedge_pte_c,cell_area_um2,990922
+kedge_pte_c,cell_area_um2,976179
 kedge_pte_c,core_area_um2,8.80548e+06
 kedge_pte_c,die_area_um2,8.93308e+06
-kedge_pte_c,eco_changed_pct,2.3392
 kedge_pte_c,excepted_endpoints,454
 kedge_pte_c,exceptions,28
-kedge_pte_c,hold_slack_ns,0.13054
+kedge_pte_c,hold_slack_ns,0.139715
 kedge_pte_c,max_delays_ns,10
 kedge_pte_c,period_ns,11
-kedge_pte_c,power_mw,120.024
-kedge_pte_c,setup_slack_ns,-0.147088
-kedge_pte_c,synth_cells,73962
+kedge_pte_c,power_mw,119.911
+kedge_pte_c,setup_slack_ns,0.77314
+kedge_pte_c,synth_cells,77180
 kedge_pte_c,timed_endpoints,67065
-kedge_pte_c,wire_length_um,6.27865e+06
+kedge_pte_c,wire_length_um,6.16677e+06

@@ -13,36 +13,35 @@ The block is one flat level, `kedge_pte`, with ten
 
 ## Status
 
-Three revisions are built. The base (80 MHz) and stepping B (83.3 MHz) are
-**signed off**: the release run p27 rebuilt all three from an empty build
-folder and ended `SIGNOFF PASS` for the base (`signoff/kedge_pte.toml`) and
-for stepping B (`signoff/kedge_pte_b.toml`), and the project's own checks
-passed. Stepping C (90.9 MHz, `signoff/kedge_pte_c.toml`) ends
-`SIGNOFF OPEN`, because the carry chains of the accumulator's high words
-cannot be brought within 11.0 ns by sizing and buffering while the logic
-and the clock tree stay frozen. `signoff/pending` holds one row for it,
-setup at the slow corner in functional mode. Its worst setup slack is
--0.147 ns at 11.0 ns, so the layout meets about 11.15 ns.
+Three revisions are built, and all three are **signed off**. The base
+(80 MHz, `signoff/kedge_pte.toml`) and stepping B (83.3 MHz,
+`signoff/kedge_pte_b.toml`, a timing ECO on the routed base) are those of
+release 1.1. Stepping C (90.9 MHz, `signoff/kedge_pte_c.toml`) is now an
+all-layer revision: the frozen RTL with the accumulator's high-half add
+rebuilt as a parallel-prefix adder (`eco/stepping_c/`, proved equal to the
+frozen RTL register by register), synthesized, placed, clocked and routed
+anew at 11.0 ns with the base's outline, pins, macros and grid. Its run p28
+ended `SIGNOFF PASS`. `signoff/pending` is empty.
 
-| Target | Requirement | Base, 80 MHz (p23, p27) | Stepping B, 83.3 MHz (p24, p27) | Stepping C, 90.9 MHz (p26, p27) |
+| Target | Requirement | Base, 80 MHz (p23, p27) | Stepping B, 83.3 MHz (p24, p27) | Stepping C, 90.9 MHz (p28) |
 |---|---|---|---|---|
-| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | -0.147 ns, 23 endpoints miss (total -1.820 ns) |
-| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.131 ns |
+| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) |
+| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.140 ns |
 | Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss |
-| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.214 ns |
-| Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.380 ns |
-| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.77% at 120.02 mW |
-| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist | same netlist |
-| Transform cycles | 34,000 | 32,781 | 32,781 | same RTL |
-| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | same RTL |
-| Cycles a sample | 7 at 4 columns | 7 | 7 | same RTL |
-| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same |
+| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.202 ns |
+| Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.379 ns |
+| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.78% at 119.91 mW |
+| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist | 77,180 after synthesis |
+| Transform cycles | 34,000 | 32,781 | 32,781 | 32,781 |
+| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | 3,990 |
+| Cycles a sample | 7 at 4 columns | 7 | 7 | 7 |
+| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization |
 | DRC, LVS, antennas, router | clean | clean | clean | clean |
-| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass, and `make equiv-final-c` |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | both bars met |
-| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | same RTL and testbench |
-| ECO rounds: added plus resized, moved | 3% of instances, 400 | - | 30 of 99,333 (0.03%), 0 | 1,151 added and 1,173 resized (2.34%), 370 moved |
-| Frozen against the layout the round started from | RTL, macros, pins, grid, clock tree | - | pass against the base, and `make check-layouts` | pass against stepping B, and `make check-layouts` |
+| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass against the patched RTL, and `make equiv-rtl-c` against the frozen RTL |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
+| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% |
+| ECO: added plus resized, moved | 3% of instances, 400 (stepping B) | - | 30 of 99,333 (0.03%), 0 | all layers new; 13 cells in the final in-place ECO |
+| Frozen against the base | stepping B: RTL, macros, pins, grid, clock tree; stepping C: pins, pin order, outline, met5 | - | pass, and `make check-layouts` | pass, and `make check-layouts` (macros, met4) |
 
 The spread is the sign-off command's port-register figure, the largest
 distance of a register on a port path from the mean clock arrival over both
@@ -99,9 +98,10 @@ The repository builds from its own checkout with the installed tools:
 |---|---|
 | `make ci` | The landing checks: unit tests, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the early constraint check, equivalence of the placed netlist with the RTL, the scan shift and four-state simulations, and the bad inputs of the project's checks |
 | `make synth`, `make place`, `make route` | The layout flow stage by stage, in `build/flow` |
-| `make gds`, `make eco`, `make eco-c` | The routed base, the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco`, and the two stepping-C rounds on stepping B at 11.0 ns in `build/flow/results/.../eco_c` |
+| `make gds`, `make eco`, `make gds-c` | The routed base, the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco`, and stepping C, synthesized, placed and routed anew at 11.0 ns from the patched RTL copy in `build/flow/results/.../stepping_c` |
+| `make equiv-rtl-c` | The proof that stepping C's patched RTL copy equals the frozen RTL register by register (`make equiv-rtl-c-test` shows it failing on a wrong sum bit) |
 | `make signoff` | The three revisions to GDS, their three sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`), then `make own-checks` |
-| `make own-checks` | Floorplan targets, scan shift through every chain of the three netlists, scan-out paths, macros and met4 straps of steppings B and C against the layout each started from, half-period bank reads, and the proofs of both routed ECO netlists against the RTL (`make equiv-final`, `make equiv-final-c`) |
+| `make own-checks` | Floorplan targets of the base and stepping C, scan shift through every chain of the three netlists, scan-out paths, macros and met4 straps of steppings B and C against the base, half-period bank reads, the proof of the routed stepping-B netlist against the RTL (`make equiv-final`) and that of stepping C's patched RTL against the frozen RTL (`make equiv-rtl-c`) |
 | `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b` and `build/handoff/kedge_pte_c`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. The stepping-C set describes a layout that is not signed off at 11.0 ns |
 | `tests/run_bench.sh` | The top-level testbench in Verilator |
 
@@ -125,7 +125,7 @@ step that each one runs.
 |---|---|
 | `doc/specification.rst` | The specification: frame sequence, formats, pipeline, timing plan and revisions, floorplan and clocking, with a chapter for each unit |
 | `doc/interface.rst` | Ports, registers, streams and reset behaviour, as verified |
-| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round, the stepping-C rounds and the hand-off views, with their derivations |
+| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round, stepping C and the hand-off views, with their derivations |
 | `doc/integration.rst` | Integration notes for the base and steppings B and C: pins, clocks and resets, port budgets, scan, supplies, views and open items |
 | `doc/design_review.rst` | The review of the plan and the test or run that covers each finding |
 | `doc/verification.rst` | The test plan and its results |
