@@ -5,8 +5,10 @@ The plan was reviewed from the requirements and the plan alone, with
 concrete cases worked through it: ordinary operation, limits and errors,
 mode changes, and the timing, area and power budgets. A second reading of
 the plan added DR-14 to DR-19, and the floorplan's changes at closure
-DR-20 and DR-21. Each finding below was confirmed against the
-plan before the fix was taken into the specification. The last column names
+DR-20 and DR-21. After release 1.1 the plan for stepping C as an all-layer
+revision was read in the same way, and that reading added DR-22 to DR-27.
+Each finding below was confirmed against the plan before the fix was taken
+into the specification. The last column names
 the test or run that covers it; where that has not run yet, the column says
 so.
 
@@ -201,3 +203,71 @@ so.
      - Both bank rows move north, leaving a 33.9 um strip for the tie-offs.
      - The global-route trial of p22 (overflow 27 to 4 gcell edges, clock
        skew 0.155 to 0.053 ns) and the floorplan check in CI.
+   * - DR-22
+     - The upper 12 bits of ``high_addend`` are registers of their own,
+       each loaded with a copy of the product's sign. An add that takes bit
+       23 for the whole upper half gives 24'hFFF800 for ``high_read`` = 0,
+       ``carry`` = 0 and ``high_addend`` = 24'h000800, where the frozen RTL
+       gives 24'h000800. The state cannot be reached, but a proof that
+       pairs the registers one by one fails on it.
+     - High
+     - The prefix adder of stepping C reads every bit of ``high_read`` and
+       ``high_addend``, so it equals the frozen sum in every register state.
+     - ``make equiv-rtl-c``, and its rejection of a patch with one wrong
+       sum bit (``make equiv-rtl-c-test``).
+   * - DR-23
+     - The pose outputs keep about 0.05 ns at 11.0 ns on the release 1.0
+       layout, and the plan's only remedy was to place ``u_pose_out`` by
+       the east pins, where it already stands. A rebuilt tree that puts one
+       more buffer level on the pose registers' branch fails the 6.0 ns
+       output budget.
+     - High
+     - The flow repairs the pose outputs at 11.0 ns by sizing and buffering
+       the beat multiplexer and the output drivers. The tree adds no
+       latency to the pose registers' branch. An earlier branch for them
+       is allowed only as a listed skew, with its setup cost on the paths
+       into them and its hold cost on the paths out.
+     - Port timing in the sign-off of stepping C and the clock report of
+       the pose registers after the tree, in p28 (worst pose output
+       +1.064 ns, pose registers at most 0.062 ns after the mean).
+   * - DR-24
+     - The stage budget subtracted the clock-to-output and divided by the
+       derate, although the 10.07 ns arrival of the p26 worst path already
+       contains both. It asked for a saving of 1.5 ns where 0.3 ns closes
+       the path, and it left out the derate on clock branches that launch
+       and capture do not share.
+     - Medium
+     - The budget is an arrival limit of 9.98 ns less the net skew of the
+       pair. The add must save at least 0.3 ns and is planned to save
+       1.0 ns.
+     - Timing of stepping C by stage in p28, with the accumulator's worst
+       routed path broken down (9.010 ns from the launch clock, 0.06 ns net
+       skew, +0.906 ns). Its arrival after placement was not reported.
+   * - DR-25
+     - A restructuring ECO round of about 120 cells on the stepping-B
+       database would also stay within 3% of the instances, because the
+       requirements freeze the RTL and not the structure of the netlist.
+     - Medium
+     - Not taken. The stepping configuration freezes the logic, which keeps
+       a round to sizing and buffering. Such a round also needs a netlist
+       patch of synthesized adder logic built by hand on a routed database,
+       and it keeps the 0.49 ns early capture of the frozen tree.
+     - Nothing beyond the sign-off of stepping C.
+   * - DR-26
+     - At 11.0 ns the cells switch 1.09 times as often as at 12.0 ns, so a
+       drop of 2.7% at stepping B would reach 2.95% on the same grid.
+     - Low
+     - No change. With the workload at 11.0 ns the drop was 0.77% at
+       120.02 mW (p26), far below the grid's design figure of 2.7%.
+     - Static IR in the sign-off of stepping C, p28 (0.78% at
+       119.91 mW).
+   * - DR-27
+     - The plan had the project prove the routed netlist of stepping C
+       against its RTL, which repeats the equivalence checks that the
+       sign-off of that configuration already makes.
+     - Low
+     - Dropped. The sign-off checks compare stepping C's netlists with the
+       patched RTL copy, and the project proves only the patched RTL
+       against the frozen RTL, which no sign-off check covers.
+     - The ``rtl`` and ``equiv`` checks in the sign-off of stepping C, p28
+       (both pass, the ``rtl`` check partly by random simulation).

@@ -4,8 +4,8 @@ Integration notes
 Kedge-PTE is delivered as one hard block, ``kedge_pte``, in sky130hd, with
 ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, a keep-out for the
 chip PLL at its north-east corner, signal pins on the west, east and south
-edges and supply pins on met5. Three revisions are handed over. The base
-and stepping B are signed off, and stepping C is for evaluation only:
+edges and supply pins on met5. Three revisions are handed over, and all
+three fit the same place in the chip. All three are signed off:
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +27,21 @@ and stepping B are signed off, and stepping C is for evaluation only:
      - ``build/handoff/kedge_pte_b``
    * - Stepping C
      - 11.0 ns (90.9 MHz)
-     - Two timing ECO rounds of sizes, buffers and at most 400 moves on the
-       stepping-B database, run p26
-     - ``signoff/kedge_pte_c.toml``, SIGNOFF OPEN in run p27, setup at ss
-       missed
-     - ``build/handoff/kedge_pte_c``, for evaluation only
+     - All-layer revision at 11.0 ns, pin-compatible with the base, run
+       p28, with an in-place timing ECO of 13 cells on its routed database
+     - ``signoff/kedge_pte_c.toml``, SIGNOFF PASS in run p28
+     - ``build/handoff/kedge_pte_c``
 
-The three revisions share the outline, macros, pins, power grid and clock
-tree, so everything in this document holds for all three unless a table
-gives a column for each. Every figure names the run it comes from. The runs
-are recorded in ``runs/``, and the figures of each recorded sign-off run are
-in ``runs/signoff.csv`` under the name of its configuration.
+Stepping B is the base layout with the cells of one ECO round changed, so
+the two share the outline, macros, pins, power grid and clock tree.
+Stepping C is an all-layer revision. It keeps the top module, outline, pin
+shapes and order, macro placements and orientations, power grid and
+keep-out of the base, and has its own netlist, placement, clock tree and
+routing. Everything in this document holds for all three unless a table
+gives a column for each or the text names a revision. Every figure names
+the run it comes from. The runs are recorded in ``runs/``, and the figures
+of each recorded sign-off run are in ``runs/signoff.csv`` under the name of
+its configuration.
 
 Block
 -----
@@ -119,22 +123,26 @@ memories to the north.
      - FS
      - (2138.54, 467.42)
 
-Standard cells take 980,067 um2 in the base (p23) and 980,138 um2 in
-stepping B (p24), and the ten macros 2,845,385 um2, a utilization of 44.5%
-in both sign-off runs. The design holds 12,518 registers, all of them scan
-flip-flops. Signals are routed on met1 to met4, and met5 carries only the
-power grid. No metal density fill is inserted in the block. The floorplan
-and its derivation are given in :doc:`physical`.
+Standard cells take 980,067 um2 in the base (p23), 980,138 um2 in
+stepping B (p24) and 976,179 um2 in stepping C (p28), and the ten macros
+2,845,385 um2, a utilization of 44.5% in all three sign-off runs. Every
+revision holds 12,518 registers, all of them scan flip-flops. Signals are
+routed on met1 to met4, and met5 carries only the power grid. No metal
+density fill is inserted in the block. The floorplan and its derivation
+are given in :doc:`physical`.
 
 The outline, macro, pin, pin order and supply-feed tables of this document
-are printed by ``flow/pin_table.py`` from the routed DEF of the base (p22),
-and the DEFs of steppings B and C give the same tables:
+are printed by ``flow/pin_table.py`` from the routed DEF of the base (p22):
 
 .. code-block:: sh
 
    python3 flow/pin_table.py \
        --def build/flow/results/sky130hd/kedge_pte/base/6_final.def \
        --lef build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+The DEF of stepping B gives the same tables. The sign-off of stepping C
+holds its pins, pin order and outline to the routed DEF of the base, and
+``make check-layouts`` holds its macros and met4 straps to the base.
 
 Keep-out
 --------
@@ -147,7 +155,9 @@ rows stop at its west edge, so it is closed to cells, macros, signal wires,
 grid straps and fill. The DEF gives only the placement blockage. The met5
 straps that would cross it end at x = 3209.82 um, so the three VDD and three
 VSS straps above y = 2209.60 um are fed from the west edge only. No cell,
-wire or strap of the routed DEF of any revision lies in the keep-out.
+wire or strap of the routed DEF of the base or stepping B lies in the
+keep-out, and stepping C is built with the same blockage and
+obstructions.
 The LEF abstract obstructs the rest of the outline on every layer and leaves
 the keep-out open.
 
@@ -318,30 +328,41 @@ pins, so they include the insertion delay. The standalone constraints of
 the views have the arrival written into each port delay, so their delays
 count from the clock pin and differ between the corners.
 
-.. list-table:: Mean clock arrival at the registers, p23 and p24 (ns)
+.. list-table:: Mean clock arrival at the registers (ns)
    :header-rows: 1
 
-   * - Clock
+   * - Clock and revision
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``
+   * - ``clk``, base and stepping B (p23, p24)
      - 4.392
      - 2.472
      - 1.672
-   * - ``hclk``
+   * - ``clk``, stepping C (p28)
+     - 3.652
+     - 2.069
+     - 1.404
+   * - ``hclk``, base and stepping B (p23, p24)
      - 0.579
      - 0.337
      - 0.236
+   * - ``hclk``, stepping C (p28)
+     - 0.556
+     - 0.326
+     - 0.227
 
-At ss the ``clk`` skew over all registers is 0.378 ns, and the 277 registers
-on ``clk`` port paths lie within 0.124 ns of the mean arrival. The 94
-registers on ``hclk`` port paths lie within 0.003 ns. In shift mode
-``scan_en`` puts every ``clk`` register on a port path, and all 12,417 lie
-within 0.213 ns. The base and stepping B give these figures, since stepping
-B keeps the tree. Stepping C keeps the tree as well, and its sign-off run
-(p26) gives a skew of 0.380 ns at ss and a largest port-register spread
-of 0.214 ns.
+At ss the ``clk`` skew over all registers of the base is 0.378 ns, and the
+277 registers on ``clk`` port paths lie within 0.124 ns of the mean
+arrival. The 94 registers on ``hclk`` port paths lie within 0.003 ns. In
+shift mode ``scan_en`` puts every ``clk`` register on a port path, and all
+12,417 lie within 0.213 ns. Stepping B keeps the base's tree and gives the
+same figures. Stepping C has its own tree (p28). Its ``clk`` skew at ss is
+0.379 ns, its 277 functional port registers lie within 0.107 ns of the mean
+and its 94 ``hclk`` port registers within 0.004 ns, and in shift mode all
+12,417 ``clk`` registers lie within 0.202 ns. Its tree adds no latency to
+the branch of the pose registers (:doc:`physical`, Clock tree of stepping
+C).
 
 Resets
 ------
@@ -500,11 +521,13 @@ accumulator (``u_accum``), +1.238 ns for the base at 12.5 ns (p23) and
 +0.738 ns for stepping B at 12.0 ns (p24). The worst output path
 (``pose_data[21]``) keeps +1.545 ns and +1.045 ns. Both revisions keep
 +0.131 ns of hold, at ff, and no pin is over its slew or capacitance limit.
-Stepping C misses setup at 11.0 ns, with a worst slack of -0.147 ns on
-register paths inside the accumulator (Revisions), and keeps +0.131 ns
-of hold (p26).
-The ``scan_out`` paths keep at least 3.09 ns of their 10 ns bound in the
-scan report of p22 (Scan).
+Stepping C at 11.0 ns keeps +0.773 ns of setup on a register path in the
+sequencer (``u_seq.threshold_high[1]`` to ``u_seq.threshold[41]``), its
+worst output path (``pose_data[18]``) keeps +1.064 ns, and its hold slack
+is +0.140 ns, at ff (p28). No pin of its final layout is over its slew or
+capacitance limit. The ``scan_out`` paths keep at least 3.09 ns of their
+10 ns bound in the base (p22) and at least 4.94 ns in stepping C (p28), as
+the scan reports give them (Scan).
 
 Scan
 ----
@@ -515,7 +538,9 @@ equal count and chain 7 the ``hclk`` domain, so no chain changes clock.
 Each chain begins at the register nearest its ``scan_in`` pin and ends at
 the register nearest its ``scan_out`` pin, where a buffer drives the port.
 The scan pins stand on the south edge (South edge table). The chains of
-both routed layouts, as ``make scan-report`` traces them, are the same:
+the base and stepping B, as ``make scan-report`` traces them, are the same.
+Stepping C stitches its own chains by the same rule, and the second table
+gives them.
 
 .. list-table:: Chains of the routed base, p22 (slow corner)
    :header-rows: 1
@@ -584,12 +609,84 @@ both routed layouts, as ``make scan-report`` traces them, are the same:
      - +8.161
      - +28.387
 
+.. list-table:: Chains of the routed stepping C, p28 (slow corner)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - First register from ``scan_in`` (um)
+     - Last register from ``scan_out`` (um)
+     - ``scan_out`` slack, ``func`` (ns)
+     - ``scan_out`` slack, ``shift`` (ns)
+   * - 0
+     - ``clk``
+     - 1,774
+     - 25
+     - 33
+     - +4.985
+     - +28.148
+   * - 1
+     - ``clk``
+     - 1,774
+     - 17
+     - 40
+     - +4.950
+     - +28.113
+   * - 2
+     - ``clk``
+     - 1,774
+     - 34
+     - 40
+     - +4.982
+     - +28.146
+   * - 3
+     - ``clk``
+     - 1,774
+     - 22
+     - 44
+     - +5.004
+     - +28.167
+   * - 4
+     - ``clk``
+     - 1,774
+     - 41
+     - 49
+     - +5.018
+     - +28.181
+   * - 5
+     - ``clk``
+     - 1,774
+     - 31
+     - 56
+     - +5.021
+     - +28.184
+   * - 6
+     - ``clk``
+     - 1,773
+     - 40
+     - 63
+     - +5.063
+     - +28.226
+   * - 7
+     - ``hclk``
+     - 101
+     - 70
+     - 59
+     - +8.171
+     - +28.373
+
+The last register of each core chain of stepping C is one of the host
+crossing registers (``u_cdc.addr_q``, ``u_cdc.rdata_q``), which its
+placement holds in a region above the scan pins (:doc:`physical`, Stepping
+C).
+
 The tester sets ``test_mode`` to 1 before the clocks start and holds it,
 which bypasses the core reset synchronizer, and holds ``rst_n`` and
 ``hresetn`` at 1 during shift. ``scan_en`` at 1 selects shift and also opens
 the four clock gates. Both clocks shift at 25 MHz (40 ns), with the 10 ns
-budgets of the shift table. The longest chain therefore shifts in 1,774
-cycles, or 71.0 us.
+budgets of the shift table. The longest chain has 1,774 flip-flops in
+every revision, so it shifts in 1,774 cycles, or 71.0 us.
 
 Supplies and power grid
 -----------------------
@@ -675,38 +772,47 @@ the IR drop are estimates.
    * - Figure
      - Base at 12.5 ns (p23)
      - Stepping B at 12.0 ns (p24)
+     - Stepping C at 11.0 ns (p28)
    * - Total power
      - 111.63 mW
      - 114.28 mW
+     - 119.91 mW
    * - SRAMs
      - 72.28 mW
      - 73.20 mW
+     - 75.30 mW
    * - Clock network
      - 14.85 mW
      - 15.49 mW
+     - 16.75 mW
    * - Registers
      - 19.38 mW
      - 20.23 mW
+     - 21.98 mW
    * - Combinational logic
      - 5.12 mW
      - 5.36 mW
+     - 5.89 mW
    * - Leakage (included above)
+     - 0.18 mW
      - 0.18 mW
      - 0.18 mW
    * - Static drop, VDD
      - 0.61% (11.1 mV)
      - 0.62% (11.2 mV)
+     - 0.65% (11.7 mV)
    * - Static drop, VSS
      - 0.74% (13.3 mV)
      - 0.75% (13.5 mV)
+     - 0.78% (14.0 mV)
 
 The drop is computed from ideal supplies at the 43 strap ends of each net
 in the feed table, against a limit of 3% for each rail. The drop of the
 chip grid up to those ends adds to the block's drop, so the two levels
 share the 3%. The worst drop of both rails lies at ``u_bank2.u_macro``, and
 with 0.75% taken in the block (stepping B), 2.25% remains for the chip grid.
-Stepping C draws 120.02 mW with the workload at 11.0 ns, and its static
-drop is 0.77% (p26), also estimates.
+Stepping C takes 0.78% at the same place, which leaves 2.22% for the chip
+grid.
 
 Revisions
 ---------
@@ -721,16 +827,22 @@ its ``[frozen]`` table. In p24 the round's own timing at 12.0 ns, over the
 slow and fast corners, gives +0.648 ns of setup slack and
 +0.133 ns of hold slack, both before and after the round.
 
-Stepping C is stepping B after two timing ECO rounds at 11.0 ns
-(``flow/eco_c.tcl``, ``make eco-c``) under the same rules, with the counts
-taken against stepping B's instances. The rounds size cells by path
-criticality, move at most 400 of them, add buffers on side loads and space
-long nets on the late paths. The stepping-C configuration judges the result
-against the stepping-B DEF, and ``make equiv-final-c`` proves its netlist
-equal to the RTL. Stepping C is not signed off. Its worst paths run through
-the carry ripple of the accumulator's high words, which no size or buffer
-shortens while the logic and the clock tree are frozen, so it meets about
-11.15 ns rather than 11.0 ns (:doc:`physical`, Stepping-C rounds).
+Stepping C is an all-layer revision at 11.0 ns. Its RTL is the frozen RTL
+with a patch that rewrites the high-half add of each accumulator column as
+a parallel-prefix adder, proved equal to the frozen RTL register by
+register (:doc:`verification`, Stepping C), so the interface, the
+behaviour at the ports and the throughput in cycles are those of the base.
+It is synthesized, placed, clocked and routed anew with the base's
+floorplan, macros, pins, grid and keep-out. The stepping-C configuration
+judges it against the routed base DEF, keeping the pins, pin order,
+outline, and met5 with via4, and ``make check-layouts`` holds its macros
+and met4 straps to the base (:doc:`physical`, Stepping C). Its final
+layout is the routed database after the in-place timing ECO of stepping B
+(``flow/eco.tcl``), run once at 11.0 ns by ``make gds-c``, which changed
+13 cells to mend one input slew of 0.7559 ns against the 0.75 ns limit
+(p28). Release 1.1 shipped an earlier stepping C, made by timing ECO rounds
+on stepping B, which missed 11.0 ns by 0.147 ns
+(``runs/p26_stepping_c.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +850,7 @@ shortens while the logic and the clock tree are frozen, so it meets about
    * - Figure
      - Base (p23)
      - Stepping B (p24)
-     - Stepping C (p26)
+     - Stepping C (p28)
    * - ``clk`` period
      - 12.5 ns
      - 12.0 ns
@@ -746,45 +858,47 @@ shortens while the logic and the clock tree are frozen, so it meets about
    * - Verdict
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
-     - SIGNOFF OPEN, setup at ss in ``func`` pending
+     - SIGNOFF PASS, 30 checks passed
    * - Worst setup slack at ss, ``func``
      - +1.238 ns (register path)
      - +0.738 ns (the same path)
-     - -0.147 ns, 23 endpoints missed, total -1.820 ns
+     - +0.773 ns (register path in the sequencer)
    * - Worst setup slack at ss, ``shift``
      - +7.400 ns
      - +7.400 ns
-     - met
+     - +7.247 ns
    * - Worst hold slack
      - +0.131 ns, at ff
      - +0.131 ns, at ff
-     - +0.131 ns
+     - +0.140 ns, at ff
    * - Slew and capacitance
      - No pin over
      - No pin over
-     - No pin over
+     - No pin over after the in-place ECO
    * - Mean ``clk`` arrival at ss, skew, port-register spread in ``func``
      - 4.392 ns, 0.378 ns, 0.124 ns
      - 4.392 ns, 0.378 ns, 0.124 ns
-     - stepping B's tree, skew 0.380 ns
+     - 3.652 ns, 0.379 ns, 0.107 ns
    * - Largest port-register spread, both modes
      - 0.213 ns, in ``shift``
      - 0.213 ns, in ``shift``
-     - 0.214 ns
+     - 0.202 ns, in ``shift``
    * - Power with the workload, static IR drop (estimates)
      - 111.63 mW at 12.5 ns, 0.74%
      - 114.28 mW at 12.0 ns, 0.75%
-     - 120.02 mW at 11.0 ns, 0.77%
-   * - Frozen logic, pins, outline, clock tree, met5 and via4
+     - 119.91 mW at 11.0 ns, 0.78%
+   * - Kept against the base
      -
-     - No change against the base
-     - No change against stepping B
-   * - Cells changed by the ECO rounds
+     - Logic, pins, outline, clock tree, met5 and via4 unchanged
+     - Pins, pin order, outline, met5 and via4 unchanged, and the 10 macros
+       and the met4 straps with their vias equal to the base's
+       (``make check-layouts``)
+   * - Cells changed against the base
      -
      - 13 hold buffers added and 18 resizes, 30 cells changed (0.030% of
        the instances), none moved, 59 nets routed again
-     - 1,151 added and 1,173 resized (2.34% of
-       stepping B's instances), 370 moved
+     - New netlist of 77,180 cells after synthesis, placed and routed
+       anew, and 13 cells changed by the in-place ECO
 
 Bank reads
 ~~~~~~~~~~
@@ -792,9 +906,9 @@ Bank reads
 Read data leaves each bank after the falling edge of ``clk``, so the capture
 register beside the bank has half a period. The table gives the worst slack
 of that path for each bank at the slow corner with the functional
-constraints, as ``make bank-reads`` (``flow/bank_reads.tcl``) reports it on
-both layouts at both periods. Each layout is timed with the wires that its
-own sign-off run extracted (p23 and p24).
+constraints, as ``make bank-reads`` (``flow/bank_reads.tcl``) reports it
+for the base and stepping B at both periods. Each layout is timed with the
+wires that its own sign-off run extracted (p23 and p24).
 
 .. list-table:: Half-period slack of the bank read data (ns)
    :header-rows: 1
@@ -850,11 +964,45 @@ bank, and the ECO round leaves these paths as they were. Banks 4 to 6 keep
 0.7 to 1.1 ns less than the others, and bank 6 keeps the least, +2.494 ns at
 12.0 ns. These slacks rest on the SRAM's typical-only view.
 
-At 11.0 ns every read loses a further 0.5 ns. In the flow's timing of
-stepping C the least slack is about +1.99 ns, at bank 6. ``make bank-reads``
-also times stepping C at 11.0 and 12.0 ns with the wires of its own sign-off
-run (``build/reports/bank_reads_eco_c_11.0.txt`` and
-``bank_reads_eco_c_12.0.txt``).
+At 11.0 ns a read has 5.5 ns, a further 0.5 ns less. Stepping C has its
+own placement and wires, so its bank ports are timed afresh.
+``make bank-reads`` times it at 11.0 ns and 12.0 ns with the wires of its
+own sign-off run. At 11.0 ns the read data keep at least +3.079 ns (bank 1)
+and the input paths of the banks, timed over a full cycle, at least
++8.049 ns (bank 4), as the table gives them (p28). The report was taken on
+the routed database before the in-place ECO and was not repeated on the
+ECO result.
+
+.. list-table:: Bank paths of stepping C at 11.0 ns, p28 (ns)
+   :header-rows: 1
+
+   * - Bank
+     - Read data, half period
+     - Inputs, full period
+   * - 0
+     - +3.444
+     - +8.208
+   * - 1
+     - +3.079
+     - +8.795
+   * - 2
+     - +3.217
+     - +8.779
+   * - 3
+     - +3.449
+     - +8.949
+   * - 4
+     - +3.410
+     - +8.049
+   * - 5
+     - +3.105
+     - +8.882
+   * - 6
+     - +3.244
+     - +8.417
+   * - 7
+     - +3.409
+     - +8.696
 
 Views
 -----
@@ -863,11 +1011,12 @@ Views
 databases in ``build/flow/results``, the base into
 ``build/handoff/kedge_pte/``, stepping B into ``build/handoff/kedge_pte_b/``
 and stepping C into ``build/handoff/kedge_pte_c/``, with their logs in
-``build/handoff/logs/``. It reads the routed base and the ECO results
-(``make gds``, ``make eco``, ``make eco-c``), which rebuild the layouts from
-the RTL. The stepping-C set describes a layout that is not signed off at
-11.0 ns, and its manifest is titled "Kedge-PTE stepping C hand-off views at
-90.9 MHz". Each folder holds:
+``build/handoff/logs/``. Each set is read from the final database in the
+revision's own results folder, ``base``, ``eco`` and ``stepping_c_eco``
+under ``build/flow/results/sky130hd/kedge_pte`` (``make gds``, ``make eco``
+and ``make gds-c``, which rebuild the layouts from the RTL, and for
+stepping C from the patched copy). The manifest of stepping C is titled
+"Kedge-PTE stepping C hand-off views at 90.9 MHz". Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -907,9 +1056,10 @@ Open items
 ----------
 
 The base and stepping B are signed off (p23 and p24, and again in the
-release runs p25 and p27 from an empty build folder). Stepping C is not.
-The targets that stay open for the project as a whole are listed in the
-README (Status). For integration the following remain:
+release runs p25 and p27 from an empty build folder), and stepping C in
+p28. The targets that stay open for the project as a whole are listed in
+the README (Status).
+For integration the following remain:
 
 .. list-table::
    :header-rows: 1
@@ -917,16 +1067,14 @@ README (Status). For integration the following remain:
    * - Item
      - State
    * - Stepping C
-     - SIGNOFF OPEN in p27, with one pending row for setup at ss in
-       functional mode. The worst slack is -0.147 ns at 11.0 ns. The carry
-       ripple of the accumulator's high words cannot be shortened with the
-       logic and the clock tree frozen, so 11.0 ns needs an RTL or
-       clock-tree change and a new base layout. Use stepping B for
-       83.3 MHz, and treat the views of stepping C as for evaluation only.
+     - SIGNOFF PASS in p28, with no pending row. No release run has yet
+       rebuilt and signed off the all-layer stepping C from an empty build
+       folder.
    * - Scan shift simulation
-     - ``make check-scan`` passes on the routed netlists of the three
-       revisions (``make own-checks`` in the release run p27,
-       :doc:`test_checks`, Results).
+     - ``make check-scan`` passes on the routed netlists of the base and
+       stepping B (``make own-checks`` in the release run p27,
+       :doc:`test_checks`, Results). On the final netlist of stepping C it
+       shifts through all eight chains with ``9 passed, 0 failed`` (p28).
    * - SRAM views
      - Power, IR drop and the timing of every path into or out of an SRAM
        rest on the SRAM's typical-only view, so they are estimates.

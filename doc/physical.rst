@@ -6,8 +6,9 @@ with ten SRAM macros, a keep-out for the chip PLL in the north-east corner
 and signal routing on met1 to met4. This chapter gives the floorplan, the
 power grid, the clock, reset and scan-enable trees and the routing set-up,
 with the derivation of each main size and margin. The flow scripts that
-build them are in ``flow/`` and the settings in ``flow/config.mk``. The tools
-that run each step are listed in ``tools/README.rst``.
+build them are in ``flow/`` and the settings in ``flow/config.mk``, which
+stepping C takes over in ``flow/config_c.mk``. The tools that run each step
+are listed in ``tools/README.rst``.
 
 .. image:: layout.png
    :width: 100%
@@ -170,6 +171,11 @@ placed estimate at the typical corner, with 5 mW for each SRAM and an
 activity of one toggle in ten cycles at 12.0 ns, was about 72 mW and 0.6% of
 each rail. The sign-off figure comes from the workload on the routed block.
 
+Stepping C keeps the grid. At 11.0 ns the cells switch 1.09 times as often
+as at 12.0 ns, so a drop of 2.7% at 12.0 ns would reach 2.95%. With the
+workload at 11.0 ns the release 1.1 layout measured 0.77% at 120.02 mW
+(p26), well below the design figure, so the grid was not changed (DR-26).
+
 Clock trees
 -----------
 
@@ -221,7 +227,9 @@ each as a balanced tree. Loads are grouped by recursive bisection of their
 positions into groups of at most 24, each driven by a ``buf_4`` at its
 centre, and the buffers into groups of at most 8 driven by ``buf_8``. A load
 that received the net inverted keeps one inverter of its own. The core
-reset then has three levels of buffers and ``scan_en`` three.
+reset then has three levels of buffers and ``scan_en`` three. Stepping C
+holds the core reset tree while timing is repaired after the clock tree
+(Stepping C).
 
 Scan chains
 -----------
@@ -243,7 +251,11 @@ strips is a shift path alone, timed at 40 ns.
 ``make scan-report`` traces each chain on the routed databases of the three
 revisions and reports its length, the distance of its ends from its pins,
 and the arrival and slack of its scan-out path in the functional and shift
-modes. The chains and their figures are recorded in run p22.
+modes. The chains of the base and their figures are recorded in run p22.
+Stepping C swaps and stitches its own chains by the same scripts. In p28
+the ends of its core chains lie 17 to 63 um from their pins and those of
+chain 7 at 70 and 59 um, and every scan-out path keeps at least +4.937 ns
+in the functional mode.
 
 Routing
 -------
@@ -294,8 +306,10 @@ merged in place.
 Timing views
 ------------
 
-Every layout is timed at 12.5 ns and at 12.0 ns at the slow corner with
-``flow/report_timing.tcl``. The placed stage uses ideal clocks, later stages
+The base and stepping B are timed at 12.5 ns and at 12.0 ns at the slow
+corner with ``flow/report_timing.tcl``, and stepping C at 11.0 ns
+(``make place-reports-c``, ``make cts-reports-c`` and
+``make route-reports-c``). The placed stage uses ideal clocks, later stages
 the propagated tree, and the routed stage extracted parasitics.
 
 Timing ECO
@@ -336,125 +350,235 @@ cells at most 3% of the base's instances, at most 400 moved).
 which the sign-off command does not, and ``make equiv-final`` proves the
 round's netlist equal to the RTL.
 
-Stepping-C rounds
------------------
+Stepping C
+----------
 
-Stepping C takes the routed stepping-B database from 12.0 ns to 11.0 ns
-(90.9 MHz) by two scripted rounds (``flow/eco_c.tcl`` with
-``flow/sizing.tcl``, ``make eco-c``). The first round starts from stepping B
-and the second from the first round's result, with its wires extracted
-again. The rules are those of stepping B: RTL, macros, pins, power grid and
-clock tree frozen, no new register, and the two rounds together may add and
-resize at most 3% of stepping B's instances and move at most 400 of them.
+Stepping C is an all-layer revision at 11.0 ns (90.9 MHz) and a drop-in for
+the base. The top module ``kedge_pte``, the outline, the pin shapes and pin
+order, the macro placements and orientations, the power grid and the
+keep-out are the base's. The netlist, placement, clock tree and routing are
+new, built by the base's flow at 11.0 ns from the frozen RTL with the
+stepping-C patch (:doc:`specification`, Accumulator adds). The routed
+database is in ``build/flow/results/sky130hd/kedge_pte/stepping_c``, and
+the final layout, after one in-place timing ECO, in ``stepping_c_eco``
+beside it.
 
-Each round extracts the routed wires at the slow and fast corners, reads
-the functional constraints at 11.0 ns and repairs setup with a margin of
-0.02 ns at the slow corner. Sizing is weighted by path criticality as the
-reference describes it (Post-layout Interconnect Optimization by
-Simultaneous Gate and Wire Sizing Based on Lagrangian Relaxation, slides
-Lagrangian Relaxation Framework and Weighted Minimization). At each of four
-passes, every endpoint under the target adds its miss to its multiplier,
-every cell on the worst path to that endpoint carries the sum of the
-multipliers through it, and the weighted cells are visited in order of
-arrival. Each gets the size of its family that leaves the most setup slack
-around it without breaking hold there. Registers, clock cells and ties keep
-their size. A cell that grows past the free space beside it must move, and
-at most 300 such cells are allowed in the first round and 100 in the
-second. The layout tool's repair then adds buffers that take side loads off
-the paths still under the target, and hold is repaired only at endpoints
-that miss. Nets of 100 um or more on those late paths get double spacing on
-met2 to met4, to reduce their coupling. The reference sizes wires as well
-as gates, and the spacing stands in for that part.
-
-The routed cells are locked while the new and resized cells are legalized,
-and the nets on those cells and the spaced nets are routed again. The round
-stops with an error if a clock net gains or loses a sink or a clock cell is
-resized.
-
-Three ways of repair were judged, and the third was adopted. The slacks of
-the first two are the flow's own timing after routing, at the slow corner
-and 11.0 ns, and that of the third is the sign-off figure.
+.. image:: layout_stepping_c.png
+   :width: 100%
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
-   * - Repair
-     - Worst setup slack
-     - Cells changed
-     - Outcome
-   * - The layout tool's stock repair, sizes and buffers path by path
-     - -0.241 ns
-     - 2,820 added, 7,441 resized, 1,951 moved
-     - Rejected, far over the limits of the rounds
-   * - Weighted sizing in place, no cell moved
-     - -0.335 ns, total negative slack from -29.9 ns to -20.1 ns
-     - 731 resized, none moved
-     - The worst path does not move
-   * - Weighted sizing with moves, buffers on side loads and spaced nets,
-       in two rounds
-     - -0.147 ns
-     - 1,151 added, 1,173 resized, 370 moved
-     - Adopted
+   * - Target
+     - Step
+   * - ``make rtl-c``
+     - Copies ``rtl/`` into ``build/stepping_c/rtl`` and applies
+       ``eco/stepping_c/pte_accum.patch``
+   * - ``make synth-c``
+     - Synthesis of the patched copy at 11.0 ns
+   * - ``make floorplan-c``, ``place-c``, ``cts-c``, ``grt-c``,
+       ``route-c``, ``finish-c``
+     - The stages of the base's flow with ``flow/config_c.mk``, at 11.0 ns
+   * - ``make gds-c``
+     - The in-place timing ECO (``flow/eco.tcl``) at 11.0 ns on the routed
+       database, then the final DEF and GDS in ``stepping_c_eco``
+   * - ``make place-reports-c``, ``cts-reports-c``, ``route-reports-c``
+     - Timing at 11.0 ns after placement, after the tree and after routing,
+       the clock reports at both corners and the congestion of global
+       routing
+   * - ``make check-floorplan-c``
+     - The placed design held to the base's floorplan and scan targets
+   * - ``make equiv-rtl-c``
+     - The proof of the patched RTL against the frozen RTL
+       (:doc:`verification`, Stepping C)
 
-On these register paths the flow's timing is about 0.09 ns more pessimistic
-than the sign-off command's. The result against stepping B, from the
-sign-off runs:
+``flow/config_c.mk`` includes ``flow/config.mk``, so the floorplan, macros,
+pins, grid, keep-out and channel regions come from the same settings and
+scripts as the base. It changes three settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``SETUP_SLACK_MARGIN``
+     - 0.15 ns (base 0.3 ns)
+     - The base's margin was kept for the raise to 12.0 ns. Stepping C is
+       repaired at its own period, so the margin only covers the difference
+       between placed and extracted wires.
+   * - ``POST_CTS_TCL``
+     - ``flow/cts_repair_c.tcl``
+     - Holds the core reset tree while setup and hold are repaired, as
+       described below.
+   * - ``PRE_GLOBAL_PLACE_TCL``
+     - ``flow/pins_c.tcl``
+     - Places every pin as the base has it and holds the host crossing
+       registers above the scan pins, as described below.
+
+At 11.0 ns the repair after the tree rebuilt the core reset tree around its
+recovery paths. It chained leaf buffers behind leaf buffers, 45 cells from
+the scan bypass multiplexer to the bank ports, which gave recovery paths of
+about 10 ns and a setup slack of -0.376 ns after the tree (p28).
+``flow/cts_repair_c.tcl`` therefore first repairs the long wires of the
+trees that ``flow/signal_trees.tcl`` built. It then finds the core reset
+tree from ``u_core_reset.stage2`` through the bypass multiplexer and marks
+its cells and nets, those repeaters included, as not to be touched while
+setup and hold are repaired (345 cells and 346 nets over 3,356 register
+pins in p28). A last repair of slew and capacitance follows with the tree
+released. Only the core reset tree is held. A first version that also
+held the ``rst_n``, ``hresetn`` and ``scan_en`` trees left hold repair
+unable to pad the ``hresetn`` removal paths (-0.237 ns), and the timer then
+took back the whole setup repair, which left -1.019 ns.
+
+The flow's own pin placement fits each netlist, and for stepping C it moved
+35 host pins and changed the order of 21 against the base. The pins are
+therefore replayed from the base. ``flow/pins_export.tcl`` writes the
+base's pin shapes from its placement, and ``flow/pins_c.tcl`` puts all
+155 signal pins back in those shapes ahead of stepping C's global
+placement. The routed DEF of p28 differs from the base in no pin. With the
+base's pins, the registers nearest the scan pins lay 151 to 169 um from
+them, past the 150 um that the floorplan check allows a chain's ends.
+``flow/pins_c.tcl`` therefore also holds the 43 crossing registers of the
+host port (``u_cdc.addr_q`` and ``u_cdc.rdata_q``), which stitching takes
+for chain ends, in an exclusive region of 106 by 50 um on the core's south
+edge above the scan pins. Every chain end then lies within 70 um of its
+pin (Scan chains).
+
+Clock tree of stepping C
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built anew by the same scripts, with the skew bound of 0.2 ns.
+On the base's tree the accumulator's capture clock arrived 0.49 ns before
+the launch clock of its worst path, of which 0.30 ns returned as
+reconvergence credit (p26). For stepping C three rules apply:
+
+* The accumulator's gated branch and the branch of the column registers
+  that launch into it (``carry``, ``high_read`` and ``high_addend`` of each
+  ``lane``) are balanced within 0.2 ns.
+* A skew used on purpose is listed below, with the paths it serves and the
+  hold it costs.
+* The pose registers' branch gets no added latency. The pose outputs have
+  11.0 - 6.0 - 0.36 = 4.64 ns from the clock edge at the beat registers,
+  and one more buffer level there fails that budget (DR-23).
+
+.. list-table:: Clock tree at ss
+   :header-rows: 1
+
+   * - Figure
+     - Base tree
+     - Stepping C
+   * - Mean ``clk`` insertion delay at the registers
+     - 4.392 ns (p23)
+     - 3.652 ns (p28)
+   * - ``clk`` skew over all registers
+     - 0.378 ns (p23)
+     - 0.379 ns (p28)
+   * - Port-register spread, ``func`` and ``shift``
+     - 0.124 ns and 0.213 ns (p23)
+     - 0.107 ns and 0.202 ns (p28)
+   * - Accumulator capture clock before launch clock, worst column, and net
+       skew after reconvergence credit
+     - 0.49 ns and 0.19 ns (p26)
+     - 0.32 ns and 0.06 ns (p28)
+   * - Latest pose register against the mean, flow's clock report
+     - +0.130 ns, as the farthest port register (p28)
+     - +0.062 ns (p28)
+
+The first three rows are the sign-off command's figures. The flow's own
+clock report of the routed stepping C gives a mean of 3.594 ns and a skew
+of 0.304 ns over the 12,417 ``clk`` registers, and puts the 277 port
+registers within 0.124 ns and the 228 pose output registers at 3.622 to
+3.656 ns, so the tree adds no latency to the pose branch. At the fast
+corner the latest pose register is 0.007 ns before the mean.
+
+The accumulator row is taken from the worst high-word path of each routed
+layout at 11.0 ns (``flow/accumulator_paths.tcl``). In stepping C the
+capture clock of that path arrives 0.321 ns before the launch clock with
+the late and early derates, and the common branch returns 0.262 ns as
+reconvergence credit. Without the derates the capture clock comes about
+0.03 ns after the launch clock, an estimate from the derated figures. The
+gated branch and the registers that launch into it are balanced well
+within the 0.2 ns bound, and no skew is used on purpose in stepping C.
+
+Results of stepping C
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Stepping B (p24)
-     - Stepping C (p26)
-   * - ``clk`` period
-     - 12.0 ns
-     - 11.0 ns
-   * - Worst setup slack at ss, ``func``
-     - +0.738 ns
-     - -0.147 ns
-   * - Failing endpoints, total negative slack
-     - none
-     - 23, -1.820 ns
+     - Base at 12.5 ns (p23)
+     - Stepping C at 11.0 ns (p28)
+   * - Cells after synthesis
+     - 73,962
+     - 77,180
+   * - Utilization of the core less the keep-out
+     - 44.5% at sign-off
+     - 43.3% placed, 44.5% at sign-off
+   * - Routed design area
+     - 3,922,429 um2
+     - 3,918,524 um2
+   * - Accumulator's worst high-word path at 11.0 ns after routing, data
+       arrival from the launch clock and slack
+     - 10.154 ns, -0.345 ns (p23 layout, timed in p28)
+     - 9.010 ns, +0.906 ns
+   * - Worst setup slack and total negative slack at ss, ``func``
+     - +1.238 ns, 0 ns
+     - +0.773 ns, 0 ns
    * - Worst hold slack
      - +0.131 ns
-     - +0.131 ns
-   * - Cells added, resized and moved, share of the instances
-     - 13, 17 and 0 against the base, 0.030%
-     - 1,151, 1,173 and 370 against stepping B,
-       2.34%
-   * - ``clk`` skew, port-register spread at ss
-     - 0.378 ns, 0.213 ns
-     - 0.380 ns, 0.214 ns
-   * - Power with the workload at the period, static IR drop (estimates)
-     - 114.28 mW, 0.75%
-     - 120.02 mW, 0.77%
+     - +0.140 ns, at ff
+   * - Power with the workload at the period (estimate)
+     - 111.63 mW
+     - 119.91 mW
+   * - Static IR drop (estimate)
+     - 0.74%
+     - 0.78%
 
-The paths that stay late start at the registered carry and the low bit of
-the high addend of column 2 (``u_accum.lane[2].carry`` and
-``u_accum.lane[2].high_addend[0]``) and end at bits 21 to 23 of the high
-words that column 2 writes (``u_accum.accumulator[N].used.high``, N = 2, 6,
-10 and so on to 26). At the slow corner such a path has the launch register
-(about 0.68 ns from clock to Q), a ripple of six ``fa_2`` carry stages of
-about 0.76 ns each, two ``fa_1`` stages and about 20 further gates. The
-capture register (``sdfrtp_1``) needs 0.66 ns of setup for a falling D, and
-that figure is the same at every drive strength. The capture clock arrives
-about 0.49 ns before the launch clock, of which 0.30 ns returns as
-reconvergence credit. The carry already enters each full adder on its
-fastest input (CIN), so no size or buffer shortens the ripple, and the
-clock arrivals belong to the frozen tree. Meeting 11.0 ns needs an RTL
-change (a faster adder for the high words, or a pipeline stage) or a change
-of the clock tree, and either means a new base layout, which the stepping
-rules exclude. Stepping C therefore ends SIGNOFF OPEN, with setup at the
-slow corner in functional mode as its one pending row, and the layout meets
-about 11.15 ns.
+The accumulator's arrival was not reported after placement. Synthesis
+alone gives 7.718 ns for the same kind of path (:doc:`specification`,
+Stepping C stage budget). Setup at ss in the shift mode keeps +7.247 ns.
+By stage, in the functional mode at ss, the flow's timing of stepping C
+went from +0.375 ns of setup after the tree to +0.752 ns after global
+routing and +0.591 ns after detailed routing with extracted wires, with
+no negative slack at any of them (p28).
 
-Sign-off of stepping C (``signoff/kedge_pte_c.toml``) judges the result
-against the routed stepping B as stepping B's configuration does against
-the base. ``constraints/kedge_pte_c_clock.sdc`` sets the period, the
-workload runs at 11.0 ns, and the goals are ``eco_changed_pct`` at most 3,
-``cells_moved`` at most 400 and ``period_clk_ns`` at most 11.0.
-``make check-layouts`` compares the macros and met4 straps with stepping B,
-and ``make equiv-final-c`` proves the routed netlist equal to the RTL.
+The first full sign-off of the routed database failed two checks. Setup
+passed at every corner and mode, so the pending row that release 1.1 had
+left for setup at ss failed as no longer needed and was removed. One pin,
+the input of a repair buffer, had 0.7559 ns of slew against 0.75 ns with
+the sign-off's extraction. ``make gds-c`` therefore runs the in-place timing
+ECO of stepping B (``flow/eco.tcl``, Timing ECO) once at 11.0 ns on the
+routed database and writes the final layout to ``stepping_c_eco``. It
+repairs slew and capacitance with a 10% margin and setup and hold with
+0.05 ns, moves no routed cell and routes the touched nets again:
+
+.. code-block:: none
+
+   eco before: setup 0.591 ns, hold 0.135 ns, slew misses 0, capacitance misses 0
+   eco: 13 cells added, resized or moved, 21 nets to route again
+   eco after: setup 0.591 ns, hold 0.147 ns, slew misses 0, capacitance misses 0
+
+The sign-off of the result passed (p28). The clock report, the
+accumulator paths, the scan report and the scan shift were taken again on
+it and did not change.
+
+Sign-off of stepping C (``signoff/kedge_pte_c.toml``) reads
+``eco/stepping_c/design.json``, times ``clk`` at 11.0 ns through
+``constraints/kedge_pte_c_clock.sdc`` ahead of the functional constraints,
+runs the workload at 11.0 ns for power and holds the period of ``clk`` at
+most 11.0 ns as its goal. It has no ECO goals. Its ``[frozen]`` table starts
+from the routed DEF of the base and keeps the pins, pin order and outline,
+and met5 with via4 of the grid. ``flow/compare_layouts.py``
+(``make check-layouts``) holds the macros and the met4 straps to the base,
+which the sign-off command does not.
+
+Release 1.1 built stepping C by two timing ECO rounds on the routed
+stepping B, which missed 11.0 ns by 0.147 ns at sign-off, and those rounds
+are recorded in ``runs/p26_stepping_c.rst``.
 
 Hand-off views
 --------------
@@ -462,7 +586,7 @@ Hand-off views
 ``make handoff`` writes one set of views for each revision, from its final
 database, into ``build/handoff/kedge_pte`` (the base),
 ``build/handoff/kedge_pte_b`` (stepping B) and ``build/handoff/kedge_pte_c``
-(stepping C, a layout that is not signed off at 11.0 ns): the GDS, a LEF
+(stepping C, from ``stepping_c_eco``): the GDS, a LEF
 abstract whose obstructions leave the north-east keep-out open, Liberty and
 SPEF for the slow and fast corners, the netlist, and the functional and
 shift constraints for each corner. Each corner's views are written in a session of their own,

@@ -182,6 +182,49 @@ at most once every ``I`` cycles because it enters no faster.
    multiply-accumulate columns and counts the valid samples and those with a
    nonzero gradient.
 
+Accumulator adds
+----------------
+
+Each multiply-accumulate column adds its product into a 48-bit accumulator
+in two 24-bit halves, one stage apart (:doc:`units/jacobian`, Accumulator).
+The low half registers its carry out in ``carry``. The high half adds
+``high_read``, the high word of the slot read in the stage before,
+``high_addend``, the upper 12 bits of the product sign-extended to 24, and
+``carry``. The upper 12 bits of ``high_addend`` are registers of their own
+that each hold a copy of the product's sign. The frozen RTL writes the high
+half as a plain sum, which synthesis maps to a partial ripple of full
+adders followed by and-or chains.
+
+Stepping C replaces that sum, in each column (``pte_accum``,
+``lane[column]``), by a Kogge-Stone parallel-prefix adder of the same
+three terms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Function, for bits ``i`` = 0 to 23
+   * - Bit terms
+     - ``g[i] = high_read[i] & high_addend[i]`` and
+       ``p[i] = high_read[i] ^ high_addend[i]``. Bit 0 takes the carry
+       into its generate, ``g[0] | (p[0] & carry)``, and its group
+       propagate is 0.
+   * - Prefix levels 1 to 5
+     - At level ``k`` each bit ``i`` of at least ``2**(k-1)`` merges with
+       bit ``j = i - 2**(k-1)``, giving ``G[i] | (P[i] & G[j])`` and
+       ``P[i] & P[j]``. The other bits pass unchanged.
+   * - Sum
+     - The carry into bit ``i`` is the group generate of bits ``i-1`` to 0
+       after level 5, and ``carry`` for bit 0. ``sum[i] = p[i] ^ c[i]``.
+
+Five levels cover 24 bits, so the depth grows with the logarithm of the
+width. The adder reads every bit of both words, so its sum equals the
+frozen RTL's for every register state, reachable or not, and not only for
+a ``high_addend`` whose upper bits agree (DR-22). Registers, their names,
+widths and cycle behaviour are unchanged and no stage is added, so the
+schedule, latency and throughput of the accumulator are those of the base.
+
 Bank and model memory timing
 ----------------------------
 
@@ -266,16 +309,17 @@ Multipliers wider than 8 by 8 take two stages, and the 48-bit accumulator
 adds are split at 24 bits with a registered carry.
 
 A bank read has half a period: the macro gives its data after the falling
-edge, 6.25 ns at 80 MHz and 6.0 ns at 83.3 MHz, for its clock-to-output, a
-short wire and the capture register's setup. The capture register is
-placed beside the macro's ``dout0`` pins for that reason, and the word then
-takes a full cycle to the crossbar.
+edge, 6.25 ns at 80 MHz, 6.0 ns at 83.3 MHz and 5.5 ns at 90.9 MHz, for its
+clock-to-output, a short wire and the capture register's setup. The capture
+register is placed beside the macro's ``dout0`` pins for that reason, and
+the word then takes a full cycle to the crossbar.
 
-The layout is repaired with a setup margin of 0.3 ns at 12.5 ns, so the
-stepping-B rounds start from paths within reach of sizing. Every layout is
+The base layout is repaired with a setup margin of 0.3 ns at 12.5 ns, so
+the stepping-B round starts from paths within reach of sizing, and it is
 also reported at 12.0 ns in runs/. The raise to 12.0 ns is made by a
-timing ECO on the routed database, which the physical design document
-describes under Timing ECO.
+timing ECO on the routed database (:doc:`physical`, Timing ECO). Stepping C
+is repaired and reported at its own period of 11.0 ns, and the same ECO,
+run once on its routed database, mends its last slew miss.
 
 Revisions
 ~~~~~~~~~
@@ -297,23 +341,79 @@ Revisions
      - Signed off
    * - Stepping C
      - 11.0 ns (90.9 MHz)
-     - Two timing ECO rounds on the routed stepping B
-     - Not signed off, setup misses at the slow corner
+     - All-layer revision, layout flow at 11.0 ns from the frozen RTL with
+       the stepping-C patch
+     - Signed off (SIGNOFF PASS in run p28)
 
-Stepping C runs the frozen RTL at 11.0 ns, under the rules of stepping B.
-At that period the stage budget above leaves
-(11.0 - 0.36 - 0.48) / 1.05 - 0.72 = 8.96 ns for logic, skew and wire
-together, less than the 9.0 ns that the logic of a stage alone was given.
-The longest stages are the high words of the accumulator adds. Synthesis
-built each 24-bit high-word add, which takes the registered carry of the
-low word, partly as a ripple of full adders, and every adder of the ripple
-already takes the carry on its fastest input, so sizing and buffering
-cannot shorten it. The worst setup slack of stepping C is -0.147 ns at
-11.0 ns, and the layout meets about 11.15 ns. Meeting 11.0 ns
-needs a faster adder for the high words, a further pipeline stage or a
-different clock tree, and each of these needs a new base layout, which the
-stepping rules exclude. The rounds and the limiting path are given in
-:doc:`physical` (Stepping-C rounds).
+Stepping C runs ``clk`` at 11.0 ns, and every other target is the base's:
+port budgets in nanoseconds, uncertainty, corners and OCV, hold, IR drop,
+outline, keep-out, layers, scan and throughput in cycles. It is synthesized,
+placed, clocked and routed anew from the patched RTL (Accumulator adds), and
+is pin-compatible with the base (:doc:`physical`, Stepping C). Release 1.1
+had tried 11.0 ns by timing ECO rounds on stepping B and missed by
+0.147 ns, with 22 of the 23 late endpoints in the accumulator's high words
+(``runs/p26_stepping_c.rst``).
+
+Stepping C stage budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 11.0 ns a register-to-register stage is held to an arrival limit. The
+data must arrive, counted from the launch clock edge with the 5% late derate
+applied, by 11.0 - 0.36 - 0.66 = 9.98 ns less the net skew of the pair. Here
+0.36 ns is the setup uncertainty and 0.66 ns the setup of ``sdfrtp`` for a
+falling D at the slow corner, as measured in p26. The net skew is the time
+by which the capture clock arrives before the launch clock, less the
+reconvergence credit of their common branch. The arrival already contains
+the launch register's clock-to-output and the derate, so neither is taken
+off the limit again (DR-24).
+
+The worst path of the release 1.1 layout, from ``u_accum.lane[2].carry`` to
+``u_accum.accumulator[10].used.high[23]``, arrived at 10.07 ns with 0.19 ns
+of net skew, against a limit of 9.79 ns. The high-half add must therefore
+save at least 0.3 ns. It is planned to save 1.0 ns, so that the derate on the
+clock branches that launch and capture do not share (about 0.1 ns for each
+nanosecond of such branch) and the wires of the new layout fit as well.
+
+The table compares the two forms on synthesized netlists, with ideal
+clocks, no wires, the slow corner and the 5% late derate. The path runs from
+the carry register to any high-word register of its column, in the worst
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Arrival
+     - Cells on the path
+     - Carry structure
+   * - Frozen RTL, synthesized for the base
+     - 10.139 ns
+     - 26
+     - Five ``fa_2`` and one ``fa_1`` carry stages, then ``a21o`` chains
+   * - Patched RTL, synthesized at 11.0 ns
+     - 7.718 ns
+     - 29
+     - One ``fa_1`` at bit 0, then and-or prefix gates
+
+The synthesized add saves 2.42 ns on this path. The two netlists were
+synthesized for different periods.
+
+On the routed layouts, timed at 11.0 ns with extracted wires, the worst
+high-word path of stepping C runs from ``u_accum.lane[1].high_addend[0]``
+to ``u_accum.accumulator[1].used.high[22]``. Its data arrive 9.010 ns
+after the launch clock, with a net skew of 0.06 ns, against a limit of
+9.92 ns, and the path keeps +0.906 ns of slack (p28). The base's worst
+path, timed the same way, arrives 10.154 ns after its launch clock with
+0.19 ns of net skew and misses by 0.345 ns, so the add saves 1.14 ns on
+the routed path against the 0.3 ns that the budget needs. The arrival after
+placement was not reported.
+
+The pose outputs have 11.0 - 6.0 - 0.36 = 4.64 ns from the clock edge at the
+beat registers. The flow repairs them at 11.0 ns by sizing and buffering
+the beat multiplexer and the output drivers, and the clock tree must add no
+latency to the pose registers' branch (DR-23). In p28 the pose registers
+arrive at most 0.062 ns after the mean of the tree, and the worst pose
+output keeps +1.064 ns at sign-off.
 
 Floorplan and clocking
 ----------------------
@@ -325,7 +425,8 @@ holds the bank ports and the crossbar. The model memories stand at the south
 edge under the projection unit. The core clock enters on the east edge just
 below the keep-out, and its tree reaches every register and SRAM clock pin.
 The ``hclk`` tree stays in the south-east, where the host interface is
-placed. Sizes, margins and their derivation are given in :doc:`physical`.
+placed. Stepping C keeps this floorplan and builds its own clock tree.
+Sizes, margins and their derivation are given in :doc:`physical`.
 
 Clocks, resets and modes
 ------------------------
@@ -337,8 +438,7 @@ Clocks, resets and modes
      - Frequency
      - Domain
    * - ``clk``
-     - 80 MHz, 83.3 MHz at stepping B, 90.9 MHz at stepping C (not
-       signed off)
+     - 80 MHz, 83.3 MHz at stepping B, 90.9 MHz at stepping C
      - Everything but the AHB slave
    * - ``hclk``
      - 50 MHz, asynchronous to ``clk``

@@ -749,6 +749,113 @@ Limits of the bench
 * Scan, ``test_mode`` and the clock gates' test enable are held at 0 and are
   not exercised by this bench.
 
+Stepping C
+----------
+
+The RTL of stepping C is the frozen RTL with one patch,
+``eco/stepping_c/pte_accum.patch``, which ``make rtl-c`` applies to a copy
+in ``build/stepping_c/rtl``. The frozen ``rtl/`` is not changed. The patch
+rewrites the high-half add of each accumulator column as a parallel-prefix
+adder, and every register keeps its name, width and cycle behaviour
+(:doc:`specification`, Accumulator adds). ``eco/stepping_c/design.json``
+names the copy and lists the same bench runs as ``design.json``.
+
+Proof against the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-rtl-c`` proves the patched copy equal to the frozen RTL. Both
+designs are read and flattened by synthesis and written as generic gates
+before any optimization, so no register is dropped, merged or renamed on
+either side. The equivalence checker compares the two in strict mode: every
+register must pair with the register of the same name on the other side,
+and the next state of every register and every output must be the same
+function of the paired registers and the inputs. The SRAM macros are
+compared at their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Registers paired by name
+     - 12,522
+   * - Outputs compared
+     - 77
+   * - Compare points
+     - 37,009
+   * - Time of the proof
+     - about 1 s
+
+``make equiv-rtl-c-test`` checks the proof on a bad input. It applies
+``tests/cases/stepping_c_wrong_sum_bit.patch``, the same patch with bit 13
+of the high-half sum inverted, and fails unless the proof rejects it. The
+proof finds 28 differing points, the first at
+``u_accum.accumulator[0].used.high[13]``. CI runs both targets, and
+``make own-checks`` runs the proof again on every full build.
+
+The proof has two known gaps. Both designs pass through the same front end,
+which reads and flattens them, so a fault of that front end common to both
+would not be seen. An unknown value from a read past the end of an array
+(:doc:`equivalence`, Unknown values in the RTL) is resolved in the same way
+on both sides, so the proof says nothing about it. Those reads lie in
+``pte_solve``, which the patch does not touch.
+
+What the proof carries over
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every register paired and every next state and output equal, the
+patched RTL passes through the same states as the frozen RTL in every cycle
+from any start, and gives the same outputs. The testbench is not changed
+for stepping C, and its results in this chapter, the specification, the
+interface chapter and the throughput figures (32,781 transform cycles,
+3,990 iteration cycles and 7 cycles a sample at four columns) stand for
+stepping C as they are.
+
+The sign-off configuration of stepping C (``signoff/kedge_pte_c.toml``)
+reads ``eco/stepping_c/design.json``, so its function checks run on the
+patched copy: the eleven bench runs, coverage and mutants on the RTL, and
+the bench on the synthesized and final netlists. Its ``rtl`` check
+compares the final netlist with the patched copy, and its ``equiv`` check
+compares the final netlist with the synthesized one. The project therefore
+does not prove the routed netlist of stepping C again (DR-27).
+
+.. list-table:: Function and equivalence checks of stepping C
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bench``, eleven runs on the patched copy
+     - ``BENCH PASS`` on all eleven, with the throughput figures above
+   * - ``coverage``, lines and branches
+     - 98.5% of lines (2,033 of 2,064) and 97.0% of branches (1,052 of
+       1,085), bar 90%
+   * - ``mutants``, all modules and control logic
+     - 26 of 30 (bar 26) and 15 of 20 (bar 14)
+   * - ``gatesim``, synthesized and final netlists
+     - All eleven runs pass on both netlists from each of four start states
+   * - ``rtl``, final netlist against the patched copy
+     - Pass. Outputs, clocks, resets and macro inputs are proved, and
+       10,895 of 12,518 next states. The other 1,623 rest on 64 random
+       runs of 20,000 cycles, which found no difference
+   * - ``equiv``, final netlist against the synthesized netlist
+     - Pass. All 69 outputs, 12,518 next states, clocks and resets and
+       590 macro inputs proved
+
+The table gives the full sign-off of the final layout in run p28. Both
+proofs hold ``scan_en`` and ``test_mode`` at 0 and leave the ``scan_out``
+ports out. The ``rtl`` check is not a full proof for stepping C, as it is
+not for the base. The survivors of the draw over all modules are the four
+of the base (Survivors over all modules). The control draw set mutant 103
+aside by the sign-off command's rule and drew again. Its survivors are 94,
+108, 109 and 110, which the base's draw also left, and 111
+(``pte_recip.v:118``, ``first_c`` stuck at 1 as the select of
+``c_divisor_in``). This chapter reasons about 94, 108 and 109 (Survivors
+of the control draw), and not about 110 or 111.
+
+The timing ECO rounds by which release 1.1 built stepping C, and the proof
+of their routed netlist against the RTL, are recorded in
+``runs/p26_stepping_c.rst`` and are no longer built.
+
 Running
 -------
 

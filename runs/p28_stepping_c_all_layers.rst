@@ -65,8 +65,8 @@ a high word is:
 
 The add saves 1.14 ns on the routed path, against the 0.3 ns that the
 stage budget needs and the 1.0 ns it plans. The launch registers of a
-column (``lane[*]``) hang on the gated branch of ``u_cg_jac``, and the slot
-registers on the free tree. Their clocks differ by 0.321 ns with the
+column (``lane[*]``) and the slot registers both hang below the clock gate
+``u_cg_jac``, on different leaves of its branch. Their clocks differ by 0.321 ns with the
 derates (late launch, early capture), against 0.487 ns on the base. Taking
 the 5% derates out of both arrivals (about 3.5 ns each) leaves the capture
 clock about 0.03 ns after the launch clock, where the base's came about

@@ -380,6 +380,15 @@ again only ``I`` cycles later, which is at least two, so the early read
 never takes a value that is still being updated. An accumulator is valid
 once its high half has been written.
 
+In stepping C the high stage adds its three terms in a Kogge-Stone
+parallel-prefix adder of five levels, in place of the plain sum that the
+base leaves to synthesis. It reads every bit of ``high_read`` and
+``high_addend`` and takes ``carry`` into the generate of bit 0, so it gives
+the same sum for every register state, and the stages, registers and
+latencies of this section are unchanged. The patch is
+``eco/stepping_c/pte_accum.patch``, and the specification gives the adder
+under Accumulator adds and its timing under the stepping C stage budget.
+
 Handshake and latency
 ~~~~~~~~~~~~~~~~~~~~~
 

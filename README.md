@@ -102,7 +102,7 @@ The repository builds from its own checkout with the installed tools:
 | `make equiv-rtl-c` | The proof that stepping C's patched RTL copy equals the frozen RTL register by register (`make equiv-rtl-c-test` shows it failing on a wrong sum bit) |
 | `make signoff` | The three revisions to GDS, their three sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`), then `make own-checks` |
 | `make own-checks` | Floorplan targets of the base and stepping C, scan shift through every chain of the three netlists, scan-out paths, macros and met4 straps of steppings B and C against the base, half-period bank reads, the proof of the routed stepping-B netlist against the RTL (`make equiv-final`) and that of stepping C's patched RTL against the frozen RTL (`make equiv-rtl-c`) |
-| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b` and `build/handoff/kedge_pte_c`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. The stepping-C set describes a layout that is not signed off at 11.0 ns |
+| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b` and `build/handoff/kedge_pte_c`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. |
 | `tests/run_bench.sh` | The top-level testbench in Verilator |
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
