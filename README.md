@@ -9,7 +9,9 @@ A 32-bit AHB-Lite slave loads the model, the initial pose and the settings.
 The block is one flat level, `kedge_pte`, with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Routed layout](doc/layout.png)
+![Routed layout of the base](doc/layout.png)
+
+Stepping C, laid out anew at 11.0 ns with the same outline, pins, macros and grid: `doc/layout_stepping_c.png`.
 
 ## Status
 
@@ -21,7 +23,8 @@ all-layer revision: the frozen RTL with the accumulator's high-half add
 rebuilt as a parallel-prefix adder (`eco/stepping_c/`, proved equal to the
 frozen RTL register by register), synthesized, placed, clocked and routed
 anew at 11.0 ns with the base's outline, pins, macros and grid. Its run p28
-ended `SIGNOFF PASS`. `signoff/pending` is empty.
+ended `SIGNOFF PASS`, and the release run p29 ended `SIGNOFF PASS` for all
+three revisions. `signoff/pending` is empty.
 
 | Target | Requirement | Base, 80 MHz (p23, p27) | Stepping B, 83.3 MHz (p24, p27) | Stepping C, 90.9 MHz (p28) |
 |---|---|---|---|---|
@@ -53,22 +56,36 @@ timing, so those figures are estimates. The planned size of 76,000 cells is
 the requirements' estimate of about 38,000 corrected after the first
 synthesis (`doc/specification.rst`, Frame sequence and throughput). The
 revisions are recorded in `runs/p23_base_signoff.rst`,
-`runs/p24_stepping_b.rst` and `runs/p26_stepping_c.rst`, and the release
-runs in `runs/p25_release.rst` and `runs/p27_release.rst`. The floorplan and
+`runs/p24_stepping_b.rst` and `runs/p28_stepping_c_all_layers.rst` (stepping C
+of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`),
+and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst` and
+`runs/p29_release.rst`. The floorplan and
 scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
+
+Release 1.2 is the commit that records run p29 (`runs/p29_release.rst`).
+That run built commit `cfac363` from a clean checkout with an empty build
+folder: `make signoff` rebuilt the three revisions to GDS, stepping C from
+its patched RTL copy, ran the three sign-off configurations and the
+project's own checks, and `make handoff` then wrote the three sets of views
+in the same checkout, in 165 minutes in all. The base, stepping B and
+stepping C ended `SIGNOFF PASS`, with the figures of the table, and the
+rebuilt DEFs of all three equal those of the working build byte for byte.
+The later commits change only records and documents, which neither the
+flow nor the sign-off reads. CI passes on `cfac363` in a clean checkout
+with an empty `HOME` (20 steps). Release 1.2 ships all three revisions as
+signed off.
 
 Release 1.1 is the commit that records run p27 (`runs/p27_release.rst`).
 That run built commit `4573f66` from a clean checkout with an empty build
 folder: `make signoff` rebuilt the three revisions to GDS, the ECO rounds
 included, and ran the three sign-off configurations and the project's own
 checks in 126 minutes. The base and stepping B ended `SIGNOFF PASS` and
-stepping C `SIGNOFF OPEN`, with the figures of the table. The later commits
-change only records and documents, which neither the flow nor the sign-off
-reads. CI passes on `4573f66` in a clean checkout with an empty `HOME`.
-Release 1.1 ships the base and stepping B as signed-off revisions, and
-stepping C, which is not signed off, for evaluation only.
+stepping C, then ECO rounds on stepping B, `SIGNOFF OPEN` (p26). CI passed
+on `4573f66` in a clean checkout with an empty `HOME`. Release 1.1 shipped
+the base and stepping B as signed-off revisions, and that stepping C for
+evaluation only.
 
 Release 1.0 is commit `0211ed9`, and run p25 (`runs/p25_release.rst`)
 stands for it. That run built commit `2fb4d18` from a clean checkout with an
@@ -107,7 +124,7 @@ The repository builds from its own checkout with the installed tools:
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
 a folder outside the checkout. `make signoff` from an empty build folder
-took 126 minutes at eight threads in p27. Two sign-off runs must not
+took 163 minutes at eight threads in p29. Two sign-off runs must not
 run side by side on a machine with 48 GB of memory.
 
 ## Tools
