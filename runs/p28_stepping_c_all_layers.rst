@@ -67,11 +67,10 @@ The add saves 1.14 ns on the routed path, against the 0.3 ns that the
 stage budget needs and the 1.0 ns it plans. The launch registers of a
 column (``lane[*]``) and the slot registers both hang below the clock gate
 ``u_cg_jac``, on different leaves of its branch. Their clocks differ by 0.321 ns with the
-derates (late launch, early capture), against 0.487 ns on the base. Taking
-the 5% derates out of both arrivals (about 3.5 ns each) leaves the capture
-clock about 0.03 ns after the launch clock, where the base's came about
-0.06 ns before it; this is an estimate from the derated figures, not a
-separate report. The gated branch and the registers that launch into it
+derates (late launch, early capture), against 0.487 ns on the base. Less the
+reconvergence credit of their shared branch (0.262 ns on stepping C's
+path, 0.300 ns on the base's), the net skew is 0.059 ns, against 0.187 ns
+on the base. The gated branch and the registers that launch into it
 are therefore balanced well within the tree's 0.2 ns bound, and no skew is
 used on purpose.
 
