@@ -6,7 +6,7 @@ include $(PROJECT_DIR)/flow/config.mk
 # period, and the margin only covers the difference between placed and extracted wires
 export SETUP_SLACK_MARGIN = 0.15
 
-# timing repair after the tree holds the reset and scan-enable trees
+# timing repair after the tree holds the core reset tree (the scan-enable tree is repaired as before)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair_c.tcl
 
 # every pin as the base has it, and the host crossing registers above the scan pins, before
