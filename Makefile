@@ -431,6 +431,7 @@ check-floorplan-test:
 	grep -q "u_bank3.u_macro lies in the keep-out" $(BUILD)/floorplan_bad.txt
 	grep -q "pin edge_valid .* is not west" $(BUILD)/floorplan_bad.txt
 
+include flow/stepping_c1.mk
 include flow/checks.mk
 include flow/handoff.mk
 include ci.mk

@@ -336,6 +336,9 @@ nothing. The ERROR cases are:
    * - Write to SAMPLES of 0 or above 512, write to MAX_ITER of 0 or above
        255 (the whole 32-bit word is compared)
      - registers
+   * - Write to MIN_ITER (stepping C1) of 0 or above 255, the whole 32-bit
+       word compared
+     - registers
    * - Write to COMMAND with LOAD_POSE set while the engine is not idle
      - registers
 
@@ -451,6 +454,13 @@ after a core reset.
      - RW
      - 0x0010
      - 15:0 pivot floor, UQ2.14
+   * - 0x1054
+     - MIN_ITER (stepping C1 only)
+     - RW
+     - 1
+     - 7:0 first pass at which the step test may end a window, 1 to 255.
+       Holds no register, and so answers ERROR, in the base and steppings
+       B and C
    * - 0x1060
      - LAST_STATUS
      - RO
@@ -543,8 +553,8 @@ clear does nothing.
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-SAMPLES, MAX_ITER, FOCAL, CENTER, NEAR_Z, STEP_LIMIT, FIT_LIMIT, LAMBDA and
-PIVOT_FLOOR are read back as written at once, but the engine works from a
+SAMPLES, MAX_ITER, FOCAL, CENTER, NEAR_Z, STEP_LIMIT, FIT_LIMIT, LAMBDA,
+PIVOT_FLOOR and, in stepping C1, MIN_ITER are read back as written at once, but the engine works from a
 copy of them. The copy is loaded from the registers at every rising edge of
 ``clk`` at which the engine state is IDLE or WAIT_WINDOW, and is held in
 every other state. A window therefore runs with the values that the
@@ -558,6 +568,27 @@ raw residual units squared (the raw residual has one fraction bit), is at
 most FIT_LIMIT times SAMPLES. The damping starts at LAMBDA bits 15:0, is
 shifted left by bits 19:16 on a rejected pass and right by bits 23:20 on an
 accepted pass, and stays within raw 1 and 0xFFFF.
+
+Minimum passes (stepping C1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping C1 adds MIN_ITER at 0x1054. A pass whose solved step meets the step
+test ends the window as converged by step only when the pass count of the
+window, this pass included, is at least MIN_ITER. On an earlier pass the step
+is treated as one above the limit: the pose is updated and the next pass
+runs. The fit test, the loss tests and the iteration limit end a window at
+any pass, whatever MIN_ITER holds, so an exact fit on the first pass still
+ends by fit. A MIN_ITER above MAX_ITER therefore leaves only fit, loss and
+the limit to end a window.
+
+MIN_ITER is reset to 1 by a core reset and not by an AHB reset. At 1 every
+pass may end by step, and stepping C1 behaves exactly as stepping C. The
+engine takes MIN_ITER through its configuration copy like the other
+configuration registers, so a write during a window applies from the next
+window on. Writes of 0 and of any value above 255 are refused with ERROR and
+leave the register unchanged. In the base and steppings B and C the offset
+holds no register and answers ERROR, which is how software tells stepping C1
+from stepping C.
 
 Status registers
 ~~~~~~~~~~~~~~~~

@@ -287,7 +287,8 @@ is always accepted. After each pass:
    floor ends the window with a loss status. A step whose rotation entries
    are all under the rotation limit and whose translation entries are all
    under the translation limit (register STEP_LIMIT) ends the window as
-   converged by step.
+   converged by step. In stepping C1 it does so only from the MIN_ITER-th
+   pass of the window on, counting every pass so far and this one.
    Otherwise the pose is updated from the last accepted pose and the next
    pass runs.
 
@@ -344,6 +345,11 @@ Revisions
      - All-layer revision, layout flow at 11.0 ns from the frozen RTL with
        the stepping-C patch
      - Signed off (SIGNOFF PASS in run p28)
+   * - Stepping C1
+     - 11.0 ns (90.9 MHz)
+     - Functional ECO on stepping C's routed database: register MIN_ITER
+       and spare cells
+     - In progress
 
 Stepping C runs ``clk`` at 11.0 ns, and every other target is the base's:
 port budgets in nanoseconds, uncertainty, corners and OCV, hold, IR drop,
