@@ -17,7 +17,7 @@ include tools/tools.mk
 .PHONY: all views synth floorplan place cts grt route finish gds eco handoff layout place-reports cts-reports route-reports \
 	flow-ci check-floorplan check-floorplan-test signoff signoff-slack scan-report own-checks FORCE
 
-all: gds eco gds-c
+all: gds eco gds-c gds-c1
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
 # checksums and the settings that matter, and is rewritten only when these differ, so a fresh

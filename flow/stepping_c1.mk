@@ -32,3 +32,73 @@ $(STAMPS)/synth_c1: $(C1_RTL_FILES) constraints/kedge_pte_flow.sdc tools/synth.t
 $(C1_SYNTH)/kedge_pte.v: $(STAMPS)/synth_c1
 	mkdir -p $(C1_SYNTH)
 	$(SYNTHESIZE_C1)
+
+# the functional ECO on stepping C's final routed database: both netlists written flat by the
+# same writer, the patch that turns one into the other, then the patch with the spare cells laid
+# into the database and the touched nets repaired and routed again
+C1_ECO := $(BUILD)/eco_c1
+C1_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c1
+KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# spare clusters at most 250 um apart, and a clock buffer for each 350 um from the nearest
+# ungated clk leaf
+SPARE_PITCH := 240
+SPARE_CLOCK_REACH := 350
+C1_SETUP_MARGIN := 1.0
+C1_REPAIR_ROUNDS := 3
+
+.PHONY: patch-c1 logic-c1 route-c1 gds-c1
+
+$(C1_ECO)/old.v: $(C_ECO_RESULTS)/6_final.odb flow/eco_netlists.tcl
+	mkdir -p $(C1_ECO)
+	SOURCE=database DATABASE=$(C_ECO_RESULTS)/6_final.odb OUTPUT=$@ $(LAYOUT_SCRIPT) flow/eco_netlists.tcl > $(C1_ECO)/old.log
+
+$(C1_ECO)/new.v: $(C1_SYNTH)/kedge_pte.v flow/eco_netlists.tcl $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(C1_ECO)
+	SOURCE=netlist NETLIST=$(C1_SYNTH)/kedge_pte.v SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) OUTPUT=$@ \
+		$(LAYOUT_SCRIPT) flow/eco_netlists.tcl > $(C1_ECO)/new.log
+
+patch-c1: $(C1_ECO)/patch.tcl
+
+$(STAMPS)/patch_c1: $(C1_ECO)/old.v $(C1_ECO)/new.v flow/eco_patch.py FORCE
+	$(call checksum,patch_c1)
+
+$(C1_ECO)/patch.tcl: $(STAMPS)/patch_c1
+	python3 flow/eco_patch.py --old $(C1_ECO)/old.v --new $(C1_ECO)/new.v --lib $(KIT_LIB) --lib $(SRAM_LIB) \
+		--patch $(C1_ECO)/patch.json --tcl $@ | tee $(C1_ECO)/patch.txt
+
+logic-c1: $(C1_RESULTS)/1_logic.odb
+
+$(STAMPS)/logic_c1: $(C_ECO_RESULTS)/6_final.odb $(C1_ECO)/patch.tcl flow/eco_c1.tcl flow/regions.tcl FORCE
+	$(call checksum,logic_c1 SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) THREADS=$(THREADS))
+
+$(C1_RESULTS)/1_logic.odb: $(STAMPS)/logic_c1
+	mkdir -p $(C1_RESULTS)
+	STEP=logic BASE_RESULTS=$(C_ECO_RESULTS) ECO_RESULTS=$(C1_RESULTS) PATCH=$(C1_ECO)/patch.tcl PROJECT_DIR=$(CURDIR) \
+		SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
+		$(LAYOUT_RUN) flow/eco_c1.tcl > $(BUILD)/eco_c1_logic.log
+	grep "^eco " $(BUILD)/eco_c1_logic.log
+
+route-c1: $(C1_RESULTS)/6_1_fill.odb
+
+$(STAMPS)/route_c1: $(C1_RESULTS)/1_logic.odb flow/eco_c1.tcl flow/regions.tcl constraints/kedge_pte_flow.sdc FORCE
+	$(call checksum,route_c1 C_PERIOD=$(C_PERIOD) THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE) \
+		C1_SETUP_MARGIN=$(C1_SETUP_MARGIN) C1_REPAIR_ROUNDS=$(C1_REPAIR_ROUNDS))
+
+$(C1_RESULTS)/6_1_fill.odb: $(STAMPS)/route_c1
+	cp $(C_ECO_RESULTS)/6_final.sdc $(C1_RESULTS)/5_route.sdc
+	STEP=route BASE_RESULTS=$(C_ECO_RESULTS) ECO_RESULTS=$(C1_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
+		CLK_PERIOD=$(C_PERIOD) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" \
+		SETUP_MARGIN=$(C1_SETUP_MARGIN) REPAIR_ROUNDS=$(C1_REPAIR_ROUNDS) \
+		$(LAYOUT_RUN) flow/eco_c1.tcl > $(BUILD)/eco_c1_route.log
+	grep "^eco " $(BUILD)/eco_c1_route.log
+
+gds-c1: $(C1_RESULTS)/6_final.gds doc/layout_stepping_c1.png
+
+$(C1_RESULTS)/6_final.gds: $(C1_RESULTS)/6_1_fill.odb
+	$(FLOW_C) FLOW_VARIANT=stepping_c1 do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(C1_RESULTS)/6_final.odb: $(C1_RESULTS)/6_final.gds ;
+
+doc/layout_stepping_c1.png: $(C1_RESULTS)/6_final.gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(C1_RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
+		openroad -exit flow/image.tcl > $(BUILD)/layout_image_c1.log
