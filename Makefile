@@ -367,34 +367,37 @@ route-reports: finish
 		REPORT=$(REPORTS)/timing_6_final_$$period.txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_6_final_$$period.log || exit 1; \
 	done
 
-# sign-off of the three revisions, one after the other since two runs side by side exhaust memory:
-# the base at 12.5 ns, stepping B at 12.0 ns and stepping C at 11.0 ns, each under its own
-# configuration, then the project's own checks on the routed layouts
-signoff: gds eco gds-c
+# sign-off of the four revisions, one after the other since two runs side by side exhaust memory:
+# the base at 12.5 ns, stepping B at 12.0 ns, stepping C and stepping C1 at 11.0 ns, each under its
+# own configuration, then the project's own checks on the routed layouts
+signoff: gds eco gds-c gds-c1
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --out build/signoff/kedge_pte
 	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --out build/signoff/kedge_pte_b
 	signoff run signoff/kedge_pte_c.toml -j $(THREADS) --out build/signoff/kedge_pte_c
+	signoff run signoff/kedge_pte_c1.toml -j $(THREADS) --out build/signoff/kedge_pte_c1
 	$(MAKE) --no-print-directory own-checks
 
-signoff-slack: gds eco gds-c
+signoff-slack: gds eco gds-c gds-c1
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_slack
 	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_b_slack
 	signoff run signoff/kedge_pte_c.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_c_slack
+	signoff run signoff/kedge_pte_c1.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_c1_slack
 
-# the project's own checks on the routed layouts of the three revisions: placement targets, scan
-# shift through every chain, the scan-out paths, the macros and met4 straps that steppings B and C
-# keep, the half-period bank reads, the proof of the routed stepping-B netlist against the RTL, and
-# that of stepping C's patched RTL against the frozen RTL
-own-checks: gds eco gds-c
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-c
+# the project's own checks on the routed layouts of the four revisions: placement targets, scan
+# shift through every chain, the scan-out paths, the macros and met4 straps that steppings B, C and
+# C1 keep, the half-period bank reads, stepping C1's spare cells, the proof of the routed stepping-B
+# netlist against the RTL, and that of stepping C's patched RTL against the frozen RTL
+own-checks: gds eco gds-c gds-c1
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-c check-floorplan-c1
 	DATABASE=$(RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte
 	DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_b
 	DATABASE=$(C_ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
-	$(MAKE) --no-print-directory scan-report check-layouts bank-reads equiv-final equiv-rtl-c
+	DATABASE=$(C1_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c1
+	$(MAKE) --no-print-directory scan-report check-layouts bank-reads check-spares equiv-final equiv-rtl-c
 
 # each chain's length, the distance of its ends from its scan pins and its scan-out path in both
-# modes, for the base at 12.5 ns, stepping B at 12.0 ns and stepping C at 11.0 ns
-scan-report: gds eco gds-c
+# modes, for the base at 12.5 ns, stepping B at 12.0 ns, and steppings C and C1 at 11.0 ns
+scan-report: gds eco gds-c gds-c1
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
 		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=12.5 \
@@ -406,6 +409,9 @@ scan-report: gds eco gds-c
 		RESULTS=$(C_ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(C_PERIOD) \
 		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_c_$$mode.txt \
 		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_c_$$mode.log || exit 1; \
+		RESULTS=$(C1_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(C_PERIOD) \
+		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_c1_$$mode.txt \
+		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_c1_$$mode.log || exit 1; \
 	done
 
 # for CI, placement held to its constraints, legal macros, connected supplies and the floorplan targets
@@ -422,6 +428,12 @@ check-floorplan: $(BUILD)/placed.def
 check-floorplan-c: $(BUILD)/placed_c.def
 	python3 flow/check_floorplan.py --def $(BUILD)/placed_c.def --config flow/config.mk
 
+# stepping C1 keeps stepping C's placement and adds its own cells, all held to the same targets
+.PHONY: check-floorplan-c1
+
+check-floorplan-c1: $(C1_RESULTS)/6_final.gds
+	python3 flow/check_floorplan.py --routed --def $(C1_RESULTS)/6_final.def --config flow/config.mk
+
 # the floorplan check must reject a floorplan that breaks its targets
 check-floorplan-test:
 	mkdir -p $(BUILD)
@@ -432,6 +444,7 @@ check-floorplan-test:
 	grep -q "pin edge_valid .* is not west" $(BUILD)/floorplan_bad.txt
 
 include flow/stepping_c1.mk
+include flow/spares.mk
 include flow/checks.mk
 include flow/handoff.mk
 include ci.mk

@@ -19,7 +19,9 @@ SIGNAL_LAYERS = ("met1", "met4")
 CORE_CHAINS = 7
 # a chain begins and ends within this Manhattan distance of its scan pins
 CHAIN_END = 150.0
-BUFFER = re.compile(r"__(clk)?buf_\d+$")
+# buffers, inverters and the delay cells that repair puts on scan links of a routed layout; the
+# scan shift check, not this one, shows that the data arrives uninverted
+BUFFER = re.compile(r"__((clk)?(buf|inv)_\d+|bufbuf_\d+|dlygate4sd\d_\d|clkdlybuf4s\d+_\d|dlymetal6s\ds_\d)$")
 TAP_OR_FILL = re.compile(r"tapvpwrvgnd|__fill_|__decap_|__fakediode")
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -103,7 +105,9 @@ class Def:
             name = re.search(r"^\s*- (\S+)", entry)
             if not name:
                 continue
-            pins = [(self._unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
+            # connections come first; a routed layout's wires follow the first "+"
+            connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+            pins = [(self._unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
             self.nets[self._unescape(name.group(1))] = pins
 
     def _blockages(self, body):
@@ -193,6 +197,8 @@ class Checker:
         if not any(covers(b, keepout) for b in hard):
             self.miss("no placement blockage covers the keep-out")
         for layer in ("met1", "met2", "met3", "met4", "met5"):
+            if self.routed:
+                break
             if not any(covers(b, keepout) for kind, l, b in self.layout.blockages if l == layer):
                 self.miss("no %s obstruction covers the keep-out" % layer)
         inner = (keepout[0] + 0.5, keepout[1] + 0.5, keepout[2], keepout[3])
@@ -302,7 +308,7 @@ class Checker:
                 if inst in flops and pin == "SCD":
                     found.append(inst)
                 elif pin == "A" and BUFFER.search(self.layout.components[inst][0]):
-                    found += follow(pins_of[inst]["X"])
+                    found += follow(pins_of[inst].get("X") or pins_of[inst].get("Y"))
             return found
 
         def clock_port(inst):
@@ -323,7 +329,7 @@ class Checker:
             if depth == 0:
                 return False
             buffers = [i for i, p in loads[net] if p == "A" and BUFFER.search(self.layout.components[i][0])]
-            return any(reaches_port(pins_of[b]["X"], port, depth - 1) for b in buffers)
+            return any(reaches_port(pins_of[b].get("X") or pins_of[b].get("Y"), port, depth - 1) for b in buffers)
 
         seen = set()
         lengths = []
@@ -377,7 +383,11 @@ class Checker:
         self.check_keepout()
         self.check_pins()
         self.check_utilization()
-        self.check_chains()
+        if self.routed:
+            self.figures.append("routed layout: the keep-out's metal obstructions, which the final DEF leaves out, "
+                                "and the scan chains, which make check-scan shifts through, are not checked here")
+        else:
+            self.check_chains()
         return self.misses
 
 
@@ -386,12 +396,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--routed", action="store_true",
+                        help="a final routed DEF: leave out the metal obstructions and the scan chains")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd", "lef")
     lefs = [os.path.join(platform, "sky130_fd_sc_hd_merged.lef"),
             os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "lef", SRAM + ".lef")]
     checker = Checker(Def(args.def_file), read_config(args.config), read_lef_sizes(lefs + args.lef))
+    checker.routed = args.routed
     misses = checker.run()
     for figure in checker.figures:
         print(figure)

@@ -1,5 +1,6 @@
-# stepping B keeps the macros and met4 supply grid of the base that it started from, and stepping C
-# is laid out anew with the base's, which the sign-off command does not hold
+# stepping B keeps the macros and met4 supply grid of the base that it started from, stepping C is
+# laid out anew with the base's, and stepping C1 keeps stepping C's, which the sign-off command does
+# not hold
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(SRAM_LEF)
 
 .PHONY: check-layouts check-layouts-test bank-reads bank-reads-test
@@ -8,6 +9,8 @@ check-layouts:
 	python3 flow/compare_layouts.py $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
 	python3 flow/compare_layouts.py --labels base stepping_c $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def \
 		$(C_ECO_RESULTS)/6_final.def
+	python3 flow/compare_layouts.py --labels base stepping_c1 $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def \
+		$(C1_RESULTS)/6_final.def
 
 # a macro one site off and a strap one row short must be found, and a grid without met4 must not pass
 check-layouts-test:
@@ -33,6 +36,7 @@ bank-reads:
 	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.5)
 	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_ECO_RESULTS),stepping_c,11.0)
 	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_ECO_RESULTS),stepping_c,12.0)
+	SPEF=build/signoff/kedge_pte_c1/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C1_RESULTS),stepping_c1,11.0)
 
 # read data of bank 3 left untimed must fail the report
 bank-reads-test:

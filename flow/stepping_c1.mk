@@ -102,3 +102,24 @@ $(C1_RESULTS)/6_final.odb: $(C1_RESULTS)/6_final.gds ;
 doc/layout_stepping_c1.png: $(C1_RESULTS)/6_final.gds flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(C1_RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
 		openroad -exit flow/image.tcl > $(BUILD)/layout_image_c1.log
+
+# stepping C1's bench runs on its RTL copy, and a copy whose step test ends a pass late, which the
+# runs must reject
+.PHONY: bench-c1 bench-c1-test
+
+bench-c1: $(C1_RTL_FILES)
+	DESIGN=$(C1_DESIGN) PERIOD_NS=$(C_PERIOD) BUILD_DIR=build/tb_c1 THREADS=4 tests/run_bench.sh
+
+C1_BAD_DIR := build/stepping_c1_bad
+
+bench-c1-test:
+	rm -rf $(C1_BAD_DIR)
+	mkdir -p $(C1_BAD_DIR)
+	cp -r rtl $(C1_BAD_DIR)/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C1_BAD_DIR) < $(C_PATCH)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C1_BAD_DIR) < tests/cases/stepping_c1_min_iter_late.patch
+	sed 's|build/stepping_c1/rtl/|$(C1_BAD_DIR)/rtl/|' $(C1_DESIGN) > $(C1_BAD_DIR)/design.json
+	if DESIGN=$(C1_BAD_DIR)/design.json PERIOD_NS=$(C_PERIOD) BUILD_DIR=build/tb_c1_bad THREADS=4 \
+			tests/run_bench.sh min_iter_ends > $(C1_BAD_DIR)/bench.txt; then \
+		echo "stepping C1's bench passed a step test one pass late"; exit 1; fi
+	grep -q "^test=min_iter_ends,stepping_c1 *FAIL" $(C1_BAD_DIR)/bench.txt

@@ -42,6 +42,12 @@ step unit-host bash tests/unit/host/run.sh
 step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step stepping-b-configuration signoff validate signoff/kedge_pte_b.toml
 step stepping-c-configuration signoff validate signoff/kedge_pte_c.toml
+step stepping-c1-configuration signoff validate signoff/kedge_pte_c1.toml
+step stepping-c1-patches make rtl-c1
+step stepping-c1-bench make bench-c1
+step stepping-c1-bench-fails-on-late-step make bench-c1-test
+step stepping-c1-unit-host env RTL_DIR=build/stepping_c1/rtl STEPPING=c1 bash tests/unit/host/run.sh
+step spares-check-fails-on-bad-input make check-spares-test
 step layout make flow-ci
 step floorplan-check-fails-on-bad-input make check-floorplan-test
 step early signoff_step build/signoff/ci_early --early build/flow/placed.def
