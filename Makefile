@@ -428,12 +428,6 @@ check-floorplan: $(BUILD)/placed.def
 check-floorplan-c: $(BUILD)/placed_c.def
 	python3 flow/check_floorplan.py --def $(BUILD)/placed_c.def --config flow/config.mk
 
-# stepping C1 keeps stepping C's placement and adds its own cells, all held to the same targets
-.PHONY: check-floorplan-c1
-
-check-floorplan-c1: $(C1_RESULTS)/6_final.gds
-	python3 flow/check_floorplan.py --routed --def $(C1_RESULTS)/6_final.def --config flow/config.mk
-
 # the floorplan check must reject a floorplan that breaks its targets
 check-floorplan-test:
 	mkdir -p $(BUILD)

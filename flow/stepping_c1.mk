@@ -123,3 +123,10 @@ bench-c1-test:
 			tests/run_bench.sh min_iter_ends > $(C1_BAD_DIR)/bench.txt; then \
 		echo "stepping C1's bench passed a step test one pass late"; exit 1; fi
 	grep -q "^test=min_iter_ends,stepping_c1 *FAIL" $(C1_BAD_DIR)/bench.txt
+
+# stepping C1 keeps stepping C's placement and adds its own cells, all held to the same targets on
+# the routed layout
+.PHONY: check-floorplan-c1
+
+check-floorplan-c1: $(C1_RESULTS)/6_final.gds
+	python3 flow/check_floorplan.py --routed --def $(C1_RESULTS)/6_final.def --config flow/config.mk

@@ -26,6 +26,7 @@ REG_STEP_LIMIT = 0x1044
 REG_FIT_LIMIT = 0x1048
 REG_LAMBDA = 0x104C
 REG_PIVOT_FLOOR = 0x1050
+REG_MIN_ITER = 0x1054
 REG_LAST_STATUS = 0x1060
 REG_LAST_COST_LO = 0x1064
 REG_LAST_COST_HI = 0x1068
@@ -53,6 +54,11 @@ CONFIG_REGISTERS = {
     REG_FIT_LIMIT: (4, 0xFFFF_FFFF),
     REG_LAMBDA: (0x0012_0020, 0x00FF_FFFF),
     REG_PIVOT_FLOOR: (0x0010, 0x0000_FFFF),
+}
+
+# MIN_ITER exists in stepping C1 only, and the other revisions answer ERROR at its offset
+STEPPING_C1_REGISTERS = {
+    REG_MIN_ITER: (1, 0x0000_00FF),
 }
 
 READ_ONLY_REGISTERS = (
@@ -102,6 +108,7 @@ def window_config(registers):
     return {
         "num_samples": registers[REG_SAMPLES],
         "max_iter": registers[REG_MAX_ITER],
+        "min_iter": registers.get(REG_MIN_ITER, 1),
         "focal": registers[REG_FOCAL],
         "center_x": center & 0xFFFF,
         "center_y": (center >> 16) & 0xFFFF,
@@ -114,14 +121,17 @@ def window_config(registers):
 
 
 class KedgeModel:
-    def __init__(self):
+    def __init__(self, stepping_c1=False):
+        self.config_registers = dict(CONFIG_REGISTERS)
+        if stepping_c1:
+            self.config_registers.update(STEPPING_C1_REGISTERS)
         self.model_a = [0] * 512
         self.model_b = [0] * 512
         self.reset()
 
     def reset(self):
         """Core reset. The model memories keep their contents."""
-        self.registers = {address: value for address, (value, _) in CONFIG_REGISTERS.items()}
+        self.registers = {address: value for address, (value, _) in self.config_registers.items()}
         self.pose_r = None
         self.pose_t = None
         self.last_status = 0
@@ -178,13 +188,13 @@ class KedgeModel:
                 words = [signed32(self.registers[REG_INIT_POSE + 4 * i]) for i in range(6)]
                 self.pose_r, self.pose_t = lm.load_pose(words)
             return OKAY
-        if address not in CONFIG_REGISTERS:
+        if address not in self.config_registers:
             return ERROR
         if address == REG_SAMPLES and not 1 <= data <= 512:
             return ERROR
-        if address == REG_MAX_ITER and not 1 <= data <= 255:
+        if address in (REG_MAX_ITER, REG_MIN_ITER) and not 1 <= data <= 255:
             return ERROR
-        self.registers[address] = data & CONFIG_REGISTERS[address][1]
+        self.registers[address] = data & self.config_registers[address][1]
         return OKAY
 
     def read(self, address, size=2):
@@ -196,7 +206,7 @@ class KedgeModel:
             if address < 0x0800:
                 return OKAY, self.model_a[address >> 2]
             return OKAY, self.model_b[(address - 0x0800) >> 2]
-        if address in CONFIG_REGISTERS:
+        if address in self.config_registers:
             return OKAY, self.registers[address]
         fixed = {
             REG_ID: ID_VALUE,

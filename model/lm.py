@@ -300,6 +300,7 @@ def run_window(pass_fn, pose_r, pose_t, cfg, col_exp, trace=None):
     accumulator words, n_valid and n_grad of a pass at that pose."""
     samples = cfg['num_samples']
     max_iter = cfg['max_iter']
+    min_iter = cfg.get('min_iter', 1)
     lam_cfg = cfg['lambda_cfg']
     damping = max(1, lam_cfg & 0xFFFF)
     up = (lam_cfg >> 16) & 0xF
@@ -344,7 +345,8 @@ def run_window(pass_fn, pose_r, pose_t, cfg, col_exp, trace=None):
         if step is None:
             code = STATUS_LOSS_PIVOT
             break
-        if step_converged(step, cfg['step_limit']):
+        # a small step ends the window only from the MIN_ITER-th pass on
+        if step_converged(step, cfg['step_limit']) and passes >= min_iter:
             code = STATUS_STEP
             break
         trial_r, trial_t = update_pose(kept_r, kept_t, step)

@@ -25,6 +25,7 @@ module kedge_pte_tb;
     localparam logic [12:0] REG_FIT_LIMIT = 13'h1048;
     localparam logic [12:0] REG_LAMBDA = 13'h104C;
     localparam logic [12:0] REG_PIVOT_FLOOR = 13'h1050;
+    localparam logic [12:0] REG_MIN_ITER = 13'h1054;
     localparam logic [12:0] REG_LAST_STATUS = 13'h1060;
     localparam logic [12:0] REG_LAST_COST_LO = 13'h1064;
     localparam logic [12:0] REG_LAST_COST_HI = 13'h1068;
@@ -152,6 +153,7 @@ module kedge_pte_tb;
     // reporting
 
     string test_name;
+    bit stepping_c1;
     int errors;
     real watchdog_ns;
 
@@ -761,10 +763,11 @@ module kedge_pte_tb;
         end
     endtask
 
-    task automatic write_case_registers();
+    task automatic write_case_registers(input bit keep_min_iter = 0);
         ahb_lock();
         for (int i = 0; i < case_registers; i++)
-            ahb_add(1'b1, 13'(case_words[REGISTER_BASE + 2 * i]), case_words[REGISTER_BASE + 2 * i + 1]);
+            if (!keep_min_iter || 13'(case_words[REGISTER_BASE + 2 * i]) != REG_MIN_ITER)
+                ahb_add(1'b1, 13'(case_words[REGISTER_BASE + 2 * i]), case_words[REGISTER_BASE + 2 * i + 1]);
         for (int i = 0; i < 6; i++)
             ahb_add(1'b1, REG_INIT_POSE + 13'(4 * i), case_words[POSE_BASE + i]);
         ahb_run();
@@ -786,9 +789,9 @@ module kedge_pte_tb;
     endtask
 
     // load a case into the idle engine
-    task automatic configure(input bit check_memory = 0, input bit enable = 1);
+    task automatic configure(input bit check_memory = 0, input bit enable = 1, input bit keep_min_iter = 0);
         write_ok(REG_CTRL, 32'h0);
-        write_case_registers();
+        write_case_registers(keep_min_iter);
         load_model_memory();
         if (check_memory)
             check_model_memory();
@@ -1246,6 +1249,8 @@ module kedge_pte_tb;
         read_check(REG_FIT_LIMIT, 32'd4, "FIT_LIMIT");
         read_check(REG_LAMBDA, 32'h0012_0020, "LAMBDA");
         read_check(REG_PIVOT_FLOOR, 32'h0010, "PIVOT_FLOOR");
+        if (stepping_c1)
+            read_check(REG_MIN_ITER, 32'd1, "MIN_ITER");
         read_check(REG_LAST_STATUS, 32'h0, "LAST_STATUS");
         read_check(REG_LAST_COST_LO, 32'h0, "LAST_COST_LO");
         read_check(REG_LAST_COST_HI, 32'h0, "LAST_COST_HI");
@@ -1305,8 +1310,11 @@ module kedge_pte_tb;
         read_error(13'h0801);
         read_check(REG_FOCAL, 32'h0000_0C40, "FOCAL after refused writes");
 
+        // MIN_ITER fills 0x1054 in stepping C1 only
         unmapped = '{13'h1028, 13'h102C, 13'h1054, 13'h1058, 13'h105C, 13'h1080, 13'h1800, 13'h1FFC};
         foreach (unmapped[i]) begin
+            if (stepping_c1 && unmapped[i] == REG_MIN_ITER)
+                continue;
             write_error(unmapped[i], 32'hFFFF_FFFF);
             read_error(unmapped[i]);
         end
@@ -1330,6 +1338,11 @@ module kedge_pte_tb;
         write_error(REG_MAX_ITER, 32'd0);
         write_error(REG_MAX_ITER, 32'd256);
         read_check(REG_MAX_ITER, 32'd7, "MAX_ITER after a refused write");
+        if (stepping_c1) begin
+            write_error(REG_MIN_ITER, 32'd0);
+            write_error(REG_MIN_ITER, 32'd256);
+            read_check(REG_MIN_ITER, 32'd1, "MIN_ITER after a refused write");
+        end
         read_check(REG_COMMAND, 32'h0, "COMMAND");
 
         // still idle
@@ -1748,6 +1761,172 @@ module kedge_pte_tb;
             run_case(names[i]);
     endtask
 
+    // stepping C1: MIN_ITER
+
+    task automatic require_stepping_c1();
+        if (!stepping_c1) begin
+            fail($sformatf("test %s runs on stepping C1 only and needs +stepping_c1", test_name));
+            finish_bench();
+        end
+    endtask
+
+    // each change of the case is written while the window before the one that takes it up is in its transform
+    task automatic run_case_with_changes(input string name);
+        int base;
+        load_case(name);
+        configure();
+        base = packets_since_reset;
+        for (int w = 0; w < case_windows; w++)
+            expect_packet(w);
+        fork
+            begin
+                for (int w = 0; w < case_windows; w++)
+                    send_window(w, base + w);
+                stream_window = -1;
+                write_ok(REG_CTRL, CTRL_MODEL_VALID);
+            end
+            begin
+                for (int w = 0; w < case_windows; w++) begin
+                    while (!(stream_window == base + w && window_beats_accepted >= 200))
+                        @(posedge clk);
+                    apply_changes(w + 1);
+                    for (int i = 0; i < case_changes; i++)
+                        if (case_words[CHANGE_BASE + 3 * i] == w + 1)
+                            read_check(13'(case_words[CHANGE_BASE + 3 * i + 1]), case_words[CHANGE_BASE + 3 * i + 2],
+                                       "register written during a window");
+                    wait_packets(base + w + 1);
+                    windows_since_reset++;
+                    check_window_registers(w);
+                end
+            end
+        join
+        wait_idle();
+    endtask
+
+    task automatic test_min_iter_register();
+        logic [31:0] written [0:3];
+        logic [31:0] refused [0:6];
+        logic [31:0] held [0:1];
+        watchdog_ns = 300000.0 * clk_period_ns;
+        require_stepping_c1();
+        read_check(REG_MIN_ITER, 32'd1, "MIN_ITER after power-up");
+
+        // read-back over the range
+        written = '{32'd2, 32'h80, 32'd255, 32'd1};
+        foreach (written[i]) begin
+            write_ok(REG_MIN_ITER, written[i]);
+            read_check(REG_MIN_ITER, written[i], "MIN_ITER read-back");
+        end
+
+        // the whole word is compared, so a refused value may hold a valid low byte
+        refused = '{32'd0, 32'd256, 32'h0000_0101, 32'h0001_0005, 32'h8000_0001, 32'hFFFF_FFFF, 32'hFFFF_FF00};
+        held = '{32'h80, 32'd2};
+        foreach (held[p]) begin
+            write_ok(REG_MIN_ITER, held[p]);
+            foreach (refused[i]) begin
+                write_error(REG_MIN_ITER, refused[i]);
+                read_check(REG_MIN_ITER, held[p], $sformatf("MIN_ITER after a refused write of 0x%08h", refused[i]));
+            end
+        end
+
+        // back to back, a refused write between two reads
+        ahb_lock();
+        ahb_add(1'b1, REG_MIN_ITER, 32'h55);
+        ahb_add(1'b0, REG_MIN_ITER, 32'h0);
+        ahb_add(1'b1, REG_MIN_ITER, 32'h0000_0155);
+        ahb_add(1'b0, REG_MIN_ITER, 32'h0);
+        ahb_add(1'b1, REG_MAX_ITER, 32'd9);
+        ahb_add(1'b0, REG_MIN_ITER, 32'h0);
+        ahb_run();
+        if (xfer_error[0] || xfer_error[1] || xfer_rdata[1] !== 32'h55 || !xfer_error[2] || xfer_error[3]
+                || xfer_rdata[3] !== 32'h55 || xfer_error[4] || xfer_error[5] || xfer_rdata[5] !== 32'h55)
+            fail("back-to-back MIN_ITER accesses answered wrongly");
+        ahb_unlock();
+        read_check(REG_MAX_ITER, 32'd9, "MAX_ITER beside MIN_ITER");
+
+        // a write during a window applies from the next one
+        run_case_with_changes("min_iter_change");
+        read_check(REG_MIN_ITER, 32'd1, "MIN_ITER after the case");
+    endtask
+
+    task automatic test_min_iter_ends();
+        watchdog_ns = 900000.0 * clk_period_ns;
+        require_stepping_c1();
+        run_case("damped_step");
+        run_case("damped_min_iter");
+        run_case("rejected_min_iter");
+        run_case("min_at_max");
+        run_case("aligned_min_iter");
+        read_check(REG_LAST_STATUS, 32'h0040_0101, "LAST_STATUS of aligned_square at MIN_ITER 3");
+        run_case("empty_min_iter");
+        run_case("vertical_min_iter");
+    endtask
+
+    task automatic test_min_iter_above_max();
+        watchdog_ns = 500000.0 * clk_period_ns;
+        require_stepping_c1();
+        run_case("damped_above_max");
+        run_case("fit_above_max");
+    endtask
+
+    task automatic test_min_iter_resets();
+        logic [31:0] data;
+        logic [31:0] status;
+        bit error;
+        int state;
+        int packets_before;
+        int packets_base;
+        watchdog_ns = 600000.0 * clk_period_ns;
+        require_stepping_c1();
+
+        // core reset in the iterations, with a read of MIN_ITER in flight
+        load_case("damped_min_iter");
+        configure();
+        read_check(REG_MIN_ITER, 32'd3, "MIN_ITER before the core reset");
+        expect_packet(0);
+        packets_before = packets_received;
+        send_window(0, 0);
+        stream_window = -1;
+        wait_state(STATE_ITERATE, 40000);
+        core_reset_during_access(3, 1'b0, 0.0, REG_MIN_ITER, 32'd3);
+        if (packets_received != packets_before)
+            fail("the window ended before the core reset");
+        repeat (8) @(posedge clk);
+        core_reset_end_with_access(REG_MIN_ITER, 32'd1);
+        wait_core_ready();
+        read_check(REG_MIN_ITER, 32'd1, "MIN_ITER after a core reset");
+
+        // the engine works from the reset value, so the damped track ends on its first step
+        load_case("damped_step");
+        configure(0, 1, 1);
+        run_windows(0, case_windows);
+        read_check(REG_MIN_ITER, 32'd1, "MIN_ITER after the windows");
+        $display("  core reset done");
+
+        // AHB reset in the iterations of the first window, then a read in its first cycle
+        load_case("damped_min_iter");
+        configure();
+        packets_base = packets_since_reset;
+        fork
+            run_windows(0, case_windows, 0, 1);
+            begin
+                wait_state(STATE_ITERATE, 40000);
+                if (packets_since_reset != packets_base)
+                    fail("the first window ended before the AHB reset");
+                host_reset_during_access(2, 3.0, 1'b0, REG_MIN_ITER, 1'b0, REG_MIN_ITER, 32'h0, data, error);
+                if (error || data !== 32'd3)
+                    fail($sformatf("first read of MIN_ITER after an AHB reset: 0x%08h, error %b", data, error));
+                read_status(state, status);
+                if (state != STATE_ITERATE || packets_since_reset != packets_base)
+                    fail($sformatf("the AHB reset did not fall inside the first window (STATUS 0x%08h)", status));
+            end
+        join
+        read_check(REG_MIN_ITER, 32'd3, "MIN_ITER after an AHB reset");
+        read_check(REG_WINDOWS, 32'(windows_since_reset), "WINDOWS");
+        read_check(REG_LAST_STATUS, expected_word(case_windows - 1, 6), "LAST_STATUS");
+        $display("  AHB reset done");
+    endtask
+
     // main
 
     initial begin
@@ -1802,8 +1981,11 @@ module kedge_pte_tb;
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        stepping_c1 = $test$plusargs("stepping_c1");
         random_state = 32'h9E37_79B9 ^ seed;
         $display("test %s, clk period %0.2f ns, seed %0d", test_name, clk_period_ns, seed);
+        if (stepping_c1)
+            $display("register map of stepping C1");
 
         // both resets fall after time zero, so that asynchronous resets see an edge
         #1.0;
@@ -1829,6 +2011,10 @@ module kedge_pte_tb;
             "review_depth": test_review(3);
             "poses": test_poses();
             "rounding": test_rounding();
+            "min_iter_register": test_min_iter_register();
+            "min_iter_ends": test_min_iter_ends();
+            "min_iter_above_max": test_min_iter_above_max();
+            "min_iter_resets": test_min_iter_resets();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

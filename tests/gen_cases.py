@@ -231,7 +231,8 @@ class Case:
         return sorted(self.config.items())
 
     def engine(self):
-        model = km.KedgeModel()
+        # a case that sets MIN_ITER runs on stepping C1 only
+        model = km.KedgeModel(stepping_c1=km.REG_MIN_ITER in self.config)
         for address, value in self.register_writes():
             assert model.write(address, value) == km.OKAY, hex(address)
         for index, (word_a, word_b) in enumerate(zip(self.words_a, self.words_b)):
@@ -629,6 +630,113 @@ def make_pose_cases():
     return cases
 
 
+# stepping C1: MIN_ITER
+
+# The first damping of 0xFFFF makes the first step small enough for the step
+# test, and halving it on each accepted pass lets the track go on.
+DAMPED_CONFIG = {
+    km.REG_MAX_ITER: 8,
+    km.REG_FIT_LIMIT: 0,
+    km.REG_LAMBDA: 0x0010_FFFF,
+    km.REG_STEP_LIMIT: 0x0800_8000,
+}
+
+
+def damped_case(name, title, seed, min_iters, config=None):
+    """The damped track with MIN_ITER min_iters[0], and min_iters[w] written
+    during the window before window w."""
+    settings = {**DAMPED_CONFIG, km.REG_MIN_ITER: min_iters[0]}
+    settings.update(config or {})
+    case = tracking_case(name, title, 64, len(min_iters), settings, seed=seed, offset_scale=0.5)
+    for window, value in enumerate(min_iters[1:], 1):
+        case.change_before(window, km.REG_MIN_ITER, value)
+    case.run()
+    return case
+
+
+def outcomes(case):
+    return [(result["status"] & 0xF, result["passes"]) for result in case.results]
+
+
+def make_min_iter_cases():
+    cases = []
+
+    def stops_on_damped_step(seed):
+        early = damped_case("", "", seed, [1, 1])
+        late = damped_case("", "", seed, [3, 3])
+        every_pass_accepted = all(all(p["accepted"] for p in trace_window(late, w)) for w in range(2))
+        return (outcomes(early) == [(lm.STATUS_STEP, 1)] * 2 and outcomes(late) == [(lm.STATUS_STEP, 3)] * 2
+                and every_pass_accepted)
+
+    seed = first_match("damped first step", list(range(950, 962)), stops_on_damped_step)
+    cases.append(damped_case("damped_step", "a heavily damped first step that meets the step test, MIN_ITER 1",
+                             seed, [1, 1]))
+    cases.append(damped_case("damped_min_iter", "the damped track at MIN_ITER 3, which ends by step at pass 3",
+                             seed, [3, 3]))
+
+    # rejected passes count towards MIN_ITER as well
+    rejected = damped_case("rejected_min_iter", "the damped track at MIN_ITER 4, with rejected passes in window 1",
+                           seed, [4, 4])
+    assert outcomes(rejected) == [(lm.STATUS_STEP, 4)] * 2
+    assert not all(p["accepted"] for p in trace_window(rejected, 1))
+    cases.append(rejected)
+
+    # the limit comes before the solve, so MIN_ITER equal to MAX_ITER ends by limit
+    at_max = damped_case("min_at_max", "the damped track at MIN_ITER 3 and MAX_ITER 3", seed, [3, 3],
+                         {km.REG_MAX_ITER: 3})
+    assert outcomes(at_max) == [(lm.STATUS_LIMIT, 3)] * 2
+    cases.append(at_max)
+
+    above = damped_case("damped_above_max", "the damped track at MIN_ITER 255 and MAX_ITER 4", seed, [255, 255],
+                        {km.REG_MAX_ITER: 4})
+    assert outcomes(above) == [(lm.STATUS_LIMIT, 4)] * 2
+    cases.append(above)
+
+    # written during windows 0 and 1, taken up by windows 1 and 2
+    values = [1, 3, 1]
+    change = damped_case("min_iter_change", "MIN_ITER written during windows 0 and 1", seed, values)
+    assert outcomes(change)[0] == (lm.STATUS_STEP, 1)
+    for window in range(len(values)):
+        other = list(values)
+        other[window] = 4 - values[window]
+        moved = damped_case("", "", seed, other)
+        assert moved.results[window]["words"] != change.results[window]["words"], window
+    cases.append(change)
+
+    # fit ends a window that stepping C ends earlier by step
+    def fit_track(seed, min_iter):
+        settings = {km.REG_MAX_ITER: 8, km.REG_LAMBDA: 0x0012_FFFF, km.REG_STEP_LIMIT: 0x0100_1000,
+                    km.REG_MIN_ITER: min_iter}
+        case = tracking_case("fit_above_max", "a damped track at MIN_ITER 9 and MAX_ITER 8 that ends by fit",
+                             64, 2, settings, seed=seed, offset_scale=0.5)
+        case.run()
+        return case
+
+    def fits_later(seed):
+        return (any(code == lm.STATUS_STEP for code, _ in outcomes(fit_track(seed, 1)))
+                and all(code == lm.STATUS_FIT and passes > 1 for code, passes in outcomes(fit_track(seed, 9))))
+
+    cases.append(fit_track(first_match("fit after a skipped step", list(range(950, 962)), fits_later), 9))
+
+    # fit and loss after one pass, as in stepping C
+    stepping_c = {case.name: case for case in make_loss_cases()}
+    for name, base, min_iter, title in (
+            ("aligned_min_iter", "aligned_square", 3, "aligned_square at MIN_ITER 3"),
+            ("empty_min_iter", "loss_empty", 255, "loss_empty at MIN_ITER 255"),
+            ("vertical_min_iter", "loss_vertical", 7, "loss_vertical at MIN_ITER 7")):
+        original = stepping_c[base]
+        case = Case(name, title, [], original.init_words, original.windows,
+                    {**original.config, km.REG_MIN_ITER: min_iter})
+        case.set_samples(original.words_a, original.words_b)
+        case.run()
+        original.run()
+        assert [r["words"] for r in case.results] == [r["words"] for r in original.results], name
+        cases.append(case)
+    aligned = next(case for case in cases if case.name == "aligned_min_iter")
+    assert aligned.results[0]["status"] == 0x0040_0101
+    return cases
+
+
 # bit-exact cases
 
 def packets(case):
@@ -851,6 +959,7 @@ BUILDERS = [
     ("divide", lambda: [make_divide_case()]),
     ("cordic", make_cordic_cases),
     ("camera", lambda: [make_camera_case()]),
+    ("min_iter", make_min_iter_cases),
 ]
 
 

@@ -1,21 +1,26 @@
 #!/usr/bin/env bash
 # Build the top-level bench in Verilator and run every entry of the bench's
-# plusargs in design.json, or only the tests named on the command line.
+# plusargs in design.json (or the file named by DESIGN), or only the tests
+# named on the command line.
 #
 #   tests/run_bench.sh                 all runs
 #   tests/run_bench.sh workload streams
 #   PERIOD_NS=12.0 tests/run_bench.sh
 #   BUILD_DIR=build/mine THREADS=4 tests/run_bench.sh
+#   DESIGN=eco/stepping_c1/design.json PERIOD_NS=11.0 tests/run_bench.sh
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/tb}
 period=${PERIOD_NS:-12.5}
 threads=${THREADS:-4}
+design=${DESIGN:-design.json}
 mkdir -p "$build"
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+[ -f "$design" ] || { echo "no design file $design"; exit 1; }
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+[ "${#rtl[@]}" -gt 0 ] && [ "${#runs[@]}" -gt 0 ] || { echo "no files or runs in $design"; exit 1; }
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module kedge_pte_tb \

@@ -38,17 +38,21 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +stepping_c1",
       "+test=registers +stepping_c1",
-      "+test=streams +seed=7",
-      "+test=core_reset",
-      "+test=host_reset",
-      "+test=review_transform",
-      "+test=review_loss",
-      "+test=review_steps",
-      "+test=review_depth",
-      "+test=poses",
-      "+test=rounding"
+      "+test=streams +seed=7 +stepping_c1",
+      "+test=core_reset +stepping_c1",
+      "+test=host_reset +stepping_c1",
+      "+test=review_transform +stepping_c1",
+      "+test=review_loss +stepping_c1",
+      "+test=review_steps +stepping_c1",
+      "+test=review_depth +stepping_c1",
+      "+test=poses +stepping_c1",
+      "+test=rounding +stepping_c1",
+      "+test=min_iter_register +stepping_c1",
+      "+test=min_iter_ends +stepping_c1",
+      "+test=min_iter_above_max +stepping_c1",
+      "+test=min_iter_resets +stepping_c1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,6 +110,9 @@ module host_tb;
     wire [191:0] init_pose;
     wire [9:0]   num_samples;
     wire [7:0]   max_iter;
+`ifdef STEPPING_C1
+    wire [7:0]   min_iter;
+`endif
     wire [15:0]  focal;
     wire [15:0]  center_x;
     wire [15:0]  center_y;
@@ -153,6 +156,9 @@ module host_tb;
         .init_pose        (init_pose),
         .num_samples      (num_samples),
         .max_iter         (max_iter),
+`ifdef STEPPING_C1
+        .min_iter         (min_iter),
+`endif
         .focal            (focal),
         .center_x         (center_x),
         .center_y         (center_y),
@@ -298,9 +304,16 @@ module host_tb;
     logic [2:0]   state_before = 3'd0;
     logic         cfg_armed = 1'b0;
 
+`ifdef STEPPING_C1
+    assign cfg_now = {min_iter, num_samples, max_iter, focal, center_y, center_x, near_z, step_limit, fit_limit, lambda_cfg,
+                      pivot_floor, 6'd0};
+    assign cfg_regs = {u_regs.min_iter_q, u_regs.samples_q, u_regs.max_iter_q, u_regs.focal_q, u_regs.center_q, u_regs.near_z_q,
+                       u_regs.step_limit_q, u_regs.fit_limit_q, 8'd0, u_regs.lambda_q, 16'd0, u_regs.pivot_floor_q, 6'd0};
+`else
     assign cfg_now = {num_samples, max_iter, focal, center_y, center_x, near_z, step_limit, fit_limit, lambda_cfg, pivot_floor, 6'd0};
     assign cfg_regs = {u_regs.samples_q, u_regs.max_iter_q, u_regs.focal_q, u_regs.center_q, u_regs.near_z_q, u_regs.step_limit_q,
                        u_regs.fit_limit_q, 8'd0, u_regs.lambda_q, 16'd0, u_regs.pivot_floor_q, 6'd0};
+`endif
 
     always @(negedge clk) begin
         if (cfg_armed && core_rst_n) begin
@@ -493,6 +506,7 @@ module host_tb;
     bit [31:0] m_fit;
     bit [31:0] m_lambda;
     bit [31:0] m_pivot;
+    bit [31:0] m_min_iter;
     bit [15:0] m_cost_hi;
     bit [31:0] m_mem [2][512];
     bit [191:0] m_pose_loaded;
@@ -511,6 +525,7 @@ module host_tb;
         m_fit = 4;
         m_lambda = 32'h0012_0020;
         m_pivot = 32'h0010;
+        m_min_iter = 1;
         m_cost_hi = 0;
     endfunction
 
@@ -555,6 +570,9 @@ module host_tb;
             12'h048: begin rd = m_fit; if (wr) m_fit = d; end
             12'h04C: begin rd = m_lambda; if (wr) m_lambda = d & 32'h00FF_FFFF; end
             12'h050: begin rd = m_pivot; if (wr) m_pivot = d & 32'hFFFF; end
+`ifdef STEPPING_C1
+            12'h054: begin rd = m_min_iter; if (wr) begin if (d == 0 || d > 255) err = 1; else m_min_iter = d & 32'hFF; end end
+`endif
             12'h060: begin rd = last_status; err = wr; end
             12'h064: begin rd = last_cost[31:0]; err = wr; if (!wr) m_cost_hi = last_cost[47:32]; end
             12'h068: begin rd = {16'd0, m_cost_hi}; err = wr; end

@@ -12,6 +12,7 @@
     localparam bit [12:0] A_FIT_LIMIT   = 13'h1048;
     localparam bit [12:0] A_LAMBDA      = 13'h104C;
     localparam bit [12:0] A_PIVOT_FLOOR = 13'h1050;
+    localparam bit [12:0] A_MIN_ITER    = 13'h1054;
     localparam bit [12:0] A_LAST_STATUS = 13'h1060;
     localparam bit [12:0] A_COST_LO     = 13'h1064;
     localparam bit [12:0] A_COST_HI     = 13'h1068;
@@ -74,6 +75,10 @@
         check(step_limit == 32'h0010_0100 && fit_limit == 32'd4, "working configuration reset values");
         check(lambda_cfg == 32'h0012_0020 && pivot_floor == 32'h10, "working configuration reset values");
         check(!enable && !model_valid && !load_pose && init_pose == 192'd0, "control reset values");
+`ifdef STEPPING_C1
+        read_is(A_MIN_ITER, 32'd1);
+        check(min_iter == 8'd1, "working MIN_ITER reset value");
+`endif
     endtask
 
     // every writable field, through the model
@@ -94,6 +99,10 @@
             access(0, A_SAMPLES, 0, r);
             write_ok(A_MAX_ITER, 1 + ($urandom % 255));
             access(0, A_MAX_ITER, 0, r);
+`ifdef STEPPING_C1
+            write_ok(A_MIN_ITER, 1 + ($urandom % 255));
+            access(0, A_MIN_ITER, 0, r);
+`endif
         end
         write_ok(A_SAMPLES, 1);
         read_is(A_SAMPLES, 1);
@@ -103,6 +112,12 @@
         read_is(A_MAX_ITER, 255);
         write_ok(A_MAX_ITER, 1);
         read_is(A_MAX_ITER, 1);
+`ifdef STEPPING_C1
+        write_ok(A_MIN_ITER, 255);
+        read_is(A_MIN_ITER, 255);
+        write_ok(A_MIN_ITER, 1);
+        read_is(A_MIN_ITER, 1);
+`endif
         write_ok(A_LAMBDA, 32'hFFFF_FFFF);
         read_is(A_LAMBDA, 32'h00FF_FFFF);
         write_ok(A_FOCAL, 32'hFFFF_1234);
@@ -115,7 +130,11 @@
 
     task automatic test_errors();
         bit [12:0] ro [] = '{A_ID, A_STATUS, A_LAST_STATUS, A_COST_LO, A_COST_HI, 13'h106C, 13'h1070, 13'h1074, A_WINDOWS, A_FRAMING};
+`ifdef STEPPING_C1
+        bit [12:0] holes [] = '{13'h1028, 13'h102C, 13'h1058, 13'h105C, 13'h1080, 13'h10FC, 13'h1800, 13'h1FFC};
+`else
         bit [12:0] holes [] = '{13'h1028, 13'h102C, 13'h1054, 13'h1058, 13'h105C, 13'h1080, 13'h10FC, 13'h1800, 13'h1FFC};
+`endif
         result_t r;
 
         // size and alignment, answered by the slave alone
@@ -152,6 +171,16 @@
         expect_error(1, A_MAX_ITER, 256);
         expect_error(1, A_MAX_ITER, 32'h0100_0005);
         read_is(A_MAX_ITER, 1);
+`ifdef STEPPING_C1
+        write_ok(A_MIN_ITER, 32'h42);
+        expect_error(1, A_MIN_ITER, 0);
+        expect_error(1, A_MIN_ITER, 256);
+        expect_error(1, A_MIN_ITER, 32'h0000_0101);
+        expect_error(1, A_MIN_ITER, 32'h8000_0042);
+        expect_error(1, A_MIN_ITER, 32'hFFFF_FFFF);
+        read_is(A_MIN_ITER, 32'h42);
+        write_ok(A_MIN_ITER, 1);
+`endif
 
         // COMMAND reads zero, and a write without LOAD_POSE does nothing
         write_ok(A_COMMAND, 32'hFFFF_FFFE);
@@ -244,6 +273,11 @@
         write_ok(A_SAMPLES, 100);
         write_ok(A_LAMBDA, 32'h0021_0040);
         check(focal == 16'h0A00, "configuration changed during the window");
+`ifdef STEPPING_C1
+        write_ok(A_MIN_ITER, 7);
+        read_is(A_MIN_ITER, 7);
+        check(min_iter == 8'd1, "MIN_ITER reached the engine during the window");
+`endif
         expect_error(1, A_COMMAND, 32'd1);
         expect_error(0, 13'h0010, 0);
         write_ok(A_CTRL, 32'd2);
@@ -252,6 +286,10 @@
             @(posedge clk);
         @(negedge clk);
         check(focal == 16'h0C40 && num_samples == 10'd100 && lambda_cfg == 32'h0021_0040, "configuration not taken after the window");
+`ifdef STEPPING_C1
+        check(min_iter == 8'd7, "MIN_ITER not taken after the window");
+        write_ok(A_MIN_ITER, 1);
+`endif
         window_cycles = 60;
     endtask
 
@@ -329,6 +367,10 @@
         bit seen_ack = 0;
         bit fell = 0;
 
+        // MIN_ITER is written before the wait, so that its handshake has ended when the access below is raised
+`ifdef STEPPING_C1
+        write_ok(A_MIN_ITER, 2 + $urandom % 254);
+`endif
         wait_core_ready();
         issue(wr, target, value, id);
 
@@ -400,6 +442,9 @@
         while (r.resp);
         access(0, next, 0, r);
         access(0, A_CTRL, 0, r);
+`ifdef STEPPING_C1
+        read_is(A_MIN_ITER, core ? 32'd1 : m_min_iter);
+`endif
     endtask
 
     task automatic test_reset_matrix();

@@ -1,16 +1,29 @@
 #!/usr/bin/env bash
 # Builds the host unit benches in Verilator and runs each over a few seeds and clock periods.
+# RTL_DIR names the RTL (rtl/ by default), and STEPPING=c1 builds for stepping C1's register map:
+#   RTL_DIR=build/stepping_c1/rtl STEPPING=c1 tests/unit/host/run.sh
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/host}
+stepping=${STEPPING:-}
+build=${BUILD_DIR:-$root/build/host${stepping:+_$stepping}}
 jobs=${JOBS:-2}
 mkdir -p "$build"
 
-rtl="$root/rtl"
+rtl=${RTL_DIR:-rtl}
+case "$rtl" in
+    /*) ;;
+    *) rtl="$root/$rtl" ;;
+esac
 sram="$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j "$jobs")
+case "$stepping" in
+    "") ;;
+    c1) flags+=(+define+STEPPING_C1) ;;
+    *) echo "FAIL unknown STEPPING $stepping"; exit 1 ;;
+esac
+[ -f "$rtl/pte_regs.v" ] || { echo "FAIL no RTL in $rtl"; exit 1; }
 
 passed=0
 failed=0
