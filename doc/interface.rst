@@ -578,8 +578,8 @@ window, this pass included, is at least MIN_ITER. On an earlier pass the step
 is treated as one above the limit: the pose is updated and the next pass
 runs. The fit test, the loss tests and the iteration limit end a window at
 any pass, whatever MIN_ITER holds, so an exact fit on the first pass still
-ends by fit. A MIN_ITER above MAX_ITER therefore leaves only fit, loss and
-the limit to end a window.
+ends by fit. The limit is tested before the solve, so a MIN_ITER at or above
+MAX_ITER leaves only fit, loss and the limit to end a window.
 
 MIN_ITER is reset to 1 by a core reset and not by an AHB reset. At 1 every
 pass may end by step, and stepping C1 behaves exactly as stepping C. The
