@@ -521,19 +521,17 @@ sequence, so no test can catch them. In run p21 the sign-off command's
 own proof gave up on each of them at its limit of 20 s of CPU time. In run
 p23 it proved mutant 0 equivalent, and the other four still survive.
 
-Two further kinds of evidence were gathered outside the repository, on the
-hand-planted copies:
+Two further kinds of evidence back the arguments below.
 
-* A unit proof compares the unit that holds the mutant with its mutated
-  copy, starting from a reset, with every input of the unit free in every
-  cycle after it. That covers every sequence that the rest of the engine
-  can apply and more. The equivalence checker ran it with a budget of
-  600 s unless stated otherwise. The same set-up was seen to report a
-  difference for copies with a visible change (bit 9 of the product in
-  place of bit 5, the enable of stage b of the reciprocal reduced to
-  ``first_b``, and bit 6 of the flag register inverted in place of bit 7).
+* A unit proof compares the unit that holds the mutant with the same unit
+  of ``rtl/``, starting from a reset, with every input of the unit free in
+  every cycle after it, further resets included. That covers every
+  sequence that the rest of the engine can apply and more. The unit proofs
+  are run by ``make unit-proofs``, described below.
 * A bench probe is a copy of the RTL with checks of the step of an argument
-  that depends on timing. It was run in all eleven runs of the bench.
+  that depends on timing. The probes of mutants 18 and 22 were run in all
+  eleven runs of the bench on copies outside the repository. They are not
+  in the repository, so they cannot be run again from it.
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +560,84 @@ hand-planted copies:
    * - 22, ``pte_dt.v:262``, bit 7 of the flag register inverted after the
        load multiplexer
      - equivalent
-     - Argument below and bench probe. The unit proof of ``pte_dt`` gave no
-       answer with budgets of 600 s and 1,500 s.
+     - Argument below and bench probe. The unit proof of ``pte_dt`` gives
+       no answer within its budget.
+
+``make unit-proofs`` applies each mutant, kept as a patch in
+``tests/cases`` (``mutant_0_b_first.patch`` and the like), to a copy of
+``rtl/`` in ``build/unit_proofs`` and gives the unit and its mutated copy to
+the equivalence checker. The mutated unit is read with nothing optimized,
+so that the mutation stays whole, and the original unit as generic gates.
+Registers are not paired by name, and a register without a reset may start
+at any value. Each proof has a budget of 600 s on four threads, and a proof
+that gives no answer fails the target. ``make unit-proofs-test`` runs the
+same proof on copies with a visible change and fails unless each of them is
+reported as different: bit 9 of the product in place of bit 5, the enable
+of stage b of the reciprocal reduced to ``first_b``, bit 6 of the flag
+register inverted in place of bit 7, and mutants 110 and 111 of the control
+draw (Survivors of the control draw). The units that hold these mutants are
+the same in the frozen RTL and in stepping C.
+
+The run of both targets on this commit gave the following results. The
+time is the equivalence checker's alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 32 14
+
+   * - Proof
+     - Unit
+     - Result
+     - Time
+   * - Mutant 0
+     - ``pte_dt``
+     - equivalent
+     - 1 s
+   * - Mutant 11
+     - ``pte_project``
+     - equivalent
+     - 3 s
+   * - Mutant 15
+     - ``pte_recip``
+     - equivalent
+     - under 1 s
+   * - Mutant 108
+     - ``pte_recip``
+     - equivalent
+     - 280 s
+   * - Mutant 111, samples at least three cycles apart
+     - ``pte_recip`` behind ``tests/cases/recip_spaced.v``
+     - equivalent
+     - 2 s
+   * - Mutant 22
+     - ``pte_dt``
+     - no answer, the search stopped after 428 s
+     - not in the target
+   * - Bit 9 of the product in place of bit 5
+     - ``pte_project``
+     - different, first at ``proj_yn``
+     - 17 s
+   * - Stage b enabled by ``first_b`` alone
+     - ``pte_recip``
+     - different, first at ``recip``
+     - under 1 s
+   * - Bit 6 of the flag register inverted
+     - ``pte_dt``
+     - different, first at ``bank_wdata``
+     - 1 s
+   * - Mutant 111, input free
+     - ``pte_recip``
+     - different, first at ``recip``
+     - under 1 s
+   * - Mutant 110
+     - ``pte_solve``
+     - different, first at ``done``
+     - 46 s
+
+The proof of mutant 22 has given no answer with budgets of 600 s and
+1,500 s, and gave none at 600 s in this run either. It is therefore left
+out of ``make unit-proofs``. ``make unit-proofs-undecided`` runs it, and fails
+while it gives no answer.
 
 Mutant 0
 """"""""
@@ -754,7 +828,8 @@ Survivors of the control draw
 The control draw passes its bar, and its five survivors were reasoned as
 below. Only mutant 108 was settled by a unit proof. The unit proofs of
 mutants 94 and 101 gave no answer within 300 s and 600 s, and mutants 103
-and 109 were not tried.
+and 109 were not tried. The draw of stepping C left two more, 110 and 111
+(Stepping C), which are reasoned about after the table.
 
 .. list-table::
    :header-rows: 1
@@ -782,6 +857,93 @@ and 109 were not tried.
      - Outside ITERATE the phase is P_RESTART, P_FINISH or a LOAD_POSE
        phase, and each of them gives the restart command with the state
        test or without it.
+   * - 110, ``pte_solve.v:572``, ``op_kind == OP_DIV`` inverted in the
+       divider term of the stall
+     - Not equivalent, and not caught. The solve gives the same results
+       later, and the iteration stays within every limit of the
+       specification. The unit proof of ``pte_solve`` reports a
+       difference at ``done``, and with the mutant the workload's longest
+       iteration grows from 3,990 to 4,051 cycles (limit 4,136).
+   * - 111, ``pte_recip.v:118``, ``first_c`` stuck at 1 as the select of
+       ``c_divisor_in``
+     - Equivalent at the four columns of this design, and at any setting
+       from 4 to 13. It changes the reciprocal only for samples one or two
+       cycles apart. With its input free the unit proof reports a
+       difference, and with samples at least three cycles apart it passes.
+
+Mutant 110
+""""""""""
+
+The mutation makes every op other than a divide wait while the divider
+runs, and lets a divide issue while the divider is busy (lines 570 to 573).
+A divide reads ``D`` (line 293), which is not a reciprocal, so nothing else
+holds it back.
+
+#. A divide never meets a busy divider in either design. For each column
+   ``j`` the solve issues the ``D`` ops, one divide, the ``V`` ops and then
+   the ``L`` ops of rows ``j+1`` to 5 (lines 748 to 769). Every ``L`` op
+   reads the reciprocal of column ``j`` (line 313), so it waits for the
+   divider in both designs, and the next divide follows it. The first divide
+   of a solve follows PH_IDLE, which the solver enters only from a reset or
+   with the divider idle (lines 663 and 724 to 726). Normalize and update
+   issue no divide.
+#. The only change is therefore that the ``V`` ops after each divide, and
+   the ``FWD`` ops after the last one, issue when the divider has finished
+   rather than beside it. Ops issue in program order and the scoreboard
+   holds every read of a word still in flight, so each op reads the same
+   operands and writes the same result, later. The solve ends with the
+   same pose, pivot fault and step test, and ``done`` rises later.
+#. The sequencer waits for ``done``, so each pass with a solve takes longer.
+   That shows at the ports only as a larger PERF_ITERATION and later
+   packets.
+
+The eleven runs were made once on a copy of stepping C's RTL with the
+mutant, outside the repository. All of them pass with the same packets,
+statuses and costs. The longest iteration of ``test=review_steps`` grows
+from 1,302 to 1,363 cycles (limit 128 x 7 + 552 = 1,448), and that of the
+workload from 3,990 to 4,051 (limit 4,136). The specification bounds the
+iteration only from above (Kedge-PTE specification, Frame sequence and
+throughput), so a test written from it cannot catch the mutant. Only a
+check of the solver's measured cycle count could, and none is kept.
+
+Mutant 111
+""""""""""
+
+The mutation makes the second step of stage c divide by ``divisor_b`` in
+place of ``divisor_c`` (lines 118 to 122). Cycles are counted in edges of
+``clk_proj``.
+
+#. Stage c loads only in a cycle with ``first_c`` high (lines 124 to 130),
+   when both designs select ``divisor_b``. The result ``recip`` loads in a
+   cycle with ``second_c`` high (lines 133 to 138), from the second step,
+   which reads ``c_divisor_in``. Only in such a cycle can the designs
+   differ.
+#. The phase bits shift one stage at each edge and are cleared by the reset
+   (lines 45 to 59). In a cycle ``t+1`` with ``second_c`` high, ``first_c``
+   was high in ``t``, and ``divisor_c`` took ``divisor_b`` at the end of
+   ``t``. ``divisor_b`` changes at that edge only when ``first_b`` or
+   ``second_b`` is high in ``t`` (lines 101 to 107), that is for a sample
+   that entered in ``t-2`` or ``t-3``, while the sample in stage c entered
+   in ``t-4``. The designs therefore differ only for samples one or two
+   cycles apart.
+#. The unit allows samples two cycles apart (line 9), but the projection
+   does not apply them. ``in_valid`` is stage 7 of the projection's
+   pipeline, which a core reset clears (``pte_project.v`` lines 36 to 41
+   and 259). The sequencer issues a sample only when its interval counter
+   is 0 and reloads it with ``I - 1`` at each issue (``pte_lm_seq.v`` lines
+   157 and 366 to 378). The clock of ``pte_project`` runs without a break
+   through the issue phase (Mutant 18, step 4), and the drain between two
+   passes is longer than the pipeline. Samples reach the reciprocal at
+   least ``I`` edges apart, 7 at four columns, so no output can differ.
+   At 14 columns ``I`` is 2, and the mutant gives a wrong reciprocal.
+
+``tests/cases/recip_spaced.v`` holds the input of ``pte_recip`` low for two
+cycles after each sample it takes, and the unit proof behind it passes.
+The projection unit bench, which spaces samples two cycles apart in half
+its gaps, fails on 11 samples when run once on a copy of the RTL with the
+mutant. A bench probe on a copy of stepping C's RTL, run once outside the
+repository in the eleven runs, found 19,852 samples at the reciprocal and
+none closer than 7 edges to the one before.
 
 Random comparison
 ^^^^^^^^^^^^^^^^^
@@ -950,12 +1112,22 @@ The table gives the full sign-off of the final layout in run p28. Both
 proofs hold ``scan_en`` and ``test_mode`` at 0 and leave the ``scan_out``
 ports out. The ``rtl`` check is not a full proof for stepping C, as it is
 not for the base. The survivors of the draw over all modules are the four
-of the base (Survivors over all modules). The control draw set mutant 103
-aside by the sign-off command's rule and drew again. Its survivors are 94,
-108, 109 and 110, which the base's draw also left, and 111
-(``pte_recip.v:118``, ``first_c`` stuck at 1 as the select of
-``c_divisor_in``). This chapter reasons about 94, 108 and 109 (Survivors
-of the control draw), and not about 110 or 111.
+of the base (Survivors over all modules). The control draw proved mutant 101
+equivalent, set mutant 103 aside by the sign-off command's rule, and drew
+110 and 111 in their place. Its survivors are 94, 108 and 109, which the
+base's draw also left, 110 (``pte_solve.v:572``, ``op_kind == OP_DIV``
+inverted in the divider term of the stall) and 111 (``pte_recip.v:118``,
+``first_c`` stuck at 1 as the select of ``c_divisor_in``). A run of the
+mutant check alone on this commit gave the same figures and survivors:
+
+.. code-block:: none
+
+   signoff run signoff/kedge_pte_c.toml --only mutants -j 4 --out build/signoff/mut_c
+
+Survivors of the control draw reasons about all five. Mutant 111 cannot
+change an output at the four columns of this design. Mutant 110 changes
+only the solver's cycle count, within the specification's limits, so it
+stays a survivor that no test written from the specification can catch.
 
 The timing ECO rounds by which release 1.1 built stepping C, and the proof
 of their routed netlist against the RTL, are recorded in
