@@ -440,25 +440,50 @@ if {$step eq "logic"} {
         eco_connect $inst [dict get $register reset_pin] [eco_nearest_net [dict get $register reset] $point]
     }
 
-    # a spare flip-flop takes the nearest ungated clk leaf. The gated units hold no ungated leaf
-    # (up to 830 um away), so there a chain of clock buffers brings the leaf to the cluster, one
-    # buffer for each reach of wire.
-    proc eco_spare_clock {flop point prefix} {
-        global block made eco_ungated_clock
-        set best ""
-        foreach name $eco_ungated_clock {
-            set net [eco_find_net $name]
-            set gap [eco_distance [eco_driver_point $net] $point]
-            if {$best eq "" || $gap < [lindex $best 0]} {
-                set best [list $gap $net [eco_driver_point $net]]
+    # a spare flip-flop takes the nearest ungated clk leaf that clocks registers, through a
+    # non-inverting leaf buffer. The gated units hold no such leaf (up to 830 um away), and
+    # stretching a leaf that far broke the clock-pin slew and put the spare 1.6 ns early where the
+    # leaf fed a clock gate. There a chain of clock buffers starts from the leaf buffer's own input
+    # instead, one buffer for each reach of wire, so that the spare's clock arrives near the
+    # leaves' own.
+    set register_leaves {}
+    foreach name $eco_ungated_clock {
+        set net [eco_find_net $name]
+        set driver ""
+        set gate 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getInst] findITerm GATE] ne "NULL"} {
+                set gate 1
             }
         }
-        lassign $best gap net start
-        eco_touch $net
+        if {$driver eq "" || $gate || ![regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} continue
+        lappend register_leaves [list $net $driver]
+    }
+    proc eco_spare_clock {flop point prefix} {
+        global block made register_leaves
+        set best ""
+        foreach leaf $register_leaves {
+            lassign $leaf net driver
+            set gap [eco_distance [eco_center $driver] $point]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $net $driver]
+            }
+        }
+        lassign $best gap net driver
         set reach [um $::env(SPARE_CLOCK_REACH)]
-        set stages [expr {int(ceil(double($gap) / $reach)) - 1}]
+        if {$gap <= $reach / 2} {
+            eco_touch $net
+            eco_connect $flop CLK $net
+            return
+        }
+        set net [[$driver findITerm A] getNet]
+        eco_touch $net
+        set start [eco_center $driver]
+        set stages [expr {int(ceil(double($gap) / $reach))}]
         for {set stage 1} {$stage <= $stages} {incr stage} {
-            set fraction [expr {double($stage) / ($stages + 1)}]
+            set fraction [expr {double($stage) / $stages}]
             set x [expr {round([lindex $start 0] + $fraction * ([lindex $point 0] - [lindex $start 0]))}]
             set y [expr {round([lindex $start 1] + $fraction * ([lindex $point 1] - [lindex $start 1]))}]
             set name "eco_c1_clock_${prefix}_$stage"
@@ -768,16 +793,23 @@ for {set repair_round 1} {$repair_round <= $::env(REPAIR_ROUNDS)} {incr repair_r
         error "eco: repair moved $moved cells"
     }
     write_db $out/2_repair.odb
-    if {[llength $changed] > 0} {
-        set ::touched {}
-        foreach inst $changed {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set ::touched [$net getName] 1
-                }
+    set ::touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set ::touched [$net getName] 1
             }
         }
+    }
+    # a repair that is taken back leaves the nets it tried without wires
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            dict set ::touched [$net getName] 1
+        }
+    }
+    if {[dict size $::touched] > 0} {
         eco_reroute repair
     }
 

@@ -39,10 +39,10 @@ $(C1_SYNTH)/kedge_pte.v: $(STAMPS)/synth_c1
 C1_ECO := $(BUILD)/eco_c1
 C1_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c1
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-# spare clusters at most 250 um apart, and a clock buffer for each 350 um from the nearest
+# spare clusters at most 250 um apart, and a clock buffer for each 300 um from the nearest
 # ungated clk leaf
 SPARE_PITCH := 240
-SPARE_CLOCK_REACH := 350
+SPARE_CLOCK_REACH := 300
 C1_SETUP_MARGIN := 1.0
 C1_REPAIR_ROUNDS := 3
 
