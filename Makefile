@@ -440,6 +440,7 @@ check-floorplan-test:
 include flow/stepping_c1.mk
 include flow/spares.mk
 include flow/proofs.mk
+include flow/unit_tests.mk
 include flow/checks.mk
 include flow/handoff.mk
 include ci.mk

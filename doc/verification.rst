@@ -859,11 +859,12 @@ and 109 were not tried. The draw of stepping C left two more, 110 and 111
        test or without it.
    * - 110, ``pte_solve.v:572``, ``op_kind == OP_DIV`` inverted in the
        divider term of the stall
-     - Not equivalent, and not caught. The solve gives the same results
-       later, and the iteration stays within every limit of the
-       specification. The unit proof of ``pte_solve`` reports a
-       difference at ``done``, and with the mutant the workload's longest
-       iteration grows from 3,990 to 4,051 cycles (limit 4,136).
+     - Not equivalent. The solve gives the same results later, and the
+       iteration stays within every limit of the specification. The
+       sequencer unit testbench catches it, as the longest solve grows
+       from 225 to 286 cycles against 225 allowed. The unit proof of
+       ``pte_solve`` reports a difference at ``done``, and the workload's
+       longest iteration grows from 3,990 to 4,051 cycles (limit 4,136).
    * - 111, ``pte_recip.v:118``, ``first_c`` stuck at 1 as the select of
        ``c_divisor_in``
      - Equivalent at the four columns of this design, and at any setting
@@ -903,8 +904,48 @@ statuses and costs. The longest iteration of ``test=review_steps`` grows
 from 1,302 to 1,363 cycles (limit 128 x 7 + 552 = 1,448), and that of the
 workload from 3,990 to 4,051 (limit 4,136). The specification bounds the
 iteration only from above (Kedge-PTE specification, Frame sequence and
-throughput), so a test written from it cannot catch the mutant. Only a
-check of the solver's measured cycle count could, and none is kept.
+throughput), so a test written from it cannot catch the mutant.
+
+The unit document gives the longest time from start to done of each solver
+command (Sequencer, solver and CORDIC, Solver datapath). The sequencer unit
+testbench measures these times at the ports of ``pte_solve`` and fails when
+a command takes longer than the table allows, or when a command never runs.
+The bound on the solve also checks that the column ops issue beside the
+divider. On a copy of ``rtl/`` with the mutant, the testbench fails on the
+solve alone. Seeds 1 to 5 of the vectors give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Allowed
+     - ``rtl/``
+     - Mutant 110
+   * - normalize
+     - 43
+     - 43
+     - 43
+   * - solve
+     - 225
+     - 225
+     - 286
+   * - update
+     - 88
+     - 88
+     - 88
+   * - keep, restart
+     - 1
+     - 1
+     - 1
+
+The turnaround from the last sample issue of a pass to the first issue of
+the next grows from 373 to 434 cycles. ``make unit-sequencer-mutant-110``
+applies the mutant to a copy of ``rtl/`` in ``build/unit_mutants`` and passes
+only if the testbench fails with a solve above 225 cycles
+(``BENCH FAIL longest solve 286 cycles, above the 225 allowed``).
+The sign-off command's draw still counts 110 as a survivor, because it
+judges each mutant by the top-level bench alone. That bench sees only the
+packets, registers and published figures, and they stay within their limits.
 
 Mutant 111
 """"""""""
@@ -1126,8 +1167,11 @@ mutant check alone on this commit gave the same figures and survivors:
 
 Survivors of the control draw reasons about all five. Mutant 111 cannot
 change an output at the four columns of this design. Mutant 110 changes
-only the solver's cycle count, within the specification's limits, so it
-stays a survivor that no test written from the specification can catch.
+only the solver's cycle count, within the specification's limits. The
+sequencer unit testbench catches it by the length of the solve (225 cycles
+on ``rtl/``, 286 with the mutant), but the sign-off command's draw keeps it
+as a survivor, because its bench is the top-level bench, which sees only
+results and figures within their limits.
 
 The timing ECO rounds by which release 1.1 built stepping C, and the proof
 of their routed netlist against the RTL, are recorded in

@@ -48,6 +48,7 @@ step stepping-c1-bench make bench-c1
 step stepping-c1-bench-fails-on-late-step make bench-c1-test
 step stepping-c1-unit-host env RTL_DIR=build/stepping_c1/rtl STEPPING=c1 bash tests/unit/host/run.sh
 step spares-check-fails-on-bad-input make check-spares-test
+step unit-sequencer-fails-on-mutant-110 make unit-sequencer-mutant-110
 step unit-proofs make unit-proofs
 step unit-proofs-fail-on-visible-changes make unit-proofs-test
 step layout make flow-ci

@@ -267,17 +267,64 @@ module tb_seq;
         end
     end
 
-    // solver command lengths, start to done
+    // solver commands, start to done at the ports of pte_solve
     integer command_start;
     integer command_cycles [0:4];
+    integer command_count [0:4];
     reg [2:0] command;
+    reg       command_running;
+
+    function string command_name(input integer code);
+        case (code)
+            0: command_name = "normalize";
+            1: command_name = "solve";
+            2: command_name = "update";
+            3: command_name = "keep";
+            4: command_name = "restart";
+            default: command_name = "unknown";
+        endcase
+    endfunction
+
+    // longest seen, from the unit document's command table
+    function integer command_limit(input integer code);
+        case (code)
+            0: command_limit = 43;
+            1: command_limit = 225;
+            2: command_limit = 88;
+            default: command_limit = 1;
+        endcase
+    endfunction
+
     always @(posedge clk) begin
-        if (dut.u_solve.start) begin
-            command_start <= cycle;
-            command <= dut.u_solve.cmd;
+        if (!rst_n) begin
+            command_running <= 1'b0;
+        end else begin
+            if (dut.u_solve.done) begin
+                if (!command_running) begin
+                    $display("BENCH FAIL solver done with no command running");
+                    errors = errors + 1;
+                end else begin
+                    command_count[command] = command_count[command] + 1;
+                    if (cycle - command_start > command_cycles[command])
+                        command_cycles[command] = cycle - command_start;
+                end
+                command_running <= 1'b0;
+            end
+            if (dut.u_solve.start) begin
+                if (command_running && !dut.u_solve.done) begin
+                    $display("BENCH FAIL solver %s started during %s", command_name(dut.u_solve.cmd),
+                             command_name(command));
+                    errors = errors + 1;
+                end
+                if (dut.u_solve.cmd > 3'd4) begin
+                    $display("BENCH FAIL solver command %0d", dut.u_solve.cmd);
+                    errors = errors + 1;
+                end
+                command_start <= cycle;
+                command <= dut.u_solve.cmd;
+                command_running <= 1'b1;
+            end
         end
-        if (dut.u_solve.done && cycle - command_start > command_cycles[command])
-            command_cycles[command] = cycle - command_start;
     end
 
     integer cases;
@@ -293,8 +340,11 @@ module tb_seq;
     initial begin
         errors = 0;
         checks = 0;
-        for (k = 0; k < 5; k = k + 1)
+        for (k = 0; k < 5; k = k + 1) begin
             command_cycles[k] = 0;
+            command_count[k] = 0;
+        end
+        command_running = 1'b0;
         cycle = 0;
         last_issue = 0;
         turnaround_max = 0;
@@ -415,8 +465,20 @@ module tb_seq;
         end
         $display("turnaround from last sample issue to next first issue: %0d cycles",
                  turnaround_max);
-        $display("longest normalize %0d, solve %0d, update %0d cycles",
-                 command_cycles[0], command_cycles[1], command_cycles[2]);
+        $display("longest normalize %0d, solve %0d, update %0d, keep %0d, restart %0d cycles",
+                 command_cycles[0], command_cycles[1], command_cycles[2], command_cycles[3],
+                 command_cycles[4]);
+        for (k = 0; k < 5; k = k + 1) begin
+            checks = checks + 1;
+            if (command_count[k] == 0) begin
+                $display("BENCH FAIL no %s command in the vectors", command_name(k));
+                errors = errors + 1;
+            end else if (command_cycles[k] > command_limit(k)) begin
+                $display("BENCH FAIL longest %s %0d cycles, above the %0d allowed", command_name(k),
+                         command_cycles[k], command_limit(k));
+                errors = errors + 1;
+            end
+        end
         $display("%0d passed, %0d failed", checks - errors, errors);
         if (errors == 0)
             $display("BENCH PASS");
