@@ -72,10 +72,52 @@ proc eco_touch {net} {
 }
 
 if {$step eq "logic"} {
+    read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty $::env(SRAM_LIB)
     read_db $base/6_final.odb
     source $::env(PATCH)
     set block [ord::get_db_block]
     set ::touched {}
+
+    # the clock tree as routed, at ss with its extracted wires: every net of the ungated tree with
+    # the arrival at each of its pins, in the sense that reaches a register's rising edge, and the
+    # mean arrival at the registers, which the spare flip-flops' clocks aim for
+    read_spef $base/eco_slow.spef
+    set ::clock_tree_built 1
+    source $::env(PROJECT_DIR)/constraints/kedge_pte_func.sdc
+    set_propagated_clock [all_clocks]
+    set ::clock_taps {}
+    set todo [list [list [$block findNet clk] 0]]
+    while {[llength $todo] > 0} {
+        lassign [lindex $todo 0] net inverted
+        set todo [lrange $todo 1 end]
+        set edge [expr {$inverted ? "fall" : "rise"}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set arrival [get_property [get_pins $pin] arrival_max_$edge]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            lappend ::clock_taps [list [$net getName] $inverted [eco_center $inst] $arrival]
+            if {![$iterm isInputSignal]} continue
+            set type [[$inst getMaster] getName]
+            if {![regexp {__(clk)?(buf|inv)_[0-9]+$} $type -> clock kind]} continue
+            set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend todo [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+            }
+        }
+    }
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {__sdf[rsx]tp_[0-9]+$} [[$inst getMaster] getName]]} continue
+        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    set ::clock_target [expr {$total / $count}]
+    puts "eco clock: [llength $::clock_taps] pins of the ungated tree, mean register arrival [format %.3f $::clock_target] ns over $count"
 
     # fill goes back after routing, and every cell of stepping C keeps its place
     remove_fillers
@@ -440,64 +482,58 @@ if {$step eq "logic"} {
         eco_connect $inst [dict get $register reset_pin] [eco_nearest_net [dict get $register reset] $point]
     }
 
-    # a spare flip-flop takes the nearest ungated clk leaf that clocks registers, through a
-    # non-inverting leaf buffer. The gated units hold no such leaf (up to 830 um away), and
-    # stretching a leaf that far broke the clock-pin slew and put the spare 1.6 ns early where the
-    # leaf fed a clock gate. There a chain of clock buffers starts from the leaf buffer's own input
-    # instead, one buffer for each reach of wire, so that the spare's clock arrives near the
-    # leaves' own.
-    set register_leaves {}
-    foreach name $eco_ungated_clock {
-        set net [eco_find_net $name]
-        set driver ""
-        set gate 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[[$iterm getInst] findITerm GATE] ne "NULL"} {
-                set gate 1
-            }
-        }
-        if {$driver eq "" || $gate || ![regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} continue
-        lappend register_leaves [list $net $driver]
-    }
+    # A spare flip-flop takes an ungated clk leaf of its own: a chain of clock buffers from a pin of
+    # the ungated tree, the first beside that pin and then one for each reach of wire at most,
+    # chosen so that the clock arrives nearest the registers' mean. A first buffer a reach away
+    # from its tap stretched the tree's net and made the CORDIC's leaves late by up to 0.9 ns. The gated units hold no ungated register leaf within
+    # 800 um, and in the first trials a leaf stretched that far broke the clock-pin slew, a leaf
+    # that fed a clock gate put spares 1.6 ns early, and chains from register leaves 1.5 ns late.
+    # An inverted tap starts with an inverter.
     proc eco_spare_clock {flop point prefix} {
-        global block made register_leaves
+        global block made
+        set reach [um $::env(SPARE_CLOCK_REACH)]
+        set stage_delay $::env(SPARE_CLOCK_STAGE_NS)
         set best ""
-        foreach leaf $register_leaves {
-            lassign $leaf net driver
-            set gap [eco_distance [eco_center $driver] $point]
-            if {$best eq "" || $gap < [lindex $best 0]} {
-                set best [list $gap $net $driver]
+        foreach tap $::clock_taps {
+            lassign $tap net inverted place arrival
+            set gap [eco_distance $place $point]
+            # the first buffer stands at the tap, so that the tree's own net gains only a pin
+            set fewest [expr {int(ceil(double($gap) / $reach)) + 1}]
+            # a leaf within half a reach may take the spare itself
+            if {$gap <= $reach / 2 && !$inverted} {
+                set fewest 0
+            }
+            for {set stages $fewest} {$stages <= $fewest + 4} {incr stages} {
+                # a buffer is worth a tenth of a nanosecond of aim
+                set miss [expr {abs($arrival + $stages * $stage_delay - $::clock_target) + 0.1 * $stages}]
+                if {$best eq "" || $miss < [lindex $best 0]} {
+                    set best [list $miss $net $inverted $place $stages $arrival]
+                }
             }
         }
-        lassign $best gap net driver
-        set reach [um $::env(SPARE_CLOCK_REACH)]
-        if {$gap <= $reach / 2} {
-            eco_touch $net
-            eco_connect $flop CLK $net
-            return
-        }
-        set net [[$driver findITerm A] getNet]
+        lassign $best miss tap inverted start stages arrival
+        set net [eco_find_net $tap]
         eco_touch $net
-        set start [eco_center $driver]
-        set stages [expr {int(ceil(double($gap) / $reach))}]
         for {set stage 1} {$stage <= $stages} {incr stage} {
-            set fraction [expr {double($stage) / $stages}]
+            set fraction [expr {$stages == 1 ? 0.0 : double($stage - 1) / ($stages - 1)}]
             set x [expr {round([lindex $start 0] + $fraction * ([lindex $point 0] - [lindex $start 0]))}]
             set y [expr {round([lindex $start 1] + $fraction * ([lindex $point 1] - [lindex $start 1]))}]
             set name "eco_c1_clock_${prefix}_$stage"
-            set buffer [odb::dbInst_create $block [eco_find_master sky130_fd_sc_hd__clkbuf_8] $name]
+            set inverter [expr {$stage == 1 && $inverted}]
+            set type [expr {$inverter ? "sky130_fd_sc_hd__clkinv_8" : "sky130_fd_sc_hd__clkbuf_8"}]
+            set buffer [odb::dbInst_create $block [eco_find_master $type] $name]
             set next [odb::dbNet_create $block "${name}_net"]
             $next setSigType CLOCK
             eco_connect $buffer A $net
-            eco_connect $buffer X $next
+            eco_connect $buffer [expr {$inverter ? "Y" : "X"}] $next
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             dict set made $name $buffer
             set net $next
         }
         eco_connect $flop CLK $net
+        lappend ::spare_clocks [format "%s: %d stages from %s at %.3f ns, aiming at %.3f ns" \
+            [$flop getName] $stages $tap $arrival [expr {$arrival + $stages * $stage_delay}]]
     }
 
     # spare clusters on a grid over the logic region, clear of the macros and the keep-out
@@ -535,6 +571,7 @@ if {$step eq "logic"} {
     }
     set clusters 0
     set spares {}
+    set ::spare_clocks {}
     set x_count [expr {int(ceil(double([$core dx]) / $pitch))}]
     set y_count [expr {int(ceil(double([$core dy]) / $pitch))}]
     set x_step [expr {[$core dx] / $x_count}]
@@ -625,7 +662,9 @@ if {$step eq "logic"} {
     }
 
     set report [open $out/eco_c1_logic.txt w]
-    puts $report "cells added: [dict size $made] ([expr {[dict size $made] - [llength $spares]}] of the change, [llength $spares] spare in $clusters clusters)"
+    set clock_buffers [llength [lsearch -all [dict keys $made] eco_c1_clock_*]]
+    puts $report "cells added: [dict size $made] ([expr {[dict size $made] - [llength $spares] - $clock_buffers}] of the change,\
+        [llength $spares] spare in $clusters clusters, $clock_buffers clock buffers for the spare flip-flops)"
     puts $report "cells removed: [llength $removed]"
     puts $report "cells moved: $moved"
     puts $report "nets touched: [dict size $::touched]"
@@ -634,6 +673,9 @@ if {$step eq "logic"} {
     }
     foreach link $links_made {
         puts $report "scan link: [join $link { ahead of }]"
+    }
+    foreach line $::spare_clocks {
+        puts $report "spare clock: $line"
     }
     close $report
     set names [open $out/eco_c1_cells.txt w]

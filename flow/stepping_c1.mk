@@ -39,10 +39,11 @@ $(C1_SYNTH)/kedge_pte.v: $(STAMPS)/synth_c1
 C1_ECO := $(BUILD)/eco_c1
 C1_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c1
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-# spare clusters at most 250 um apart, and a clock buffer for each 300 um from the nearest
-# ungated clk leaf
+# spare clusters at most 250 um apart; their clocks through a buffer for each 300 um at most, each
+# about 0.3 ns at ss with that much wire
 SPARE_PITCH := 240
 SPARE_CLOCK_REACH := 300
+SPARE_CLOCK_STAGE_NS := 0.3
 C1_SETUP_MARGIN := 1.0
 C1_REPAIR_ROUNDS := 3
 
@@ -68,13 +69,16 @@ $(C1_ECO)/patch.tcl: $(STAMPS)/patch_c1
 
 logic-c1: $(C1_RESULTS)/1_logic.odb
 
-$(STAMPS)/logic_c1: $(C_ECO_RESULTS)/6_final.odb $(C1_ECO)/patch.tcl flow/eco_c1.tcl flow/regions.tcl FORCE
-	$(call checksum,logic_c1 SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) THREADS=$(THREADS))
+$(STAMPS)/logic_c1: $(C_ECO_RESULTS)/6_final.odb $(C1_ECO)/patch.tcl flow/eco_c1.tcl flow/regions.tcl \
+		constraints/kedge_pte_func.sdc FORCE
+	$(call checksum,logic_c1 SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
+		SPARE_CLOCK_STAGE_NS=$(SPARE_CLOCK_STAGE_NS) THREADS=$(THREADS))
 
 $(C1_RESULTS)/1_logic.odb: $(STAMPS)/logic_c1
 	mkdir -p $(C1_RESULTS)
 	STEP=logic BASE_RESULTS=$(C_ECO_RESULTS) ECO_RESULTS=$(C1_RESULTS) PATCH=$(C1_ECO)/patch.tcl PROJECT_DIR=$(CURDIR) \
-		SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
+		SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
+		SPARE_CLOCK_STAGE_NS=$(SPARE_CLOCK_STAGE_NS) \
 		$(LAYOUT_RUN) flow/eco_c1.tcl > $(BUILD)/eco_c1_logic.log
 	grep "^eco " $(BUILD)/eco_c1_logic.log
 
@@ -120,9 +124,9 @@ bench-c1-test:
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C1_BAD_DIR) < tests/cases/stepping_c1_min_iter_late.patch
 	sed 's|build/stepping_c1/rtl/|$(C1_BAD_DIR)/rtl/|' $(C1_DESIGN) > $(C1_BAD_DIR)/design.json
 	if DESIGN=$(C1_BAD_DIR)/design.json PERIOD_NS=$(C_PERIOD) BUILD_DIR=build/tb_c1_bad THREADS=4 \
-			tests/run_bench.sh min_iter_ends > $(C1_BAD_DIR)/bench.txt; then \
+			tests/run_bench.sh min_iter > $(C1_BAD_DIR)/bench.txt; then \
 		echo "stepping C1's bench passed a step test one pass late"; exit 1; fi
-	grep -q "^test=min_iter_ends,stepping_c1 *FAIL" $(C1_BAD_DIR)/bench.txt
+	grep -q "^test=min_iter,stepping_c1 *FAIL" $(C1_BAD_DIR)/bench.txt
 
 # stepping C1 keeps stepping C's placement and adds its own cells, all held to the same targets on
 # the routed layout

@@ -1869,6 +1869,18 @@ module kedge_pte_tb;
         run_case("fit_above_max");
     endtask
 
+    // the four stepping-C1 tests in one run, since the bench is held to twelve runs. The watchdog
+    // takes the first setting that it sees, so the run's own is given a nanosecond to be seen
+    // before the tests set theirs.
+    task automatic test_min_iter();
+        watchdog_ns = 2300000.0 * clk_period_ns;
+        #1.0;
+        test_min_iter_register();
+        test_min_iter_ends();
+        test_min_iter_above_max();
+        test_min_iter_resets();
+    endtask
+
     task automatic test_min_iter_resets();
         logic [31:0] data;
         logic [31:0] status;
@@ -2015,6 +2027,7 @@ module kedge_pte_tb;
             "min_iter_ends": test_min_iter_ends();
             "min_iter_above_max": test_min_iter_above_max();
             "min_iter_resets": test_min_iter_resets();
+            "min_iter": test_min_iter();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

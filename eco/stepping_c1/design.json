@@ -49,10 +49,7 @@
       "+test=review_depth +stepping_c1",
       "+test=poses +stepping_c1",
       "+test=rounding +stepping_c1",
-      "+test=min_iter_register +stepping_c1",
-      "+test=min_iter_ends +stepping_c1",
-      "+test=min_iter_above_max +stepping_c1",
-      "+test=min_iter_resets +stepping_c1"
+      "+test=min_iter +stepping_c1"
     ]
   },
   "spec": "doc/specification.rst",
