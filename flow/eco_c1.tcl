@@ -87,6 +87,8 @@ if {$step eq "logic"} {
     source $::env(PROJECT_DIR)/constraints/kedge_pte_func.sdc
     set_propagated_clock [all_clocks]
     set ::clock_taps {}
+    set ::gate_feeds {}
+    set ::tap_uses {}
     set todo [list [list [$block findNet clk] 0]]
     while {[llength $todo] > 0} {
         lassign [lindex $todo 0] net inverted
@@ -97,6 +99,9 @@ if {$step eq "logic"} {
             set pin "[$inst getName]/[[$iterm getMTerm] getName]"
             set arrival [get_property [get_pins $pin] arrival_max_$edge]
             if {$arrival eq "" || $arrival eq "INF"} continue
+            if {[$inst findITerm GATE] ne "NULL"} {
+                dict set ::gate_feeds [$net getName] 1
+            }
             lappend ::clock_taps [list [$net getName] $inverted [eco_center $inst] $arrival]
             if {![$iterm isInputSignal]} continue
             set type [[$inst getMaster] getName]
@@ -496,6 +501,10 @@ if {$step eq "logic"} {
         set best ""
         foreach tap $::clock_taps {
             lassign $tap net inverted place arrival
+            # a net that feeds a clock gate stays as it is, and each further tap of a net costs
+            # as much as an early or late clock, so that no net of the tree gathers many
+            if {[dict exists $::gate_feeds $net]} continue
+            set uses [expr {[dict exists $::tap_uses $net] ? [dict get $::tap_uses $net] : 0}]
             set gap [eco_distance $place $point]
             # the first buffer stands at the tap, so that the tree's own net gains only a pin
             set fewest [expr {int(ceil(double($gap) / $reach)) + 1}]
@@ -505,13 +514,14 @@ if {$step eq "logic"} {
             }
             for {set stages $fewest} {$stages <= $fewest + 4} {incr stages} {
                 # a buffer is worth a tenth of a nanosecond of aim
-                set miss [expr {abs($arrival + $stages * $stage_delay - $::clock_target) + 0.1 * $stages}]
+                set miss [expr {abs($arrival + $stages * $stage_delay - $::clock_target) + $::env(SPARE_STAGE_COST) * $stages + $::env(SPARE_TAP_COST) * $uses}]
                 if {$best eq "" || $miss < [lindex $best 0]} {
                     set best [list $miss $net $inverted $place $stages $arrival]
                 }
             }
         }
         lassign $best miss tap inverted start stages arrival
+        dict incr ::tap_uses $tap
         set net [eco_find_net $tap]
         eco_touch $net
         for {set stage 1} {$stage <= $stages} {incr stage} {

@@ -40,10 +40,13 @@ C1_ECO := $(BUILD)/eco_c1
 C1_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c1
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 # spare clusters at most 250 um apart; their clocks through a buffer for each 300 um at most, each
-# about 0.3 ns at ss with that much wire
+# about 0.3 ns at ss with that much wire, and a buffer or a further tap of one tree net weighed as
+# 0.2 ns or 0.05 ns of the clock's miss of the registers' mean arrival
 SPARE_PITCH := 240
 SPARE_CLOCK_REACH := 300
 SPARE_CLOCK_STAGE_NS := 0.3
+SPARE_STAGE_COST := 0.2
+SPARE_TAP_COST := 0.05
 C1_SETUP_MARGIN := 1.0
 C1_REPAIR_ROUNDS := 3
 
@@ -72,13 +75,14 @@ logic-c1: $(C1_RESULTS)/1_logic.odb
 $(STAMPS)/logic_c1: $(C_ECO_RESULTS)/6_final.odb $(C1_ECO)/patch.tcl flow/eco_c1.tcl flow/regions.tcl \
 		constraints/kedge_pte_func.sdc FORCE
 	$(call checksum,logic_c1 SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
-		SPARE_CLOCK_STAGE_NS=$(SPARE_CLOCK_STAGE_NS) THREADS=$(THREADS))
+		SPARE_CLOCK_STAGE_NS=$(SPARE_CLOCK_STAGE_NS) SPARE_STAGE_COST=$(SPARE_STAGE_COST) SPARE_TAP_COST=$(SPARE_TAP_COST) \
+		THREADS=$(THREADS))
 
 $(C1_RESULTS)/1_logic.odb: $(STAMPS)/logic_c1
 	mkdir -p $(C1_RESULTS)
 	STEP=logic BASE_RESULTS=$(C_ECO_RESULTS) ECO_RESULTS=$(C1_RESULTS) PATCH=$(C1_ECO)/patch.tcl PROJECT_DIR=$(CURDIR) \
 		SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
-		SPARE_CLOCK_STAGE_NS=$(SPARE_CLOCK_STAGE_NS) \
+		SPARE_CLOCK_STAGE_NS=$(SPARE_CLOCK_STAGE_NS) SPARE_STAGE_COST=$(SPARE_STAGE_COST) SPARE_TAP_COST=$(SPARE_TAP_COST) \
 		$(LAYOUT_RUN) flow/eco_c1.tcl > $(BUILD)/eco_c1_logic.log
 	grep "^eco " $(BUILD)/eco_c1_logic.log
 
