@@ -7,6 +7,8 @@ mode changes, and the timing, area and power budgets. A second reading of
 the plan added DR-14 to DR-19, and the floorplan's changes at closure
 DR-20 and DR-21. After release 1.1 the plan for stepping C as an all-layer
 revision was read in the same way, and that reading added DR-22 to DR-27.
+After release 1.2 the plan for stepping C1, the functional ECO that adds
+MIN_ITER and the spare cells, added DR-28 to DR-31.
 Each finding below was confirmed against the plan before the fix was taken
 into the specification. The last column names
 the test or run that covers it; where that has not run yet, the column says
@@ -271,3 +273,54 @@ so.
        against the frozen RTL, which no sign-off check covers.
      - The ``rtl`` and ``equiv`` checks in the sign-off of stepping C, p28
        (both pass, the ``rtl`` check partly by random simulation).
+   * - DR-28
+     - MIN_ITER gated the fit test as well as the step test. With bench case
+       ``aligned_square`` and MIN_ITER 2, stepping C ends by fit at pass 1
+       (cost 0, 64 valid samples, threshold 256, status 0x0040_0101). With
+       the fit suppressed, either the loss test fires, since no sample has a
+       gradient, and the exact pose ends as a loss, or the zero matrix gives
+       a zero step that is reported as converged by step at pass 2.
+     - High
+     - MIN_ITER gates the step test only. Fit, loss and the iteration limit
+       end a window at any pass as before.
+     - Stepping C1 bench runs ``min_iter_ends`` (case ``aligned_min_iter``,
+       ``aligned_square`` at MIN_ITER 3, ends by fit after one pass with
+       0x0040_0101) and each end code at MIN_ITER above 1, and
+       ``min_iter_above_max``, all passing in the sign-off of stepping C1
+       (p30).
+   * - DR-29
+     - The plan said 0x1054 reads 0 in base, B and C. The register page
+       refuses any offset that holds no register, so it answers ERROR there,
+       and the ``registers`` bench run and the host unit tests list 0x1054
+       among the empty addresses. On C1 those checks fail, and their write of
+       0xFFFF_FFFF would leave MIN_ITER at 255 for later windows.
+     - Medium
+     - 0x1054 answers ERROR in base, B and C, which is how software tells C1
+       from C. Only C1's runs (``+stepping_c1``) drop it from the lists of
+       empty addresses. MIN_ITER refuses 0 and values above 255 with ERROR,
+       the whole word compared, as MAX_ITER does.
+     - The ``registers`` run in both forms (the base's eleven runs and C1's
+       runs in p30), ``min_iter_register``, and the host unit tests with and
+       without ``STEPPING=c1`` (14 passed each).
+   * - DR-30
+     - Spare scan flip-flops with every input tied sit in no chain, so the
+       scan-shift check and the floorplan check's chain test fail, and a
+       spare flip-flop used later would be a register without scan.
+     - Medium
+     - Each spare flip-flop is stitched into its nearest core chain and takes
+       scan enable, core reset and an ungated ``clk`` leaf, with only D tied.
+       The spare flip-flops stand under the ``clock_tree`` except. Where the
+       gated units leave no ungated register leaf within reach, clock
+       buffers bring one from that leaf buffer's input (:doc:`physical`,
+       Spare cells).
+     - ``make check-scan`` and ``make check-spares`` on C1, and the frozen
+       check of its sign-off (p30). The floorplan check on a routed layout
+       leaves the chains to ``make check-scan``.
+   * - DR-31
+     - A ``nets_rerouted`` goal equal to the nets that the ECO changes fails
+       on its first run, because the router moves neighbours too (stepping
+       B: 59 nets rerouted, 76 counted by sign-off).
+     - Low
+     - The goal is the planned nets plus a written margin, and
+       ``cells_moved`` stays at 0.
+     - The goals of ``signoff/kedge_pte_c1.toml`` in p30.

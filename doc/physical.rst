@@ -248,7 +248,7 @@ south edge and returns to it. The scan-out path is then a register beside
 the pin and a short wire in both modes. The link from the pins to the far
 strips is a shift path alone, timed at 40 ns.
 
-``make scan-report`` traces each chain on the routed databases of the three
+``make scan-report`` traces each chain on the routed databases of the four
 revisions and reports its length, the distance of its ends from its pins,
 and the arrival and slack of its scan-out path in the functional and shift
 modes. The chains of the base and their figures are recorded in run p22.
@@ -580,13 +580,147 @@ Release 1.1 built stepping C by two timing ECO rounds on the routed
 stepping B, which missed 11.0 ns by 0.147 ns at sign-off, and those rounds
 are recorded in ``runs/p26_stepping_c.rst``.
 
+Stepping C1
+-----------
+
+Stepping C1 is stepping C with the register MIN_ITER (:doc:`interface`,
+Minimum passes) and spare cells, made as a functional ECO on stepping C's
+final routed database (``stepping_c_eco``) at 11.0 ns. It is a drop-in for
+stepping C: the top module, pins, outline, macros, power grid, keep-out and
+clock tree are stepping C's, and no cell of stepping C moves. ``make
+gds-c1`` writes it to its own results folder, ``stepping_c1``, in stages
+that each save a database and rerun when their inputs change.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The RTL copy with both patches is synthesized with stepping C's settings
+(``make synth-c1``), and that netlist is the reference of the sign-off's
+equivalence check. No tool computes a functional patch, so
+``flow/eco_patch.py`` derives it from two flat netlists written by the same
+writer (``flow/eco_netlists.tcl``): stepping C's routed database and the new
+synthesized netlist. Both are simulated from the same random values on
+every register output, macro output and input port, with ``scan_en`` and
+``test_mode`` low, over 65,536 patterns. A register whose data input has
+different values in the two netlists is changed, and one that only the new
+netlist holds is added.
+
+The fan-in cone of each changed or added register is then copied from the
+new netlist, gate by gate from the register back, and the copy stops at any
+net whose values equal those of an old net, which is used instead. Two
+limits keep that reuse safe and short. Only register outputs and the nets of
+the changed registers' old next-state cones are offered, because a net of
+the same function elsewhere (another register's load multiplexer, in the
+first trial) ties the new logic to a distant, late path. A net that takes
+either value in fewer than 64 patterns is never matched, so that wide decodes
+are copied rather than guessed. The simulation only proposes the patch: the
+sign-off's ``equiv`` check proves the patched netlist against the new one.
+
+Layout
+~~~~~~
+
+``flow/eco_c1.tcl`` applies the patch in two stages. The logic stage
+removes the fill, creates the copied gates, the inverters that an inverted
+match needs and the new registers, connects the changed registers' data
+inputs to the new logic, and removes every gate left unloaded, working back
+from the old data nets. New cells are placed at the mean of what they
+connect to, iterated with the old nets' drivers and the changed registers
+held, so that each new path runs straight from its sources to its register.
+The new registers are scan flip-flops of the type of their nearest
+neighbour with the same reset kind. Each takes its clock and scan enable
+from the scan flip-flop on an ungated ``clk`` leaf ahead of which it joins
+the nearest core chain, breaking that link, and its reset from the nearest
+leaf of the core reset tree. The RTL gives MIN_ITER and its copy the
+ungated ``clk``, and the stage stops if a register would take another
+branch. Every cell of stepping C is locked while the new cells are
+legalized, and the stage stops if any of them moved.
+
+The route stage routes the touched nets incrementally on top of stepping
+C's wires, extracts, and repairs in rounds. In each round every other net
+and every cell of stepping C is held (dont_touch), so that repair buffers
+and sizes only the nets and cells of the change, with the flow's
+constraints at 11.0 ns, which leave ``scan_en`` free so that the new scan
+links are timed too. Repair buffers are legalized with the rest locked, and
+the nets they touch are routed again, together with any net that a repair
+taken back left without wires. Antennas are checked and repaired, fill is
+restored and the result is extracted once more.
+
+Spare cells
+~~~~~~~~~~~
+
+The logic stage places 100 spare clusters on a grid of about 240 um over
+the core, skipping points within 15 um of a macro or of the keep-out. A
+point inside a unit's region joins that region's group. Each cluster holds
+the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Name
+     - Connections
+   * - ``conb_1``
+     - ``spare_R_C_tie``
+     - LO drives ``spare_R_C_low``
+   * - ``inv_2``, twice
+     - ``spare_R_C_inv_a``, ``spare_R_C_inv_b``
+     - A on the tie net, Y open
+   * - ``nand2_1``, ``nor2_1``
+     - ``spare_R_C_nand2``, ``spare_R_C_nor2``
+     - A, B on the tie net, Y open
+   * - ``a21o_1`` (AND-OR)
+     - ``spare_R_C_ao21``
+     - A1, A2, B1 on the tie net, X open
+   * - ``mux2_1``
+     - ``spare_R_C_mux2``
+     - A0, A1, S on the tie net, X open
+   * - ``buf_2``
+     - ``spare_R_C_buf``
+     - A on the tie net, X open
+   * - ``sdfrtp_1``
+     - ``spare_R_C_flop``
+     - D on the tie net, SCD and Q in a core chain, SCE, RESET_B and CLK
+       from the trees
+
+All spare cells are dont_touch. Each spare flip-flop is stitched into its
+nearest core chain ahead of the nearest chain link on ``clk`` and takes
+that link's scan enable and the nearest core reset leaf (DR-30). Its clock
+is an ungated ``clk`` leaf of its own. The gated units hold no ungated
+register leaf within 800 um, and the first trials showed what a stretched
+tree costs: a leaf stretched to a cluster broke the clock-pin slew limit
+(257 ps against 150 ps at tt), a leaf that fed a clock gate put spare
+flip-flops 1.6 ns ahead of the mean arrival, chains from the register
+leaves' own inputs put them 1.5 ns behind it, a first buffer a reach away
+from its tap made the CORDIC's leaves late by up to 0.9 ns, and 17 chains
+on one trunk net cut the hold slack into the solver to 0.001 ns. The logic
+stage therefore times stepping C's ungated tree at ss with its extracted
+wires and, for each spare flip-flop, chooses a pin of that tree and a chain
+of ``clkbuf_8`` cells (``clkinv_8`` first where the tap is inverted), the
+first beside the tap and then one for each 300 um at most, whose arrival,
+at about 0.3 ns a stage, comes nearest the registers' mean (3.748 ns). A
+stage is weighed as 0.2 ns of miss and each further tap of the same net as
+0.05 ns, and no net that feeds a clock gate is tapped. A leaf within 150 um
+may take the spare flip-flop directly.
+``make check-spares``
+(``flow/check_spares.py``) checks that every spare is placed and tied, that
+spare gates drive nothing, that each spare flip-flop drives only its next
+chain link (through repair buffers at most) and is clocked from ``clk``
+through buffers alone, and that each cluster has another within 250 um.
+
+A later metal-only change uses a spare by disconnecting its inputs from the
+tie net and connecting them, and its output, to the nets of the change. A
+spare flip-flop keeps SCD, Q's chain link, SCE, RESET_B and CLK, and only D
+and Q's functional loads are connected. The change is routed as in the
+route stage, on the metal layers alone.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes one set of views for each revision, from its final
 database, into ``build/handoff/kedge_pte`` (the base),
-``build/handoff/kedge_pte_b`` (stepping B) and ``build/handoff/kedge_pte_c``
-(stepping C, from ``stepping_c_eco``): the GDS, a LEF
+``build/handoff/kedge_pte_b`` (stepping B), ``build/handoff/kedge_pte_c``
+(stepping C, from ``stepping_c_eco``) and ``build/handoff/kedge_pte_c1``
+(stepping C1, from ``stepping_c1``): the GDS, a LEF
 abstract whose obstructions leave the north-east keep-out open, Liberty and
 SPEF for the slow and fast corners, the netlist, and the functional and
 shift constraints for each corner. Each corner's views are written in a session of their own,

@@ -360,6 +360,22 @@ had tried 11.0 ns by timing ECO rounds on stepping B and missed by
 0.147 ns, with 22 of the 23 late endpoints in the accumulator's high words
 (``runs/p26_stepping_c.rst``).
 
+Stepping C1 adds one register to stepping C and keeps every target. In base,
+B and C a window ends by step on the first pass whose solved step is below
+STEP_LIMIT, so a heavily damped first pass can end a window with a poor
+pose. MIN_ITER sets the first pass at which the step test may end a window
+(Levenberg-Marquardt sequence, step 4). The fit test, the loss tests and the
+limit are not gated, since a gated fit would turn an exact fit into a loss
+or into a zero step reported as converged. At its reset value of 1 stepping
+C1 behaves exactly as stepping C, so stepping C's runs, figures and
+throughput stand for it. Its RTL is the frozen RTL with stepping C's patch
+and then ``eco/stepping_c1/min_iter.patch`` (register file, pass decision
+and the top-level connection), and its layout is a functional ECO on
+stepping C's routed database (:doc:`physical`, Stepping C1). The change adds
+16 registers, a compare of the pass count with MIN_ITER and one entry of the
+read multiplexer, and its new paths must close at 11.0 ns in place within
+0.1 ns of stepping C's setup and hold slack.
+
 Stepping C stage budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 

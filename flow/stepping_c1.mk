@@ -138,3 +138,17 @@ bench-c1-test:
 
 check-floorplan-c1: $(C1_RESULTS)/6_final.gds
 	python3 flow/check_floorplan.py --routed --def $(C1_RESULTS)/6_final.def --config flow/config.mk
+
+# worst setup and hold paths through the new logic at ss and ff, with the wires that stepping C1's
+# sign-off run extracted
+.PHONY: route-reports-c1
+
+route-reports-c1: $(C1_RESULTS)/6_final.gds
+	mkdir -p build/reports
+	for view in slow/ss_100C_1v60 fast/ff_n40C_1v95; do \
+		corner=$${view%/*}; library=$${view#*/}; \
+		RESULTS=$(C1_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CORNER=$$corner CLK_PERIOD=$(C_PERIOD) \
+			SDC=$(CURDIR)/constraints/kedge_pte_func.sdc SPEF=build/signoff/kedge_pte_c1/parasitics/$$library.spef \
+			REPORT=build/reports/eco_c1_paths_$$corner.txt $(LAYOUT_SCRIPT) flow/eco_c1_paths.tcl \
+			> build/reports/eco_c1_paths_$$corner.log || exit 1; \
+	done
