@@ -140,7 +140,7 @@ check-floorplan-c1: $(C1_RESULTS)/6_final.gds
 	python3 flow/check_floorplan.py --routed --def $(C1_RESULTS)/6_final.def --config flow/config.mk
 
 # worst setup and hold paths through the new logic at ss and ff, with the wires that stepping C1's
-# sign-off run extracted
+# sign-off run extracted, and the change at its first global route
 .PHONY: route-reports-c1
 
 route-reports-c1: $(C1_RESULTS)/6_final.gds
@@ -152,3 +152,5 @@ route-reports-c1: $(C1_RESULTS)/6_final.gds
 			REPORT=build/reports/eco_c1_paths_$$corner.txt $(LAYOUT_SCRIPT) flow/eco_c1_paths.tcl \
 			> build/reports/eco_c1_paths_$$corner.log || exit 1; \
 	done
+	RESULTS=$(C1_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) REPORT=build/reports/eco_c1_grt.txt \
+		$(LAYOUT_SCRIPT) flow/eco_c1_grt.tcl > build/reports/eco_c1_grt.log
