@@ -4,8 +4,8 @@ Integration notes
 Kedge-PTE is delivered as one hard block, ``kedge_pte``, in sky130hd, with
 ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, a keep-out for the
 chip PLL at its north-east corner, signal pins on the west, east and south
-edges and supply pins on met5. Three revisions are handed over, and all
-three fit the same place in the chip. All three are signed off:
+edges and supply pins on met5. Four revisions are handed over, and all
+four fit the same place in the chip. All four are signed off:
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +31,20 @@ three fit the same place in the chip. All three are signed off:
        p28, with an in-place timing ECO of 13 cells on its routed database
      - ``signoff/kedge_pte_c.toml``, SIGNOFF PASS in run p28
      - ``build/handoff/kedge_pte_c``
+   * - Stepping C1
+     - 11.0 ns (90.9 MHz)
+     - Functional ECO on stepping C's routed database, run p30: register
+       MIN_ITER and spare cells
+     - ``signoff/kedge_pte_c1.toml``, SIGNOFF PASS in run p30
+     - ``build/handoff/kedge_pte_c1``
 
 Stepping B is the base layout with the cells of one ECO round changed, so
 the two share the outline, macros, pins, power grid and clock tree.
 Stepping C is an all-layer revision. It keeps the top module, outline, pin
 shapes and order, macro placements and orientations, power grid and
 keep-out of the base, and has its own netlist, placement, clock tree and
-routing. Everything in this document holds for all three unless a table
+routing. Stepping C1 is stepping C's layout with a functional ECO.
+Everything in this document holds for all four unless a table
 gives a column for each or the text names a revision. Every figure names
 the run it comes from. The runs are recorded in ``runs/``, and the figures
 of each recorded sign-off run are in ``runs/signoff.csv`` under the name of
@@ -844,6 +851,22 @@ layout is the routed database after the in-place timing ECO of stepping B
 on stepping B, which missed 11.0 ns by 0.147 ns
 (``runs/p26_stepping_c.rst``).
 
+Stepping C1 is a drop-in for stepping C with one register more, MIN_ITER
+at 0x1054 (:doc:`interface`, Minimum passes). The top module, pins, pin
+order, outline, macros, power grid, keep-out and clock are stepping C's,
+and so are the port budgets and the hand-off constraints. At MIN_ITER's
+reset value of 1 its behaviour at the ports and its throughput are
+stepping C's. Software tells the two apart by a read of 0x1054, which
+answers ERROR on stepping C and the older revisions. Its layout is
+stepping C's routed database with a functional ECO: no cell of stepping C
+moved, 145 cells that the change left unloaded are gone, and the new
+logic, 100 spare-cell clusters for a later metal-only change and the
+clock buffers of the spare flip-flops were added (:doc:`physical`,
+Stepping C1). The spare flip-flops sit in the scan chains, so the chains
+are longer by 116 flip-flops (the 16 new registers with them), and they
+set the largest port-register spread in shift mode, 1.128 ns against the
+1.2 ns bar. The views are in ``build/handoff/kedge_pte_c1``.
+
 .. list-table::
    :header-rows: 1
 
@@ -851,54 +874,70 @@ on stepping B, which missed 11.0 ns by 0.147 ns
      - Base (p23)
      - Stepping B (p24)
      - Stepping C (p28)
+     - Stepping C1 (p30)
    * - ``clk`` period
      - 12.5 ns
      - 12.0 ns
+     - 11.0 ns
      - 11.0 ns
    * - Verdict
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS in the run with ``--record``; p30 passed 30 checks
+       and failed only ``record``, which had no row yet
    * - Worst setup slack at ss, ``func``
      - +1.238 ns (register path)
      - +0.738 ns (the same path)
      - +0.773 ns (register path in the sequencer)
+     - +0.759 ns (the new read path of MIN_ITER)
    * - Worst setup slack at ss, ``shift``
      - +7.400 ns
      - +7.400 ns
      - +7.247 ns
+     - +6.965 ns
    * - Worst hold slack
      - +0.131 ns, at ff
      - +0.131 ns, at ff
      - +0.140 ns, at ff
+     - +0.077 ns, at ff
    * - Slew and capacitance
      - No pin over
      - No pin over
      - No pin over after the in-place ECO
+     - No pin over
    * - Mean ``clk`` arrival at ss, skew, port-register spread in ``func``
      - 4.392 ns, 0.378 ns, 0.124 ns
      - 4.392 ns, 0.378 ns, 0.124 ns
      - 3.652 ns, 0.379 ns, 0.107 ns
+     - 3.784 ns, 1.389 ns (the spare flip-flops), not reported apart
    * - Largest port-register spread, both modes
      - 0.213 ns, in ``shift``
      - 0.213 ns, in ``shift``
      - 0.202 ns, in ``shift``
+     - 1.128 ns, in ``shift`` (a spare flip-flop)
    * - Power with the workload, static IR drop (estimates)
      - 111.63 mW at 12.5 ns, 0.74%
      - 114.28 mW at 12.0 ns, 0.75%
      - 119.91 mW at 11.0 ns, 0.78%
+     - 126.44 mW at 11.0 ns, 0.79%
    * - Kept against the base
      -
      - Logic, pins, outline, clock tree, met5 and via4 unchanged
      - Pins, pin order, outline, met5 and via4 unchanged, and the 10 macros
        and the met4 straps with their vias equal to the base's
        (``make check-layouts``)
+     - Against stepping C: pins, pin order, outline, placement, clock
+       tree, met5 and via4, and the macros and met4 straps equal to the
+       base's
    * - Cells changed against the base
      -
      - 13 hold buffers added and 18 resizes, 30 cells changed (0.030% of
        the instances), none moved, 59 nets routed again
      - New netlist of 77,180 cells after synthesis, placed and routed
        anew, and 13 cells changed by the in-place ECO
+     - Against stepping C: 1,892 cells added, 145 removed, none moved or
+       resized, 2,654 nets routed again
 
 Bank reads
 ~~~~~~~~~~
@@ -1007,14 +1046,15 @@ ECO result.
 Views
 -----
 
-``make handoff`` builds the views of the three revisions from the routed
+``make handoff`` builds the views of the four revisions from the routed
 databases in ``build/flow/results``, the base into
-``build/handoff/kedge_pte/``, stepping B into ``build/handoff/kedge_pte_b/``
-and stepping C into ``build/handoff/kedge_pte_c/``, with their logs in
+``build/handoff/kedge_pte/``, stepping B into ``build/handoff/kedge_pte_b/``,
+stepping C into ``build/handoff/kedge_pte_c/`` and stepping C1 into
+``build/handoff/kedge_pte_c1/``, with their logs in
 ``build/handoff/logs/``. Each set is read from the final database in the
-revision's own results folder, ``base``, ``eco`` and ``stepping_c_eco``
-under ``build/flow/results/sky130hd/kedge_pte`` (``make gds``, ``make eco``
-and ``make gds-c``, which rebuild the layouts from the RTL, and for
+revision's own results folder, ``base``, ``eco``, ``stepping_c_eco`` and
+``stepping_c1`` under ``build/flow/results/sky130hd/kedge_pte`` (``make
+gds``, ``make eco``, ``make gds-c`` and ``make gds-c1``, which rebuild the layouts from the RTL, and for
 stepping C from the patched copy). The manifest of stepping C is titled
 "Kedge-PTE stepping C hand-off views at 90.9 MHz". Each folder holds:
 

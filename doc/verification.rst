@@ -295,8 +295,10 @@ Each of them carries ``+stepping_c1``. Of the eleven runs above, only
 ``test=registers`` changes with it: it then reads MIN_ITER at its reset
 value of 1, expects ERROR for writes of 0 and 256, and leaves 0x1054 out of
 the empty addresses. Without the plusarg that run fails on stepping C1, and
-with it the run fails on stepping C. The four runs below fail at once
-without it.
+with it the run fails on stepping C. The sign-off command allows twelve
+runs to a bench, so the four tests below run one after another in a
+twelfth run, ``test=min_iter``, which fails at once without the plusarg.
+Each test can also be run alone by its own name.
 
 A case that writes MIN_ITER is generated with the model of stepping C1
 (``KedgeModel(stepping_c1=True)``), which holds the register and lets a small
@@ -359,7 +361,9 @@ three passes.
 ``tests/cases/stepping_c1_min_iter_late.patch`` is stepping C1's patch with
 the step test allowed one pass late. Applied in place of the real patch, it
 makes ``test=min_iter_register``, ``test=min_iter_ends`` and
-``test=min_iter_resets`` fail.
+``test=min_iter_resets`` fail, and so ``test=min_iter``. ``make
+bench-c1-test`` applies it to a copy and fails unless ``test=min_iter``
+fails.
 
 The host unit benches take the same register map with
 ``RTL_DIR=build/stepping_c1/rtl STEPPING=c1 tests/unit/host/run.sh``. They
@@ -1176,6 +1180,51 @@ results and figures within their limits.
 The timing ECO rounds by which release 1.1 built stepping C, and the proof
 of their routed netlist against the RTL, are recorded in
 ``runs/p26_stepping_c.rst`` and are no longer built.
+
+Stepping C1
+-----------
+
+Stepping C1's RTL is the frozen RTL with stepping C's patch and then
+``eco/stepping_c1/min_iter.patch``, which ``make rtl-c1`` applies to a copy
+in ``build/stepping_c1/rtl``. It changes the register file, the pass
+decision and the top-level connection, so it is not equal to stepping C's
+RTL and no RTL proof against it applies. The bench runs of stepping C1
+(above) and the host unit tests in their C1 form judge the change, and the
+eleven runs of stepping C, repeated with ``+stepping_c1`` at MIN_ITER's
+reset value, show that it leaves the rest as it was.
+
+The sign-off of stepping C1 (``signoff/kedge_pte_c1.toml``) reads
+``eco/stepping_c1/design.json`` and runs the mutant and coverage checks on
+its RTL copy with its twelve runs, at the same bars. In p30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bench``
+     - Pass, 12 runs, every figure as stepping C's (transform 32,781,
+       iteration 3,990, 7 cycles a sample)
+   * - ``coverage``
+     - Pass, 98.5% of lines and 97.0% of branches
+   * - ``mutants``
+     - Pass, 26 of 30 over all modules (survivors 11, 15, 18, 22) and 15
+       of 20 in the control draw (survivors 94, 103, 108, 109, 110, where
+       103 is ``pte_lm_seq.v:354``, four lines lower in C1's copy). Each is
+       reasoned about under Survivors over all modules and Survivors of the
+       control draw
+   * - ``gatesim``
+     - Pass, every run on the synthesized and the final netlist
+   * - ``equiv``, final netlist against the synthesized netlist of C1
+     - Pass: the functional ECO's patch, built from simulation, is proved
+   * - ``rtl``, final netlist against C1's RTL copy
+     - Pass, 1,628 of 38,261 compare points on random cycles as for
+       stepping C
+
+The new logic is not proved against the RTL by the project itself: the
+``equiv`` check ties the routed netlist to the synthesis of C1's RTL, and
+the ``rtl`` check ties it to the RTL with the same random remainder as for
+stepping C.
 
 Running
 -------

@@ -30,3 +30,13 @@ p28,patched,4,routed stepping C (own pin placement),77190,-,3925248,44.6,-,-,-,-
 p28,patched,4,routed stepping C (base pins),77190,-,-,-,-,-,-,-,0.413,0.000,0.364,0,0,p28_stepping_c_all_layers.rst
 p28,patched,4,routed stepping C (base pins and scan ends),77190,-,3918524,44.5,-,-,-,-,0.591,0.000,0.446,0,0,p28_stepping_c_all_layers.rst
 p28,patched,4,signoff stepping C,77180,75977,-,44.5,-,-,-,-,0.773,0.000,0.140,0,0,p28_stepping_c_all_layers.rst
+p30,stepping C1 patch,4,ECO trial 1 (any old net reused),79427,-,-,-,-,-,-,-,-4.242,-,0.041,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,ECO trial 2 (reuse in the old cones),79427,-,-,-,-,-,-,-,-1.095,-,0.041,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,ECO trial 3 (repair at 11.0 ns),79427,-,-,-,-,-,-,-,-0.182,-,0.041,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,ECO trial 4 (placement along the path),79427,-,-,-,-,-,-,-,0.052,0.000,0.040,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,ECO trial 5 (three repair rounds),79427,-,-,-,-,-,-,-,0.570,0.000,0.040,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,ECO trial 6 (spare clocks from register leaves),79427,-,-,-,-,-,-,-,0.506,0.000,0.097,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,ECO trial 7 (aimed spare clocks),79427,-,-,-,-,-,-,-,-0.666,-,-0.884,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,ECO trial 8 (first clock buffer at its tap),79427,-,-,-,-,-,-,-,0.513,0.000,0.001,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,ECO trial 9 (taps spread),79427,-,-,-,-,-,-,-,0.483,0.000,0.066,-,0,p30_stepping_c1.rst
+p30,stepping C1 patch,4,signoff stepping C1,79427,78433,991681,44.7,-,-,-,-,0.759,0.000,0.077,-,0,p30_stepping_c1.rst
