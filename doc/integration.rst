@@ -884,8 +884,7 @@ set the largest port-register spread in shift mode, 1.128 ns against the
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 30 checks passed
-     - SIGNOFF PASS in the run with ``--record``; p30 passed 30 checks
-       and failed only ``record``, which had no row yet
+     - SIGNOFF PASS, 30 checks passed
    * - Worst setup slack at ss, ``func``
      - +1.238 ns (register path)
      - +0.738 ns (the same path)

@@ -5,9 +5,8 @@ Stepping C1 is stepping C with the register MIN_ITER and 100 spare-cell
 clusters, made by ``make gds-c1`` on stepping C's final routed database
 (``stepping_c_eco``) at 11.0 ns into its own results folder,
 ``build/flow/results/sky130hd/kedge_pte/stepping_c1``. Every layout stage
-ran at eight threads. The sign-off run of this record passed every check
-but ``record``, which had no row for the new configuration yet. The run
-that wrote that row is given under Sign-off.
+ran at eight threads. Its sign-off ended ``SIGNOFF PASS`` once the
+configuration's figures were recorded (Sign-off).
 
 Netlist patch
 -------------
@@ -185,8 +184,16 @@ Every other check passed: bench (12 runs), coverage, mutants, gate
 simulation, equivalence with the synthesized netlist and with the RTL,
 frozen (pins, pin order, outline, placement, clock tree, met5 and via4
 against stepping C's DEF), timing, clocks, power, IR, routing, DRC and LVS.
-The run with ``--record`` that wrote ``runs/signoff.csv`` is the one the
-README names.
+The same configuration on the same layout, run again with ``--record``,
+wrote the configuration's 16 figures to ``runs/signoff.csv`` and passed
+with every figure of the first run unchanged:
+
+.. code-block:: none
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kedge_pte_c1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The figures below are those of both runs.
 
 .. list-table::
    :header-rows: 1

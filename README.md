@@ -12,52 +12,62 @@ The block is one flat level, `kedge_pte`, with ten
 ![Routed layout of the base](doc/layout.png)
 
 Stepping C, laid out anew at 11.0 ns with the same outline, pins, macros and grid: `doc/layout_stepping_c.png`.
+Stepping C1, stepping C's layout with the MIN_ITER register and spare cells by functional ECO: `doc/layout_stepping_c1.png`.
 
 ## Status
 
-Three revisions are built, and all three are **signed off**. The base
+Four revisions are built, and all four are **signed off**. The base
 (80 MHz, `signoff/kedge_pte.toml`) and stepping B (83.3 MHz,
 `signoff/kedge_pte_b.toml`, a timing ECO on the routed base) are those of
-release 1.1. Stepping C (90.9 MHz, `signoff/kedge_pte_c.toml`) is now an
+release 1.1. Stepping C (90.9 MHz, `signoff/kedge_pte_c.toml`) is an
 all-layer revision: the frozen RTL with the accumulator's high-half add
 rebuilt as a parallel-prefix adder (`eco/stepping_c/`, proved equal to the
 frozen RTL register by register), synthesized, placed, clocked and routed
-anew at 11.0 ns with the base's outline, pins, macros and grid. Its run p28
-ended `SIGNOFF PASS`, and the release run p29 ended `SIGNOFF PASS` for all
-three revisions. `signoff/pending` is empty.
+anew at 11.0 ns with the base's outline, pins, macros and grid (p28, and
+the release run p29). Stepping C1 (90.9 MHz, `signoff/kedge_pte_c1.toml`)
+is stepping C with one register more, MIN_ITER at 0x1054, which holds back
+the step test to a minimum pass (`eco/stepping_c1/`), made as a functional
+ECO on stepping C's routed database with 100 spare-cell clusters for a
+later metal-only change. No cell of stepping C moved. Its sign-off ended
+`SIGNOFF PASS` in run p30 (`runs/p30_stepping_c1.rst`). Release 1.3, the
+clean-checkout build of all four, has not been run yet; release 1.2 (p29)
+is the last release. `signoff/pending` is empty.
 
-| Target | Requirement | Base, 80 MHz (p23, p27) | Stepping B, 83.3 MHz (p24, p27) | Stepping C, 90.9 MHz (p28) |
-|---|---|---|---|---|
-| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) |
-| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.140 ns |
-| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss |
-| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.202 ns |
-| Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.379 ns |
-| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.78% at 119.91 mW |
-| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist | 77,180 after synthesis |
-| Transform cycles | 34,000 | 32,781 | 32,781 | 32,781 |
-| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | 3,990 |
-| Cycles a sample | 7 at 4 columns | 7 | 7 | 7 |
-| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization |
-| DRC, LVS, antennas, router | clean | clean | clean | clean |
-| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass against the patched RTL, and `make equiv-rtl-c` against the frozen RTL |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
-| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% |
-| ECO: added plus resized, moved | 3% of instances, 400 (stepping B) | - | 30 of 99,333 (0.03%), 0 | all layers new; 13 cells in the final in-place ECO |
-| Frozen against the base | stepping B: RTL, macros, pins, grid, clock tree; stepping C: pins, pin order, outline, met5 | - | pass, and `make check-layouts` | pass, and `make check-layouts` (macros, met4) |
+| Target | Requirement | Base, 80 MHz (p23, p27) | Stepping B, 83.3 MHz (p24, p27) | Stepping C, 90.9 MHz (p28) | Stepping C1, 90.9 MHz (p30) |
+|---|---|---|---|---|---|
+| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) | +0.759 ns (functional), +6.965 ns (shift) |
+| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.140 ns | +0.077 ns |
+| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss | no miss |
+| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.202 ns | 1.128 ns (shift mode, a spare flip-flop) |
+| Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.379 ns | 1.389 ns (the spare flip-flops) |
+| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.78% at 119.91 mW | 0.79% at 126.44 mW |
+| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist | 77,180 after synthesis | 79,427 after synthesis (the reference of the ECO) |
+| Transform cycles | 34,000 | 32,781 | 32,781 | 32,781 | 32,781 |
+| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | 3,990 | 3,990 |
+| Cycles a sample | 7 at 4 columns | 7 | 7 | 7 | 7 |
+| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization | same outline, 44.7% utilization |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean |
+| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass against the patched RTL, and `make equiv-rtl-c` against the frozen RTL | pass against C1's synthesis and RTL copy |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
+| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% |
+| ECO: added plus resized, moved | 3% of instances, 400 (stepping B); C1 goals: 2,000 added, 300 removed, 0 moved, 3,150 nets | - | 30 of 99,333 (0.03%), 0 | all layers new; 13 cells in the final in-place ECO | 1,892 added (316 of the change, 900 spares, 313 spare clock buffers, 363 of repair), 145 removed, 0 moved, 2,654 nets rerouted |
+| Frozen against the base | stepping B: RTL, macros, pins, grid, clock tree; stepping C: pins, pin order, outline, met5; stepping C1: stepping C's placement and clock tree too | - | pass, and `make check-layouts` | pass, and `make check-layouts` (macros, met4) | against stepping C: pins, pin order, outline, placement, clock tree, met5 and via4, pass; `make check-layouts` against the base |
 
 The spread is the sign-off command's port-register figure, the largest
 distance of a register on a port path from the mean clock arrival over both
 modes. It is largest in shift mode, where `scan_en` puts every `clk`
 register on a port path. The skew is taken over all `clk` registers and has
-no bar of its own. Power and IR drop rest on the SRAM's typical-only
+no bar of its own. In stepping C1 both are set by the 100 spare flip-flops,
+whose own clock leaves arrive up to 1.13 ns after the mean (`doc/physical.rst`,
+Spare cells). Power and IR drop rest on the SRAM's typical-only
 Liberty view and 5 mW a macro, and paths through the SRAMs on its typical
 timing, so those figures are estimates. The planned size of 76,000 cells is
 the requirements' estimate of about 38,000 corrected after the first
 synthesis (`doc/specification.rst`, Frame sequence and throughput). The
 revisions are recorded in `runs/p23_base_signoff.rst`,
-`runs/p24_stepping_b.rst` and `runs/p28_stepping_c_all_layers.rst` (stepping C
-of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`),
+`runs/p24_stepping_b.rst`, `runs/p28_stepping_c_all_layers.rst` (stepping C
+of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`)
+and `runs/p30_stepping_c1.rst`,
 and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst` and
 `runs/p29_release.rst`. The floorplan and
 scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
@@ -112,14 +122,17 @@ limits hold the die area as a goal.
 The repository builds from its own checkout with the installed tools:
 
 | Command | Result |
-|---|---|
+|---|---| --- |
 | `make ci` | The landing checks: unit tests, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the early constraint check, equivalence of the placed netlist with the RTL, the scan shift and four-state simulations, and the bad inputs of the project's checks |
 | `make synth`, `make place`, `make route` | The layout flow stage by stage, in `build/flow` |
 | `make gds`, `make eco`, `make gds-c` | The routed base, the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco`, and stepping C, synthesized, placed and routed anew at 11.0 ns from the patched RTL copy in `build/flow/results/.../stepping_c` |
 | `make equiv-rtl-c` | The proof that stepping C's patched RTL copy equals the frozen RTL register by register (`make equiv-rtl-c-test` shows it failing on a wrong sum bit) |
-| `make signoff` | The three revisions to GDS, their three sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`), then `make own-checks` |
-| `make own-checks` | Floorplan targets of the base and stepping C, scan shift through every chain of the three netlists, scan-out paths, macros and met4 straps of steppings B and C against the base, half-period bank reads, the proof of the routed stepping-B netlist against the RTL (`make equiv-final`) and that of stepping C's patched RTL against the frozen RTL (`make equiv-rtl-c`) |
-| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b` and `build/handoff/kedge_pte_c`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. |
+| `make gds-c1` | Stepping C1: its RTL copy with both patches, its synthesis, the functional ECO with the spare cells on stepping C's routed database, in `build/flow/results/.../stepping_c1` (`make route-reports-c1` reports its new paths) |
+| `make bench-c1` | Stepping C1's bench runs on its RTL copy (`make bench-c1-test` shows them failing on a step test one pass late) |
+| `make unit-proofs` | Unit proofs of the mutants that no test can catch (`make unit-proofs-test` shows visible changes found) |
+| `make signoff` | The four revisions to GDS, their four sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`, `build/signoff/kedge_pte_c1`), then `make own-checks` |
+| `make own-checks` | Floorplan targets of the base and steppings C and C1, scan shift through every chain of the four netlists, scan-out paths, macros and met4 straps of steppings B, C and C1 against the base, half-period bank reads, stepping C1's spare cells (`make check-spares`), the proof of the routed stepping-B netlist against the RTL (`make equiv-final`) and that of stepping C's patched RTL against the frozen RTL (`make equiv-rtl-c`) |
+| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b`, `build/handoff/kedge_pte_c` and `build/handoff/kedge_pte_c1`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. |
 | `tests/run_bench.sh` | The top-level testbench in Verilator |
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
@@ -139,11 +152,11 @@ step that each one runs.
 ## Documents
 
 | Document | Contents |
-|---|---|
+|---|---| --- |
 | `doc/specification.rst` | The specification: frame sequence, formats, pipeline, timing plan and revisions, floorplan and clocking, with a chapter for each unit |
 | `doc/interface.rst` | Ports, registers, streams and reset behaviour, as verified |
-| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round, stepping C and the hand-off views, with their derivations |
-| `doc/integration.rst` | Integration notes for the base and steppings B and C: pins, clocks and resets, port budgets, scan, supplies, views and open items |
+| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round, stepping C, stepping C1's functional ECO and spare cells, and the hand-off views, with their derivations |
+| `doc/integration.rst` | Integration notes for the base and steppings B, C and C1: pins, clocks and resets, port budgets, scan, supplies, views and open items |
 | `doc/design_review.rst` | The review of the plan and the test or run that covers each finding |
 | `doc/verification.rst` | The test plan and its results |
 | `doc/test_checks.rst`, `doc/equivalence.rst` | The project's own checks |
