@@ -272,7 +272,13 @@ eight chains of C1's netlist (9 passed, 0 failed, core chains of 1,795
 flip-flops), ``make check-spares`` passed (900 spares in 100 clusters,
 0.88% of the cells, nearest cluster at most 235.7 um away), the floorplan
 check of the routed layout passed, and ``flow/compare_layouts.py`` found
-the macros and met4 straps equal to the base's (0 differences).
+the macros and met4 straps equal to the base's (0 differences). The scan
+report gives core chains of 1,781 to 1,796 flip-flops with their ends 17
+to 70 um from their pins, and scan-out slack of +28 ns in shift mode. The
+worst half-period bank read at 11.0 ns with the sign-off's wires is
++2.959 ns (bank 1), against +3.079 ns in stepping C. ``make handoff-c1``
+wrote C1's views, and its four constraint checks passed (worst setup
++0.562 ns with the standalone constraints, hold +0.066 ns at ff).
 
 Clock-tree skew of stepping C
 -----------------------------
