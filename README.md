@@ -31,7 +31,8 @@ ECO on stepping C's routed database with 100 spare-cell clusters for a
 later metal-only change. No cell of stepping C moved. Its sign-off ended
 `SIGNOFF PASS` in run p30 (`runs/p30_stepping_c1.rst`). Release 1.3, the
 clean-checkout build of all four, has not been run yet; release 1.2 (p29)
-is the last release. `signoff/pending` is empty.
+is the last release. CI passes on commit `ef7c084` in a clean checkout
+with an empty `HOME` (29 steps). `signoff/pending` is empty.
 
 | Target | Requirement | Base, 80 MHz (p23, p27) | Stepping B, 83.3 MHz (p24, p27) | Stepping C, 90.9 MHz (p28) | Stepping C1, 90.9 MHz (p30) |
 |---|---|---|---|---|---|
