@@ -271,3 +271,34 @@ Not covered
 * The gate-level netlist, which sign-off simulates from random starts.
 * Verilator builds and runs the testbench, but with two states it cannot
   show an unknown value, so the check uses the four-state simulator alone.
+
+Spare-cell check
+----------------
+
+``flow/check_spares.py`` reads stepping C1's routed DEF and judges every
+instance whose name begins ``spare_``. Each cluster must hold the mix of
+:doc:`physical` (Spare cells) and be placed inside the die. Every input of a
+spare gate and the D input of each spare flip-flop must lie on a net that a
+tie cell's output drives and that reaches nothing but tie outputs and spare
+inputs. A spare gate's output must be open or on a net with no other pin.
+A spare flip-flop's Q must reach exactly one scan data pin of another
+flip-flop, directly or through repair buffers that each drive one pin,
+antenna diodes aside. Its SCD, SCE, RESET_B and CLK must be connected, and
+its clock must come from ``clk`` through buffers alone, with no clock gate.
+Each cluster must have another within 250 um (Manhattan, between the mean
+origins of the clusters' cells), and the spares must make 0.5% to 2% of the
+placed cells other than taps, fill and decap. The check prints a line for
+each miss and ends with ``SPARES PASS`` or ``SPARES FAIL``. A missing file,
+a section it cannot read or a count that does not match its header fails it
+with exit code 2.
+
+On C1's layout of p30 it passes with 900 spares in 100 clusters, 0.88% of
+the cells and the nearest cluster at most 235.7 um away. 36 of the 100
+spare flip-flops reach their next link through repair buffers, and 6
+antenna diodes sit on the nets it follows. ``make check-spares-test`` runs
+it on ``tests/cases/spares_bad.def``, where it must report exactly nine
+misses (an unplaced spare, a missing multiplexer, an input driven by logic,
+a tie net that reaches logic, an output that drives a pin, a flip-flop
+whose Q reaches two pins, a flip-flop behind a clock gate, a distant
+cluster, and the share), and on ``tests/cases/spares_good.def``, where it
+must pass.
