@@ -293,8 +293,8 @@ a section it cannot read or a count that does not match its header fails it
 with exit code 2.
 
 On C1's layout of p30 it passes with 900 spares in 100 clusters, 0.88% of
-the cells and the nearest cluster at most 235.7 um away. 36 of the 100
-spare flip-flops reach their next link through repair buffers, and 6
+the cells and the nearest cluster at most 235.7 um away. 41 of the 100
+spare flip-flops reach their next link through 57 repair buffers, and 6
 antenna diodes sit on the nets it follows. ``make check-spares-test`` runs
 it on ``tests/cases/spares_bad.def``, where it must report exactly nine
 misses (an unplaced spare, a missing multiplexer, an input driven by logic,
