@@ -280,6 +280,18 @@ worst half-period bank read at 11.0 ns with the sign-off's wires is
 wrote C1's views, and its four constraint checks passed (worst setup
 +0.562 ns with the standalone constraints, hold +0.066 ns at ff).
 
+Stepping C again
+----------------
+
+Stepping C was rebuilt at the start of this run, since the comment of
+``flow/config_c.mk`` is an input of its stages, and the bench gained C1's
+tests. ``signoff run signoff/kedge_pte_c.toml`` on that rebuild ended
+``SIGNOFF PASS kedge_pte_c: 31 passed``, with the record check's 18 figures
+within their bounds and setup +0.773 ns, hold +0.140 ns, 119.91 mW and a
+port spread of 0.202 ns, as in p28. The base and stepping B were not signed
+off again here, and the byte-for-byte comparison of the rebuilt layouts is
+left to release 1.3.
+
 Clock-tree skew of stepping C
 -----------------------------
 
