@@ -40,3 +40,7 @@ p30,stepping C1 patch,4,ECO trial 7 (aimed spare clocks),79427,-,-,-,-,-,-,-,-0.
 p30,stepping C1 patch,4,ECO trial 8 (first clock buffer at its tap),79427,-,-,-,-,-,-,-,0.513,0.000,0.001,-,0,p30_stepping_c1.rst
 p30,stepping C1 patch,4,ECO trial 9 (taps spread),79427,-,-,-,-,-,-,-,0.483,0.000,0.066,-,0,p30_stepping_c1.rst
 p30,stepping C1 patch,4,signoff stepping C1,79427,78433,991681,44.7,-,-,-,-,0.759,0.000,0.077,-,0,p30_stepping_c1.rst
+p31,full,4,release 1.3 signoff base,73962,-,-,-,1.238,0.000,-,-,-,-,0.131,-,0,p31_release.rst
+p31,full,4,release 1.3 signoff stepping B,73962,-,-,-,-,-,0.738,0.000,-,-,0.131,-,0,p31_release.rst
+p31,patched,4,release 1.3 signoff stepping C,77180,-,-,-,-,-,-,-,0.773,0.000,0.140,-,0,p31_release.rst
+p31,stepping C1 patch,4,release 1.3 signoff stepping C1,79427,-,-,-,-,-,-,-,0.759,0.000,0.077,-,0,p31_release.rst

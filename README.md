@@ -24,17 +24,17 @@ all-layer revision: the frozen RTL with the accumulator's high-half add
 rebuilt as a parallel-prefix adder (`eco/stepping_c/`, proved equal to the
 frozen RTL register by register), synthesized, placed, clocked and routed
 anew at 11.0 ns with the base's outline, pins, macros and grid (p28, and
-the release run p29). Stepping C1 (90.9 MHz, `signoff/kedge_pte_c1.toml`)
+the release runs p29 and p31). Stepping C1 (90.9 MHz, `signoff/kedge_pte_c1.toml`)
 is stepping C with one register more, MIN_ITER at 0x1054, which holds back
 the step test to a minimum pass (`eco/stepping_c1/`), made as a functional
 ECO on stepping C's routed database with 100 spare-cell clusters for a
 later metal-only change. No cell of stepping C moved. Its sign-off ended
-`SIGNOFF PASS` in run p30 (`runs/p30_stepping_c1.rst`). Release 1.3, the
-clean-checkout build of all four, has not been run yet; release 1.2 (p29)
-is the last release. CI passes on commit `ef7c084` in a clean checkout
+`SIGNOFF PASS` in run p30 (`runs/p30_stepping_c1.rst`). Release 1.3 built
+all four from a clean checkout and signed them off again (run p31,
+`runs/p31_release.rst`). CI passes on commit `e8770b2` in a clean checkout
 with an empty `HOME` (29 steps). `signoff/pending` is empty.
 
-| Target | Requirement | Base, 80 MHz (p23, p27) | Stepping B, 83.3 MHz (p24, p27) | Stepping C, 90.9 MHz (p28) | Stepping C1, 90.9 MHz (p30) |
+| Target | Requirement | Base, 80 MHz (p23, p31) | Stepping B, 83.3 MHz (p24, p31) | Stepping C, 90.9 MHz (p28, p31) | Stepping C1, 90.9 MHz (p30, p31) |
 |---|---|---|---|---|---|
 | Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) | +0.759 ns (functional), +6.965 ns (shift) |
 | Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.140 ns | +0.077 ns |
@@ -69,11 +69,26 @@ revisions are recorded in `runs/p23_base_signoff.rst`,
 `runs/p24_stepping_b.rst`, `runs/p28_stepping_c_all_layers.rst` (stepping C
 of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`)
 and `runs/p30_stepping_c1.rst`,
-and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst` and
-`runs/p29_release.rst`. The floorplan and
+and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst`,
+`runs/p29_release.rst` and `runs/p31_release.rst`. The floorplan and
 scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
+
+Release 1.3 is the commit that records run p31 (`runs/p31_release.rst`).
+That run built commit `e8770b2` from a clean checkout with an empty build
+folder: `make signoff` rebuilt the four revisions to GDS, stepping C from
+its patched RTL copy and stepping C1 by its functional ECO on stepping C's
+routed database, ran the four sign-off configurations and the project's
+own checks, and `make handoff` then wrote the four sets of views in the
+same checkout, in 222 minutes in all. The base, stepping B, stepping C and
+stepping C1 ended `SIGNOFF PASS`, with the figures of the table, and the
+rebuilt DEFs of all four (and of stepping C before its in-place ECO) equal
+those of the working build byte for byte. The later commits change only
+records and documents, which neither the flow nor the sign-off reads. CI
+passes on `e8770b2` in a clean checkout with an empty `HOME` (29 steps).
+Release 1.3 ships all four revisions as signed off, with the caveats of
+stepping C1 listed at the end of `runs/p31_release.rst`.
 
 Release 1.2 is the commit that records run p29 (`runs/p29_release.rst`).
 That run built commit `cfac363` from a clean checkout with an empty build
@@ -85,7 +100,7 @@ stepping C ended `SIGNOFF PASS`, with the figures of the table, and the
 rebuilt DEFs of all three equal those of the working build byte for byte.
 The later commits change only records and documents, which neither the
 flow nor the sign-off reads. CI passes on `cfac363` in a clean checkout
-with an empty `HOME` (20 steps). Release 1.2 ships all three revisions as
+with an empty `HOME` (20 steps). Release 1.2 shipped all three revisions as
 signed off.
 
 Release 1.1 is the commit that records run p27 (`runs/p27_release.rst`).
@@ -138,7 +153,8 @@ The repository builds from its own checkout with the installed tools:
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
 a folder outside the checkout. `make signoff` from an empty build folder
-took 163 minutes at eight threads in p29. Two sign-off runs must not
+took 219 minutes at eight threads in p31, almost all of it in the four
+sign-off runs. Two sign-off runs must not
 run side by side on a machine with 48 GB of memory.
 
 ## Tools
