@@ -140,7 +140,8 @@ check-floorplan-c1: $(C1_RESULTS)/6_final.gds
 	python3 flow/check_floorplan.py --routed --def $(C1_RESULTS)/6_final.def --config flow/config.mk
 
 # worst setup and hold paths through the new logic at ss and ff, with the wires that stepping C1's
-# sign-off run extracted, and the change at its first global route
+# sign-off run extracted, the change at its first global route, and the finished change (the last
+# repair round) and stepping C's final layout each routed globally anew, for congestion and slack
 .PHONY: route-reports-c1
 
 route-reports-c1: $(C1_RESULTS)/6_final.gds
@@ -154,3 +155,11 @@ route-reports-c1: $(C1_RESULTS)/6_final.gds
 	done
 	RESULTS=$(C1_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) REPORT=build/reports/eco_c1_grt.txt \
 		$(LAYOUT_SCRIPT) flow/eco_c1_grt.tcl > build/reports/eco_c1_grt.log
+	for layout in c1 c; do \
+		if [ $$layout = c ]; then database="DATABASE=$(C_ECO_RESULTS)/6_final.odb"; else database=; fi; \
+		env $$database RESULTS=$(C1_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) \
+			THREADS=$(THREADS) CONGESTION=build/reports/grt_final_$${layout}_congestion.rpt \
+			REPORT=build/reports/grt_final_$$layout.txt $(LAYOUT_RUN) flow/eco_c1_grt_final.tcl \
+			> build/reports/grt_final_$$layout.log || exit 1; \
+		head -4 build/reports/grt_final_$$layout.txt; grep "^worst" build/reports/grt_final_$$layout.txt; \
+	done
