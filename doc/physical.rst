@@ -645,6 +645,17 @@ the nets they touch are routed again, together with any net that a repair
 taken back left without wires. Antennas are checked and repaired, fill is
 restored and the result is extracted once more.
 
+The change's trials were judged on the routed database, since a detailed
+route of the touched nets takes under a minute. ``make route-reports-c1``
+also judges the finished change at global route: the database of the last
+repair round, saved before its detailed route, with every signal wire taken
+off and the whole netlist routed globally with the layout's layer settings,
+against stepping C's final layout treated the same way
+(``flow/eco_c1_grt_final.tcl``). In run p32 the change met timing at
+global route with +0.365 ns at ss (stepping C: +0.650 ns), and its nets
+crossed five overflowing gcell edges, one track over each; the rest of the
+overflow is stepping C's own.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -44,3 +44,5 @@ p31,full,4,release 1.3 signoff base,73962,-,-,-,1.238,0.000,-,-,-,-,0.131,-,0,p3
 p31,full,4,release 1.3 signoff stepping B,73962,-,-,-,-,-,0.738,0.000,-,-,0.131,-,0,p31_release.rst
 p31,patched,4,release 1.3 signoff stepping C,77180,-,-,-,-,-,-,-,0.773,0.000,0.140,-,0,p31_release.rst
 p31,stepping C1 patch,4,release 1.3 signoff stepping C1,79427,-,-,-,-,-,-,-,0.759,0.000,0.077,-,0,p31_release.rst
+p32,patched,4,global route anew of stepping C's final layout,77180,-,-,-,-,-,-,-,0.650,0.000,0.511,180,-,p32_c1_global_route.rst
+p32,stepping C1 patch,4,global route anew of stepping C1 after its last repair round,79427,-,-,-,-,-,-,-,0.365,0.000,0.252,130,-,p32_c1_global_route.rst

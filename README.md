@@ -70,7 +70,8 @@ revisions are recorded in `runs/p23_base_signoff.rst`,
 of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`)
 and `runs/p30_stepping_c1.rst`,
 and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst`,
-`runs/p29_release.rst` and `runs/p31_release.rst`. The floorplan and
+`runs/p29_release.rst` and `runs/p31_release.rst`. Stepping C1's finished
+change judged at global route is `runs/p32_c1_global_route.rst`. The floorplan and
 scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
@@ -85,8 +86,9 @@ same checkout, in 222 minutes in all. The base, stepping B, stepping C and
 stepping C1 ended `SIGNOFF PASS`, with the figures of the table, and the
 rebuilt DEFs of all four (and of stepping C before its in-place ECO) equal
 those of the working build byte for byte. The later commits change only
-records and documents, which neither the flow nor the sign-off reads. CI
-passes on `e8770b2` in a clean checkout with an empty `HOME` (29 steps).
+records, documents and a report of `make route-reports-c1`
+(`flow/eco_c1_grt_final.tcl`, run p32), which no stage and no sign-off
+reads. CI passes on `e8770b2` in a clean checkout with an empty `HOME` (29 steps).
 Release 1.3 ships all four revisions as signed off, with the caveats of
 stepping C1 listed at the end of `runs/p31_release.rst`.
 
@@ -143,7 +145,7 @@ The repository builds from its own checkout with the installed tools:
 | `make synth`, `make place`, `make route` | The layout flow stage by stage, in `build/flow` |
 | `make gds`, `make eco`, `make gds-c` | The routed base, the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco`, and stepping C, synthesized, placed and routed anew at 11.0 ns from the patched RTL copy in `build/flow/results/.../stepping_c` |
 | `make equiv-rtl-c` | The proof that stepping C's patched RTL copy equals the frozen RTL register by register (`make equiv-rtl-c-test` shows it failing on a wrong sum bit) |
-| `make gds-c1` | Stepping C1: its RTL copy with both patches, its synthesis, the functional ECO with the spare cells on stepping C's routed database, in `build/flow/results/.../stepping_c1` (`make route-reports-c1` reports its new paths) |
+| `make gds-c1` | Stepping C1: its RTL copy with both patches, its synthesis, the functional ECO with the spare cells on stepping C's routed database, in `build/flow/results/.../stepping_c1` (`make route-reports-c1` reports its new paths and judges the finished change at global route) |
 | `make bench-c1` | Stepping C1's bench runs on its RTL copy (`make bench-c1-test` shows them failing on a step test one pass late) |
 | `make unit-proofs` | Unit proofs of the mutants that no test can catch (`make unit-proofs-test` shows visible changes found) |
 | `make signoff` | The four revisions to GDS, their four sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`, `build/signoff/kedge_pte_c1`), then `make own-checks` |
