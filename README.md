@@ -76,7 +76,7 @@ scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
 
-Release 1.3 is the commit that records run p31 (`runs/p31_release.rst`).
+Release 1.3 is commit `c8bc68b`, which records run p31 (`runs/p31_release.rst`).
 That run built commit `e8770b2` from a clean checkout with an empty build
 folder: `make signoff` rebuilt the four revisions to GDS, stepping C from
 its patched RTL copy and stepping C1 by its functional ECO on stepping C's
@@ -85,10 +85,12 @@ own checks, and `make handoff` then wrote the four sets of views in the
 same checkout, in 222 minutes in all. The base, stepping B, stepping C and
 stepping C1 ended `SIGNOFF PASS`, with the figures of the table, and the
 rebuilt DEFs of all four (and of stepping C before its in-place ECO) equal
-those of the working build byte for byte. The later commits change only
-records, documents and a report of `make route-reports-c1`
-(`flow/eco_c1_grt_final.tcl`, run p32), which no stage and no sign-off
-reads. CI passes on `e8770b2` in a clean checkout with an empty `HOME` (29 steps).
+those of the working build byte for byte. Commit `c8bc68b` differs from
+`e8770b2` only in records and documents, which neither the flow nor the
+sign-off reads. CI passes on both in a clean checkout with an empty `HOME`
+(29 steps). The commits after the release add a report to `make
+route-reports-c1` (`flow/eco_c1_grt_final.tcl`, run p32), which no stage
+and no sign-off reads.
 Release 1.3 ships all four revisions as signed off, with the caveats of
 stepping C1 listed at the end of `runs/p31_release.rst`.
 
