@@ -438,6 +438,7 @@ check-floorplan-test:
 	grep -q "pin edge_valid .* is not west" $(BUILD)/floorplan_bad.txt
 
 include flow/stepping_c1.mk
+include flow/stepping_c2.mk
 include flow/spares.mk
 include flow/proofs.mk
 include flow/unit_tests.mk
