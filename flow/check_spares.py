@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import json
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -26,14 +28,24 @@ FLOP_LINKS = ("SCD", "SCE", "RESET_B", "CLK")
 
 SPACING = 250.0
 SHARE = (0.5, 2.0)
+GRID = 240.0
+GROUP = 16
+REACH = 100.0
+UNITS = ("u_regs.", "u_cdc.", "u_seq.", "u_pose_out.")
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
 NOT_COUNTED = re.compile(r"__(tapvpwrvgnd|fill|decap)_\d+$")
 SCAN_FLOP = re.compile(r"__s\w*df\w*_\d+$")
 REPAIR_BUFFER = re.compile(r"__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$")
 CLOCK_BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|clkdlybuf4s\d+|inv|clkinv|clkinvlp|bufinv)_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+FLIP_FLOP = re.compile(r"^sky130_fd_sc_hd__s?df")
 DIODE = re.compile(r"__(fake)?diode_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK", "COUT", "SUM"}
 CHECKED_PINS = {pin for inputs, outputs in CELLS.values() for pin in inputs + outputs}
+
+
+def plural(number, noun):
+    return "%d %s%s" % (number, noun, "" if number == 1 else "s")
 
 
 class DefError(Exception):
@@ -218,16 +230,47 @@ class Layout:
         self.nets[name] = pins
 
 
+class UsedError(Exception):
+    pass
+
+
+def read_used(path):
+    with open(path) as handle:
+        data = json.load(handle)
+    if not isinstance(data, dict) or set(data) != {"spares"} or not isinstance(data["spares"], list):
+        raise UsedError("expected an object whose one key, spares, holds a list")
+    used = []
+    for index, entry in enumerate(data["spares"]):
+        if not isinstance(entry, dict) or set(entry) != {"name", "pins"}:
+            raise UsedError("entry %d does not hold exactly a name and pins" % index)
+        name, pins = entry["name"], entry["pins"]
+        if not isinstance(name, str) or not isinstance(pins, dict) or not pins:
+            raise UsedError("entry %d needs a name and at least one pin" % index)
+        if not all(isinstance(pin, str) and isinstance(net, str) for pin, net in pins.items()):
+            raise UsedError("entry %d (%s) gives a pin without a net name" % (index, name))
+        used.append((name.replace("\\", ""), {pin: net.replace("\\", "") for pin, net in pins.items()}))
+    return used
+
+
 class Checker:
-    def __init__(self, layout, spacing, share, clock_port):
+    def __init__(self, layout, spacing, share, clock_port, grid, group, reach, used=None):
         self.layout = layout
         self.spacing = spacing
         self.share = share
         self.clock_port = clock_port
+        self.grid = grid
+        self.group = group
+        self.reach = reach
+        self.used_list = used
+        self.used = {}
         self.misses = []
         self.figures = []
+        self.lines = []
         self.spares = {name: entry for name, entry in layout.components.items() if name.startswith("spare_")}
         self.clusters = defaultdict(list)
+        self.centres = {}
+        self.branches = {}
+        self.groups = 0
         self.percent = None
         self.diodes = set()
         self.worst = None
@@ -275,15 +318,36 @@ class Checker:
     def describe(pins):
         return ", ".join("%s %s" % pin for pin in pins)
 
+    @staticmethod
+    def cluster_of(name):
+        match = SPARE_NAME.match(name)
+        return "spare_%s_%s" % match.group(1, 2) if match else None
+
     def check_names(self):
         if not self.spares:
             self.miss("no instance named spare_*")
         for name in sorted(self.spares):
-            match = SPARE_NAME.match(name)
-            if not match:
+            cluster = self.cluster_of(name)
+            if cluster is None:
                 self.miss("%s does not follow spare_<row>_<column>_<role>" % name)
                 continue
-            self.clusters["spare_%s_%s" % match.group(1, 2)].append(name)
+            self.clusters[cluster].append(name)
+
+    def read_used(self):
+        if not self.used_list:
+            self.miss("the list of used spares names none")
+        for name, pins in self.used_list:
+            cell = self.cell(name)
+            self.lines.append("used %s %s: %s" % (name, cell or "(no instance)",
+                                                  ", ".join("%s %s" % item for item in sorted(pins.items()))))
+            if name in self.used:
+                self.miss("%s is listed twice as used" % name)
+            elif cell is None:
+                self.miss("used spare %s is not in the layout" % name)
+            elif name not in self.spares or cell not in CELLS or self.cluster_of(name) is None:
+                self.miss("%s (%s) is listed as used but is no spare" % (name, cell))
+            else:
+                self.used[name] = pins
 
     def check_placement(self):
         x0, y0, x1, y1 = self.layout.die
@@ -311,6 +375,8 @@ class Checker:
             for pin in sorted(self.layout.pins_of.get(name, {})):
                 if pin not in inputs + outputs:
                     self.miss("%s %s is connected, which a spare %s never is" % (name, pin, cell))
+            if name in self.used:
+                continue
             tied = ("D",) if cell == FLOP else inputs
             for pin in tied:
                 net = self.net(name, pin)
@@ -358,11 +424,17 @@ class Checker:
                 elif self.driver(net, name, pin) is None:
                     self.miss("%s %s is on net %s, which nothing drives" % (name, pin, net))
             self.check_clock(name)
+            if "Q" in self.used.get(name, {}):
+                continue
             path = self.check_link(name)
             if path:
                 buffered += 1
                 buffers += len(path)
         self.figures.append("%d spare scan links pass through repair buffers, %d in all" % (buffered, buffers))
+        branches = Counter("ungated" if branch == "ungated" else "gated" for branch in self.branches.values())
+        self.figures.append("%d spare flip-flops on ungated clk leaves, %d behind clock gates, %d not traced"
+                            % (branches["ungated"], branches["gated"],
+                               sum(1 for cell, _, _ in self.spares.values() if cell == FLOP) - len(self.branches)))
 
     def check_link(self, flop):
         """The repair buffers between a spare flop's Q and its next link, which must be an SCD pin."""
@@ -390,6 +462,8 @@ class Checker:
             return path
 
     def check_clock(self, flop):
+        leaf = self.net(flop, "CLK")
+        gates = []
         inst, pin = flop, "CLK"
         for _ in range(64):
             net = self.net(inst, pin)
@@ -397,25 +471,49 @@ class Checker:
             if driver is None:
                 if inst != flop:
                     self.miss("%s: the clock stops at %s %s" % (flop, inst, pin))
+                self.lines.append("clock %s: not traced" % flop)
                 return
             inst, pin = driver
             if inst == "PIN":
-                if pin != self.clock_port:
-                    self.miss("%s is clocked from port %s, not %s" % (flop, pin, self.clock_port))
+                break
+            cell = self.cell(inst) or ""
+            if CLOCK_GATE.search(cell):
+                gates.append(inst)
+                pin = "CLK"
+            elif CLOCK_BUFFER.search(cell):
+                pin = "A"
+            else:
+                self.miss("%s is clocked through %s (%s), which is no clock buffer, inverter or clock gate"
+                          % (flop, inst, cell))
+                self.lines.append("clock %s: not traced" % flop)
                 return
-            if not CLOCK_BUFFER.search(self.cell(inst) or ""):
-                self.miss("%s is clocked through %s (%s), not from an ungated %s leaf" % (flop, inst, self.cell(inst),
-                                                                                        self.clock_port))
-                return
-            pin = "A"
-        self.miss("%s: no clock port within 64 clock cells" % flop)
+        else:
+            self.miss("%s: no clock port within 64 clock cells" % flop)
+            self.lines.append("clock %s: not traced" % flop)
+            return
+        if pin != self.clock_port:
+            self.miss("%s is clocked from port %s, not %s" % (flop, pin, self.clock_port))
+            self.lines.append("clock %s: not traced" % flop)
+            return
 
-    def check_spacing(self):
-        centres = {}
+        registers = [inst for inst, pin in self.pins(leaf) if pin == "CLK" and inst not in self.spares
+                     and FLIP_FLOP.search(self.cell(inst) or "")]
+        branch = " behind ".join(gates) if gates else "ungated"
+        self.branches[flop] = branch
+        self.lines.append("clock %s: branch %s, leaf net %s with %s"
+                          % (flop, branch, leaf, plural(len(registers), "core flip-flop")))
+        if not registers:
+            self.miss("%s CLK is on net %s, which clocks no core flip-flop" % (flop, leaf))
+
+    def find_centres(self):
         for cluster, names in self.clusters.items():
             points = [self.spares[name][2] for name in names if self.spares[name][1] in ("PLACED", "FIXED")]
             if points:
-                centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                self.centres[cluster] = (sum(p[0] for p in points) / len(points),
+                                         sum(p[1] for p in points) / len(points))
+
+    def check_spacing(self):
+        centres = self.centres
         if len(centres) < 2:
             if self.spares:
                 self.miss("%d placed spare clusters, too few to space" % len(centres))
@@ -430,6 +528,169 @@ class Checker:
         self.figures.append("nearest cluster at most %.1f um away (Manhattan, between the mean origins of the "
                             "clusters' cells)" % worst)
         self.worst = worst
+
+    def cluster_branch(self, cluster):
+        flop = cluster + "_flop"
+        if self.cell(flop) != FLOP:
+            return None
+        return self.branches.get(flop)
+
+    def check_groups(self):
+        members = defaultdict(list)
+        unplaced = Counter()
+        for name, (cell, status, location) in self.layout.components.items():
+            if name in self.spares or not FLIP_FLOP.search(cell):
+                continue
+            for unit in UNITS:
+                if name.startswith(unit):
+                    if status in ("PLACED", "FIXED"):
+                        members[unit].append(location)
+                    else:
+                        unplaced[unit] += 1
+
+        for unit in UNITS:
+            if unplaced[unit]:
+                self.miss("%d flip-flops of %s have no placement to bin" % (unplaced[unit], unit))
+            if not members[unit]:
+                if not unplaced[unit]:
+                    self.miss("no flip-flop is named %s*" % unit)
+                continue
+            bins = defaultdict(list)
+            for x, y in members[unit]:
+                bins[(int(x // self.grid), int(y // self.grid))].append((x, y))
+            groups = [key for key in sorted(bins) if len(bins[key]) >= self.group]
+            for key in groups:
+                self.check_group(unit, key, bins[key])
+            self.figures.append("%s: %s, %d of them in %s" % (
+                unit, plural(len(members[unit]), "flip-flop"), sum(len(bins[key]) for key in groups),
+                plural(len(groups), "register group")))
+        self.figures.append("register groups are bins (column,row) of %.0f um from (0,0) holding %d or more of "
+                            "a unit's flip-flops, each within %.0f um of a cluster with an ungated flip-flop "
+                            "(Euclidean, from the mean origin of the group's flip-flops to that of the cluster's "
+                            "cells)" % (self.grid, self.group, self.reach))
+
+    def check_group(self, unit, key, points):
+        self.groups += 1
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        group = "%s bin (%d,%d) of %d flip-flops at (%.1f %.1f)" % (unit, key[0], key[1], len(points), x, y)
+        ranked = sorted((math.hypot(x - cx, y - cy), cluster) for cluster, (cx, cy) in self.centres.items())
+        if not ranked:
+            self.lines.append("group %s: no spare cluster" % group)
+            self.miss("group %s has no spare cluster" % group)
+            return
+        near = [entry for entry in ranked if entry[0] <= self.reach]
+        ungated = [entry for entry in near if self.cluster_branch(entry[1]) == "ungated"]
+        distance, cluster = (ungated or ranked)[0]
+        branch = self.cluster_branch(cluster) or "not traced"
+        self.lines.append("group %s: cluster %s at %.1f um, branch %s" % (group, cluster, distance, branch))
+        if not near:
+            self.miss("group %s has no spare cluster within %.0f um, the nearest is %s at %.1f um"
+                      % (group, self.reach, cluster, distance))
+        elif not ungated:
+            self.miss("group %s has no ungated spare flip-flop within %.0f um, %s at %.1f um is %s"
+                      % (group, self.reach, cluster, distance,
+                         "behind " + branch if branch != "not traced" else "not traced"))
+
+    def tie_nets_of(self, cluster):
+        tie = cluster + "_tie"
+        if self.cell(tie) != TIE:
+            return set()
+        listed = self.used.get(tie, {})
+        return {self.net(tie, pin) for pin in ("HI", "LO") if pin not in listed and self.net(tie, pin)}
+
+    def check_used(self):
+        for cluster in sorted({self.cluster_of(name) for name in self.used}):
+            if not self.tie_nets_of(cluster):
+                self.miss("cluster %s has lost its tie driver, %s_tie drives no net" % (cluster, cluster))
+
+        for name in sorted(self.used):
+            pins = self.used[name]
+            cell = self.spares[name][0]
+            inputs, outputs = CELLS[cell]
+            for pin in sorted(pins):
+                if pin not in inputs + outputs:
+                    self.miss("%s %s is listed as used, but a %s has no such pin" % (name, pin, cell))
+                    continue
+                actual = self.net(name, pin)
+                if actual != pins[pin]:
+                    self.miss("used spare %s %s is on %s, not on net %s as listed"
+                              % (name, pin, "net " + actual if actual else "no net", pins[pin]))
+
+            cluster = self.cluster_of(name)
+            ties = self.tie_nets_of(cluster)
+            for pin in ("D",) if cell == FLOP else inputs:
+                if pin in pins:
+                    continue
+                net = self.net(name, pin)
+                if net not in ties:
+                    self.miss("used spare %s %s is not listed, but is on %s, off the tie net of cluster %s"
+                              % (name, pin, "net " + net if net else "no net", cluster))
+
+            if cell == FLOP:
+                self.check_used_flop(name, pins)
+                continue
+            for pin in [pin for pin in outputs if pin in pins] or outputs:
+                net = self.net(name, pin)
+                if net is None:
+                    self.miss("used spare %s %s is open" % (name, pin))
+                elif not self.others(net, name, pin):
+                    self.miss("used spare %s %s drives nothing on net %s" % (name, pin, net))
+
+    def check_used_flop(self, flop, pins):
+        inst, pin = flop, "SCD"
+        for _ in range(8):
+            net = self.net(inst, pin)
+            driver = self.driver(net, inst, pin) if net else None
+            if driver is None:
+                if inst != flop:
+                    self.miss("used flip-flop %s: the scan input stops at %s %s" % (flop, inst, pin))
+                break
+            inst, pin = driver
+            cell = self.cell(inst) or ""
+            if inst == "PIN" and pin.startswith("scan_in"):
+                break
+            if pin == "Q" and SCAN_FLOP.search(cell) and inst not in self.spares:
+                break
+            if pin == "X" and REPAIR_BUFFER.search(cell) and inst not in self.spares:
+                pin = "A"
+                continue
+            self.miss("used flip-flop %s SCD comes from %s %s, not from a scan chain link" % (flop, inst, pin))
+            break
+        else:
+            self.miss("used flip-flop %s: no chain link within 8 repair buffers of SCD" % flop)
+
+        if "Q" not in pins:
+            return
+        links = []
+        loads = []
+        frontier = [(flop, "Q")]
+        for _ in range(8):
+            following = []
+            for inst, pin in frontier:
+                net = self.net(inst, pin)
+                if net is None:
+                    if inst == flop:
+                        self.miss("used flip-flop %s Q is open" % flop)
+                    continue
+                for load in self.others(net, inst, pin):
+                    cell = self.cell(load[0]) or ""
+                    if load[1] == "SCD" and SCAN_FLOP.search(cell):
+                        links.append(load)
+                    elif load[1] == "A" and REPAIR_BUFFER.search(cell) and load[0] not in self.spares:
+                        following.append((load[0], "X"))
+                    else:
+                        loads.append(load)
+            frontier = following
+            if not frontier:
+                break
+        if frontier:
+            self.miss("used flip-flop %s Q passes more than 8 repair buffers" % flop)
+        if len(links) != 1:
+            self.miss("used flip-flop %s Q reaches %d scan inputs (%s), not one chain link"
+                      % (flop, len(links), self.describe(links) or "none"))
+        if not loads:
+            self.miss("used flip-flop %s Q reaches no functional load" % flop)
 
     def check_share(self):
         placed = sum(1 for cell, status, _ in self.layout.components.values()
@@ -446,11 +707,17 @@ class Checker:
     def run(self):
         self.check_names()
         self.figures.append("%d spare instances in %d clusters" % (len(self.spares), len(self.clusters)))
+        if self.used_list is not None:
+            self.read_used()
         self.check_placement()
         self.check_mix()
         self.check_pins()
         self.check_flops()
+        self.find_centres()
         self.check_spacing()
+        self.check_groups()
+        if self.used_list is not None:
+            self.check_used()
         self.check_share()
         self.figures.append("%d antenna diodes on the nets followed, not counted as loads" % len(self.diodes))
         return self.misses
@@ -462,9 +729,24 @@ def main():
     parser.add_argument("--spacing", type=float, default=SPACING, help="largest gap to the nearest cluster, um")
     parser.add_argument("--share", type=float, nargs=2, default=SHARE, metavar=("LOW", "HIGH"),
                         help="spare share of the placed cells, percent")
-    parser.add_argument("--clock", default="clk", help="port of the ungated clock")
+    parser.add_argument("--clock", default="clk", help="clock port of the spare flip-flops")
+    parser.add_argument("--grid", type=float, default=GRID, help="bin size for register groups, um")
+    parser.add_argument("--group", type=int, default=GROUP, help="flip-flops that make a bin a register group")
+    parser.add_argument("--reach", type=float, default=REACH,
+                        help="largest distance from a register group to an ungated spare flip-flop's cluster, um")
+    parser.add_argument("--used", metavar="FILE", help="JSON list of the spares that a metal-only change uses")
     args = parser.parse_args()
+    if args.grid <= 0 or args.group < 1 or args.reach < 0:
+        parser.error("--grid and --group must be positive and --reach not negative")
 
+    used = None
+    if args.used:
+        try:
+            used = read_used(args.used)
+        except (OSError, UnicodeDecodeError, ValueError, UsedError) as error:
+            print("MISS: cannot read %s: %s" % (args.used, error))
+            print("SPARES FAIL: %s unread" % args.used)
+            return 2
     try:
         layout = Layout(args.def_file)
     except (OSError, UnicodeDecodeError, ValueError, DefError) as error:
@@ -472,8 +754,10 @@ def main():
         print("SPARES FAIL: %s unread" % args.def_file)
         return 2
 
-    checker = Checker(layout, args.spacing, tuple(args.share), args.clock)
+    checker = Checker(layout, args.spacing, tuple(args.share), args.clock, args.grid, args.group, args.reach, used)
     misses = checker.run()
+    for line in checker.lines:
+        print(line)
     for figure in checker.figures:
         print(figure)
     for miss in misses:
@@ -483,6 +767,9 @@ def main():
         summary += ", %.2f %% of the cells" % checker.percent
     if checker.worst is not None:
         summary += ", nearest cluster at most %.1f um" % checker.worst
+    summary += ", %s" % plural(checker.groups, "register group")
+    if used is not None:
+        summary += ", %s" % plural(len(used), "used spare")
     if misses:
         print("SPARES FAIL: %d misses, %s" % (len(misses), summary))
         return 1

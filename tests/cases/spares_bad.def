@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 800000 500000 ) ;
 ROW ROW_0 unithd 10120 10880 N DO 1700 BY 1 STEP 460 0 ;
 ROW ROW_1 unithd 10120 13600 FS DO 1700 BY 1 STEP 460 0 ;
-COMPONENTS 58 ;
+COMPONENTS 59 ;
     - ANTENNA_1 sky130_fd_sc_hd__diode_2 + PLACED ( 250240 296480 ) FS ;
     - TAP_0 sky130_fd_sc_hd__tapvpwrvgnd_1 + PLACED ( 10120 10880 ) N ;
     - TAP_1 sky130_fd_sc_hd__tapvpwrvgnd_1 + PLACED ( 10120 13600 ) FS ;
@@ -61,6 +61,7 @@ COMPONENTS 58 ;
     - u_logic_buf sky130_fd_sc_hd__buf_1 + PLACED ( 500020 296480 ) FS ;
     - u_logic_inv sky130_fd_sc_hd__inv_1 + PLACED ( 250240 97920 ) N ;
     - u_logic_and sky130_fd_sc_hd__and2_1 + PLACED ( 200100 299200 ) N ;
+    - u_clock_and sky130_fd_sc_hd__and2_1 + PLACED ( 300380 299200 ) N ;
     - u_logic_nand sky130_fd_sc_hd__nand2_1 + PLACED ( 200100 100640 ) FS ;
     - u_logic_or sky130_fd_sc_hd__or2_1 + PLACED ( 400200 299200 ) N ;
     - u_reset_buf sky130_fd_sc_hd__buf_4 + PLACED ( 20240 204000 ) FS ;
@@ -99,16 +100,18 @@ SPECIALNETS 2 ;
     - VGND ( * VGND ) ( * VNB ) + USE GROUND
       + ROUTED met1 480 + SHAPE FOLLOWPIN ( 10120 10880 ) ( 790120 10880 ) ;
 END SPECIALNETS
-NETS 29 ;
+NETS 30 ;
     - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK
       + ROUTED met3 ( 0 250000 ) ( 251850 * ) met2_via
       NEW met2 ( 251850 250000 ) ( * 202130 ) ;
     - clknet_0_clk ( clkbuf_0_clk X ) ( clkbuf_1_0_clk A ) ( clkbuf_1_1_clk A ) ( u_gate CLK ) + USE CLOCK ;
     - clknet_1_0_clk ( clkbuf_1_0_clk X ) ( u_core_0 CLK ) ( u_core_1 CLK ) ( spare_0_0_flop CLK )
       ( spare_0_1_flop CLK ) + USE CLOCK ;
-    - clknet_1_1_clk ( clkbuf_1_1_clk X ) ( u_core_2 CLK ) ( u_core_3 CLK ) ( eco_c1_clock_spare_1_1_1 A ) + USE CLOCK ;
+    - clknet_1_1_clk ( clkbuf_1_1_clk X ) ( u_core_2 CLK ) ( u_core_3 CLK ) ( eco_c1_clock_spare_1_1_1 A )
+      ( u_clock_and A ) + USE CLOCK ;
     - eco_c1_clock_spare_1_1_1_net ( eco_c1_clock_spare_1_1_1 X ) ( spare_1_1_flop CLK ) + USE CLOCK ;
-    - gated_clk ( u_gate GCLK ) ( u_seq.count\[4\] CLK ) ( spare_1_0_flop CLK ) + USE CLOCK ;
+    - gated_clk ( u_gate GCLK ) ( u_seq.count\[4\] CLK ) + USE CLOCK ;
+    - clock_and ( u_clock_and X ) ( spare_1_0_flop CLK ) + USE CLOCK ;
     - rst_n ( PIN rst_n ) ( u_reset_buf A ) + USE SIGNAL ;
     - core_reset ( u_reset_buf X ) ( u_core_0 RESET_B ) ( u_core_1 RESET_B ) ( u_core_2 RESET_B )
       ( u_core_3 RESET_B ) ( u_seq.count\[4\] RESET_B ) ( spare_0_0_flop RESET_B ) ( spare_0_1_flop RESET_B )
@@ -132,7 +135,7 @@ NETS 29 ;
     - spare_1_1_q ( spare_1_1_flop Q ) ( u_seq.count\[4\] SCD ) + USE SIGNAL ;
     - core_4_q ( u_seq.count\[4\] Q ) ( u_logic_or A ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - logic_nand ( u_logic_nand Y ) ( u_core_0 D ) ( u_core_1 D ) ( spare_1_0_nand2 B ) + USE SIGNAL ;
-    - logic_and ( u_logic_and X ) ( u_core_2 D ) ( u_core_3 D ) ( u_gate GATE ) + USE SIGNAL ;
+    - logic_and ( u_logic_and X ) ( u_core_2 D ) ( u_core_3 D ) ( u_gate GATE ) ( u_clock_and B ) + USE SIGNAL ;
     - logic_or ( u_logic_or X ) ( u_seq.count\[4\] D ) ( PIN done ) + USE SIGNAL ;
     - spare_0_0_low ( spare_0_0_tie LO ) ( spare_0_0_inv_a A ) ( spare_0_0_inv_b A ) ( spare_0_0_nand2 A )
       ( spare_0_0_nand2 B ) ( spare_0_0_nor2 A ) ( spare_0_0_nor2 B ) ( spare_0_0_ao21 A1 ) ( spare_0_0_ao21 A2 )

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 800000 500000 ) ;
 ROW ROW_0 unithd 10120 10880 N DO 1700 BY 1 STEP 460 0 ;
 ROW ROW_1 unithd 10120 13600 FS DO 1700 BY 1 STEP 460 0 ;
-COMPONENTS 57 ;
+COMPONENTS 74 ;
     - ANTENNA_1 sky130_fd_sc_hd__diode_2 + PLACED ( 250240 296480 ) FS ;
     - TAP_0 sky130_fd_sc_hd__tapvpwrvgnd_1 + PLACED ( 10120 10880 ) N ;
     - TAP_1 sky130_fd_sc_hd__tapvpwrvgnd_1 + PLACED ( 10120 13600 ) FS ;
@@ -15,7 +15,6 @@ COMPONENTS 57 ;
     - clkbuf_0_clk sky130_fd_sc_hd__clkbuf_8 + PLACED ( 250240 201280 ) N ;
     - clkbuf_1_0_clk sky130_fd_sc_hd__clkbuf_4 + PLACED ( 200100 97920 ) N ;
     - clkbuf_1_1_clk sky130_fd_sc_hd__clkbuf_4 + PLACED ( 200100 296480 ) FS ;
-    - eco_c1_clock_spare_1_1_1 sky130_fd_sc_hd__clkbuf_8 + PLACED ( 300380 296480 ) FS ;
     - hold1 sky130_fd_sc_hd__dlygate4sd3_1 + SOURCE TIMING + PLACED ( 300380 97920 ) N ;
     - spare_0_0_ao21 sky130_fd_sc_hd__a21o_1 + PLACED ( 145360 100640 ) FS ;
     - spare_0_0_buf sky130_fd_sc_hd__buf_2 + PLACED ( 153180 100640 ) FS ;
@@ -58,6 +57,24 @@ COMPONENTS 57 ;
     - u_core_2 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 100280 299200 ) N ;
     - u_core_3 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 250240 299200 ) N ;
     - u_seq.count\[4\] sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 450340 299200 ) N ;
+    - u_regs.page_0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 60260 130560 ) N ;
+    - u_regs.page_1 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 81420 130560 ) N ;
+    - u_regs.page_2 sky130_fd_sc_hd__sdfrtp_2 + PLACED ( 102580 130560 ) N ;
+    - u_regs.page_3 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 123740 130560 ) N ;
+    - u_regs.page_4 sky130_fd_sc_hd__sdfstp_1 + PLACED ( 144900 130560 ) N ;
+    - u_regs.page_5 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 166060 130560 ) N ;
+    - u_regs.page_6 sky130_fd_sc_hd__dfxtp_1 + PLACED ( 187220 130560 ) N ;
+    - u_regs.page_7 sky130_fd_sc_hd__dfrtp_1 + PLACED ( 208380 130560 ) N ;
+    - u_regs.page_8 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 60260 133280 ) FS ;
+    - u_regs.page_9 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 81420 133280 ) FS ;
+    - u_regs.page_10 sky130_fd_sc_hd__sdfrtp_2 + PLACED ( 102580 133280 ) FS ;
+    - u_regs.page_11 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 123740 133280 ) FS ;
+    - u_regs.page_12 sky130_fd_sc_hd__sdfstp_1 + PLACED ( 144900 133280 ) FS ;
+    - u_regs.page_13 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 166060 133280 ) FS ;
+    - u_regs.page_14 sky130_fd_sc_hd__dfxtp_1 + PLACED ( 187220 133280 ) FS ;
+    - u_regs.page_15 sky130_fd_sc_hd__dfrtp_1 + PLACED ( 208380 133280 ) FS ;
+    - u_cdc.hready_sync sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 600300 201280 ) N ;
+    - u_pose_out.valid sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 650440 201280 ) N ;
     - u_gate sky130_fd_sc_hd__sdlclkp_4 + PLACED ( 400200 296480 ) FS ;
     - u_logic_and sky130_fd_sc_hd__and2_1 + PLACED ( 200100 299200 ) N ;
     - u_logic_nand sky130_fd_sc_hd__nand2_1 + PLACED ( 200100 100640 ) FS ;
@@ -98,17 +115,15 @@ SPECIALNETS 2 ;
     - VGND ( * VGND ) ( * VNB ) + USE GROUND
       + ROUTED met1 480 + SHAPE FOLLOWPIN ( 10120 10880 ) ( 790120 10880 ) ;
 END SPECIALNETS
-NETS 28 ;
+NETS 27 ;
     - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK
       + ROUTED met3 ( 0 250000 ) ( 251850 * ) met2_via
       NEW met2 ( 251850 250000 ) ( * 202130 ) ;
     - clknet_0_clk ( clkbuf_0_clk X ) ( clkbuf_1_0_clk A ) ( clkbuf_1_1_clk A ) ( u_gate CLK ) + USE CLOCK ;
     - clknet_1_0_clk ( clkbuf_1_0_clk X ) ( u_core_0 CLK ) ( u_core_1 CLK ) ( spare_0_0_flop CLK )
       ( spare_0_1_flop CLK ) + USE CLOCK ;
-    - clknet_1_1_clk ( clkbuf_1_1_clk X ) ( u_core_2 CLK ) ( u_core_3 CLK ) ( spare_1_0_flop CLK )
-      ( eco_c1_clock_spare_1_1_1 A ) + USE CLOCK ;
-    - eco_c1_clock_spare_1_1_1_net ( eco_c1_clock_spare_1_1_1 X ) ( spare_1_1_flop CLK ) + USE CLOCK ;
-    - gated_clk ( u_gate GCLK ) ( u_seq.count\[4\] CLK ) + USE CLOCK ;
+    - clknet_1_1_clk ( clkbuf_1_1_clk X ) ( u_core_2 CLK ) ( u_core_3 CLK ) ( spare_1_1_flop CLK ) + USE CLOCK ;
+    - gated_clk ( u_gate GCLK ) ( u_seq.count\[4\] CLK ) ( spare_1_0_flop CLK ) + USE CLOCK ;
     - rst_n ( PIN rst_n ) ( u_reset_buf A ) + USE SIGNAL ;
     - core_reset ( u_reset_buf X ) ( u_core_0 RESET_B ) ( u_core_1 RESET_B ) ( u_core_2 RESET_B )
       ( u_core_3 RESET_B ) ( u_seq.count\[4\] RESET_B ) ( spare_0_0_flop RESET_B ) ( spare_0_1_flop RESET_B )
