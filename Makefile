@@ -439,6 +439,7 @@ check-floorplan-test:
 
 include flow/stepping_c1.mk
 include flow/stepping_c2.mk
+include flow/bench_c2.mk
 include flow/spares.mk
 include flow/proofs.mk
 include flow/unit_tests.mk

@@ -263,13 +263,18 @@ window starts.
      - 1 converged by fit, 2 converged by step, 3 iteration limit,
        4 loss (fewer than six samples with a nonzero gradient),
        5 loss (pivot under PIVOT_FLOOR)
+   * - 4
+     - HELD
+     - Stepping C2: 1 when a pass of the window met the step test below
+       MIN_ITER and the window went on, else 0 (Held steps). 0 in the base
+       and steppings B, C and C1
    * - 15:8
      - passes
      - Passes run in the window
    * - 25:16
      - valid
      - Valid samples of the last accepted pass
-   * - 31:26, 7:4
+   * - 31:26, 7:5
      -
      - 0
 
@@ -465,7 +470,8 @@ after a core reset.
      - LAST_STATUS
      - RO
      - 0
-     - Status word of the last packet
+     - Status word of the last packet, with HELD in bit 4 in stepping C2
+       and 0 there in the base and steppings B, C and C1
    * - 0x1064
      - LAST_COST_LO
      - RO
@@ -589,6 +595,29 @@ window on. Writes of 0 and of any value above 255 are refused with ERROR and
 leave the register unchanged. In the base and steppings B and C the offset
 holds no register and answers ERROR, which is how software tells stepping C1
 from stepping C.
+
+Held steps (stepping C2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping C2 reports in bit 4 of the status word, HELD, whether MIN_ITER
+held back a step. HELD is 1 when at least one pass of the window met the
+step test with a pass count below MIN_ITER, this pass included, and the
+window therefore went on. Such a pass has a step under STEP_LIMIT and no
+pivot under PIVOT_FLOOR. HELD is 0 when no pass was held back, whatever
+the end code. At the reset value of MIN_ITER no pass is held back, so HELD
+is 0 in every window and stepping C2 behaves exactly as stepping C1.
+
+The flag is cleared when the transform of a window starts and set by each
+pass that is held back. The packet and LAST_STATUS take it when the packet
+is formed, so a packet that waits in the output, and LAST_STATUS, keep the
+HELD of their own window while the next window runs.
+
+A core reset clears the flag and LAST_STATUS. The clear of the flag does
+not show at the ports, because every window clears it before its packet is
+formed, and LAST_STATUS reading 0 is the only sign of the reset. An AHB
+reset clears neither. A window in progress during an AHB reset reports
+HELD in its packet as it would have without the reset, and LAST_STATUS
+keeps its value. No other register, address or field changes.
 
 Status registers
 ~~~~~~~~~~~~~~~~

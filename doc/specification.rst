@@ -288,14 +288,28 @@ is always accepted. After each pass:
    are all under the rotation limit and whose translation entries are all
    under the translation limit (register STEP_LIMIT) ends the window as
    converged by step. In stepping C1 it does so only from the MIN_ITER-th
-   pass of the window on, counting every pass so far and this one.
-   Otherwise the pose is updated from the last accepted pose and the next
-   pass runs.
+   pass of the window on, counting every pass so far and this one. In
+   stepping C2 a pass whose step is held back in this way sets the flag
+   HELD. Otherwise the pose is updated from the last accepted pose and the
+   next pass runs.
 
 Every window ends by sending the last accepted pose, which is also the pose
 that the next window starts from. The cost counts every sample that is
 dropped or out of the window at the full residual, so a step cannot lower
 the cost by pushing samples out of the window.
+
+The pose is followed by a status word, which gives the end code (1 fit,
+2 step, 3 limit, 4 loss by gradient, 5 loss by pivot), the pass count and
+the valid samples of the last accepted pass (:doc:`interface`, Pose stream).
+In stepping C2 bit 4 of the status word is HELD. It is 1 when at least one
+pass of the window met the step test of step 4 with a pass count below
+MIN_ITER, so that the window went on, and 0 otherwise. The flag is cleared
+when the transform of a window starts, and LAST_STATUS copies the status
+word, HELD included, when the packet is formed. A packet that waits in the
+output therefore keeps the HELD of its own window while the next window
+runs. At MIN_ITER 1 no step is held back and HELD is 0 in every window, so
+stepping C1's runs and figures stand for stepping C2. In the base and
+steppings B, C and C1 the bit is 0.
 
 Timing plan
 -----------
@@ -471,6 +485,13 @@ on ``clk``, which ``test_mode`` bypasses. ``hresetn`` must be released
 synchronously to ``hclk``, as AHB requires, and is used directly by the
 ``hclk`` domain so that the slave takes the first address phase after it.
 The reset behaviour seen at the ports is given in :doc:`interface`.
+
+A core reset clears HELD and LAST_STATUS. The clear of the flag cannot be
+seen at the ports, because every window clears it when its transform
+starts, before its packet is formed, so LAST_STATUS reading 0 is the only
+sign of it. An AHB reset acts on the slave alone and clears neither. A
+window in progress during an AHB reset still reports HELD in its packet, and
+LAST_STATUS keeps the status word of the last packet.
 
 Four clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``pte_clock_gate``)
 stop the distance transform, the projection and gather, the Jacobian and

@@ -61,6 +61,9 @@ STEPPING_C1_REGISTERS = {
     REG_MIN_ITER: (1, 0x0000_00FF),
 }
 
+# bit 4 of the status word, HELD, in stepping C2 only
+STATUS_HELD = 1 << 4
+
 READ_ONLY_REGISTERS = (
     REG_ID, REG_STATUS, REG_LAST_STATUS, REG_LAST_COST_LO, REG_LAST_COST_HI,
     REG_PERF_TRANSFORM, REG_PERF_ITERATION, REG_PERF_SAMPLE_SPAN,
@@ -121,25 +124,35 @@ def window_config(registers):
 
 
 class KedgeModel:
-    def __init__(self, stepping_c1=False):
+    """stepping_c1 adds MIN_ITER. stepping_c2 is stepping C1 with status bit
+    HELD, so it holds MIN_ITER as well."""
+
+    def __init__(self, stepping_c1=False, stepping_c2=False):
+        self.stepping_c2 = stepping_c2
         self.config_registers = dict(CONFIG_REGISTERS)
-        if stepping_c1:
+        if stepping_c1 or stepping_c2:
             self.config_registers.update(STEPPING_C1_REGISTERS)
         self.model_a = [0] * 512
         self.model_b = [0] * 512
         self.reset()
 
     def reset(self):
-        """Core reset. The model memories keep their contents."""
+        """Core reset. The model memories keep their contents, and the HELD
+        flag and LAST_STATUS are cleared."""
         self.registers = {address: value for address, (value, _) in self.config_registers.items()}
         self.pose_r = None
         self.pose_t = None
+        self.held = False
         self.last_status = 0
         self.last_cost = 0
         self.windows = 0
         self.framing_errors = 0
         self.beats = []
         self.packets = []
+
+    def host_reset(self):
+        """AHB reset. It acts on the slave alone, so the registers, a window
+        in progress, the HELD flag and LAST_STATUS keep their values."""
 
     # state
 
@@ -233,6 +246,8 @@ class KedgeModel:
             if not first:
                 self.framing_errors += 1
                 return None
+            # the window's first beat starts the transform, which clears HELD
+            self.held = False
         elif first:
             self.framing_errors += 1
         self.beats.append(flags & 0xFF)
@@ -248,10 +263,13 @@ class KedgeModel:
                                  self.pose_r, self.pose_t,
                                  window_config(self.registers))
         words = [word & 0xFFFF_FFFF for word in result["words"]]
+        self.held = self.held or result["held"]
+        if self.stepping_c2 and self.held:
+            words[6] |= STATUS_HELD
         self.pose_r = result["pose_r"]
         self.pose_t = result["pose_t"]
         self.last_status = words[6]
         self.last_cost = result["cost"] & 0xFFFF_FFFF_FFFF
         self.windows += 1
         self.packets.append(words)
-        return dict(result, words=words, dist=dist)
+        return dict(result, words=words, status=words[6], dist=dist)

@@ -313,6 +313,7 @@ def run_window(pass_fn, pose_r, pose_t, cfg, col_exp, trace=None):
     kept_valid = 0
     eq = None
     passes = 0
+    held = False
     while True:
         acc, n_valid, n_grad = pass_fn(trial_r, trial_t)
         acc = [v & ((1 << 48) - 1) for v in acc]
@@ -345,15 +346,18 @@ def run_window(pass_fn, pose_r, pose_t, cfg, col_exp, trace=None):
         if step is None:
             code = STATUS_LOSS_PIVOT
             break
-        # a small step ends the window only from the MIN_ITER-th pass on
-        if step_converged(step, cfg['step_limit']) and passes >= min_iter:
-            code = STATUS_STEP
-            break
+        # a small step ends the window only from the MIN_ITER-th pass on, and one met
+        # earlier is reported as held
+        if step_converged(step, cfg['step_limit']):
+            if passes >= min_iter:
+                code = STATUS_STEP
+                break
+            held = True
         trial_r, trial_t = update_pose(kept_r, kept_t, step)
     status = status_word(code, passes, kept_valid)
     return dict(words=pose_words(kept_r, kept_t, status), pose_r=kept_r,
                 pose_t=kept_t, status=status, passes=passes, cost=kept_cost,
-                n_valid=kept_valid)
+                n_valid=kept_valid, held=held)
 
 
 def track_window(dist, model_a_words, model_b_words, pose_r, pose_t, cfg):

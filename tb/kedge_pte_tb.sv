@@ -36,6 +36,7 @@ module kedge_pte_tb;
     localparam logic [12:0] REG_FRAMING_ERRORS = 13'h107C;
 
     localparam logic [31:0] ID_VALUE = 32'h4B50_5445;
+    localparam logic [31:0] STATUS_HELD = 32'h0000_0010;
     localparam logic [31:0] CTRL_ENABLE = 32'h1;
     localparam logic [31:0] CTRL_MODEL_VALID = 32'h2;
 
@@ -154,6 +155,7 @@ module kedge_pte_tb;
 
     string test_name;
     bit stepping_c1;
+    bit stepping_c2;
     int errors;
     real watchdog_ns;
 
@@ -205,6 +207,63 @@ module kedge_pte_tb;
     int case_registers;
     int case_changes;
 
+    // HELD of every window of every case in stepping C2, from the same generator
+    localparam int HELD_ENTRY_BASE = 'h0010;
+    localparam int HELD_ENTRY_WORDS = 16;
+    localparam int HELD_MAX_CASES = 64;
+    localparam int HELD_TABLE_WORDS = HELD_ENTRY_BASE + HELD_MAX_CASES * HELD_ENTRY_WORDS;
+
+    logic [31:0] held_table [0:HELD_TABLE_WORDS-1];
+    logic [11:0] case_held;
+
+    task automatic load_held_table();
+        for (int i = 0; i < HELD_TABLE_WORDS; i++)
+            held_table[i] = 32'h0;
+        $readmemh("tests/cases/stepping_c2_held.hex", held_table);
+        if (held_table[0] < 1 || held_table[0] > HELD_MAX_CASES) begin
+            fail("tests/cases/stepping_c2_held.hex is missing or malformed");
+            finish_bench();
+        end
+    endtask
+
+    function automatic string held_entry_name(input int base);
+        string name;
+        name = "";
+        for (int i = 0; i < 32; i++) begin
+            logic [7:0] character;
+            character = held_table[base + i / 4][8 * (3 - i % 4) +: 8];
+            if (character == 8'h00)
+                break;
+            name = $sformatf("%s%c", name, character);
+        end
+        return name;
+    endfunction
+
+    task automatic load_case_held(input string name);
+        for (int entry = 0; entry < int'(held_table[0]); entry++) begin
+            int base;
+            base = HELD_ENTRY_BASE + entry * HELD_ENTRY_WORDS;
+            if (held_entry_name(base) == name) begin
+                if (int'(held_table[base + 8]) != case_windows) begin
+                    fail($sformatf("HELD entry of case %s has %0d windows, the case %0d", name,
+                                   held_table[base + 8], case_windows));
+                    finish_bench();
+                end
+                case_held = held_table[base + 9][11:0];
+                return;
+            end
+        end
+        fail($sformatf("case %s has no HELD entry in tests/cases/stepping_c2_held.hex", name));
+        finish_bench();
+    endtask
+
+    // a miss in HELD alone is named as such
+    function automatic string held_note(input logic [31:0] seen, input logic [31:0] expected);
+        if ((seen ^ expected) == STATUS_HELD)
+            return $sformatf(" (HELD is %b, expected %b)", seen[4], expected[4]);
+        return "";
+    endfunction
+
     task automatic load_case(input string name);
         for (int i = 0; i < CASE_WORDS; i++)
             case_words[i] = 32'h0;
@@ -219,6 +278,9 @@ module kedge_pte_tb;
             fail($sformatf("case %s is missing or malformed", name));
             finish_bench();
         end
+        case_held = 12'h0;
+        if (stepping_c2)
+            load_case_held(name);
         $display("case %s: %0d windows, %0d samples", name, case_windows, case_samples);
     endtask
 
@@ -228,8 +290,13 @@ module kedge_pte_tb;
         return word[8 * (beat % 4) +: 8];
     endfunction
 
+    // the status word of stepping C2 carries the model's HELD in bit 4
     function automatic logic [31:0] expected_word(input int window, input int index);
-        return case_words[WINDOW_BASE + window * WINDOW_STRIDE + EXPECT_OFFSET + index];
+        logic [31:0] word;
+        word = case_words[WINDOW_BASE + window * WINDOW_STRIDE + EXPECT_OFFSET + index];
+        if (stepping_c2 && index == 6)
+            word[4] = case_held[window];
+        return word;
     endfunction
 
     // ahb master
@@ -490,8 +557,9 @@ module kedge_pte_tb;
                         fail($sformatf("read of 0x%04h got ERROR", host_address));
                 OP_READ_CHECK:
                     if (host_error || host_read !== host_data)
-                        fail($sformatf("%s read 0x%08h (error %b) at 0x%04h, expected 0x%08h", host_what,
-                                       host_read, host_error, host_address, host_data));
+                        fail($sformatf("%s read 0x%08h (error %b) at 0x%04h, expected 0x%08h%s", host_what,
+                                       host_read, host_error, host_address, host_data,
+                                       host_address == REG_LAST_STATUS ? held_note(host_read, host_data) : ""));
                 OP_READ_ERROR:
                     if (!host_error)
                         fail($sformatf("read of 0x%04h (size %0d) was not refused", host_address, host_size));
@@ -655,8 +723,9 @@ module kedge_pte_tb;
                 logic [31:0] expected;
                 expected = expected_beats.pop_front();
                 if (pose_data !== expected)
-                    fail($sformatf("pose beat %0d of packet %0d is 0x%08h, expected 0x%08h",
-                                   beat_index, packets_received, pose_data, expected));
+                    fail($sformatf("pose beat %0d of packet %0d is 0x%08h, expected 0x%08h%s",
+                                   beat_index, packets_received, pose_data, expected,
+                                   beat_index == 6 ? held_note(pose_data, expected) : ""));
             end
             if (pose_last !== (beat_index == 6))
                 fail($sformatf("pose_last is %b on beat %0d", pose_last, beat_index));
@@ -849,9 +918,9 @@ module kedge_pte_tb;
             fail($sformatf("LAST_COST is 0x%04h_%08h, expected 0x%04h_%08h", cost_high, cost_low,
                            expected_word(window, 8), expected_word(window, 7)));
         read_check(REG_WINDOWS, 32'(windows_since_reset), "WINDOWS");
-        $display("  %s window %0d: status %0d after %0d passes, %0d valid, cost %0d",
+        $display("  %s window %0d: status %0d after %0d passes, %0d valid, cost %0d%s",
                  case_name, window, status[3:0], status[15:8], status[25:16],
-                 {cost_high[15:0], cost_low});
+                 {cost_high[15:0], cost_low}, stepping_c2 ? $sformatf(", HELD %0d", status[4]) : "");
         read_ok(REG_PERF_TRANSFORM, data);
         transform = int'(data);
         read_ok(REG_PERF_ITERATION, data);
@@ -1012,8 +1081,9 @@ module kedge_pte_tb;
         ahb_add(1'b0, address, 32'h0);
         ahb_run();
         if (!xfer_error[0] && xfer_rdata[0] !== expected)
-            fail($sformatf("first read after a core reset returned 0x%08h, expected 0x%08h or ERROR",
-                           xfer_rdata[0], expected));
+            fail($sformatf("first read after a core reset returned 0x%08h at 0x%04h, expected 0x%08h or ERROR%s",
+                           xfer_rdata[0], address, expected,
+                           address == REG_LAST_STATUS ? held_note(xfer_rdata[0], expected) : ""));
         ahb_unlock();
     endtask
 
@@ -1892,19 +1962,23 @@ module kedge_pte_tb;
         require_stepping_c1();
 
         // core reset in the iterations, with a read of MIN_ITER in flight
-        load_case("damped_min_iter");
-        configure();
-        read_check(REG_MIN_ITER, 32'd3, "MIN_ITER before the core reset");
-        expect_packet(0);
-        packets_before = packets_received;
-        send_window(0, 0);
-        stream_window = -1;
-        wait_state(STATE_ITERATE, 40000);
-        core_reset_during_access(3, 1'b0, 0.0, REG_MIN_ITER, 32'd3);
-        if (packets_received != packets_before)
-            fail("the window ended before the core reset");
-        repeat (8) @(posedge clk);
-        core_reset_end_with_access(REG_MIN_ITER, 32'd1);
+        if (stepping_c2) begin
+            held_core_reset();
+        end else begin
+            load_case("damped_min_iter");
+            configure();
+            read_check(REG_MIN_ITER, 32'd3, "MIN_ITER before the core reset");
+            expect_packet(0);
+            packets_before = packets_received;
+            send_window(0, 0);
+            stream_window = -1;
+            wait_state(STATE_ITERATE, 40000);
+            core_reset_during_access(3, 1'b0, 0.0, REG_MIN_ITER, 32'd3);
+            if (packets_received != packets_before)
+                fail("the window ended before the core reset");
+            repeat (8) @(posedge clk);
+            core_reset_end_with_access(REG_MIN_ITER, 32'd1);
+        end
         wait_core_ready();
         read_check(REG_MIN_ITER, 32'd1, "MIN_ITER after a core reset");
 
@@ -1915,28 +1989,124 @@ module kedge_pte_tb;
         read_check(REG_MIN_ITER, 32'd1, "MIN_ITER after the windows");
         $display("  core reset done");
 
-        // AHB reset in the iterations of the first window, then a read in its first cycle
+        // AHB reset in the iterations, then a read in its first cycle
+        if (stepping_c2) begin
+            held_host_reset();
+        end else begin
+            load_case("damped_min_iter");
+            configure();
+            packets_base = packets_since_reset;
+            fork
+                run_windows(0, case_windows, 0, 1);
+                begin
+                    wait_state(STATE_ITERATE, 40000);
+                    if (packets_since_reset != packets_base)
+                        fail("the first window ended before the AHB reset");
+                    host_reset_during_access(2, 3.0, 1'b0, REG_MIN_ITER, 1'b0, REG_MIN_ITER, 32'h0, data, error);
+                    if (error || data !== 32'd3)
+                        fail($sformatf("first read of MIN_ITER after an AHB reset: 0x%08h, error %b", data, error));
+                    read_status(state, status);
+                    if (state != STATE_ITERATE || packets_since_reset != packets_base)
+                        fail($sformatf("the AHB reset did not fall inside the first window (STATUS 0x%08h)", status));
+                end
+            join
+        end
+        read_check(REG_MIN_ITER, 32'd3, "MIN_ITER after an AHB reset");
+        read_check(REG_WINDOWS, 32'(windows_since_reset), "WINDOWS");
+        read_check(REG_LAST_STATUS, expected_word(case_windows - 1, 6), "LAST_STATUS");
+        $display("  AHB reset done");
+    endtask
+
+    // stepping C2: HELD
+
+    task automatic require_held_case();
+        for (int w = 0; w < case_windows; w++)
+            if (!case_held[w])
+                fail($sformatf("window %0d of case %s holds back no step in the model", w, case_name));
+    endtask
+
+    // Window 0 sets HELD. Its packet is held in the output until window 1 has started its transform,
+    // which clears the flag, so the packet and LAST_STATUS must keep the HELD of window 0. Then a core
+    // reset in the iterations of window 1, with a read of MIN_ITER in flight, and a read of LAST_STATUS
+    // in the first hclk cycle after rst_n rises (ERROR or 0).
+    task automatic held_core_reset();
+        int packets_before;
+        int base;
         load_case("damped_min_iter");
+        require_held_case();
+        configure();
+        read_check(REG_MIN_ITER, 32'd3, "MIN_ITER before the core reset");
+        base = packets_since_reset;
+        expect_packet(0);
+        ready_mode = READY_HELD;
+        send_window(0, base);
+        while (pose_valid !== 1'b1)
+            @(posedge clk);
+        windows_since_reset++;
+        check_window_registers(0);
+        fork
+            send_window(1, base + 1);
+            begin
+                wait_state(STATE_TRANSFORM, 40000);
+                read_check(REG_LAST_STATUS, expected_word(0, 6), "LAST_STATUS in the transform of the next window");
+                ready_mode = READY_ALWAYS;
+                wait_packets(base + 1);
+            end
+        join
+        stream_window = -1;
+        wait_state(STATE_ITERATE, 40000);
+        packets_before = packets_received;
+        core_reset_during_access(3, 1'b0, 0.0, REG_MIN_ITER, 32'd3);
+        if (packets_received != packets_before)
+            fail("the window ended before the core reset");
+        repeat (8) @(posedge clk);
+        core_reset_end_with_access(REG_LAST_STATUS, 32'h0);
+    endtask
+
+    // Window 0 sets HELD, and window 1 sets it in its first two passes and ends by step after its third.
+    // An AHB reset falls in the third pass, half an iteration before the window would end if it took
+    // as long as window 0, with a read of MIN_ITER in flight and a read of LAST_STATUS in the first
+    // cycle after hresetn rises, which must return the status word of window 0 with HELD. The packet
+    // of window 1 must still report HELD.
+    task automatic held_host_reset();
+        logic [31:0] data;
+        logic [31:0] status;
+        logic [31:0] iteration;
+        bit error;
+        int state;
+        int packets_base;
+        real start;
+        real iterate_ns;
+        load_case("damped_min_iter");
+        require_held_case();
         configure();
         packets_base = packets_since_reset;
         fork
             run_windows(0, case_windows, 0, 1);
             begin
                 wait_state(STATE_ITERATE, 40000);
-                if (packets_since_reset != packets_base)
-                    fail("the first window ended before the AHB reset");
-                host_reset_during_access(2, 3.0, 1'b0, REG_MIN_ITER, 1'b0, REG_MIN_ITER, 32'h0, data, error);
-                if (error || data !== 32'd3)
-                    fail($sformatf("first read of MIN_ITER after an AHB reset: 0x%08h, error %b", data, error));
+                start = $realtime;
+                while (pose_valid !== 1'b1)
+                    @(posedge clk);
+                iterate_ns = $realtime - start;
+                wait_packets(packets_base + 1);
+                read_check(REG_LAST_STATUS, expected_word(0, 6), "LAST_STATUS before the AHB reset");
+                read_ok(REG_PERF_ITERATION, iteration);
+                wait_state(STATE_ITERATE, 40000);
+                #(iterate_ns - 0.5 * real'(iteration) * clk_period_ns);
+                $display("  AHB reset %0.0f ns into the iterations of window 1, which took %0.0f ns in window 0",
+                         iterate_ns - 0.5 * real'(iteration) * clk_period_ns, iterate_ns);
+                if (packets_since_reset != packets_base + 1)
+                    fail("the second window ended before the AHB reset");
+                host_reset_during_access(2, 3.0, 1'b0, REG_MIN_ITER, 1'b0, REG_LAST_STATUS, 32'h0, data, error);
+                if (error || data !== expected_word(0, 6))
+                    fail($sformatf("first read of LAST_STATUS after an AHB reset: 0x%08h, error %b, expected 0x%08h%s",
+                                   data, error, expected_word(0, 6), held_note(data, expected_word(0, 6))));
                 read_status(state, status);
-                if (state != STATE_ITERATE || packets_since_reset != packets_base)
-                    fail($sformatf("the AHB reset did not fall inside the first window (STATUS 0x%08h)", status));
+                if (state != STATE_ITERATE || packets_since_reset != packets_base + 1)
+                    fail($sformatf("the AHB reset did not fall inside the second window (STATUS 0x%08h)", status));
             end
         join
-        read_check(REG_MIN_ITER, 32'd3, "MIN_ITER after an AHB reset");
-        read_check(REG_WINDOWS, 32'(windows_since_reset), "WINDOWS");
-        read_check(REG_LAST_STATUS, expected_word(case_windows - 1, 6), "LAST_STATUS");
-        $display("  AHB reset done");
     endtask
 
     // main
@@ -1994,10 +2164,20 @@ module kedge_pte_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         stepping_c1 = $test$plusargs("stepping_c1");
+        stepping_c2 = $test$plusargs("stepping_c2");
         random_state = 32'h9E37_79B9 ^ seed;
+        case_held = 12'h0;
         $display("test %s, clk period %0.2f ns, seed %0d", test_name, clk_period_ns, seed);
-        if (stepping_c1)
+        if (stepping_c2 && !stepping_c1) begin
+            fail("+stepping_c2 is given without +stepping_c1");
+            finish_bench();
+        end
+        if (stepping_c2) begin
+            load_held_table();
+            $display("register map of stepping C1, status word of stepping C2");
+        end else if (stepping_c1) begin
             $display("register map of stepping C1");
+        end
 
         // both resets fall after time zero, so that asynchronous resets see an edge
         #1.0;
