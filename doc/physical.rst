@@ -659,10 +659,11 @@ overflow is stepping C's own.
 Spare cells
 ~~~~~~~~~~~
 
-The logic stage places 100 spare clusters on a grid of about 240 um over
-the core, skipping points within 15 um of a macro or of the keep-out. A
-point inside a unit's region joins that region's group. Each cluster holds
-the same mix:
+The logic stage places spare clusters on a grid of 225 um over the core,
+skipping points within 15 um of a macro or of the keep-out, and adds
+clusters near the register groups of the units where late changes land most
+often (below). A point inside a unit's region joins that region's group.
+Each cluster holds the same mix:
 
 .. list-table::
    :header-rows: 1
@@ -695,28 +696,43 @@ the same mix:
 
 All spare cells are dont_touch. Each spare flip-flop is stitched into its
 nearest core chain ahead of the nearest chain link on ``clk`` and takes
-that link's scan enable and the nearest core reset leaf (DR-30). Its clock
-is an ungated ``clk`` leaf of its own. The gated units hold no ungated
-register leaf within 800 um, and the first trials showed what a stretched
-tree costs: a leaf stretched to a cluster broke the clock-pin slew limit
-(257 ps against 150 ps at tt), a leaf that fed a clock gate put spare
-flip-flops 1.6 ns ahead of the mean arrival, chains from the register
-leaves' own inputs put them 1.5 ns behind it, a first buffer a reach away
-from its tap made the CORDIC's leaves late by up to 0.9 ns, and 17 chains
-on one trunk net cut the hold slack into the solver to 0.001 ns. The logic
-stage therefore times stepping C's ungated tree at ss with its extracted
-wires and, for each spare flip-flop, chooses a pin of that tree and a chain
-of ``clkbuf_8`` cells (``clkinv_8`` first where the tap is inverted), the
-first beside the tap and then one for each 300 um at most, whose arrival,
-at about 0.3 ns a stage, comes nearest the registers' mean (3.748 ns). A
-stage is weighed as 0.2 ns of miss and each further tap of the same net as
-0.05 ns, and no net that feeds a clock gate is tapped. A leaf within 150 um
-may take the spare flip-flop directly.
-``make check-spares``
-(``flow/check_spares.py``) checks that every spare is placed and tied, that
-spare gates drive nothing, that each spare flip-flop drives only its next
-chain link (through repair buffers at most) and is clocked from ``clk``
-through buffers alone, and that each cluster has another within 250 um.
+that link's scan enable and the nearest core reset leaf (DR-30).
+
+Its clock is the register leaf net of ``clk`` nearest its cluster, on
+whatever branch: ungated, or behind ``u_cg_dt``, ``u_cg_proj``,
+``u_cg_jac`` or ``u_cg_solve``. No clock cell is added for spares, and no
+tree net that feeds a clock gate is tapped. The cluster moves by 10 um at
+most toward that leaf's nearest register, so that no cluster stands more
+than 250 um from the next. A leaf already taken by a spare counts as 100 um
+further, and a leaf within the latest 0.15 ns of register arrivals counts
+as 1 um further for each ps inside that band, since a spare's wire there
+lengthens the tree's latest leaf. Release 1.3 gave every spare flip-flop
+an ungated leaf through chains of clock buffers (313 in all), which set the
+clock skew to 1.389 ns, the shift-mode port-register spread to 1.128 ns and
+cost about 6.5 mW. The re-laid stepping C1 of release 1.4 replaces it.
+
+The register page, the host crossing, the sequencer and the output stage
+(``u_regs``, ``u_cdc``, ``u_seq``, ``u_pose_out``) take late changes most
+often, so each of their register groups has a cluster within 100 um
+(DR-35). A group is a bin of 240 um from the die's origin that holds 16 or
+more of the unit's flip-flops. The nearest grid cluster within 155 um of a
+group's centre serves it and goes beside the register of the group's
+branch nearest to it among those within 80 um of the centre, since
+legalization moves cells a little. The branch is the ungated one wherever the group
+holds an ungated register, because only an ungated spare may stand for any
+register (DR-34), and otherwise the group's own gated branch. A group with
+no free grid cluster that near gets a cluster of its own, named in the rows
+after the grid's.
+
+``make check-spares`` (``flow/check_spares.py``) checks that every spare is
+placed and tied, that spare gates drive nothing, that each spare flip-flop
+drives only its next chain link (through repair buffers at most), that its
+clock comes from ``clk`` through clock buffers, inverters and the tree's
+own clock gates alone, on a leaf that also clocks core registers, that each
+cluster has another within 250 um, and that each register group has a
+cluster on the right branch within 100 um (DR-36). On stepping C2 it takes
+the ECO's list of used spares, checks those as the change connects them,
+and holds the rest to the same rules.
 
 A later metal-only change uses a spare by disconnecting its inputs from the
 tie net and connecting them, and its output, to the nets of the change. A

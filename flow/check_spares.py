@@ -535,6 +535,30 @@ class Checker:
             return None
         return self.branches.get(flop)
 
+    def register_branch(self, flop):
+        """The clock gates between a core flip-flop and the clock port, or None off that tree."""
+        gates = []
+        inst, pin = flop, "CLK"
+        for _ in range(64):
+            net = self.net(inst, pin)
+            driver = self.driver(net, inst, pin) if net else None
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst == "PIN":
+                if pin != self.clock_port:
+                    return None
+                return " behind ".join(gates) if gates else "ungated"
+            cell = self.cell(inst) or ""
+            if CLOCK_GATE.search(cell):
+                gates.append(inst)
+                pin = "CLK"
+            elif CLOCK_BUFFER.search(cell):
+                pin = "A"
+            else:
+                return None
+        return None
+
     def check_groups(self):
         members = defaultdict(list)
         unplaced = Counter()
@@ -544,7 +568,7 @@ class Checker:
             for unit in UNITS:
                 if name.startswith(unit):
                     if status in ("PLACED", "FIXED"):
-                        members[unit].append(location)
+                        members[unit].append((location[0], location[1], self.register_branch(name)))
                     else:
                         unplaced[unit] += 1
 
@@ -556,8 +580,8 @@ class Checker:
                     self.miss("no flip-flop is named %s*" % unit)
                 continue
             bins = defaultdict(list)
-            for x, y in members[unit]:
-                bins[(int(x // self.grid), int(y // self.grid))].append((x, y))
+            for x, y, branch in members[unit]:
+                bins[(int(x // self.grid), int(y // self.grid))].append((x, y, branch))
             groups = [key for key in sorted(bins) if len(bins[key]) >= self.group]
             for key in groups:
                 self.check_group(unit, key, bins[key])
@@ -565,9 +589,10 @@ class Checker:
                 unit, plural(len(members[unit]), "flip-flop"), sum(len(bins[key]) for key in groups),
                 plural(len(groups), "register group")))
         self.figures.append("register groups are bins (column,row) of %.0f um from (0,0) holding %d or more of "
-                            "a unit's flip-flops, each within %.0f um of a cluster with an ungated flip-flop "
-                            "(Euclidean, from the mean origin of the group's flip-flops to that of the cluster's "
-                            "cells)" % (self.grid, self.group, self.reach))
+                            "a unit's flip-flops, each within %.0f um of a cluster with an ungated flip-flop where "
+                            "the group holds an ungated clk register, else with a flip-flop on a branch of the "
+                            "group's registers (Euclidean, from the mean origin of the group's flip-flops to that "
+                            "of the cluster's cells)" % (self.grid, self.group, self.reach))
 
     def check_group(self, unit, key, points):
         self.groups += 1
@@ -580,17 +605,25 @@ class Checker:
             self.miss("group %s has no spare cluster" % group)
             return
         near = [entry for entry in ranked if entry[0] <= self.reach]
-        ungated = [entry for entry in near if self.cluster_branch(entry[1]) == "ungated"]
+        branches = {point[2] for point in points if point[2]}
+        if "ungated" in branches or not branches:
+            wanted = {"ungated"}
+        else:
+            wanted = branches
+        ungated = [entry for entry in near if self.cluster_branch(entry[1]) in wanted]
         distance, cluster = (ungated or ranked)[0]
         branch = self.cluster_branch(cluster) or "not traced"
         self.lines.append("group %s: cluster %s at %.1f um, branch %s" % (group, cluster, distance, branch))
         if not near:
             self.miss("group %s has no spare cluster within %.0f um, the nearest is %s at %.1f um"
                       % (group, self.reach, cluster, distance))
-        elif not ungated:
+        elif not ungated and wanted == {"ungated"}:
             self.miss("group %s has no ungated spare flip-flop within %.0f um, %s at %.1f um is %s"
                       % (group, self.reach, cluster, distance,
                          "behind " + branch if branch != "not traced" else "not traced"))
+        elif not ungated:
+            self.miss("group %s has no spare flip-flop on its branch (%s) within %.0f um, %s at %.1f um is %s"
+                      % (group, ", ".join(sorted(wanted)), self.reach, cluster, distance, branch))
 
     def tie_nets_of(self, cluster):
         tie = cluster + "_tie"

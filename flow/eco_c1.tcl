@@ -79,50 +79,60 @@ if {$step eq "logic"} {
     set block [ord::get_db_block]
     set ::touched {}
 
-    # the clock tree as routed, at ss with its extracted wires: every net of the ungated tree with
-    # the arrival at each of its pins, in the sense that reaches a register's rising edge, and the
-    # mean arrival at the registers, which the spare flip-flops' clocks aim for
+    # the clock tree as routed, at ss with its extracted wires: every register leaf net of clk on
+    # each branch, ungated or behind one of the tree's clock gates, with its registers and their
+    # arrivals. A net that feeds a clock gate is no leaf.
     read_spef $base/eco_slow.spef
     set ::clock_tree_built 1
     source $::env(PROJECT_DIR)/constraints/kedge_pte_func.sdc
     set_propagated_clock [all_clocks]
-    set ::clock_taps {}
     set ::gate_feeds {}
-    set ::tap_uses {}
-    set todo [list [list [$block findNet clk] 0]]
+    set ::leaf_sinks {}
+    set ::leaf_branch {}
+    set ::leaf_used {}
+    set ::register_branch {}
+    set todo [list [list [$block findNet clk] 0 ungated]]
     while {[llength $todo] > 0} {
-        lassign [lindex $todo 0] net inverted
+        lassign [lindex $todo 0] net inverted branch
         set todo [lrange $todo 1 end]
-        set edge [expr {$inverted ? "fall" : "rise"}]
         foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-            set arrival [get_property [get_pins $pin] arrival_max_$edge]
-            if {$arrival eq "" || $arrival eq "INF"} continue
+            set pin [[$iterm getMTerm] getName]
+            set type [[$inst getMaster] getName]
             if {[$inst findITerm GATE] ne "NULL"} {
                 dict set ::gate_feeds [$net getName] 1
+                set output [$inst findITerm GCLK]
+                if {$pin eq "CLK" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend todo [list [$output getNet] $inverted [$inst getName]]
+                }
+                continue
             }
-            lappend ::clock_taps [list [$net getName] $inverted [eco_center $inst] $arrival]
-            if {![$iterm isInputSignal]} continue
-            set type [[$inst getMaster] getName]
-            if {![regexp {__(clk)?(buf|inv)_[0-9]+$} $type -> clock kind]} continue
+            if {$pin eq "CLK" && [regexp {__(sdf|df)[a-z]*_[0-9]+$} $type] && !$inverted} {
+                set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+                if {$arrival eq "" || $arrival eq "INF"} continue
+                dict lappend ::leaf_sinks [$net getName] [list [eco_center $inst] $arrival]
+                dict set ::leaf_branch [$net getName] $branch
+                dict set ::register_branch [$inst getName] $branch
+                continue
+            }
+            if {![regexp {__(clk)?(buf|inv)(lp)?_[0-9]+$} $type -> clock kind]} continue
             set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend todo [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+                lappend todo [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}] $branch]
             }
         }
     }
-    set total 0.0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![regexp {__sdf[rsx]tp_[0-9]+$} [[$inst getMaster] getName]]} continue
-        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} continue
-        set total [expr {$total + $arrival}]
-        incr count
+    foreach name [dict keys $::gate_feeds] {
+        dict unset ::leaf_sinks $name
     }
-    set ::clock_target [expr {$total / $count}]
-    puts "eco clock: [llength $::clock_taps] pins of the ungated tree, mean register arrival [format %.3f $::clock_target] ns over $count"
+    set ::latest_arrival 0.0
+    dict for {net sinks} $::leaf_sinks {
+        foreach sink $sinks {
+            set ::latest_arrival [expr {max($::latest_arrival, [lindex $sink 1])}]
+        }
+    }
+    puts "eco clock: [dict size $::leaf_sinks] register leaf nets of clk"
 
     # fill goes back after routing, and every cell of stepping C keeps its place
     remove_fillers
@@ -487,63 +497,56 @@ if {$step eq "logic"} {
         eco_connect $inst [dict get $register reset_pin] [eco_nearest_net [dict get $register reset] $point]
     }
 
-    # A spare flip-flop takes an ungated clk leaf of its own: a chain of clock buffers from a pin of
-    # the ungated tree, the first beside that pin and then one for each reach of wire at most,
-    # chosen so that the clock arrives nearest the registers' mean. A first buffer a reach away
-    # from its tap stretched the tree's net and made the CORDIC's leaves late by up to 0.9 ns. The gated units hold no ungated register leaf within
-    # 800 um, and in the first trials a leaf stretched that far broke the clock-pin slew, a leaf
-    # that fed a clock gate put spares 1.6 ns early, and chains from register leaves 1.5 ns late.
-    # An inverted tap starts with an inverter.
-    proc eco_spare_clock {flop point prefix} {
-        global block made
-        set reach [um $::env(SPARE_CLOCK_REACH)]
-        set stage_delay $::env(SPARE_CLOCK_STAGE_NS)
+    # A spare flip-flop takes the register leaf net of clk nearest its cluster, on whatever branch,
+    # and the cluster moves toward that leaf's nearest register by SPARE_SHIFT at most, so that the
+    # grid's spacing holds. The clusters of the late-change units take an ungated leaf, since a
+    # spare behind a clock gate stands only for a register whose load implies the gate's enable.
+    # each further spare on a leaf weighs as SPARE_SHARE_UM of distance, so that leaves are shared
+    # only where registers are sparse, and a leaf within SPARE_LATE_NS of the latest register
+    # arrival weighs 1 um for each ps it lies inside that band, since a spare's wire there would
+    # lengthen the tree's latest leaf
+    proc eco_spare_leaf {point branch {centre ""}} {
         set best ""
-        foreach tap $::clock_taps {
-            lassign $tap net inverted place arrival
-            # a net that feeds a clock gate stays as it is, and each further tap of a net costs
-            # as much as an early or late clock, so that no net of the tree gathers many
-            if {[dict exists $::gate_feeds $net]} continue
-            set uses [expr {[dict exists $::tap_uses $net] ? [dict get $::tap_uses $net] : 0}]
-            set gap [eco_distance $place $point]
-            # the first buffer stands at the tap, so that the tree's own net gains only a pin
-            set fewest [expr {int(ceil(double($gap) / $reach)) + 1}]
-            # a leaf within half a reach may take the spare itself
-            if {$gap <= $reach / 2 && !$inverted} {
-                set fewest 0
-            }
-            for {set stages $fewest} {$stages <= $fewest + 4} {incr stages} {
-                # a buffer is worth a tenth of a nanosecond of aim
-                set miss [expr {abs($arrival + $stages * $stage_delay - $::clock_target) + $::env(SPARE_STAGE_COST) * $stages + $::env(SPARE_TAP_COST) * $uses}]
-                if {$best eq "" || $miss < [lindex $best 0]} {
-                    set best [list $miss $net $inverted $place $stages $arrival]
+        set reach [um $::env(SPARE_GROUP_REACH)]
+        set penalty [um $::env(SPARE_SHARE_UM)]
+        set late [expr {$::latest_arrival - $::env(SPARE_LATE_NS)}]
+        dict for {net sinks} $::leaf_sinks {
+            if {$branch ne "" && [dict get $::leaf_branch $net] ne $branch} continue
+            set uses [expr {[dict exists $::leaf_used $net] ? [dict get $::leaf_used $net] : 0}]
+            foreach sink $sinks {
+                lassign $sink place arrival
+                if {$centre ne "" && [eco_distance $place $centre] > $reach} continue
+                set gap [eco_distance $place $point]
+                set cost [expr {$gap + $uses * $penalty + max(0.0, $arrival - $late) * [um 1000]}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $net $place $arrival]
                 }
             }
         }
-        lassign $best miss tap inverted start stages arrival
-        dict incr ::tap_uses $tap
-        set net [eco_find_net $tap]
-        eco_touch $net
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-            set fraction [expr {$stages == 1 ? 0.0 : double($stage - 1) / ($stages - 1)}]
-            set x [expr {round([lindex $start 0] + $fraction * ([lindex $point 0] - [lindex $start 0]))}]
-            set y [expr {round([lindex $start 1] + $fraction * ([lindex $point 1] - [lindex $start 1]))}]
-            set name "eco_c1_clock_${prefix}_$stage"
-            set inverter [expr {$stage == 1 && $inverted}]
-            set type [expr {$inverter ? "sky130_fd_sc_hd__clkinv_8" : "sky130_fd_sc_hd__clkbuf_8"}]
-            set buffer [odb::dbInst_create $block [eco_find_master $type] $name]
-            set next [odb::dbNet_create $block "${name}_net"]
-            $next setSigType CLOCK
-            eco_connect $buffer A $net
-            eco_connect $buffer [expr {$inverter ? "Y" : "X"}] $next
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            dict set made $name $buffer
-            set net $next
+        if {$best eq "" && $centre ne ""} {
+            return [eco_spare_leaf $centre $branch]
         }
-        eco_connect $flop CLK $net
-        lappend ::spare_clocks [format "%s: %d stages from %s at %.3f ns, aiming at %.3f ns" \
-            [$flop getName] $stages $tap $arrival [expr {$arrival + $stages * $stage_delay}]]
+        dict incr ::leaf_used [lindex $best 1]
+        return [lrange $best 1 end]
+    }
+    # a grid cluster moves by SPARE_SHIFT at most, and a cluster that serves a register group goes
+    # beside the register of the group's branch nearest to it among those within SPARE_GROUP_REACH
+    # of the group's centre
+    proc eco_spare_place {point centre branch} {
+        if {$centre eq ""} {
+            lassign [eco_spare_leaf $point ""] net place arrival
+            set limit [um $::env(SPARE_SHIFT)]
+            set from $point
+        } else {
+            lassign [eco_spare_leaf $point $branch $centre] net place arrival
+            set limit [um $::env(SPARE_GROUP_REACH)]
+            set from $centre
+        }
+        set gap [eco_distance $place $from]
+        set fraction [expr {$gap > $limit ? double($limit) / $gap : 1.0}]
+        set x [expr {round([lindex $from 0] + $fraction * ([lindex $place 0] - [lindex $from 0]))}]
+        set y [expr {round([lindex $from 1] + $fraction * ([lindex $place 1] - [lindex $from 1]))}]
+        return [list $x $y $net $arrival]
     }
 
     # spare clusters on a grid over the logic region, clear of the macros and the keep-out
@@ -579,13 +582,11 @@ if {$step eq "logic"} {
         mux2 sky130_fd_sc_hd__mux2_1 {A0 A1 S}
         buf sky130_fd_sc_hd__buf_2 {A}
     }
-    set clusters 0
-    set spares {}
-    set ::spare_clocks {}
     set x_count [expr {int(ceil(double([$core dx]) / $pitch))}]
     set y_count [expr {int(ceil(double([$core dy]) / $pitch))}]
     set x_step [expr {[$core dx] / $x_count}]
     set y_step [expr {[$core dy] / $y_count}]
+    set sites {}
     for {set row 0} {$row < $y_count} {incr row} {
         for {set column 0} {$column < $x_count} {incr column} {
             set x [expr {[$core xMin] + $x_step / 2 + $column * $x_step}]
@@ -597,45 +598,136 @@ if {$step eq "logic"} {
                     set clear 0
                 }
             }
-            if {!$clear} continue
-            set group ""
-            foreach region $regions {
-                lassign $region x0 y0 x1 y1 region_group
-                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                    set group $region_group
-                }
+            if {$clear} {
+                lappend sites [list "spare_${row}_${column}" [list $x $y] "" ""]
             }
-            set prefix "spare_${row}_${column}"
-            set cells {}
-            set tie [odb::dbInst_create $block [eco_find_master sky130_fd_sc_hd__conb_1] "${prefix}_tie"]
-            set low [odb::dbNet_create $block "${prefix}_low"]
-            eco_connect $tie LO $low
-            lappend cells $tie
-            foreach {label type pins} $mix {
-                set inst [odb::dbInst_create $block [eco_find_master $type] "${prefix}_$label"]
-                foreach pin $pins {
-                    eco_connect $inst $pin $low
-                }
-                lappend cells $inst
-            }
-            set flop [odb::dbInst_create $block [eco_find_master sky130_fd_sc_hd__sdfrtp_1] "${prefix}_flop"]
-            eco_connect $flop D $low
-            eco_connect $flop Q [odb::dbNet_create $block "${prefix}_q"]
-            lappend cells $flop
-            foreach inst $cells {
-                $inst setLocation $x $y
-                $inst setPlacementStatus PLACED
-                if {$group ne ""} {
-                    $group addInst $inst
-                }
-                dict set made [$inst getName] $inst
-                lappend spares $inst
-            }
-            lappend links_made [list [$flop getName] [eco_stitch $flop [list $x $y] 0]]
-            eco_spare_clock $flop [list $x $y] $prefix
-            eco_connect $flop RESET_B [eco_nearest_net $eco_core_reset [list $x $y]]
-            incr clusters
         }
+    }
+
+    # register groups of the units where late changes land most often: their flip-flops binned
+    # on a grid of SPARE_GROUP_BIN from the die's origin, each bin of SPARE_GROUP_COUNT or more. The
+    # nearest grid cluster within SPARE_GROUP_MOVE beyond the reach serves a group. It goes beside
+    # the register of the group's branch nearest the group's centre, and that branch is the ungated
+    # one wherever the group holds an ungated register, since only an ungated spare may stand for
+    # any register. A grid cluster moved that far still has its other neighbours at the pitch. A
+    # group whose nearest grid cluster already serves another, or stands further, gets a cluster of
+    # its own in the rows after the grid's.
+    set bin [um $::env(SPARE_GROUP_BIN)]
+    set reach [um $::env(SPARE_GROUP_REACH)]
+    set move [um $::env(SPARE_GROUP_MOVE)]
+    set served {}
+    set group_sites {}
+    foreach unit $::env(SPARE_GROUP_UNITS) {
+        set bins {}
+        foreach inst [$block getInsts] {
+            if {![string match "$unit.*" [$inst getName]]} continue
+            if {![regexp {__(sdf|df)[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} continue
+            lassign [$inst getLocation] x y
+            set branch [expr {[dict exists $::register_branch [$inst getName]] ? [dict get $::register_branch [$inst getName]] : ""}]
+            dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y $branch]
+        }
+        dict for {key points} $bins {
+            if {[llength $points] < $::env(SPARE_GROUP_COUNT)} continue
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            set cx [expr {$x / [llength $points]}]
+            set cy [expr {$y / [llength $points]}]
+            # the ungated branch where the group holds an ungated register, else its most common
+            set counts {}
+            foreach point $points {
+                dict incr counts [lindex $point 2]
+            }
+            dict unset counts ""
+            set branch [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+            if {[dict exists $counts ungated]} {
+                set branch ungated
+            }
+            set best ""
+            set index 0
+            foreach site $sites {
+                lassign [lindex $site 1] x y
+                set gap [expr {hypot($x - $cx, $y - $cy)}]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap $index]
+                }
+                incr index
+            }
+            lassign $best gap index
+            set prefix [lindex $sites $index 0]
+            if {$gap <= $reach + $move && ![dict exists $served $index]} {
+                lset sites $index 2 [list $cx $cy]
+                lset sites $index 3 $branch
+                dict set served $index 1
+                puts "eco spares: $unit group at bin $key ([llength $points] registers) served by $prefix on the $branch branch, [format %.1f [expr {$gap / 1000.0}]] um from its centre"
+            } else {
+                set prefix "spare_[expr {$y_count + [llength $group_sites] / $x_count}]_[expr {[llength $group_sites] % $x_count}]"
+                lappend group_sites [list $prefix [list $cx $cy] [list $cx $cy] $branch]
+                puts "eco spares: $unit group at bin $key ([llength $points] registers) gets $prefix on the $branch branch"
+            }
+        }
+    }
+
+    set clusters 0
+    set spares {}
+    set ::spare_clocks {}
+    # the clusters that serve a group pick their leaves first
+    set ordered {}
+    foreach site [concat $sites $group_sites] {
+        if {[lindex $site 2] ne ""} {
+            lappend ordered $site
+        }
+    }
+    foreach site $sites {
+        if {[lindex $site 2] eq ""} {
+            lappend ordered $site
+        }
+    }
+    foreach site $ordered {
+        lassign $site prefix point centre branch
+        lassign [eco_spare_place $point $centre $branch] x y leaf arrival
+        set group ""
+        foreach region $regions {
+            lassign $region x0 y0 x1 y1 region_group
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set group $region_group
+            }
+        }
+        set cells {}
+        set tie [odb::dbInst_create $block [eco_find_master sky130_fd_sc_hd__conb_1] "${prefix}_tie"]
+        set low [odb::dbNet_create $block "${prefix}_low"]
+        eco_connect $tie LO $low
+        lappend cells $tie
+        foreach {label type pins} $mix {
+            set inst [odb::dbInst_create $block [eco_find_master $type] "${prefix}_$label"]
+            foreach pin $pins {
+                eco_connect $inst $pin $low
+            }
+            lappend cells $inst
+        }
+        set flop [odb::dbInst_create $block [eco_find_master sky130_fd_sc_hd__sdfrtp_1] "${prefix}_flop"]
+        eco_connect $flop D $low
+        eco_connect $flop Q [odb::dbNet_create $block "${prefix}_q"]
+        lappend cells $flop
+        foreach inst $cells {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            if {$group ne ""} {
+                $group addInst $inst
+            }
+            dict set made [$inst getName] $inst
+            lappend spares $inst
+        }
+        lappend links_made [list [$flop getName] [eco_stitch $flop [list $x $y] 0]]
+        set net [eco_find_net $leaf]
+        eco_connect $flop CLK $net
+        eco_touch $net
+        lappend ::spare_clocks [format "%s %s %s %.3f" [$flop getName] $leaf [dict get $::leaf_branch $leaf] $arrival]
+        eco_connect $flop RESET_B [eco_nearest_net $eco_core_reset [list $x $y]]
+        incr clusters
     }
 
     # legalize the new cells only, with every cell of stepping C locked where it stands
@@ -672,9 +764,8 @@ if {$step eq "logic"} {
     }
 
     set report [open $out/eco_c1_logic.txt w]
-    set clock_buffers [llength [lsearch -all [dict keys $made] eco_c1_clock_*]]
-    puts $report "cells added: [dict size $made] ([expr {[dict size $made] - [llength $spares] - $clock_buffers}] of the change,\
-        [llength $spares] spare in $clusters clusters, $clock_buffers clock buffers for the spare flip-flops)"
+    puts $report "cells added: [dict size $made] ([expr {[dict size $made] - [llength $spares]}] of the change,\
+        [llength $spares] spare in $clusters clusters)"
     puts $report "cells removed: [llength $removed]"
     puts $report "cells moved: $moved"
     puts $report "nets touched: [dict size $::touched]"
@@ -771,6 +862,10 @@ proc eco_reroute {label} {
     global_route -end_incremental
     puts "eco $label: $rerouted nets routed again"
     write_db $out/3_grt_$label.odb
+    # a trial is judged at its first global route, before any detailed route
+    if {$label eq "first" && [info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} {
+        exit
+    }
     detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -897,4 +992,13 @@ check_placement
 
 eco_extract
 eco_report "routed"
+
+# each spare flip-flop's leaf and clock arrival at ss, with the extracted wires
+set report [open $out/eco_c1_spare_clocks.txt w]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_.*_flop$} [$inst getName]]} continue
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    puts $report [format "%s %s %.3f" [$inst getName] [[[$inst findITerm CLK] getNet] getName] [expr {$arrival}]]
+}
+close $report
 write_db $out/6_1_fill.odb

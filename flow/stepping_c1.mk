@@ -39,14 +39,24 @@ $(C1_SYNTH)/kedge_pte.v: $(STAMPS)/synth_c1
 C1_ECO := $(BUILD)/eco_c1
 C1_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c1
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-# spare clusters at most 250 um apart; their clocks through a buffer for each 300 um at most, each
-# about 0.3 ns at ss with that much wire, and a buffer or a further tap of one tree net weighed as
-# 0.2 ns or 0.05 ns of the clock's miss of the registers' mean arrival
-SPARE_PITCH := 240
-SPARE_CLOCK_REACH := 300
-SPARE_CLOCK_STAGE_NS := 0.3
-SPARE_STAGE_COST := 0.2
-SPARE_TAP_COST := 0.05
+# spare clusters on a grid of 225 um, each moved by 10 um at most toward the nearest register of the
+# clk leaf that its flip-flop takes, so that none stands more than 250 um from the next; a leaf
+# shared by two spares weighs as 100 um more, and one in the latest 0.15 ns of arrivals as up to 150; and a cluster
+# within 100 um of each register group of the late-change units: the nearest grid cluster moved to
+# 80 um from the group's centre, since legalization moves the cells a little, and by 75 um at most,
+# which covers the largest gap from a point to the grid
+SPARE_PITCH := 225
+SPARE_SHIFT := 10
+SPARE_SHARE_UM := 100
+SPARE_LATE_NS := 0.15
+SPARE_GROUP_UNITS := u_regs u_cdc u_seq u_pose_out
+SPARE_GROUP_BIN := 240
+SPARE_GROUP_COUNT := 16
+SPARE_GROUP_REACH := 80
+SPARE_GROUP_MOVE := 75
+SPARE_SETTINGS = SPARE_PITCH=$(SPARE_PITCH) SPARE_SHIFT=$(SPARE_SHIFT) SPARE_SHARE_UM=$(SPARE_SHARE_UM) SPARE_LATE_NS=$(SPARE_LATE_NS) SPARE_GROUP_UNITS="$(SPARE_GROUP_UNITS)" \
+	SPARE_GROUP_BIN=$(SPARE_GROUP_BIN) SPARE_GROUP_COUNT=$(SPARE_GROUP_COUNT) SPARE_GROUP_REACH=$(SPARE_GROUP_REACH) \
+	SPARE_GROUP_MOVE=$(SPARE_GROUP_MOVE)
 C1_SETUP_MARGIN := 1.0
 C1_REPAIR_ROUNDS := 3
 
@@ -74,16 +84,12 @@ logic-c1: $(C1_RESULTS)/1_logic.odb
 
 $(STAMPS)/logic_c1: $(C_ECO_RESULTS)/6_final.odb $(C1_ECO)/patch.tcl flow/eco_c1.tcl flow/regions.tcl \
 		constraints/kedge_pte_func.sdc FORCE
-	$(call checksum,logic_c1 SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
-		SPARE_CLOCK_STAGE_NS=$(SPARE_CLOCK_STAGE_NS) SPARE_STAGE_COST=$(SPARE_STAGE_COST) SPARE_TAP_COST=$(SPARE_TAP_COST) \
-		THREADS=$(THREADS))
+	$(call checksum,logic_c1 $(SPARE_SETTINGS) THREADS=$(THREADS))
 
 $(C1_RESULTS)/1_logic.odb: $(STAMPS)/logic_c1
 	mkdir -p $(C1_RESULTS)
 	STEP=logic BASE_RESULTS=$(C_ECO_RESULTS) ECO_RESULTS=$(C1_RESULTS) PATCH=$(C1_ECO)/patch.tcl PROJECT_DIR=$(CURDIR) \
-		SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) SPARE_PITCH=$(SPARE_PITCH) SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
-		SPARE_CLOCK_STAGE_NS=$(SPARE_CLOCK_STAGE_NS) SPARE_STAGE_COST=$(SPARE_STAGE_COST) SPARE_TAP_COST=$(SPARE_TAP_COST) \
-		$(LAYOUT_RUN) flow/eco_c1.tcl > $(BUILD)/eco_c1_logic.log
+		SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) $(SPARE_SETTINGS) $(LAYOUT_RUN) flow/eco_c1.tcl > $(BUILD)/eco_c1_logic.log
 	grep "^eco " $(BUILD)/eco_c1_logic.log
 
 route-c1: $(C1_RESULTS)/6_1_fill.odb
@@ -163,3 +169,21 @@ route-reports-c1: $(C1_RESULTS)/6_final.gds
 			> build/reports/grt_final_$$layout.log || exit 1; \
 		head -4 build/reports/grt_final_$$layout.txt; grep "^worst" build/reports/grt_final_$$layout.txt; \
 	done
+
+# a trial of the spare cells judged at its first global route, before the detailed route: the
+# route step stops there, and setup, hold and the clock arrivals are read at each corner
+.PHONY: judge-c1
+
+judge-c1: $(C1_RESULTS)/1_logic.odb
+	cp $(C_ECO_RESULTS)/6_final.sdc $(C1_RESULTS)/5_route.sdc
+	STEP=route STOP_AFTER_GLOBAL_ROUTE=1 BASE_RESULTS=$(C_ECO_RESULTS) ECO_RESULTS=$(C1_RESULTS) PROJECT_DIR=$(CURDIR) \
+		SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+		REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" SETUP_MARGIN=$(C1_SETUP_MARGIN) REPAIR_ROUNDS=$(C1_REPAIR_ROUNDS) \
+		$(LAYOUT_RUN) flow/eco_c1.tcl > $(BUILD)/eco_c1_judge_route.log
+	mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+		DATABASE=$(C1_RESULTS)/3_grt_first.odb CORNER=$$corner PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) \
+			REPORT=$(REPORTS)/judge_c1_$$corner.txt $(LAYOUT_SCRIPT) flow/eco_c1_judge.tcl > $(REPORTS)/judge_c1_$$corner.log || exit 1; \
+		cat $(REPORTS)/judge_c1_$$corner.txt; \
+	done
+	grep -i "overflow" $(BUILD)/eco_c1_judge_route.log | tail -3

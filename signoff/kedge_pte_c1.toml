@@ -18,9 +18,9 @@ gds = "build/flow/results/sky130hd/kedge_pte/stepping_c1/6_final.gds"
 start = "build/flow/results/sky130hd/kedge_pte/stepping_c_eco/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-reason = "Stepping C1 changes stepping C's routed database in place. The cells that the change left unloaded are removed, and the new registers, the spare flip-flops and the clock buffers that bring an ungated clk leaf to the spare flip-flops join the clock tree, so they stand under except. The removed cells are listed as the ECO's logic step reports them (eco_c1_logic.txt)."
+reason = "Stepping C1 changes stepping C's routed database in place. The cells that the change left unloaded are removed, and the new registers and the spare flip-flops, each on the nearest register leaf of clk, join the clock tree's sinks, so they stand under except. No clock cell is added. The removed cells are listed as the ECO's logic step reports them (eco_c1_logic.txt)."
 except = [
-    "u_regs.min_iter_q*", "u_regs.min_iter_w*", "spare_*", "eco_c1_clock_*",
+    "u_regs.min_iter_q*", "u_regs.min_iter_w*", "spare_*",
     "_100744_", "_115214_", "_115218_", "_115140_", "_108036_", "_110364_", "_110705_", "_103757_",
     "_100748_", "_125099_", "_125095_", "_125097_", "_094437_", "_115127_", "antbuf43127",
     "rebuffer15147", "antbuf43123", "_100723_", "antbuf43121", "_103022_", "antbuf43115",
@@ -158,8 +158,8 @@ max = 11.0
 figure = "cells_moved"
 max = 0
 
-# the change is a few hundred cells at most with its repair buffers, and the spares about 1% of
-# stepping C's 99,000 instances with their tie cells and the clock buffers of their clk leaves
+# the change is a few hundred cells at most with its repair buffers, and the spares about 1.2% of
+# stepping C's 99,000 instances with their tie cells
 [[goal]]
 figure = "cells_added"
 max = 2000
