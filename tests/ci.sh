@@ -47,6 +47,10 @@ step stepping-c1-patches make rtl-c1
 step stepping-c1-bench make bench-c1
 step stepping-c1-bench-fails-on-late-step make bench-c1-test
 step stepping-c1-unit-host env RTL_DIR=build/stepping_c1/rtl STEPPING=c1 bash tests/unit/host/run.sh
+step stepping-c2-configuration signoff validate signoff/kedge_pte_c2.toml
+step stepping-c2-patches make rtl-c2
+step stepping-c2-bench make bench-c2
+step stepping-c2-bench-fails-on-broken-held make bench-c2-test
 step spares-check-fails-on-bad-input make check-spares-test
 step unit-sequencer-fails-on-mutant-110 make unit-sequencer-mutant-110
 step unit-proofs make unit-proofs
