@@ -535,7 +535,10 @@ if {$step eq "logic"} {
     proc eco_spare_place {point centre branch} {
         if {$centre eq ""} {
             lassign [eco_spare_leaf $point ""] net place arrival
-            set limit [um $::env(SPARE_SHIFT)]
+            # where registers are sparse the cluster goes on until its clock wire is
+            # SPARE_CLOCK_WIRE long, since a longer one breaks the leaf's clock-pin slew
+            set gap [eco_distance $place $point]
+            set limit [expr {max([um $::env(SPARE_SHIFT)], $gap - [um $::env(SPARE_CLOCK_WIRE)])}]
             set from $point
         } else {
             lassign [eco_spare_leaf $point $branch $centre] net place arrival
@@ -544,8 +547,22 @@ if {$step eq "logic"} {
         }
         set gap [eco_distance $place $from]
         set fraction [expr {$gap > $limit ? double($limit) / $gap : 1.0}]
-        set x [expr {round([lindex $from 0] + $fraction * ([lindex $place 0] - [lindex $from 0]))}]
-        set y [expr {round([lindex $from 1] + $fraction * ([lindex $place 1] - [lindex $from 1]))}]
+        while 1 {
+            set x [expr {round([lindex $from 0] + $fraction * ([lindex $place 0] - [lindex $from 0]))}]
+            set y [expr {round([lindex $from 1] + $fraction * ([lindex $place 1] - [lindex $from 1]))}]
+            # a grid cluster keeps a grid neighbour within SPARE_NEIGHBOUR of where it goes
+            if {$centre ne "" || $fraction <= 0.0} break
+            set nearest ""
+            foreach other $::grid_points {
+                if {$other eq $point} continue
+                set gap_other [eco_distance $other [list $x $y]]
+                if {$nearest eq "" || $gap_other < $nearest} {
+                    set nearest $gap_other
+                }
+            }
+            if {$nearest eq "" || $nearest <= [um $::env(SPARE_NEIGHBOUR)]} break
+            set fraction [expr {max(0.0, $fraction - 0.1)}]
+        }
         return [list $x $y $net $arrival]
     }
 
@@ -587,6 +604,7 @@ if {$step eq "logic"} {
     set x_step [expr {[$core dx] / $x_count}]
     set y_step [expr {[$core dy] / $y_count}]
     set sites {}
+    set ::grid_points {}
     for {set row 0} {$row < $y_count} {incr row} {
         for {set column 0} {$column < $x_count} {incr column} {
             set x [expr {[$core xMin] + $x_step / 2 + $column * $x_step}]
@@ -600,6 +618,7 @@ if {$step eq "logic"} {
             }
             if {$clear} {
                 lappend sites [list "spare_${row}_${column}" [list $x $y] "" ""]
+                lappend ::grid_points [list $x $y]
             }
         }
     }

@@ -330,6 +330,8 @@ def main():
     parser.add_argument("--tcl")
     parser.add_argument("--check", action="store_true",
                         help="only compare the registers' next states, and fail on any difference")
+    parser.add_argument("--register", action="append", default=[], metavar="OLD=NEW",
+                        help="a register of the old netlist that stands for a differently named one of the new")
     arguments = parser.parse_args()
 
     cells = liberty_cells(arguments.lib)
@@ -338,6 +340,12 @@ def main():
     seeds = {}
     old_sim = Simulator(old, seeds)
     new_sim = Simulator(new, seeds)
+    for pair in arguments.register:
+        old_key, _, new_key = pair.partition("=")
+        if old_key not in old.registers or new_key not in new.registers:
+            sys.exit("eco_patch: no register %s in the old netlist or %s in the new one" % (old_key, new_key))
+        old.registers[new_key] = old.registers.pop(old_key)
+        seeds["reg:" + old_key] = new_sim.source("reg:" + new_key)
 
     # next state of every register, on its functional data input
     changed = []

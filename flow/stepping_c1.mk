@@ -41,12 +41,16 @@ C1_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c1
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 # spare clusters on a grid of 225 um, each moved by 10 um at most toward the nearest register of the
 # clk leaf that its flip-flop takes, so that none stands more than 250 um from the next; a leaf
-# shared by two spares weighs as 100 um more, and one in the latest 0.15 ns of arrivals as up to 150; and a cluster
+# shared by two spares weighs as 100 um more, and one in the latest 0.15 ns of arrivals as up to 150;
+# where registers are sparse, a cluster moves on until its clock wire is 60 um long, but keeps a grid
+# neighbour within 225 um; and a cluster
 # within 100 um of each register group of the late-change units: the nearest grid cluster moved to
 # 80 um from the group's centre, since legalization moves the cells a little, and by 75 um at most,
 # which covers the largest gap from a point to the grid
 SPARE_PITCH := 225
 SPARE_SHIFT := 10
+SPARE_CLOCK_WIRE := 60
+SPARE_NEIGHBOUR := 225
 SPARE_SHARE_UM := 100
 SPARE_LATE_NS := 0.15
 SPARE_GROUP_UNITS := u_regs u_cdc u_seq u_pose_out
@@ -54,7 +58,7 @@ SPARE_GROUP_BIN := 240
 SPARE_GROUP_COUNT := 16
 SPARE_GROUP_REACH := 80
 SPARE_GROUP_MOVE := 75
-SPARE_SETTINGS = SPARE_PITCH=$(SPARE_PITCH) SPARE_SHIFT=$(SPARE_SHIFT) SPARE_SHARE_UM=$(SPARE_SHARE_UM) SPARE_LATE_NS=$(SPARE_LATE_NS) SPARE_GROUP_UNITS="$(SPARE_GROUP_UNITS)" \
+SPARE_SETTINGS = SPARE_PITCH=$(SPARE_PITCH) SPARE_SHIFT=$(SPARE_SHIFT) SPARE_CLOCK_WIRE=$(SPARE_CLOCK_WIRE) SPARE_NEIGHBOUR=$(SPARE_NEIGHBOUR) SPARE_SHARE_UM=$(SPARE_SHARE_UM) SPARE_LATE_NS=$(SPARE_LATE_NS) SPARE_GROUP_UNITS="$(SPARE_GROUP_UNITS)" \
 	SPARE_GROUP_BIN=$(SPARE_GROUP_BIN) SPARE_GROUP_COUNT=$(SPARE_GROUP_COUNT) SPARE_GROUP_REACH=$(SPARE_GROUP_REACH) \
 	SPARE_GROUP_MOVE=$(SPARE_GROUP_MOVE)
 C1_SETUP_MARGIN := 1.0

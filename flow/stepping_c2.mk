@@ -37,3 +37,75 @@ $(C2_SYNTH)/kedge_pte.v: $(STAMPS)/synth_c2
 
 bench-c2: $(C2_RTL_FILES)
 	DESIGN=$(C2_DESIGN) PERIOD_NS=$(C_PERIOD) BUILD_DIR=build/tb_c2 THREADS=4 tests/run_bench.sh
+
+# the metal-only ECO on stepping C1's final routed database: spare cells rewired in a step that
+# connects them, then the touched nets routed again with every cell and the fill in place
+C2_ECO := $(BUILD)/eco_c2
+C2_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c2
+
+.PHONY: connect-c2 route-c2 gds-c2 judge-c2 check-eco-c2
+
+connect-c2: $(C2_RESULTS)/1_connect.odb
+
+$(STAMPS)/connect_c2: $(C1_RESULTS)/6_final.odb flow/eco_c2.tcl FORCE
+	$(call checksum,connect_c2)
+
+$(C2_RESULTS)/1_connect.odb: $(STAMPS)/connect_c2
+	mkdir -p $(C2_RESULTS)
+	STEP=connect DATABASE=$(C1_RESULTS)/6_final.odb ECO_RESULTS=$(C2_RESULTS) $(LAYOUT_SCRIPT) flow/eco_c2.tcl \
+		> $(BUILD)/eco_c2_connect.log
+	grep "^eco " $(BUILD)/eco_c2_connect.log
+
+# the connected netlist against the synthesized one, register by register over random patterns;
+# the dead copy u_pose_out.held[196] is the one register that the synthesized netlist lacks
+check-eco-c2: $(C2_RESULTS)/1_connect.odb $(C2_SYNTH)/kedge_pte.v
+	mkdir -p $(C2_ECO)
+	SOURCE=database DATABASE=$(C2_RESULTS)/1_connect.odb OUTPUT=$(C2_ECO)/connected.v $(LAYOUT_SCRIPT) flow/eco_netlists.tcl \
+		> $(C2_ECO)/connected.log
+	SOURCE=netlist NETLIST=$(C2_SYNTH)/kedge_pte.v SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) OUTPUT=$(C2_ECO)/new.v \
+		$(LAYOUT_SCRIPT) flow/eco_netlists.tcl > $(C2_ECO)/new.log
+	python3 flow/eco_patch.py --check --old $(C2_ECO)/connected.v --new $(C2_ECO)/new.v --lib $(KIT_LIB) --lib $(SRAM_LIB) \
+		$(addprefix --register ,$(shell cat $(C2_RESULTS)/eco_c2_registers.txt)) > $(C2_ECO)/check.txt; test $$? -eq 1
+	cat $(C2_ECO)/check.txt
+	grep -qx "eco_patch: check of .*: 0 registers differ, 0 missing, 1 extra" $(C2_ECO)/check.txt
+	grep -qx 'eco_patch: differs u_pose_out.held\[196\]' $(C2_ECO)/check.txt
+
+route-c2: $(C2_RESULTS)/6_1_fill.odb
+
+$(STAMPS)/route_c2: $(C2_RESULTS)/1_connect.odb flow/eco_c2.tcl FORCE
+	$(call checksum,route_c2 THREADS=$(THREADS) FILL_CELLS=$(FILL_CELLS))
+
+$(C2_RESULTS)/6_1_fill.odb: $(STAMPS)/route_c2
+	cp $(C1_RESULTS)/6_final.sdc $(C2_RESULTS)/5_route.sdc
+	STEP=route ECO_RESULTS=$(C2_RESULTS) THREADS=$(THREADS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
+		FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_RUN) flow/eco_c2.tcl > $(BUILD)/eco_c2_route.log
+	grep "^eco " $(BUILD)/eco_c2_route.log
+
+gds-c2: $(C2_RESULTS)/6_final.gds doc/layout_stepping_c2.png
+
+$(C2_RESULTS)/6_final.gds: $(C2_RESULTS)/6_1_fill.odb
+	$(FLOW_C) FLOW_VARIANT=stepping_c2 do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(C2_RESULTS)/6_final.odb: $(C2_RESULTS)/6_final.gds ;
+
+doc/layout_stepping_c2.png: $(C2_RESULTS)/6_final.gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(C2_RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
+		openroad -exit flow/image.tcl > $(BUILD)/layout_image_c2.log
+
+# the mask layers that stepping C2 changes against stepping C1: the metal stack alone, and a
+# change of a poly shape in a small case must fail
+.PHONY: check-masks-c2 check-masks-test
+
+check-masks-c2: $(C2_RESULTS)/6_final.gds
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) flow/compare_masks.py --metal-only --top kedge_pte $(C1_RESULTS)/6_final.gds $(C2_RESULTS)/6_final.gds \
+		> $(REPORTS)/masks_c2.txt; status=$$?; grep -v "^same" $(REPORTS)/masks_c2.txt; exit $$status
+
+check-masks-test:
+	mkdir -p $(BUILD)/masks_test
+	$(PYTHON_EXE) tests/cases/make_masks_cases.py $(BUILD)/masks_test
+	$(PYTHON_EXE) flow/compare_masks.py --metal-only $(BUILD)/masks_test/start.gds $(BUILD)/masks_test/metal.gds \
+		> $(BUILD)/masks_test/metal.txt
+	if $(PYTHON_EXE) flow/compare_masks.py --metal-only $(BUILD)/masks_test/start.gds $(BUILD)/masks_test/poly.gds \
+		> $(BUILD)/masks_test/poly.txt; then echo "the mask comparison passed a changed poly shape"; exit 1; fi
+	grep -qx "MASKS FAIL: layers below the metal stack changed: poly" $(BUILD)/masks_test/poly.txt

@@ -1,0 +1,334 @@
+set out $::env(ECO_RESULTS)
+set step $::env(STEP)
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc eco_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc eco_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name in stepping C1's database"
+    }
+    return $net
+}
+
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in stepping C1's database"
+    }
+    return $inst
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: net [$net getName] has no driving cell"
+}
+
+proc eco_touch {net} {
+    dict set ::touched [$net getName] 1
+}
+
+if {$step eq "connect"} {
+    read_db $::env(DATABASE)
+    set block [ord::get_db_block]
+    set ::touched {}
+
+    # the spares of stepping C1, by cluster and kind, with each flip-flop's clock branch: ungated,
+    # or the clock gate that its leaf comes through
+    proc eco_branch {net} {
+        for {set depth 0} {$depth < 64} {incr depth} {
+            if {[llength [$net getBTerms]] > 0} {
+                return ungated
+            }
+            set driver [eco_driver $net]
+            set inst [$driver getInst]
+            if {[$inst findITerm GATE] ne "NULL"} {
+                return [$inst getName]
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+        error "eco: no clock root within 64 cells of [$net getName]"
+    }
+    set ::spares {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_[0-9]+_[0-9]+)_([a-z0-9_]+)$} [$inst getName] -> cluster kind]} continue
+        dict lappend ::spares $kind $inst
+    }
+    set ::used {}
+
+    # the nearest free spare of a kind, a flip-flop only on the ungated branch, since each new
+    # register loads on an enable in states where no gated clock runs
+    proc eco_spare {kind point} {
+        set best ""
+        foreach inst [dict get $::spares $kind] {
+            if {[dict exists $::used [$inst getName]]} continue
+            if {$kind eq "flop" && [eco_branch [[$inst findITerm CLK] getNet]] ne "ungated"} continue
+            set gap [eco_distance [eco_center $inst] $point]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $inst]
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no free spare $kind"
+        }
+        set inst [lindex $best 1]
+        dict set ::used [$inst getName] {}
+        # a spare is dont_touch, and stays so once rewired
+        $inst setDoNotTouch 0
+        return $inst
+    }
+
+    # a spare pin moves from its tie net to a net of the change
+    proc eco_wire {inst pin net} {
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            eco_touch $old
+            $iterm disconnect
+        }
+        $iterm connect $net
+        eco_touch $net
+        dict set ::used [$inst getName] $pin [$net getName]
+    }
+
+    # a spare gate's output on a net of its own
+    proc eco_output {inst pin role} {
+        set net [odb::dbNet_create [ord::get_db_block] "eco_c2_$role"]
+        eco_wire $inst $pin $net
+        return $net
+    }
+
+    proc eco_mean {nets} {
+        set x 0
+        set y 0
+        foreach net $nets {
+            lassign [eco_center [[eco_driver $net] getInst]] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        return [list [expr {$x / [llength $nets]}] [expr {$y / [llength $nets]}]]
+    }
+
+    # the sticky flag of the sequencer: cleared by dt_start, set by a pass whose step test is met
+    # with its pass count below MIN_ITER:
+    #   held' = ~dt_start & (held | state_iterate & phase_solve_wait & done & ~pivot_fail
+    #                              & step_small & ~min_reached)
+    # The terms are nets of stepping C1: dt_start (_012983_), the two decodes of the state and the
+    # phase (_004198_, _004144_), the solver's registers and the MIN_ITER compare (eco_c1_246_net).
+    set dt_start [eco_net _012983_]
+    set state_term [eco_net _004198_]
+    set phase_term [eco_net _004144_]
+    set min_reached [eco_net eco_c1_246_net]
+    set done [[[eco_inst {u_seq.u_solve.done$_DFF_PP0_}] findITerm Q] getNet]
+    set pivot_fail [[[eco_inst {u_seq.u_solve.pivot_fail$_DFFE_PP0P_}] findITerm Q] getNet]
+    set step_small [[[eco_inst {u_seq.u_solve.step_small$_DFFE_PP0P_}] findITerm Q] getNet]
+    set point [eco_mean [list $dt_start $state_term $phase_term $min_reached $done $pivot_fail $step_small]]
+    set flag [eco_spare flop $point]
+    set flag_q [[$flag findITerm Q] getNet]
+    set near [eco_center $flag]
+
+    set decode [eco_spare nand2 $near]
+    eco_wire $decode A $state_term
+    eco_wire $decode B $phase_term
+    set decode_n [eco_output $decode Y decode_n]
+    set live [eco_spare nor2 $near]
+    eco_wire $live A $decode_n
+    eco_wire $live B $pivot_fail
+    set live_net [eco_output $live Y live]
+    set small [eco_spare nand2 $near]
+    eco_wire $small A $done
+    eco_wire $small B $step_small
+    set small_n [eco_output $small Y small_n]
+    set early [eco_spare nor2 $near]
+    eco_wire $early A $small_n
+    eco_wire $early B $min_reached
+    set early_net [eco_output $early Y early]
+    set hold [eco_spare ao21 $near]
+    eco_wire $hold A1 $live_net
+    eco_wire $hold A2 $early_net
+    eco_wire $hold B1 $flag_q
+    set hold_net [eco_output $hold X held_next]
+    set clear [eco_spare mux2 $near]
+    eco_wire $clear A0 $hold_net
+    eco_wire $clear S $dt_start
+    dict set ::used [$clear getName] A1 [[[$clear findITerm A1] getNet] getName]
+    eco_wire $flag D [eco_output $clear X held_d]
+    dict set ::used [$flag getName] Q [$flag_q getName]
+    eco_touch $flag_q
+
+    # LAST_STATUS bit 4: stepping C1 already holds u_seq.last_status_q[4] on the core reset, loaded
+    # with 0 on out_load, and reads it into u_cdc.rdata_q[4]. Its data now takes the flag on the
+    # load. The old data gate is left without a load.
+    set last [eco_inst {u_seq.last_status_q[4]$_DFFE_PP0P_}]
+    set last_q [[$last findITerm Q] getNet]
+    set old_data [[$last findITerm D] getNet]
+    set out_load [[[[eco_driver $old_data] getInst] findITerm A] getNet]
+    set copy [eco_spare mux2 [eco_center $last]]
+    eco_wire $copy A0 $last_q
+    eco_wire $copy A1 $flag_q
+    eco_wire $copy S $out_load
+    set copy_net [eco_output $copy X last_status_d]
+    eco_touch $old_data
+    [$last findITerm D] disconnect
+    [$last findITerm D] connect $copy_net
+
+    # the output stage's copy of HELD: a spare flip-flop with the core reset that loads the flag
+    # with the holding registers, and takes over the read of u_pose_out.held[196], which has no
+    # reset and stays as a register that nothing reads
+    set held_196 [eco_inst {u_pose_out.held[196]$_DFFE_PP_}]
+    set held_q [[$held_196 findITerm Q] getNet]
+    set feedback [[eco_driver [[$held_196 findITerm D] getNet]] getInst]
+    set take [[$feedback findITerm A] getNet]
+    set status [eco_spare flop [eco_center $held_196]]
+    set status_q [[$status findITerm Q] getNet]
+    set load [eco_spare mux2 [eco_center $status]]
+    eco_wire $load A0 $status_q
+    eco_wire $load A1 $flag_q
+    eco_wire $load S $take
+    eco_wire $status D [eco_output $load X held_status_d]
+    set readers {}
+    foreach iterm [$held_q getITerms] {
+        set reader [$iterm getInst]
+        if {$reader eq $held_196 || ![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} continue
+        if {$reader eq $feedback} continue
+        lappend readers $iterm
+    }
+    if {[llength $readers] != 1} {
+        error "eco: u_pose_out.held\[196\] has [llength $readers] functional readers, one was planned"
+    }
+    foreach iterm $readers {
+        eco_touch $held_q
+        $iterm disconnect
+        $iterm connect $status_q
+    }
+    dict set ::used [$status getName] Q [$status_q getName]
+    eco_touch $status_q
+
+    dict for {name pins} $::used {
+        [eco_inst $name] setDoNotTouch 1
+    }
+
+    # the used spares for the spare check, and the record's table
+    set file [open $out/eco_c2_spares.json w]
+    set entries {}
+    dict for {name pins} $::used {
+        set fields {}
+        dict for {pin net} $pins {
+            lappend fields "\"$pin\": \"[string map {\\ \\\\ \" \\\"} $net]\""
+        }
+        lappend entries "  {\"name\": \"$name\", \"pins\": {[join $fields {, }]}}"
+    }
+    puts $file "{\"spares\": \[\n[join $entries ",\n"]\n\]}"
+    close $file
+    set report [open $out/eco_c2_spares.txt w]
+    dict for {name pins} $::used {
+        set inst [eco_inst $name]
+        # the longest new wire: from the spare to the nearest other pin of each net it takes
+        set far 0
+        dict for {pin net_name} $pins {
+            set net [eco_net $net_name]
+            set nearest ""
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                set gap [eco_distance [eco_center $inst] [eco_center [$other getInst]]]
+                if {$nearest eq "" || $gap < $nearest} {
+                    set nearest $gap
+                }
+            }
+            if {$nearest ne ""} {
+                set far [expr {max($far, $nearest)}]
+            }
+        }
+        set branch [expr {[$inst findITerm CLK] ne "NULL" ? [eco_branch [[$inst findITerm CLK] getNet]] : "-"}]
+        puts $report [format "%s %s %s %.1f" $name [[$inst getMaster] getName] $branch [expr {$far / 1000.0}]]
+    }
+    close $report
+    set file [open $out/eco_c2_registers.txt w]
+    puts $file "[$flag getName]=u_seq.held"
+    puts $file "[$status getName]=u_pose_out.held_status"
+    close $file
+    set file [open $out/eco_c2_touched.txt w]
+    puts $file [join [dict keys $::touched] \n]
+    close $file
+    puts "eco connect: [dict size $::used] spares used, [dict size $::touched] nets touched"
+    write_db $out/1_connect.odb
+    exit
+}
+
+if {$step ne "route"} {
+    error "eco: STEP must be connect or route"
+}
+
+# the touched nets routed again on the metal layers, every cell and the fill where they stand
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+read_liberty $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(SRAM_LIB)
+read_db $out/1_connect.odb
+source $::env(PROJECT_DIR)/flow/regions.tcl
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set touched {}
+set file [open $out/eco_c2_touched.txt]
+foreach name [split [string trim [read $file]] \n] {
+    dict set touched $name 1
+}
+close $file
+# the fill goes out while the router finds its pin access and comes back in the same sites, since
+# no cell moves
+set fill_before {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        dict set fill_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+}
+remove_fillers
+global_route -start_incremental
+set rerouted 0
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+global_route -end_incremental
+puts "eco route: $rerouted nets routed again"
+write_db $out/3_grt.odb
+if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} {
+    exit
+}
+detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco antennas: [check_antennas]"
+filler_placement $::env(FILL_CELLS)
+global_connect
+set fill_after {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        dict set fill_after [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+}
+if {$fill_after ne $fill_before} {
+    puts "eco fill: [dict size $fill_before] fill cells before, [dict size $fill_after] after, not the same"
+} else {
+    puts "eco fill: the same [dict size $fill_after] fill cells in the same sites"
+}
+write_db $out/6_1_fill.odb
