@@ -17,7 +17,7 @@ include tools/tools.mk
 .PHONY: all views synth floorplan place cts grt route finish gds eco handoff layout place-reports cts-reports route-reports \
 	flow-ci check-floorplan check-floorplan-test signoff signoff-slack scan-report own-checks FORCE
 
-all: gds eco gds-c gds-c1
+all: gds eco gds-c gds-c1 gds-c2
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
 # checksums and the settings that matter, and is rewritten only when these differ, so a fresh
@@ -367,37 +367,42 @@ route-reports: finish
 		REPORT=$(REPORTS)/timing_6_final_$$period.txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_6_final_$$period.log || exit 1; \
 	done
 
-# sign-off of the four revisions, one after the other since two runs side by side exhaust memory:
-# the base at 12.5 ns, stepping B at 12.0 ns, stepping C and stepping C1 at 11.0 ns, each under its
-# own configuration, then the project's own checks on the routed layouts
-signoff: gds eco gds-c gds-c1
+# sign-off of the five revisions, one after the other since two runs side by side exhaust memory:
+# the base at 12.5 ns, stepping B at 12.0 ns, steppings C, C1 and C2 at 11.0 ns, each under its own
+# configuration, then the project's own checks on the routed layouts
+signoff: gds eco gds-c gds-c1 gds-c2
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --out build/signoff/kedge_pte
 	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --out build/signoff/kedge_pte_b
 	signoff run signoff/kedge_pte_c.toml -j $(THREADS) --out build/signoff/kedge_pte_c
 	signoff run signoff/kedge_pte_c1.toml -j $(THREADS) --out build/signoff/kedge_pte_c1
+	signoff run signoff/kedge_pte_c2.toml -j $(THREADS) --out build/signoff/kedge_pte_c2
 	$(MAKE) --no-print-directory own-checks
 
-signoff-slack: gds eco gds-c gds-c1
+signoff-slack: gds eco gds-c gds-c1 gds-c2
 	signoff run signoff/kedge_pte.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_slack
 	signoff run signoff/kedge_pte_b.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_b_slack
 	signoff run signoff/kedge_pte_c.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_c_slack
 	signoff run signoff/kedge_pte_c1.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_c1_slack
+	signoff run signoff/kedge_pte_c2.toml -j $(THREADS) --only slack,electrical --out build/signoff/kedge_pte_c2_slack
 
-# the project's own checks on the routed layouts of the four revisions: placement targets, scan
-# shift through every chain, the scan-out paths, the macros and met4 straps that steppings B, C and
-# C1 keep, the half-period bank reads, stepping C1's spare cells, the proof of the routed stepping-B
-# netlist against the RTL, and that of stepping C's patched RTL against the frozen RTL
-own-checks: gds eco gds-c gds-c1
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-c check-floorplan-c1
+# the project's own checks on the routed layouts of the five revisions: placement targets, scan
+# shift through every chain, the scan-out paths, the macros and met4 straps that steppings B, C, C1
+# and C2 keep, the half-period bank reads, the spare cells of steppings C1 and C2, stepping C2's
+# connected netlist and mask layers, the proof of the routed stepping-B netlist against the RTL, and
+# that of stepping C's patched RTL against the frozen RTL
+own-checks: gds eco gds-c gds-c1 gds-c2
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-c check-floorplan-c1 check-floorplan-c2
 	DATABASE=$(RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte
 	DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_b
 	DATABASE=$(C_ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
 	DATABASE=$(C1_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c1
-	$(MAKE) --no-print-directory scan-report check-layouts bank-reads check-spares equiv-final equiv-rtl-c
+	DATABASE=$(C2_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c2
+	$(MAKE) --no-print-directory scan-report check-layouts bank-reads check-spares check-spares-c2 check-eco-c2 \
+		check-masks-c2 equiv-final equiv-rtl-c
 
 # each chain's length, the distance of its ends from its scan pins and its scan-out path in both
 # modes, for the base at 12.5 ns, stepping B at 12.0 ns, and steppings C and C1 at 11.0 ns
-scan-report: gds eco gds-c gds-c1
+scan-report: gds eco gds-c gds-c1 gds-c2
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
 		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=12.5 \
@@ -412,6 +417,9 @@ scan-report: gds eco gds-c gds-c1
 		RESULTS=$(C1_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(C_PERIOD) \
 		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_c1_$$mode.txt \
 		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_c1_$$mode.log || exit 1; \
+		RESULTS=$(C2_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(C_PERIOD) \
+		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_c2_$$mode.txt \
+		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_c2_$$mode.log || exit 1; \
 	done
 
 # for CI, placement held to its constraints, legal macros, connected supplies and the floorplan targets

@@ -11,6 +11,8 @@ check-layouts:
 		$(C_ECO_RESULTS)/6_final.def
 	python3 flow/compare_layouts.py --labels base stepping_c1 $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def \
 		$(C1_RESULTS)/6_final.def
+	python3 flow/compare_layouts.py --labels base stepping_c2 $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def \
+		$(C2_RESULTS)/6_final.def
 
 # a macro one site off and a strap one row short must be found, and a grid without met4 must not pass
 check-layouts-test:
@@ -37,6 +39,7 @@ bank-reads:
 	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_ECO_RESULTS),stepping_c,11.0)
 	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_ECO_RESULTS),stepping_c,12.0)
 	SPEF=build/signoff/kedge_pte_c1/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C1_RESULTS),stepping_c1,11.0)
+	SPEF=build/signoff/kedge_pte_c2/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C2_RESULTS),stepping_c2,11.0)
 
 # read data of bank 3 left untimed must fail the report
 bank-reads-test:

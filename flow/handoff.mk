@@ -6,9 +6,9 @@ BASE_PERIOD := 12.5
 HANDOFF_SOURCES := flow/handoff.mk flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_check.tcl flow/handoff_manifest.py \
 	constraints/kedge_pte_views.sdc constraints/kedge_pte_func.sdc constraints/kedge_pte_shift.sdc
 
-.PHONY: handoff handoff-base handoff-b handoff-c handoff-c1 handoff-check-test
+.PHONY: handoff handoff-base handoff-b handoff-c handoff-c1 handoff-c2 handoff-check-test
 
-handoff: handoff-base handoff-b handoff-c handoff-c1
+handoff: handoff-base handoff-b handoff-c handoff-c1 handoff-c2
 
 # one set: $(1) name, $(2) results folder, $(3) period of clk, $(4) sign-off configuration, $(5) title;
 # the database is hashed before and checked after, since a layout rebuilt meanwhile would mix the views
@@ -51,6 +51,9 @@ handoff-c: $(C_ECO_RESULTS)/6_final.gds $(HANDOFF_SOURCES)
 
 handoff-c1: $(C1_RESULTS)/6_final.gds $(HANDOFF_SOURCES)
 	$(call handoff_set,kedge_pte_c1,$(C1_RESULTS),$(C_PERIOD),signoff/kedge_pte_c1.toml,Kedge-PTE stepping C1 hand-off views at 90.9 MHz)
+
+handoff-c2: $(C2_RESULTS)/6_final.gds $(HANDOFF_SOURCES)
+	$(call handoff_set,kedge_pte_c2,$(C2_RESULTS),$(C_PERIOD),signoff/kedge_pte_c2.toml,Kedge-PTE stepping C2 hand-off views at 90.9 MHz)
 
 # on the base set of make handoff, the check must reject constraints that lose a budget, and the
 # project's own, which source the sign-off procedures

@@ -191,3 +191,9 @@ judge-c1: $(C1_RESULTS)/1_logic.odb
 		cat $(REPORTS)/judge_c1_$$corner.txt; \
 	done
 	grep -i "overflow" $(BUILD)/eco_c1_judge_route.log | tail -3
+
+# the physical design document's table of the spare flip-flops, from the logic and route stages
+.PHONY: spare-table
+
+spare-table: $(C1_RESULTS)/6_final.gds
+	python3 flow/spare_table.py $(C1_RESULTS)/eco_c1_logic.txt $(C1_RESULTS)/eco_c1_spare_clocks.txt doc/spare_flops.rst

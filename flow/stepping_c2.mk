@@ -109,3 +109,23 @@ check-masks-test:
 	if $(PYTHON_EXE) flow/compare_masks.py --metal-only $(BUILD)/masks_test/start.gds $(BUILD)/masks_test/poly.gds \
 		> $(BUILD)/masks_test/poly.txt; then echo "the mask comparison passed a changed poly shape"; exit 1; fi
 	grep -qx "MASKS FAIL: layers below the metal stack changed: poly" $(BUILD)/masks_test/poly.txt
+
+# stepping C2 keeps stepping C1's cells, held to the same targets on the routed layout
+.PHONY: check-floorplan-c2
+
+check-floorplan-c2: $(C2_RESULTS)/6_final.gds
+	python3 flow/check_floorplan.py --routed --def $(C2_RESULTS)/6_final.def --config flow/config.mk
+
+# worst setup and hold paths through stepping C2's change at ss and ff, with the wires that its
+# sign-off run extracted
+.PHONY: route-reports-c2
+
+route-reports-c2: $(C2_RESULTS)/6_final.gds
+	mkdir -p $(REPORTS)
+	for view in slow/ss_100C_1v60 fast/ff_n40C_1v95; do \
+		corner=$${view%/*}; library=$${view#*/}; \
+		RESULTS=$(C2_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CORNER=$$corner CLK_PERIOD=$(C_PERIOD) \
+			SDC=$(CURDIR)/constraints/kedge_pte_func.sdc SPEF=build/signoff/kedge_pte_c2/parasitics/$$library.spef \
+			REPORT=$(REPORTS)/eco_c2_paths_$$corner.txt $(LAYOUT_SCRIPT) flow/eco_c2_paths.tcl \
+			> $(REPORTS)/eco_c2_paths_$$corner.log || exit 1; \
+	done
