@@ -324,3 +324,65 @@ so.
      - The goal is the planned nets plus a written margin, and
        ``cells_moved`` stays at 0.
      - The goals of ``signoff/kedge_pte_c1.toml`` in p30.
+   * - DR-32
+     - HELD reaches the output stage as ``held[196]``, whose holding
+       registers take no reset, while every spare flip-flop is an
+       ``sdfrtp_1`` on the core reset, so a register-by-register proof of
+       a spare standing for it fails.
+     - High
+     - The C2 patch holds the output stage's copy of HELD in a register of
+       its own with the core reset (``u_pose_out.held_status``), which a
+       spare flip-flop takes. ``held[196]`` stays in the layout and is
+       read by nothing.
+     - Stepping C2's sign-off ``equiv`` and ``rtl`` checks (p34), and ``make
+       check-eco-c2``.
+   * - DR-33
+     - Re-laying C1's spare flip-flops removes its 313 clock buffers and
+       moves its spares, so the C1 built after the change is not the C1 of
+       release 1.3.
+     - High
+     - The re-lay is a new base-layer version of C1 made before its
+       tapeout. Release 1.4 hands off the re-laid C1 and C2 on it. Release
+       1.3's C1 is superseded and builds from its own commit (c8bc68b).
+     - The re-laid C1's sign-off (p33) and C2's ``[frozen]`` check against
+       it (p34). The release-1.4 run is not made yet.
+   * - DR-34
+     - A spare on a gated branch stands for a register only where that
+       register's load implies the gate's enable in logic, since the
+       equivalence check starts from any register state.
+     - Medium
+     - C2's two new registers use spares on the ungated branch. The
+       physical design document lists every spare flip-flop's branch.
+     - The connect step's query (ungated only), ``make check-spares-c2``
+       and C2's ``equiv`` check (p34).
+   * - DR-35
+     - LAST_STATUS bit 4 needs a leg into ``u_cdc.rdata_q[4]``, whose read
+       tree is built like bit 5's, the design's worst path, and a spare
+       250 um away costs about 0.95 ns.
+     - Medium
+     - The C1 re-lay places a cluster within 100 um of each register group
+       of the register page, the host crossing, the sequencer and the
+       output stage. C2 needs no new read leg, because C1's
+       ``u_seq.last_status_q[4]`` already reaches ``rdata_q[4]``, and the
+       output stage's copy reaches ``pose_data[4]`` through an 11 um wire.
+     - ``make check-spares`` (45 register groups) and C2's worst paths
+       and sign-off timing (p34).
+   * - DR-36
+     - The spare check walked a spare flip-flop's clock through buffers
+       and inverters alone and required spare gates to drive nothing.
+     - Medium
+     - The check accepts the tree's own clock gates, fails on any other
+       cell and on a leaf that clocks no core register, and on C2 takes the
+       ECO's list of used spares.
+     - ``make check-spares`` on the re-laid C1, ``make check-spares-c2``,
+       and ``make check-spares-test`` with a bad case for each new rule. The
+       group rule's gated-branch form has no bad case yet.
+   * - DR-37
+     - The flag's clear by a core reset cannot be seen at any port, since
+       every window clears it at ``dt_start`` before its packet is formed.
+     - Low
+     - The core reset is shown through LAST_STATUS, which it clears, and
+       the flag keeps its reset for the equivalence with a spare
+       flip-flop.
+     - The ``min_iter`` run of C2's bench (a core reset alone in
+       mid-window) and C2's mutant record (p34).

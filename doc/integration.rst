@@ -33,10 +33,17 @@ four fit the same place in the chip. All four are signed off:
      - ``build/handoff/kedge_pte_c``
    * - Stepping C1
      - 11.0 ns (90.9 MHz)
-     - Functional ECO on stepping C's routed database, run p30: register
-       MIN_ITER and spare cells
-     - ``signoff/kedge_pte_c1.toml``, SIGNOFF PASS in run p30
+     - Functional ECO on stepping C's routed database: register MIN_ITER
+       and spare cells, re-laid with each spare flip-flop on its nearest
+       register leaf (run p33, superseding p30)
+     - ``signoff/kedge_pte_c1.toml``, run p33
      - ``build/handoff/kedge_pte_c1``
+   * - Stepping C2
+     - 11.0 ns (90.9 MHz)
+     - Metal-only ECO on stepping C1's routed database, run p34: status bit
+       HELD
+     - ``signoff/kedge_pte_c2.toml``, run p34
+     - ``build/handoff/kedge_pte_c2``
 
 Stepping B is the base layout with the cells of one ECO round changed, so
 the two share the outline, macros, pins, power grid and clock tree.
@@ -44,7 +51,16 @@ Stepping C is an all-layer revision. It keeps the top module, outline, pin
 shapes and order, macro placements and orientations, power grid and
 keep-out of the base, and has its own netlist, placement, clock tree and
 routing. Stepping C1 is stepping C's layout with a functional ECO.
-Everything in this document holds for all four unless a table
+Stepping C2 is a drop-in for stepping C1 with one status bit more (HELD,
+bit 4 of the status word and of LAST_STATUS). It has stepping C1's cells in
+the same places and changes only the metal stack: mcon, met1 to met4 and
+the vias between them, as ``make check-masks-c2`` lists them (run p34).
+Its pins, timing views and constraints are stepping C1's. The stepping C1
+of release 1.4 is a new base-layer version of the stepping C1 of release
+1.3, whose spare flip-flops took their clocks through chains of clock
+buffers. A chip that holds release 1.3's C1 masks takes release 1.4's C1
+base layers before it can take C2.
+Everything in this document holds for all five unless a table
 gives a column for each or the text names a revision. Every figure names
 the run it comes from. The runs are recorded in ``runs/``, and the figures
 of each recorded sign-off run are in ``runs/signoff.csv`` under the name of

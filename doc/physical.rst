@@ -740,6 +740,98 @@ spare flip-flop keeps SCD, Q's chain link, SCE, RESET_B and CLK, and only D
 and Q's functional loads are connected. The change is routed as in the
 route stage, on the metal layers alone.
 
+The spare flip-flops of the re-laid stepping C1, each with its leaf and
+its clock arrival at ss with the route stage's extracted wires (138, run
+p33):
+
+.. include:: spare_flops.rst
+
+Stepping C2
+-----------
+
+Stepping C2 is stepping C1 with status bit HELD (:doc:`specification`),
+made in the metal layers alone on stepping C1's final routed database by
+``make gds-c2`` (``flow/eco_c2.tcl``) into its own results folder. No cell
+is added, removed, resized or moved, and the fill stays in its sites.
+
+The connect step takes the spares by query on their names, branch and
+distance. A spare's inputs leave its cluster's tie net for the change's
+nets, and its output gets a net of its own. The sticky flag and the output
+stage's copy of HELD are spare flip-flops on the ungated branch (DR-34),
+and each keeps its scan link, scan enable and core reset. The flag's next
+state is formed by two NAND2, two NOR2, the AND-OR and a multiplexer from
+stepping C1's nets of ``dt_start``, the state and phase decodes, the
+solver's ``done``, ``pivot_fail`` and ``step_small`` registers and the
+MIN_ITER compare. Stepping C1 already holds ``u_seq.last_status_q[4]`` on
+the core reset, loaded with 0 on ``out_load`` and read into
+``u_cdc.rdata_q[4]``, so LAST_STATUS bit 4 needs only a spare multiplexer
+on that register's data, and the read path of bit 4, which is built like
+bit 5's, the design's worst, keeps every cell and wire. The output stage's
+copy takes over the one read of ``u_pose_out.held[196]``, which has no
+reset (DR-32) and is left as a register that nothing reads, so the new
+term reaches ``pose_data[4]`` through one wire of 11 um. The route step
+removes the fill for the router's pin access and puts the same cells back in
+the same sites, and the touched nets are routed again incrementally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Role
+     - Longest new wire (um)
+   * - ``spare_3_9_flop``
+     - ``sdfrtp_1``, ungated
+     - ``u_seq.held``, the sticky flag
+     - 8.5
+   * - ``spare_3_9_nand2``
+     - ``nand2_1``
+     - state and phase decode
+     - 100.6
+   * - ``spare_3_9_nor2``
+     - ``nor2_1``
+     - decode and no pivot failure
+     - 253.9
+   * - ``spare_12_5_nand2``
+     - ``nand2_1``
+     - solver done and small step
+     - 716.0
+   * - ``spare_12_5_nor2``
+     - ``nor2_1``
+     - small step below MIN_ITER
+     - 213.9
+   * - ``spare_3_9_ao21``
+     - ``a21o_1``
+     - set term or flag
+     - 75.7
+   * - ``spare_3_9_mux2``
+     - ``mux2_1``
+     - clear on ``dt_start``
+     - 871.4
+   * - ``spare_12_7_mux2``
+     - ``mux2_1``
+     - LAST_STATUS bit 4 load
+     - 348.2
+   * - ``spare_12_12_flop``
+     - ``sdfrtp_1``, ungated
+     - ``u_pose_out.held_status``
+     - 10.9
+   * - ``spare_12_12_mux2``
+     - ``mux2_1``
+     - its load with the holding registers
+     - 438.8
+
+The longest new wire is the distance from the spare to the nearest other
+pin of each net it takes. The long ones join the flag's own logic, whose
+paths end at the flag and start at registers of the sequencer and the
+solver, and none joins the read path or the pose outputs. ``make
+check-eco-c2`` writes the connected netlist and compares every register's
+next state with the synthesized C2 netlist over 65,536 random patterns.
+The sign-off's ``equiv`` check then proves it. ``make check-spares-c2``
+checks the used spares as connected and holds the rest to the spare rules,
+and ``make check-masks-c2`` (``flow/compare_masks.py``) compares C1's and
+C2's GDS layer by layer and fails on any change below the metal stack.
+
 Hand-off views
 --------------
 

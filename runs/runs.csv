@@ -46,3 +46,4 @@ p31,patched,4,release 1.3 signoff stepping C,77180,-,-,-,-,-,-,-,0.773,0.000,0.1
 p31,stepping C1 patch,4,release 1.3 signoff stepping C1,79427,-,-,-,-,-,-,-,0.759,0.000,0.077,-,0,p31_release.rst
 p32,patched,4,global route anew of stepping C's final layout,77180,-,-,-,-,-,-,-,0.650,0.000,0.511,180,-,p32_c1_global_route.rst
 p32,stepping C1 patch,4,global route anew of stepping C1 after its last repair round,79427,-,-,-,-,-,-,-,0.365,0.000,0.252,130,-,p32_c1_global_route.rst
+p33,stepping C1 patch,4,stepping C1 re-laid: sign-off of trial 9 (record aside),79427,-,-,-,-,-,-,-,0.759,0.000,0.140,-,0,p33_c1_relay.rst

@@ -51,16 +51,16 @@ kedge_pte_c,wire_length_um,6.16677e+06
 kedge_pte_c1,bench_iteration_cycles,3990
 kedge_pte_c1,bench_sample_cycles,7
 kedge_pte_c1,bench_transform_cycles,32781
-kedge_pte_c1,cell_area_um2,991681
-kedge_pte_c1,core_area_um2,8.80548e+06
-kedge_pte_c1,die_area_um2,8.93308e+06
+kedge_pte_c1,cell_area_um2,9.8943e+05
+kedge_pte_c1,core_area_um2,8.8055e+06
+kedge_pte_c1,die_area_um2,8.9331e+06
 kedge_pte_c1,excepted_endpoints,454
 kedge_pte_c1,exceptions,28
-kedge_pte_c1,hold_slack_ns,0.077185
+kedge_pte_c1,hold_slack_ns,0.14034
 kedge_pte_c1,max_delays_ns,10
 kedge_pte_c1,period_ns,11
-kedge_pte_c1,power_mw,126.435
-kedge_pte_c1,setup_slack_ns,0.758983
+kedge_pte_c1,power_mw,120.47
+kedge_pte_c1,setup_slack_ns,0.7592
 kedge_pte_c1,synth_cells,79427
-kedge_pte_c1,timed_endpoints,67561
-kedge_pte_c1,wire_length_um,6.3624e+06
+kedge_pte_c1,timed_endpoints,67713
+kedge_pte_c1,wire_length_um,6.2699e+06
