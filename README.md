@@ -16,51 +16,58 @@ Stepping C1, stepping C's layout with the MIN_ITER register and spare cells by f
 
 ## Status
 
-Four revisions are built, and all four are **signed off**. The base
-(80 MHz, `signoff/kedge_pte.toml`) and stepping B (83.3 MHz,
-`signoff/kedge_pte_b.toml`, a timing ECO on the routed base) are those of
-release 1.1. Stepping C (90.9 MHz, `signoff/kedge_pte_c.toml`) is an
-all-layer revision: the frozen RTL with the accumulator's high-half add
-rebuilt as a parallel-prefix adder (`eco/stepping_c/`, proved equal to the
-frozen RTL register by register), synthesized, placed, clocked and routed
-anew at 11.0 ns with the base's outline, pins, macros and grid (p28, and
-the release runs p29 and p31). Stepping C1 (90.9 MHz, `signoff/kedge_pte_c1.toml`)
-is stepping C with one register more, MIN_ITER at 0x1054, which holds back
-the step test to a minimum pass (`eco/stepping_c1/`), made as a functional
-ECO on stepping C's routed database with 100 spare-cell clusters for a
-later metal-only change. No cell of stepping C moved. Its sign-off ended
-`SIGNOFF PASS` in run p30 (`runs/p30_stepping_c1.rst`). Release 1.3 built
-all four from a clean checkout and signed them off again (run p31,
-`runs/p31_release.rst`). CI passes on commit `e8770b2` in a clean checkout
-with an empty `HOME` (29 steps). `signoff/pending` is empty.
+Five revisions are built. The base (80 MHz, `signoff/kedge_pte.toml`) and
+stepping B (83.3 MHz, `signoff/kedge_pte_b.toml`, a timing ECO on the
+routed base) are those of release 1.1, and stepping C (90.9 MHz,
+`signoff/kedge_pte_c.toml`) is the all-layer revision of release 1.2: the
+frozen RTL with the accumulator's high-half add rebuilt as a
+parallel-prefix adder (`eco/stepping_c/`, proved equal to the frozen RTL
+register by register), laid out anew at 11.0 ns with the base's outline,
+pins, macros and grid (p28). All three are **signed off** (release 1.3,
+run p31). Stepping C1 (90.9 MHz, `signoff/kedge_pte_c1.toml`) is stepping C
+with one register more, MIN_ITER at 0x1054 (`eco/stepping_c1/`), made as a
+functional ECO on stepping C's routed database with spare-cell clusters
+for a later metal-only change. Release 1.3's C1 (p30) took the spare
+flip-flops' clocks through 313 clock buffers. It is superseded by a re-lay
+made before its tapeout, in which each spare flip-flop takes its nearest
+register leaf with no clock cell of its own (run p33,
+`runs/p33_c1_relay.rst`): its complete sign-off run passed 30 checks and failed only the record, whose rows held release 1.3's power (126.44 mW against 120.47 mW now). The rows are updated from that run's figures, and C1 is signed off only once a full run compares them. Stepping C2 (90.9 MHz,
+`signoff/kedge_pte_c2.toml`) is the re-laid C1 with status bit HELD
+(`eco/stepping_c2/`), made in the metal layers alone on ten of C1's spare
+cells (run p34, `runs/p34_stepping_c2.rst`): its layout passes the project's own checks and the sign-off's equivalence, frozen, timing, clocks, LVS and routing checks, but it is **not signed off**. Three of the change's wires break the slew and capacitance limits, and the mutant draw counts one unproved mutant (25 of 30, bar 85%). Both stand in `signoff/pending`, and the run's DRC, goals and record were not finished when the session ended. Release 1.4, the
+clean-checkout run of all five, is not run yet. CI passes on commit
+`c14c8ce` in a clean checkout with an empty `HOME` (29 steps); the steps
+for C2 are new and have not run in CI yet. `signoff/pending` holds stepping C2's two misses.
 
-| Target | Requirement | Base, 80 MHz (p23, p31) | Stepping B, 83.3 MHz (p24, p31) | Stepping C, 90.9 MHz (p28, p31) | Stepping C1, 90.9 MHz (p30, p31) |
-|---|---|---|---|---|---|
-| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) | +0.759 ns (functional), +6.965 ns (shift) |
-| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.140 ns | +0.077 ns |
-| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss | no miss |
-| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.202 ns | 1.128 ns (shift mode, a spare flip-flop) |
-| Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.379 ns | 1.389 ns (the spare flip-flops) |
-| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.78% at 119.91 mW | 0.79% at 126.44 mW |
-| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist | 77,180 after synthesis | 79,427 after synthesis (the reference of the ECO) |
-| Transform cycles | 34,000 | 32,781 | 32,781 | 32,781 | 32,781 |
-| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | 3,990 | 3,990 |
-| Cycles a sample | 7 at 4 columns | 7 | 7 | 7 | 7 |
-| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization | same outline, 44.7% utilization |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean |
-| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass against the patched RTL, and `make equiv-rtl-c` against the frozen RTL | pass against C1's synthesis and RTL copy |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 |
-| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% |
-| ECO: added plus resized, moved | 3% of instances, 400 (stepping B); C1 goals: 2,000 added, 300 removed, 0 moved, 3,150 nets | - | 30 of 99,333 (0.03%), 0 | all layers new; 13 cells in the final in-place ECO | 1,892 added (316 of the change, 900 spares, 313 spare clock buffers, 363 of repair), 145 removed, 0 moved, 2,654 nets rerouted |
-| Frozen against the base | stepping B: RTL, macros, pins, grid, clock tree; stepping C: pins, pin order, outline, met5; stepping C1: stepping C's placement and clock tree too | - | pass, and `make check-layouts` | pass, and `make check-layouts` (macros, met4) | against stepping C: pins, pin order, outline, placement, clock tree, met5 and via4, pass; `make check-layouts` against the base |
+| Target | Requirement | Base, 80 MHz (p23, p31) | Stepping B, 83.3 MHz (p24, p31) | Stepping C, 90.9 MHz (p28, p31) | Stepping C1, 90.9 MHz (p33) | Stepping C2, 90.9 MHz (p34) |
+|---|---|---|---|---|---|---|
+| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) | +0.759 ns (functional), +6.824 ns (shift) | passes (p34: +2.853 ns into the flag, +1.607 ns into `rdata_q[4]`, +0.902 ns at `pose_data[4]`) |
+| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.140 ns | +0.140 ns | passes (+0.363 ns at ff on the change) |
+| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss | no miss | **miss**: 24 pins over slew, 4 over capacitance on three long wires of the change (`signoff/pending`) |
+| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.202 ns | 0.215 ns (shift mode), 0.110 ns (functional) | passes (`clocks`) |
+| Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.379 ns | 0.396 ns | C1's tree, unchanged |
+| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.78% at 119.91 mW | 0.78% at 120.47 mW | passes (`ir`) |
+| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist | 77,180 after synthesis | 79,427 after synthesis (the reference of the ECO) | 76,958 after synthesis (the reference of the ECO) |
+| Transform cycles | 34,000 | 32,781 | 32,781 | 32,781 | 32,781 | 32,781 |
+| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | 3,990 | 3,990 | 3,990 |
+| Cycles a sample | 7 at 4 columns | 7 | 7 | 7 | 7 | 7 |
+| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization | same outline, 44.7% utilization | same outline and cells as C1 |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | LVS, antennas, router clean; DRC not finished in p34 |
+| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass against the patched RTL, and `make equiv-rtl-c` against the frozen RTL | pass against C1's synthesis and RTL copy | pass against C2's synthesis and RTL copy |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | **25 of 30** (mutant 0 unproved, `signoff/pending`) |
+| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | pass |
+| ECO: added plus resized, moved | 3% of instances, 400 (stepping B); C1 goals: 2,000 added, 300 removed, 0 moved, 3,150 nets | - | 30 of 99,333 (0.03%), 0 | all layers new; 13 cells in the final in-place ECO | 1,797 added (316 of the change, 1,242 spares, 239 of repair), 145 removed, 0 moved, 2,450 nets rerouted | 0 added, removed, resized or moved; 10 spares used, 26 nets touched |
+| Frozen against the base | stepping B: RTL, macros, pins, grid, clock tree; stepping C: pins, pin order, outline, met5; stepping C1: stepping C's placement and clock tree too | - | pass, and `make check-layouts` | pass, and `make check-layouts` (macros, met4) | against stepping C: pins, pin order, outline, placement, clock tree, met5 and via4, pass; `make check-layouts` against the base | against C1: base layers, pins, pin order, outline, clock tree, met5 and via4, pass; masks below mcon unchanged |
 
 The spread is the sign-off command's port-register figure, the largest
 distance of a register on a port path from the mean clock arrival over both
 modes. It is largest in shift mode, where `scan_en` puts every `clk`
 register on a port path. The skew is taken over all `clk` registers and has
-no bar of its own. In stepping C1 both are set by the 100 spare flip-flops,
-whose own clock leaves arrive up to 1.13 ns after the mean (`doc/physical.rst`,
-Spare cells). Power and IR drop rest on the SRAM's typical-only
+no bar of its own. In release 1.3's stepping C1 both were set by the 100
+spare flip-flops, whose own clock leaves arrived up to 1.13 ns after the
+mean. The re-laid C1 puts each spare flip-flop on a register leaf, and its
+latest spare, `spare_9_4_flop`, sets the shift-mode spread at 0.215 ns
+(`doc/physical.rst`, Spare cells). Power and IR drop rest on the SRAM's typical-only
 Liberty view and 5 mW a macro, and paths through the SRAMs on its typical
 timing, so those figures are estimates. The planned size of 76,000 cells is
 the requirements' estimate of about 38,000 corrected after the first
@@ -68,7 +75,8 @@ synthesis (`doc/specification.rst`, Frame sequence and throughput). The
 revisions are recorded in `runs/p23_base_signoff.rst`,
 `runs/p24_stepping_b.rst`, `runs/p28_stepping_c_all_layers.rst` (stepping C
 of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`)
-and `runs/p30_stepping_c1.rst`,
+`runs/p30_stepping_c1.rst`, `runs/p33_c1_relay.rst` (stepping C1
+re-laid) and `runs/p34_stepping_c2.rst`,
 and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst`,
 `runs/p29_release.rst` and `runs/p31_release.rst`. Stepping C1's finished
 change judged at global route is `runs/p32_c1_global_route.rst`. The floorplan and
@@ -149,10 +157,14 @@ The repository builds from its own checkout with the installed tools:
 | `make equiv-rtl-c` | The proof that stepping C's patched RTL copy equals the frozen RTL register by register (`make equiv-rtl-c-test` shows it failing on a wrong sum bit) |
 | `make gds-c1` | Stepping C1: its RTL copy with both patches, its synthesis, the functional ECO with the spare cells on stepping C's routed database, in `build/flow/results/.../stepping_c1` (`make route-reports-c1` reports its new paths and judges the finished change at global route) |
 | `make bench-c1` | Stepping C1's bench runs on its RTL copy (`make bench-c1-test` shows them failing on a step test one pass late) |
+| `make judge-c1` | Stepping C1's spare cells judged at the route stage's first global route: clock arrivals of the spare flip-flops against the registers', and hold, at each corner |
+| `make gds-c2` | Stepping C2: its RTL copy with all three patches, its synthesis (`make synth-c2`), the metal-only ECO on stepping C1's routed database (`make connect-c2`, `make route-c2`), in `build/flow/results/.../stepping_c2` (`make route-reports-c2` reports the worst paths through the change) |
+| `make bench-c2` | Stepping C2's bench runs on its RTL copy (`make bench-c2-test` shows them failing on two broken copies of HELD) |
+| `make check-eco-c2`, `make check-masks-c2` | Stepping C2's connected netlist against its synthesis over random patterns, and the mask layers changed against stepping C1 (`make check-masks-test` shows a changed poly shape failing) |
 | `make unit-proofs` | Unit proofs of the mutants that no test can catch (`make unit-proofs-test` shows visible changes found) |
-| `make signoff` | The four revisions to GDS, their four sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`, `build/signoff/kedge_pte_c1`), then `make own-checks` |
-| `make own-checks` | Floorplan targets of the base and steppings C and C1, scan shift through every chain of the four netlists, scan-out paths, macros and met4 straps of steppings B, C and C1 against the base, half-period bank reads, stepping C1's spare cells (`make check-spares`), the proof of the routed stepping-B netlist against the RTL (`make equiv-final`) and that of stepping C's patched RTL against the frozen RTL (`make equiv-rtl-c`) |
-| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b`, `build/handoff/kedge_pte_c` and `build/handoff/kedge_pte_c1`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. |
+| `make signoff` | The five revisions to GDS, their five sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`, `build/signoff/kedge_pte_c1`, `build/signoff/kedge_pte_c2`), then `make own-checks` |
+| `make own-checks` | Floorplan targets of the base and steppings C, C1 and C2, scan shift through every chain of the five netlists, scan-out paths, macros and met4 straps of steppings B, C, C1 and C2 against the base, half-period bank reads, the spare cells of steppings C1 and C2 (`make check-spares`, `make check-spares-c2`), stepping C2's connected netlist and mask layers, the proof of the routed stepping-B netlist against the RTL (`make equiv-final`) and that of stepping C's patched RTL against the frozen RTL (`make equiv-rtl-c`) |
+| `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b`, `build/handoff/kedge_pte_c`, `build/handoff/kedge_pte_c1` and `build/handoff/kedge_pte_c2`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. |
 | `tests/run_bench.sh` | The top-level testbench in Verilator |
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
@@ -176,8 +188,8 @@ step that each one runs.
 |---|---| --- |
 | `doc/specification.rst` | The specification: frame sequence, formats, pipeline, timing plan and revisions, floorplan and clocking, with a chapter for each unit |
 | `doc/interface.rst` | Ports, registers, streams and reset behaviour, as verified |
-| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round, stepping C, stepping C1's functional ECO and spare cells, and the hand-off views, with their derivations |
-| `doc/integration.rst` | Integration notes for the base and steppings B, C and C1: pins, clocks and resets, port budgets, scan, supplies, views and open items |
+| `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round, stepping C, stepping C1's functional ECO and spare cells (each spare flip-flop in `doc/spare_flops.rst`, generated by `flow/spare_table.py`), stepping C2's metal-only ECO, and the hand-off views, with their derivations |
+| `doc/integration.rst` | Integration notes for the base and steppings B, C, C1 and C2: pins, clocks and resets, port budgets, scan, supplies, views and open items |
 | `doc/design_review.rst` | The review of the plan and the test or run that covers each finding |
 | `doc/verification.rst` | The test plan and its results |
 | `doc/test_checks.rst`, `doc/equivalence.rst` | The project's own checks |
