@@ -12,7 +12,7 @@ Netlist difference
 ------------------
 
 ``make synth-c2`` synthesized the C2 RTL copy with stepping C's settings
-(76,958 cells before the layout's scan and repair). ``flow/eco_patch.py``
+(76,948 cells, as the sign-off counts them). ``flow/eco_patch.py``
 compared it with C1's routed netlist over random patterns. Three things
 stood out in the difference:
 
@@ -162,7 +162,7 @@ Size against the goals
    * - Nets rerouted
      - at most 60 (about 30 planned and as many again for the router)
      - 26 touched (8 new nets, 14 old nets that gain or lose a pin,
-       4 tie nets); the sign-off's count is not in this record
+       4 tie nets); 32 counted by the sign-off, and ``goals`` passed
    * - Spares used
      - -
      - 10 of 1,242 (2 flip-flops, 2 NAND2, 2 NOR2, 1 AND-OR, 3
@@ -188,6 +188,10 @@ at 17 minutes (every check it had finished passed):
    PASS  clocks       16 of 16 items passed, 1394 s
    PASS  rtl          7 of 7 items passed, 1816 s
    PASS  lvs          10 of 10 items passed, 1934 s
+   PASS  drc          3 of 3 items passed, 3316 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL kedge_pte_c2 (not signed off): 28 passed; failed: mutants, electrical; not applicable: rebuilt, levels, faults, record
 
 The equivalence with the synthesized netlist and with the RTL copy holds,
 ``u_pose_out.held[196]`` included, and the frozen check finds the base
@@ -214,10 +218,11 @@ Two checks fail, so stepping C2 is not signed off:
   With it the draw stands at 26 of 30 as in C1. It is to be run again,
   and is not a change of the bench's reach.
 
-The DRC check, the goals and the record had not finished 55 minutes into
-the run, when this record was written, and the session ended before them.
-Their results, and C2's rows in ``runs/signoff.csv``, are not in this
-record.
+The run took 58 minutes. Its 16 figures are C2's rows in
+``runs/signoff.csv``: setup +0.682 ns at ss (C1: +0.759 ns, stepping C:
++0.773 ns, so within the 0.1 ns of the plan), hold +0.140 ns, power 120.47
+mW, IR drop 0.78%, clock skew 0.396 ns and shift-mode port spread 0.215 ns
+as in C1.
 
 Mask layers
 -----------

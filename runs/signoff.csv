@@ -51,7 +51,7 @@ kedge_pte_c,wire_length_um,6.16677e+06
 kedge_pte_c1,bench_iteration_cycles,3990
 kedge_pte_c1,bench_sample_cycles,7
 kedge_pte_c1,bench_transform_cycles,32781
-kedge_pte_c1,cell_area_um2,9.8943e+05
+kedge_pte_c1,cell_area_um2,989430
 kedge_pte_c1,core_area_um2,8.8055e+06
 kedge_pte_c1,die_area_um2,8.9331e+06
 kedge_pte_c1,excepted_endpoints,454
@@ -64,3 +64,19 @@ kedge_pte_c1,setup_slack_ns,0.7592
 kedge_pte_c1,synth_cells,79427
 kedge_pte_c1,timed_endpoints,67713
 kedge_pte_c1,wire_length_um,6.2699e+06
+kedge_pte_c2,bench_iteration_cycles,3990
+kedge_pte_c2,bench_sample_cycles,7
+kedge_pte_c2,bench_transform_cycles,32781
+kedge_pte_c2,cell_area_um2,989425
+kedge_pte_c2,core_area_um2,8.80548e+06
+kedge_pte_c2,die_area_um2,8.93308e+06
+kedge_pte_c2,excepted_endpoints,454
+kedge_pte_c2,exceptions,28
+kedge_pte_c2,hold_slack_ns,0.140365
+kedge_pte_c2,max_delays_ns,10
+kedge_pte_c2,period_ns,11
+kedge_pte_c2,power_mw,120.47
+kedge_pte_c2,setup_slack_ns,0.682387
+kedge_pte_c2,synth_cells,76948
+kedge_pte_c2,timed_endpoints,67717
+kedge_pte_c2,wire_length_um,6.27355e+06
