@@ -113,15 +113,98 @@ if {$step eq "connect"} {
         return $net
     }
 
-    proc eco_mean {nets} {
+    proc eco_mean {points} {
         set x 0
         set y 0
-        foreach net $nets {
-            lassign [eco_center [[eco_driver $net] getInst]] px py
-            set x [expr {$x + $px}]
-            set y [expr {$y + $py}]
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
         }
-        return [list [expr {$x / [llength $nets]}] [expr {$y / [llength $nets]}]]
+        return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+
+    proc eco_at {net} {
+        return [eco_center [[eco_driver $net] getInst]]
+    }
+
+    # The copies of a net that repair buffering made: the nets of the same polarity in its tree of
+    # buffers and inverters, the net itself first
+    proc eco_copies {net} {
+        set copies [list $net]
+        set wave [list [list $net 0]]
+        while {[llength $wave] > 0} {
+            set next {}
+            foreach item $wave {
+                lassign $item from inverted
+                foreach iterm [$from getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {![regexp {__(clk)?(buf|inv)_[0-9]+$} $master -> clk kind]} continue
+                    if {[string match spare_* [$inst getName]]} continue
+                    foreach out [$inst getITerms] {
+                        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                        set polarity [expr {$kind eq "inv" ? !$inverted : $inverted}]
+                        if {!$polarity} {
+                            lappend copies [$out getNet]
+                        }
+                        lappend next [list [$out getNet] $polarity]
+                    }
+                }
+            }
+            set wave $next
+        }
+        return $copies
+    }
+
+    # Where a new pin takes a signal: the copy of the net, driven by a buffer or inverter of the
+    # repair tree where there is one, with a pin nearest the point. A new load on a far pin of a
+    # weak driver is what broke the slew and capacitance limits in the first connection.
+    proc eco_tap {net point} {
+        set copies [eco_copies $net]
+        if {[llength $copies] > 1} {
+            set copies [lrange $copies 1 end]
+        }
+        set best ""
+        foreach copy $copies {
+            foreach iterm [$copy getITerms] {
+                set gap [eco_distance [eco_center [$iterm getInst]] $point]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap $copy [eco_center [$iterm getInst]]]
+                }
+            }
+        }
+        return [lrange $best 1 2]
+    }
+
+    # a spare gate placed by its inputs and its load: the nearest free spare of the kind to the
+    # mean of its input taps and the point of its load
+    proc eco_gate {kind role pins load} {
+        set taps {}
+        set points [list $load]
+        foreach {pin net} $pins {
+            lassign [eco_tap $net $load] copy at
+            lappend taps $pin $copy
+            lappend points $at
+        }
+        set inst [eco_spare $kind [eco_mean $points]]
+        foreach {pin copy} $taps {
+            eco_wire $inst $pin $copy
+        }
+        return $inst
+    }
+
+    # A NOR2_1 rises through two series PMOS: at ss it reaches the 0.75 ns slew limit at about
+    # 25 fF, some 100 um of wire. Its output leaves its cluster only through a spare buffer beside it.
+    proc eco_nor_output {inst role load} {
+        set at [eco_center $inst]
+        if {[eco_distance $at $load] <= [um 50]} {
+            return [eco_output $inst Y $role]
+        }
+        set local [eco_output $inst Y ${role}_local]
+        set buffer [eco_spare buf $at]
+        eco_wire $buffer A $local
+        return [eco_output $buffer X $role]
     }
 
     # the sticky flag of the sequencer: cleared by dt_start, set by a pass whose step test is met
@@ -137,39 +220,41 @@ if {$step eq "connect"} {
     set done [[[eco_inst {u_seq.u_solve.done$_DFF_PP0_}] findITerm Q] getNet]
     set pivot_fail [[[eco_inst {u_seq.u_solve.pivot_fail$_DFFE_PP0P_}] findITerm Q] getNet]
     set step_small [[[eco_inst {u_seq.u_solve.step_small$_DFFE_PP0P_}] findITerm Q] getNet]
-    set point [eco_mean [list $dt_start $state_term $phase_term $min_reached $done $pivot_fail $step_small]]
-    set flag [eco_spare flop $point]
+    # the flag stands by the drivers of the pass's terms; dt_start's tree reaches every unit
+    set roots {}
+    foreach net [list $state_term $phase_term $min_reached $done $pivot_fail $step_small] {
+        lappend roots [eco_at $net]
+    }
+    set flag [eco_spare flop [eco_mean $roots]]
     set flag_q [[$flag findITerm Q] getNet]
     set near [eco_center $flag]
 
-    set decode [eco_spare nand2 $near]
-    eco_wire $decode A $state_term
-    eco_wire $decode B $phase_term
-    set decode_n [eco_output $decode Y decode_n]
-    set live [eco_spare nor2 $near]
-    eco_wire $live A $decode_n
-    eco_wire $live B $pivot_fail
-    set live_net [eco_output $live Y live]
-    set small [eco_spare nand2 $near]
-    eco_wire $small A $done
-    eco_wire $small B $step_small
+    # the step-test half first, since MIN_ITER's compare has the weakest drivers nearest the flag
+    set small [eco_gate nand2 small_n [list A $done B $step_small] $near]
     set small_n [eco_output $small Y small_n]
-    set early [eco_spare nor2 $near]
-    eco_wire $early A $small_n
-    eco_wire $early B $min_reached
-    set early_net [eco_output $early Y early]
-    set hold [eco_spare ao21 $near]
-    eco_wire $hold A1 $live_net
-    eco_wire $hold A2 $early_net
+    set early [eco_gate nor2 early [list A $small_n B $min_reached] $near]
+    set early_net [eco_nor_output $early early $near]
+    set decode [eco_gate nand2 decode_n [list A $state_term B $phase_term] $near]
+    set decode_n [eco_output $decode Y decode_n]
+    set live [eco_gate nor2 live [list A $decode_n B $pivot_fail] $near]
+    set live_net [eco_nor_output $live live $near]
+    set hold [eco_gate ao21 held_next [list A1 $live_net A2 $early_net] $near]
     eco_wire $hold B1 $flag_q
     set hold_net [eco_output $hold X held_next]
-    set clear [eco_spare mux2 $near]
-    eco_wire $clear A0 $hold_net
-    eco_wire $clear S $dt_start
+    set clear [eco_gate mux2 held_d [list A0 $hold_net S $dt_start] $near]
     dict set ::used [$clear getName] A1 [[[$clear findITerm A1] getNet] getName]
     eco_wire $flag D [eco_output $clear X held_d]
     dict set ::used [$flag getName] Q [$flag_q getName]
     eco_touch $flag_q
+
+    # The flag's two far loads, LAST_STATUS bit 4 and the output stage's copy, each through a
+    # spare buffer in the first quarter of its leg, so that the flag's Q carries short wires and
+    # the buffer the long one
+    proc eco_leg {flag_q from to role} {
+        set buffer [eco_spare buf [eco_mean [list $from $from $from $to]]]
+        eco_wire $buffer A $flag_q
+        return [eco_output $buffer X $role]
+    }
 
     # LAST_STATUS bit 4: stepping C1 already holds u_seq.last_status_q[4] on the core reset, loaded
     # with 0 on out_load, and reads it into u_cdc.rdata_q[4]. Its data now takes the flag on the
@@ -178,10 +263,11 @@ if {$step eq "connect"} {
     set last_q [[$last findITerm Q] getNet]
     set old_data [[$last findITerm D] getNet]
     set out_load [[[[eco_driver $old_data] getInst] findITerm A] getNet]
-    set copy [eco_spare mux2 [eco_center $last]]
+    set at_last [eco_center $last]
+    set to_last [eco_leg $flag_q $near $at_last held_to_last]
+    set copy [eco_gate mux2 last_status_d [list S $out_load] [eco_mean [list $at_last [eco_at $to_last]]]]
     eco_wire $copy A0 $last_q
-    eco_wire $copy A1 $flag_q
-    eco_wire $copy S $out_load
+    eco_wire $copy A1 $to_last
     set copy_net [eco_output $copy X last_status_d]
     eco_touch $old_data
     [$last findITerm D] disconnect
@@ -196,10 +282,11 @@ if {$step eq "connect"} {
     set take [[$feedback findITerm A] getNet]
     set status [eco_spare flop [eco_center $held_196]]
     set status_q [[$status findITerm Q] getNet]
-    set load [eco_spare mux2 [eco_center $status]]
+    set at_status [eco_center $status]
+    set to_out [eco_leg $flag_q $near $at_status held_to_out]
+    set load [eco_gate mux2 held_status_d [list S $take] [eco_mean [list $at_status [eco_at $to_out]]]]
     eco_wire $load A0 $status_q
-    eco_wire $load A1 $flag_q
-    eco_wire $load S $take
+    eco_wire $load A1 $to_out
     eco_wire $status D [eco_output $load X held_status_d]
     set readers {}
     foreach iterm [$held_q getITerms] {
