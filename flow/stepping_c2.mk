@@ -81,7 +81,9 @@ $(C2_RESULTS)/6_1_fill.odb: $(STAMPS)/route_c2
 		FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_RUN) flow/eco_c2.tcl > $(BUILD)/eco_c2_route.log
 	grep "^eco " $(BUILD)/eco_c2_route.log
 
-gds-c2: $(C2_RESULTS)/6_final.gds doc/layout_stepping_c2.png
+# the synthesized C2 netlist is the sign-off's reference of the change (files.synth), though no
+# step of the layout reads it
+gds-c2: $(C2_RESULTS)/6_final.gds doc/layout_stepping_c2.png $(C2_SYNTH)/kedge_pte.v
 
 $(C2_RESULTS)/6_final.gds: $(C2_RESULTS)/6_1_fill.odb
 	$(FLOW_C) FLOW_VARIANT=stepping_c2 do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
