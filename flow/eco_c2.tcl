@@ -232,6 +232,39 @@ if {$step eq "connect"} {
     # the step-test half first, since MIN_ITER's compare has the weakest drivers nearest the flag
     set small [eco_gate nand2 small_n [list A $done B $step_small] $near]
     set small_n [eco_output $small Y small_n]
+    # C1's MIN_ITER compare (an o21ai_0) reaches its one load, eco_c1_247 some 130 um south,
+    # through a buf_1 that already carries 36 fF of wire. The new NOR on that net took it to
+    # 0.790 ns of slew at ss (first run of this connection, against 0.75), so the far load moves
+    # behind two spare inverters beside the buffer, and the NOR takes the short near end.
+    proc eco_relieve {net} {
+        set driver [eco_driver $net]
+        set at [eco_center [$driver getInst]]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            if {[eco_distance [eco_center [$iterm getInst]] $at] > [um 100]} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $far] == 0} {
+            error "eco: net [$net getName] has no load beyond 100 um to move"
+        }
+        set first [eco_spare inv_a $at]
+        eco_wire $first A $net
+        set second [eco_spare inv_b [eco_center $first]]
+        eco_wire $second A [eco_output $first Y relief_n]
+        set relieved [eco_output $second Y relief]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $relieved
+        }
+        return $relieved
+    }
+    set copies [eco_copies $min_reached]
+    if {[llength $copies] != 2} {
+        error "eco: the MIN_ITER compare has [llength $copies] copies, not the root and its buffer"
+    }
+    eco_relieve [lindex $copies 1]
     set early [eco_gate nor2 early [list A $small_n B $min_reached] $near]
     set early_net [eco_nor_output $early early $near]
     set decode [eco_gate nand2 decode_n [list A $state_term B $phase_term] $near]
