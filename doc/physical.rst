@@ -773,6 +773,29 @@ term reaches ``pose_data[4]`` through one wire of 11 um. The route step
 removes the fill for the router's pin access and puts the same cells back in
 the same sites, and the touched nets are routed again incrementally.
 
+Slew and capacitance are met with spare buffers and inverters and with the
+choice of taps, since no cell may be added or sized. The first connection
+(p34) placed every gate by the flag and took each signal at its source,
+which left three wires of 200 to 870 um on weak drivers. The connect step
+now works as follows (p35):
+
+- The flag stands at the mean of its pass terms' drivers; ``dt_start``,
+  whose tree reaches every unit, does not pull it.
+- A new pin takes its signal from the nearest copy in the signal's tree of
+  repair buffers and inverters of the same polarity, never from the weak
+  source itself where copies exist.
+- Each spare gate is the nearest free one to the mean of its input taps and
+  its load.
+- A NOR2 output that leaves its cluster goes through a spare buffer beside
+  it, since a ``nor2_1`` reaches the 0.75 ns slew limit at ss at about 25 fF.
+- The flag's two long legs, to LAST_STATUS and to the output stage, each
+  start with a spare buffer in their first quarter, so the flag's own Q
+  carries short wires.
+- The MIN_ITER compare's buffer (a ``buf_1``) already drove 36 fF of wire to
+  C1's ``eco_c1_247``; with the NOR's pin it reached 0.790 ns of slew at
+  ss. That far load moves behind two spare inverters beside the buffer,
+  and the NOR takes the near end.
+
 .. list-table::
    :header-rows: 1
 
@@ -780,10 +803,22 @@ the same sites, and the touched nets are routed again incrementally.
      - Cell
      - Role
      - Longest new wire (um)
-   * - ``spare_3_9_flop``
+   * - ``spare_12_1_flop``
      - ``sdfrtp_1``, ungated
      - ``u_seq.held``, the sticky flag
-     - 8.5
+     - 6.6
+   * - ``spare_12_1_nand2``
+     - ``nand2_1``
+     - solver done and small step
+     - 168.4
+   * - ``spare_12_1_nor2``
+     - ``nor2_1``
+     - small step below MIN_ITER
+     - 8.9
+   * - ``spare_12_1_inv_a``, ``spare_12_1_inv_b``
+     - ``inv_2``, ``inv_2``
+     - the MIN_ITER compare's far load, ``eco_c1_247``
+     - 10.5, 156.1
    * - ``spare_3_9_nand2``
      - ``nand2_1``
      - state and phase decode
@@ -791,27 +826,31 @@ the same sites, and the touched nets are routed again incrementally.
    * - ``spare_3_9_nor2``
      - ``nor2_1``
      - decode and no pivot failure
-     - 253.9
-   * - ``spare_12_5_nand2``
-     - ``nand2_1``
-     - solver done and small step
-     - 716.0
-   * - ``spare_12_5_nor2``
-     - ``nor2_1``
-     - small step below MIN_ITER
-     - 213.9
-   * - ``spare_3_9_ao21``
+     - 85.1
+   * - ``spare_3_9_buf``
+     - ``buf_2``
+     - that NOR's output to the AND-OR
+     - 144.2
+   * - ``spare_12_1_ao21``
      - ``a21o_1``
      - set term or flag
-     - 75.7
-   * - ``spare_3_9_mux2``
+     - 144.2
+   * - ``spare_12_1_mux2``
      - ``mux2_1``
      - clear on ``dt_start``
-     - 871.4
-   * - ``spare_12_7_mux2``
+     - 172.0
+   * - ``spare_12_1_buf``
+     - ``buf_2``
+     - the flag's leg to LAST_STATUS
+     - 208.0
+   * - ``spare_12_0_mux2``
      - ``mux2_1``
      - LAST_STATUS bit 4 load
-     - 348.2
+     - 208.0
+   * - ``spare_4_10_buf``
+     - ``buf_2``
+     - the flag's leg to the output stage
+     - 223.9
    * - ``spare_12_12_flop``
      - ``sdfrtp_1``, ungated
      - ``u_pose_out.held_status``
@@ -819,12 +858,12 @@ the same sites, and the touched nets are routed again incrementally.
    * - ``spare_12_12_mux2``
      - ``mux2_1``
      - its load with the holding registers
-     - 438.8
+     - 168.2
 
 The longest new wire is the distance from the spare to the nearest other
-pin of each net it takes. The long ones join the flag's own logic, whose
-paths end at the flag and start at registers of the sequencer and the
-solver, and none joins the read path or the pose outputs. ``make
+pin of each net it takes (the connect step's ``eco_c2_spares.txt``). With
+these wires the sign-off's electrical check passes at ss (p35), and no new
+wire joins the read path or the pose outputs. ``make
 check-eco-c2`` writes the connected netlist and compares every register's
 next state with the synthesized C2 netlist over 65,536 random patterns.
 The sign-off's ``equiv`` check then proves it. ``make check-spares-c2``
@@ -838,8 +877,9 @@ Hand-off views
 ``make handoff`` writes one set of views for each revision, from its final
 database, into ``build/handoff/kedge_pte`` (the base),
 ``build/handoff/kedge_pte_b`` (stepping B), ``build/handoff/kedge_pte_c``
-(stepping C, from ``stepping_c_eco``) and ``build/handoff/kedge_pte_c1``
-(stepping C1, from ``stepping_c1``): the GDS, a LEF
+(stepping C, from ``stepping_c_eco``), ``build/handoff/kedge_pte_c1``
+(stepping C1, from ``stepping_c1``) and ``build/handoff/kedge_pte_c2``
+(stepping C2, from ``stepping_c2``): the GDS, a LEF
 abstract whose obstructions leave the north-east keep-out open, Liberty and
 SPEF for the slow and fast corners, the netlist, and the functional and
 shift constraints for each corner. Each corner's views are written in a session of their own,

@@ -72,11 +72,11 @@ kedge_pte_c2,core_area_um2,8.80548e+06
 kedge_pte_c2,die_area_um2,8.93308e+06
 kedge_pte_c2,excepted_endpoints,454
 kedge_pte_c2,exceptions,28
-kedge_pte_c2,hold_slack_ns,0.140365
+kedge_pte_c2,hold_slack_ns,0.140342
 kedge_pte_c2,max_delays_ns,10
 kedge_pte_c2,period_ns,11
 kedge_pte_c2,power_mw,120.47
-kedge_pte_c2,setup_slack_ns,0.682387
+kedge_pte_c2,setup_slack_ns,0.758054
 kedge_pte_c2,synth_cells,76948
 kedge_pte_c2,timed_endpoints,67717
-kedge_pte_c2,wire_length_um,6.27355e+06
+kedge_pte_c2,wire_length_um,6.27172e+06
