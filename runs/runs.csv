@@ -48,3 +48,5 @@ p32,patched,4,global route anew of stepping C's final layout,77180,-,-,-,-,-,-,-
 p32,stepping C1 patch,4,global route anew of stepping C1 after its last repair round,79427,-,-,-,-,-,-,-,0.365,0.000,0.252,130,-,p32_c1_global_route.rst
 p33,stepping C1 patch,4,stepping C1 re-laid: sign-off of trial 9 (record aside),79427,-,-,-,-,-,-,-,0.759,0.000,0.140,-,0,p33_c1_relay.rst
 p34,stepping C2 patch,4,stepping C2 metal-only ECO: sign-off (electrical and mutants missed),76948,-,-,-,-,-,-,-,0.682,0.000,0.140,0,0,p34_stepping_c2.rst
+p35,stepping C2 patch,4,stepping C2 re-connected trial 1: taps on repair copies and spare buffers on long legs (3 pins over slew),76948,-,-,-,-,-,-,-,0.758,0.000,0.140,0,-,p35_c2_reconnect.rst
+p35,stepping C2 patch,4,stepping C2 re-connected trial 2: MIN_ITER compare's far load behind two spare inverters (electrical passes),76948,-,-,-,-,-,-,-,0.758,0.000,0.140,0,-,p35_c2_reconnect.rst
