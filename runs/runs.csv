@@ -50,3 +50,5 @@ p33,stepping C1 patch,4,stepping C1 re-laid: sign-off of trial 9 (record aside),
 p34,stepping C2 patch,4,stepping C2 metal-only ECO: sign-off (electrical and mutants missed),76948,-,-,-,-,-,-,-,0.682,0.000,0.140,0,0,p34_stepping_c2.rst
 p35,stepping C2 patch,4,stepping C2 re-connected trial 1: taps on repair copies and spare buffers on long legs (3 pins over slew),76948,-,-,-,-,-,-,-,0.758,0.000,0.140,0,-,p35_c2_reconnect.rst
 p35,stepping C2 patch,4,stepping C2 re-connected trial 2: MIN_ITER compare's far load behind two spare inverters (electrical passes),76948,-,-,-,-,-,-,-,0.758,0.000,0.140,0,-,p35_c2_reconnect.rst
+p36,stepping C2 patch,4,release 1.4 sign-off of stepping C2 (mutant draw missed; everything else passes),76948,-,-,-,-,-,-,-,0.758,0.000,0.140,0,0,p36_release.rst
+p36,stepping C1 patch,4,release 1.4 sign-off of stepping C1 re-laid,79427,-,-,-,-,-,-,-,0.759,0.000,0.140,-,0,p36_release.rst
