@@ -334,8 +334,8 @@ so.
        its own with the core reset (``u_pose_out.held_status``), which a
        spare flip-flop takes. ``held[196]`` stays in the layout and is
        read by nothing.
-     - Stepping C2's sign-off ``equiv`` and ``rtl`` checks (p34), and ``make
-       check-eco-c2``.
+     - Stepping C2's sign-off ``equiv`` and ``rtl`` checks (p34, and the
+       release run p36), and ``make check-eco-c2`` (p34, p35).
    * - DR-33
      - Re-laying C1's spare flip-flops removes its 313 clock buffers and
        moves its spares, so the C1 built after the change is not the C1 of
@@ -345,7 +345,8 @@ so.
        tapeout. Release 1.4 hands off the re-laid C1 and C2 on it. Release
        1.3's C1 is superseded and builds from its own commit (c8bc68b).
      - The re-laid C1's sign-off (p33) and C2's ``[frozen]`` check against
-       it (p34). The release-1.4 run is not made yet.
+       it (p34), both again in the release-1.4 run p36 from an empty build
+       folder.
    * - DR-34
      - A spare on a gated branch stands for a register only where that
        register's load implies the gate's enable in logic, since the
@@ -354,7 +355,7 @@ so.
      - C2's two new registers use spares on the ungated branch. The
        physical design document lists every spare flip-flop's branch.
      - The connect step's query (ungated only), ``make check-spares-c2``
-       and C2's ``equiv`` check (p34).
+       and C2's ``equiv`` check (p34, p35, p36).
    * - DR-35
      - LAST_STATUS bit 4 needs a leg into ``u_cdc.rdata_q[4]``, whose read
        tree is built like bit 5's, the design's worst path, and a spare
@@ -366,7 +367,8 @@ so.
        ``u_seq.last_status_q[4]`` already reaches ``rdata_q[4]``, and the
        output stage's copy reaches ``pose_data[4]`` through an 11 um wire.
      - ``make check-spares`` (45 register groups) and C2's worst paths
-       and sign-off timing (p34).
+       and sign-off timing (p34; after the re-connection of p35,
+       ``rdata_q[4]`` +1.608 ns and ``pose_data[4]`` +0.902 ns at ss).
    * - DR-36
      - The spare check walked a spare flip-flop's clock through buffers
        and inverters alone and required spare gates to drive nothing.
@@ -385,4 +387,4 @@ so.
        the flag keeps its reset for the equivalence with a spare
        flip-flop.
      - The ``min_iter`` run of C2's bench (a core reset alone in
-       mid-window) and C2's mutant record (p34).
+       mid-window) and C2's mutant record (p34, p36).

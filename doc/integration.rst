@@ -36,13 +36,13 @@ four fit the same place in the chip. All four are signed off:
      - Functional ECO on stepping C's routed database: register MIN_ITER
        and spare cells, re-laid with each spare flip-flop on its nearest
        register leaf (run p33, superseding p30)
-     - ``signoff/kedge_pte_c1.toml``, run p33
+     - ``signoff/kedge_pte_c1.toml``, run p36 (release 1.4)
      - ``build/handoff/kedge_pte_c1``
    * - Stepping C2
      - 11.0 ns (90.9 MHz)
-     - Metal-only ECO on stepping C1's routed database, run p34: status bit
-       HELD
-     - ``signoff/kedge_pte_c2.toml``, run p34
+     - Metal-only ECO on stepping C1's routed database, runs p34 and p35:
+       status bit HELD
+     - ``signoff/kedge_pte_c2.toml``, run p36 (release 1.4)
      - ``build/handoff/kedge_pte_c2``
 
 Stepping B is the base layout with the cells of one ECO round changed, so
@@ -54,7 +54,8 @@ routing. Stepping C1 is stepping C's layout with a functional ECO.
 Stepping C2 is a drop-in for stepping C1 with one status bit more (HELD,
 bit 4 of the status word and of LAST_STATUS). It has stepping C1's cells in
 the same places and changes only the metal stack: mcon, met1 to met4 and
-the vias between them, as ``make check-masks-c2`` lists them (run p34).
+the vias between them, as ``make check-masks-c2`` lists them (runs p34
+and p35).
 Its pins, timing views and constraints are stepping C1's. The stepping C1
 of release 1.4 is a new base-layer version of the stepping C1 of release
 1.3, whose spare flip-flops took their clocks through chains of clock
@@ -879,9 +880,12 @@ moved, 145 cells that the change left unloaded are gone, and the new
 logic, 100 spare-cell clusters for a later metal-only change and the
 clock buffers of the spare flip-flops were added (:doc:`physical`,
 Stepping C1). The spare flip-flops sit in the scan chains, so the chains
-are longer by 116 flip-flops (the 16 new registers with them), and they
-set the largest port-register spread in shift mode, 1.128 ns against the
-1.2 ns bar. The views are in ``build/handoff/kedge_pte_c1``.
+are longer by 116 flip-flops (the 16 new registers with them). In the
+re-laid C1 each spare flip-flop takes its nearest register leaf, and the
+largest port-register spread in shift mode is 0.215 ns against the 1.2 ns
+bar (p33, p36; release 1.3's C1 had 1.128 ns). The views are in
+``build/handoff/kedge_pte_c1``, and stepping C2's in
+``build/handoff/kedge_pte_c2``.
 
 .. list-table::
    :header-rows: 1
@@ -890,52 +894,62 @@ set the largest port-register spread in shift mode, 1.128 ns against the
      - Base (p23)
      - Stepping B (p24)
      - Stepping C (p28)
-     - Stepping C1 (p30)
+     - Stepping C1 (p36)
+     - Stepping C2 (p36)
    * - ``clk`` period
      - 12.5 ns
      - 12.0 ns
+     - 11.0 ns
      - 11.0 ns
      - 11.0 ns
    * - Verdict
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 30 checks passed
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF FAIL, 30 checks passed; the mutant draw misses (25 of 30, one equivalent mutant undecided), in ``signoff/pending``
    * - Worst setup slack at ss, ``func``
      - +1.238 ns (register path)
      - +0.738 ns (the same path)
      - +0.773 ns (register path in the sequencer)
-     - +0.759 ns (the new read path of MIN_ITER)
+     - +0.759 ns
+     - +0.758 ns (C1's path); through the change +1.608 ns into ``rdata_q[4]``
    * - Worst setup slack at ss, ``shift``
      - +7.400 ns
      - +7.400 ns
      - +7.247 ns
-     - +6.965 ns
+     - +6.824 ns
+     - +6.825 ns
    * - Worst hold slack
      - +0.131 ns, at ff
      - +0.131 ns, at ff
      - +0.140 ns, at ff
-     - +0.077 ns, at ff
+     - +0.140 ns, at ff
+     - +0.140 ns, at ff
    * - Slew and capacitance
      - No pin over
      - No pin over
      - No pin over after the in-place ECO
      - No pin over
+     - No pin over (p35's re-connection)
    * - Mean ``clk`` arrival at ss, skew, port-register spread in ``func``
      - 4.392 ns, 0.378 ns, 0.124 ns
      - 4.392 ns, 0.378 ns, 0.124 ns
      - 3.652 ns, 0.379 ns, 0.107 ns
-     - 3.784 ns, 1.389 ns (the spare flip-flops), not reported apart
+     - 3.659 ns, 0.396 ns, 0.110 ns
+     - 3.659 ns, 0.396 ns, as C1
    * - Largest port-register spread, both modes
      - 0.213 ns, in ``shift``
      - 0.213 ns, in ``shift``
      - 0.202 ns, in ``shift``
-     - 1.128 ns, in ``shift`` (a spare flip-flop)
+     - 0.215 ns, in ``shift``
+     - 0.215 ns, in ``shift``
    * - Power with the workload, static IR drop (estimates)
      - 111.63 mW at 12.5 ns, 0.74%
      - 114.28 mW at 12.0 ns, 0.75%
      - 119.91 mW at 11.0 ns, 0.78%
-     - 126.44 mW at 11.0 ns, 0.79%
+     - 120.47 mW at 11.0 ns, 0.78%
+     - 120.47 mW at 11.0 ns, 0.78%
    * - Kept against the base
      -
      - Logic, pins, outline, clock tree, met5 and via4 unchanged
@@ -945,14 +959,15 @@ set the largest port-register spread in shift mode, 1.128 ns against the
      - Against stepping C: pins, pin order, outline, placement, clock
        tree, met5 and via4, and the macros and met4 straps equal to the
        base's
+     - Against stepping C1: base layers (the same cells in the same places, fill too), pins, pin order, outline, clock tree, met5 and via4
    * - Cells changed against the base
      -
      - 13 hold buffers added and 18 resizes, 30 cells changed (0.030% of
        the instances), none moved, 59 nets routed again
      - New netlist of 77,180 cells after synthesis, placed and routed
        anew, and 13 cells changed by the in-place ECO
-     - Against stepping C: 1,892 cells added, 145 removed, none moved or
-       resized, 2,654 nets routed again
+     - Against stepping C: 1,797 cells added, 145 removed, none moved or resized, 2,450 nets routed again
+     - Against stepping C1: none added, removed, resized or moved; 15 spares rewired, 34 nets routed again
 
 Bank reads
 ~~~~~~~~~~
@@ -1110,10 +1125,9 @@ only.
 Open items
 ----------
 
-The base and stepping B are signed off (p23 and p24, and again in the
-release runs p25 and p27 from an empty build folder), and stepping C in
-p28. The targets that stay open for the project as a whole are listed in
-the README (Status).
+The base, stepping B, stepping C and the re-laid stepping C1 are signed
+off in the release-1.4 run p36 from an empty build folder. The targets that
+stay open for the project as a whole are listed in the README (Status).
 For integration the following remain:
 
 .. list-table::
@@ -1121,15 +1135,17 @@ For integration the following remain:
 
    * - Item
      - State
-   * - Stepping C
-     - SIGNOFF PASS in p28, with no pending row. No release run has yet
-       rebuilt and signed off the all-layer stepping C from an empty build
-       folder.
+   * - Stepping C2
+     - Not signed off: in p36 it passed 30 checks and failed the mutant
+       draw, 25 of 30 against 26, because one mutant that is equivalent
+       (proved so on C1 in the same run and by the project's unit proof)
+       stays undecided within the sign-off's proof limit on C2's design
+       (``signoff/pending``). Its layout, timing, DRC, LVS, equivalence and
+       frozen checks pass.
    * - Scan shift simulation
-     - ``make check-scan`` passes on the routed netlists of the base and
-       stepping B (``make own-checks`` in the release run p27,
-       :doc:`test_checks`, Results). On the final netlist of stepping C it
-       shifts through all eight chains with ``9 passed, 0 failed`` (p28).
+     - ``make check-scan`` passes on the routed netlists of all five
+       revisions, ``9 passed, 0 failed`` each (``make own-checks`` in the
+       release run p36, :doc:`test_checks`, Results).
    * - SRAM views
      - Power, IR drop and the timing of every path into or out of an SRAM
        rest on the SRAM's typical-only view, so they are estimates.

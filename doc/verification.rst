@@ -1319,6 +1319,53 @@ The new logic is not proved against the RTL by the project itself: the
 the ``rtl`` check ties it to the RTL with the same random remainder as for
 stepping C.
 
+Stepping C2
+-----------
+
+Stepping C2's RTL is stepping C1's with ``eco/stepping_c2/held.patch``,
+which ``make rtl-c2`` applies to a copy in ``build/stepping_c2/rtl``. The
+sign-off of stepping C2 (``signoff/kedge_pte_c2.toml``) reads
+``eco/stepping_c2/design.json`` and runs the mutant and coverage checks on
+that copy with its twelve runs (Stepping C2 bench runs), at the same bars.
+In the release run p36:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bench``
+     - Pass, 12 runs, every figure as stepping C1's (transform 32,781,
+       iteration 3,990, 7 cycles a sample)
+   * - ``coverage``
+     - Pass, 98.5% of lines (2,052 of 2,083) and 97.0% of branches
+       (1,061 of 1,094)
+   * - ``mutants``
+     - **Fail**, 25 of 30 over all modules (83.3% against 85%) and 16 of 20
+       in the control draw (pass). The survivors over all modules are 0,
+       11, 15, 18 and 22, those of stepping C1's draw with mutant 0 added:
+       ``pte_dt.v:331``, ``a_valid`` stuck at 1 in ``b_first``. The same
+       command proved mutant 0 equivalent on stepping C1 in the same run,
+       and ``make unit-proofs`` (``mutant_0``) proves it equivalent on
+       ``pte_dt`` from reset with every input free; on C2's design the
+       command's proof ended at its limit of 20 s of CPU time with no
+       answer, in p34 and again in p36. Mutant 2 (``pte_lm_seq.v:327``) was
+       proved equivalent and replaced. No test can catch an equivalent
+       mutant, so the miss stands in ``signoff/pending``
+   * - ``gatesim``
+     - Pass, every run on the synthesized and the final netlist
+   * - ``equiv``, final netlist against the synthesized netlist of C2
+     - Pass: the metal-only change, ``u_pose_out.held[196]`` included
+   * - ``rtl``, final netlist against C2's RTL copy
+     - Pass, 1,623 of 38,264 compare points on 20,000 random cycles as for
+       stepping C1
+
+``make check-eco-c2`` compares every register's next state of the
+connected netlist with the synthesized C2 netlist over 65,536 random
+patterns before the route (p35), and the ``min_iter`` run with
+``+stepping_c2`` compares HELD with the model in every packet and
+LAST_STATUS read.
+
 Running
 -------
 

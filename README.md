@@ -23,27 +23,42 @@ routed base) are those of release 1.1, and stepping C (90.9 MHz,
 frozen RTL with the accumulator's high-half add rebuilt as a
 parallel-prefix adder (`eco/stepping_c/`, proved equal to the frozen RTL
 register by register), laid out anew at 11.0 ns with the base's outline,
-pins, macros and grid (p28). All three are **signed off** (release 1.3,
-run p31). Stepping C1 (90.9 MHz, `signoff/kedge_pte_c1.toml`) is stepping C
-with one register more, MIN_ITER at 0x1054 (`eco/stepping_c1/`), made as a
-functional ECO on stepping C's routed database with spare-cell clusters
-for a later metal-only change. Release 1.3's C1 (p30) took the spare
-flip-flops' clocks through 313 clock buffers. It is superseded by a re-lay
-made before its tapeout, in which each spare flip-flop takes its nearest
-register leaf with no clock cell of its own (run p33,
-`runs/p33_c1_relay.rst`): its complete sign-off run passed 30 checks and failed only the record, whose rows held release 1.3's power (126.44 mW against 120.47 mW now). The rows are updated from that run's figures, and C1 is signed off only once a full run compares them. Stepping C2 (90.9 MHz,
-`signoff/kedge_pte_c2.toml`) is the re-laid C1 with status bit HELD
-(`eco/stepping_c2/`), made in the metal layers alone on ten of C1's spare
-cells (run p34, `runs/p34_stepping_c2.rst`): its layout passes the project's own checks and the sign-off's equivalence, frozen, timing, clocks, LVS and routing checks, but it is **not signed off**. Three of the change's wires break the slew and capacitance limits, and the mutant draw counts one unproved mutant (25 of 30, bar 85%). Both stand in `signoff/pending`. DRC, LVS and the goals of 0 cells added, removed, resized or moved pass (32 nets rerouted against 60). Release 1.4, the
-clean-checkout run of all five, is not run yet. CI passes on commit
-`c14c8ce` in a clean checkout with an empty `HOME` (29 steps); the steps
-for C2 are new and have not run in CI yet. `signoff/pending` holds stepping C2's two misses.
+pins, macros and grid (p28). Stepping C1 (90.9 MHz,
+`signoff/kedge_pte_c1.toml`) is stepping C with one register more,
+MIN_ITER at 0x1054 (`eco/stepping_c1/`), made as a functional ECO on
+stepping C's routed database with spare-cell clusters for a later
+metal-only change. Release 1.3's C1 (p30) took the spare flip-flops' clocks
+through 313 clock buffers; it is superseded by a re-lay made before its
+tapeout, in which each spare flip-flop takes its nearest register leaf with
+no clock cell of its own (run p33, `runs/p33_c1_relay.rst`). Stepping C2
+(90.9 MHz, `signoff/kedge_pte_c2.toml`) is the re-laid C1 with status bit
+HELD (`eco/stepping_c2/`), made in the metal layers alone on 15 of C1's
+spare cells: a first connection (p34, `runs/p34_stepping_c2.rst`) broke
+the slew and capacitance limits on three long wires, and the connection
+was redone with the signals taken from their repair buffers and spare
+buffers and inverters on the long legs (p35, `runs/p35_c2_reconnect.rst`).
+Release 1.4 (run p36, `runs/p36_release.rst`) rebuilt all five from a
+clean checkout with an empty build folder. The base, stepping B, stepping C
+and the re-laid stepping C1 end `SIGNOFF PASS` and are **signed off**.
+Stepping C2 passes 30 checks, electrical, equivalence, frozen, goals (0
+cells added, removed, resized or moved, 34 nets rerouted against 60), DRC,
+LVS and record among them, and fails only the mutant draw: mutant 0, which
+the same command proved equivalent on C1 in the same run and the project's
+unit proof (`make unit-proofs`) proves equivalent, stays undecided within
+the command's proof limit on C2's design, so the draw counts 25 of 30
+against the bar of 26. Stepping C2 is therefore **not signed off**; the
+miss stands in `signoff/pending` with its cause.
+CI passed on commit `2120c93` in a clean checkout with an empty `HOME`
+(33 steps), but in 2190 s, over its 20 minutes. `tests/ci.sh` now runs its
+steps in lanes side by side on a machine of 12 cores or more, keeping all
+33 steps and C2's twelve bench runs: a run in the working checkout on this
+15-core machine passed all 33 in 988 s. CI itself has not yet run the lanes.
 
-| Target | Requirement | Base, 80 MHz (p23, p31) | Stepping B, 83.3 MHz (p24, p31) | Stepping C, 90.9 MHz (p28, p31) | Stepping C1, 90.9 MHz (p33) | Stepping C2, 90.9 MHz (p34, not signed off) |
+| Target | Requirement | Base, 80 MHz (p23, p31, p36) | Stepping B, 83.3 MHz (p24, p31, p36) | Stepping C, 90.9 MHz (p28, p31, p36) | Stepping C1, 90.9 MHz (p33, p36) | Stepping C2, 90.9 MHz (p35, p36) |
 |---|---|---|---|---|---|---|
-| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) | +0.759 ns (functional), +6.824 ns (shift) | +0.682 ns (functional), +6.824 ns (shift); through the change +2.853 ns into the flag, +1.607 ns into `rdata_q[4]` |
+| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) | +0.759 ns (functional), +6.824 ns (shift) | +0.758 ns (functional, C1's own path), +6.825 ns (shift); through the change +3.872 ns into the flag, +1.608 ns into `rdata_q[4]`, +0.902 ns at `pose_data[4]` |
 | Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.140 ns | +0.140 ns | +0.140 ns |
-| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss | no miss | **miss**: 24 pins over slew, 4 over capacitance on three long wires of the change (`signoff/pending`) |
+| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss | no miss | no miss (p34's three long wires rebuilt in p35) |
 | Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.202 ns | 0.215 ns (shift mode), 0.110 ns (functional) | 0.215 ns (shift mode), as C1 |
 | Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.379 ns | 0.396 ns | 0.396 ns |
 | Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.78% at 119.91 mW | 0.78% at 120.47 mW | 0.78% at 120.47 mW |
@@ -54,9 +69,9 @@ for C2 are new and have not run in CI yet. `signoff/pending` holds stepping C2's
 | Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization | same outline, 44.7% utilization | same outline and cells as C1 |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean |
 | Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass against the patched RTL, and `make equiv-rtl-c` against the frozen RTL | pass against C1's synthesis and RTL copy | pass against C2's synthesis and RTL copy |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | **25 of 30** (mutant 0 unproved, `signoff/pending`) |
-| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | pass |
-| ECO: added plus resized, moved | 3% of instances, 400 (stepping B); C1 goals: 2,000 added, 300 removed, 0 moved, 3,150 nets | - | 30 of 99,333 (0.03%), 0 | all layers new; 13 cells in the final in-place ECO | 1,797 added (316 of the change, 1,242 spares, 239 of repair), 145 removed, 0 moved, 2,450 nets rerouted | 0 added, removed, resized or moved; 10 spares used, 32 nets rerouted (goal 60) |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | **25 of 30**, 16 of 20 (mutant 0 undecided within the proof limit, proved equivalent by `make unit-proofs`; `signoff/pending`) |
+| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% |
+| ECO: added plus resized, moved | 3% of instances, 400 (stepping B); C1 goals: 2,000 added, 300 removed, 0 moved, 3,150 nets | - | 30 of 99,333 (0.03%), 0 | all layers new; 13 cells in the final in-place ECO | 1,797 added (316 of the change, 1,242 spares, 239 of repair), 145 removed, 0 moved, 2,450 nets rerouted | 0 added, removed, resized or moved; 15 spares used, 34 nets rerouted (goal 60) |
 | Frozen against the base | stepping B: RTL, macros, pins, grid, clock tree; stepping C: pins, pin order, outline, met5; stepping C1: stepping C's placement and clock tree too | - | pass, and `make check-layouts` | pass, and `make check-layouts` (macros, met4) | against stepping C: pins, pin order, outline, placement, clock tree, met5 and via4, pass; `make check-layouts` against the base | against C1: base layers, pins, pin order, outline, clock tree, met5 and via4, pass; masks below mcon unchanged |
 
 The spread is the sign-off command's port-register figure, the largest
@@ -76,13 +91,33 @@ revisions are recorded in `runs/p23_base_signoff.rst`,
 `runs/p24_stepping_b.rst`, `runs/p28_stepping_c_all_layers.rst` (stepping C
 of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`)
 `runs/p30_stepping_c1.rst`, `runs/p33_c1_relay.rst` (stepping C1
-re-laid) and `runs/p34_stepping_c2.rst`,
+re-laid), `runs/p34_stepping_c2.rst` and `runs/p35_c2_reconnect.rst`
+(stepping C2),
 and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst`,
-`runs/p29_release.rst` and `runs/p31_release.rst`. Stepping C1's finished
+`runs/p29_release.rst`, `runs/p31_release.rst` and `runs/p36_release.rst`. Stepping C1's finished
 change judged at global route is `runs/p32_c1_global_route.rst`. The floorplan and
 scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
+
+Release 1.4 is the commit that records run p36 (`runs/p36_release.rst`).
+That run built commit `509c47b` from a clean checkout with an empty build
+folder: `make signoff` rebuilt the five revisions to GDS, stepping C1 by its
+functional ECO on stepping C's routed database with its spare flip-flops
+re-laid, and stepping C2 by its metal-only ECO on stepping C1's routed
+database, and ran the five sign-off configurations; `make own-checks`
+and `make handoff` then ran in the same checkout, since make stopped at C2's
+failed verdict. The base, stepping B, stepping C and stepping C1 ended
+`SIGNOFF PASS`, with the figures of the table, and every record check
+passed. Stepping C2 ended `SIGNOFF FAIL` on the mutant draw alone (one
+equivalent mutant undecided by the command's proof, listed in
+`signoff/pending`), so release 1.4 ships the base, B, C and the re-laid C1
+as signed off and stepping C2 as **not signed off**. The base's, B's and
+C's DEFs equal release 1.3's byte for byte. The commits after `509c47b`
+change records and documents, which neither the flow nor the sign-off
+reads, and add C2's miss to `signoff/pending`, which turns its verdict
+from FAIL to OPEN and changes no check. Release 1.3's stepping C1 is superseded by the re-laid C1 and still
+builds from commit `c8bc68b`.
 
 Release 1.3 is commit `c8bc68b`, which records run p31 (`runs/p31_release.rst`).
 That run built commit `e8770b2` from a clean checkout with an empty build
@@ -169,7 +204,7 @@ The repository builds from its own checkout with the installed tools:
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
 a folder outside the checkout. `make signoff` from an empty build folder
-took 219 minutes at eight threads in p31, almost all of it in the four
+took 281 minutes at eight threads in p36, almost all of it in the five
 sign-off runs. Two sign-off runs must not
 run side by side on a machine with 48 GB of memory.
 
