@@ -13,6 +13,7 @@ The block is one flat level, `kedge_pte`, with ten
 
 Stepping C, laid out anew at 11.0 ns with the same outline, pins, macros and grid: `doc/layout_stepping_c.png`.
 Stepping C1, stepping C's layout with the MIN_ITER register and spare cells by functional ECO: `doc/layout_stepping_c1.png`.
+Stepping C2, stepping C1's layout with status bit HELD by a metal-only ECO on its spare cells: `doc/layout_stepping_c2.png`.
 
 ## Status
 
