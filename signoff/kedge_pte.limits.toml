@@ -47,7 +47,7 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp"]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp"]
 modes = ["func"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
