@@ -56,18 +56,12 @@ set_output_delay {*}$core_edge -min 0.0 $pose_out
 
 # AHB-Lite slave
 set host_edge [at_mean_arrival hclk]
-set host_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set host_in [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set host_out [get_ports {hreadyout hrdata[*] hresp}]
 set_input_delay {*}$host_edge -max 9.0 $host_in
 set_input_delay {*}$host_edge -min 0.0 $host_in
 set_output_delay {*}$host_edge -max 9.0 $host_out
 set_output_delay {*}$host_edge -min 0.0 $host_out
-
-# the AHB source releases hresetn synchronously to hclk, but it has no port budget in this mode,
-# so its recovery is bounded without a clock and the layout flow times its removal against hclk
-set_max_delay 10.0 -from [get_ports hresetn]
-# same port as above, whose removal is left to the layout flow's constraints
-set_false_path -hold -from [get_ports hresetn]
 
 # scan data ports have no budget in this mode, since scan_en holds every chain off, and the
 # tester holds scan_in low outside shift, so the chain heads have no path from it here

@@ -107,7 +107,7 @@ reason = "The core reset sets the core-in-reset flag asynchronously. The flag on
 scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
-reason = "The AHB reset is released synchronously to hclk, as the interface requires, and resets the slave and the hclk synchronizers directly, so that the first address phase after it is taken. Its assertion is asynchronous and its release is timed as a path from the port (set_max_delay in the functional constraints)."
+reason = "The AHB reset is released synchronously to hclk, as the interface requires, and resets the slave and the hclk synchronizers directly, so that the first address phase after it is taken. Its assertion is asynchronous, and its release is timed for recovery and removal against hclk from the port's AHB-Lite input budget in the functional constraints."
 
 [[crossing]]
 scheme = "static"
