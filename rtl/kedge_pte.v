@@ -225,6 +225,7 @@ module kedge_pte #(
 
     // edge input and distance transform
     wire        accept_window;
+    wire        take_beats;
     wire        beat_valid;
     wire        beat_first;
     wire [7:0]  beat_flags;
@@ -251,6 +252,7 @@ module kedge_pte #(
         .edge_first     (edge_first),
         .edge_flags     (edge_flags),
         .accept_window  (accept_window),
+        .take_beats     (take_beats),
         .beat_valid     (beat_valid),
         .beat_first     (beat_first),
         .beat_flags     (beat_flags),
@@ -791,6 +793,8 @@ module kedge_pte #(
         .perf_sample_span (perf_sample_span),
         .windows_done     (windows_done),
         .accept_window    (accept_window),
+        .take_beats       (take_beats),
+        .edge_ready       (edge_ready),
         .beat_valid       (beat_valid),
         .beat_first       (beat_first),
         .dt_start         (dt_start),

@@ -5,8 +5,9 @@ module pte_edge_in (
     output wire        edge_ready,
     input  wire        edge_first,
     input  wire [7:0]  edge_flags,
-    // the sequencer allows a new window
+    // the sequencer keeps the buffer, and allows beats to be taken
     input  wire        accept_window,
+    input  wire        take_beats,
     // beats to the distance transform
     output wire        beat_valid,
     output wire        beat_first,
@@ -37,7 +38,8 @@ module pte_edge_in (
     wire [11:0] taken_next = taken + {11'd0, push};
 
     // ready is registered, so a second entry takes the beat that arrives in
-    // the cycle the transform stops taking them
+    // the cycle the transform stops taking them, and it falls one cycle after
+    // the sequencer stops allowing beats, while the buffer is still kept
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
@@ -48,7 +50,7 @@ module pte_edge_in (
             count <= 2'd0;
             taken <= 12'd0;
         end else begin
-            ready_q <= (count_next != 2'd2) & (taken_next != WINDOW_BEATS);
+            ready_q <= take_beats & (count_next != 2'd2) & (taken_next != WINDOW_BEATS);
             count <= count_next;
             taken <= taken_next;
         end

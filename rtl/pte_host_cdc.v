@@ -42,6 +42,8 @@ module pte_host_cdc (
     reg drained;
     reg cmd_q;
     reg core_up;
+    reg down_flag;
+    wire down_echo;
 
     wire start;
 
@@ -60,7 +62,9 @@ module pte_host_cdc (
             cmd_q <= start;
             drained <= ~req_seen;
 
-            if (!req_seen)
+            // armed only once the slave has seen this core reset (down_flag cleared by the echo),
+            // so that a request raised before the slave saw the reset is never started
+            if (!req_seen & !down_flag)
                 armed <= 1'b1;
             else if (start)
                 armed <= 1'b0;
@@ -127,8 +131,6 @@ module pte_host_cdc (
     end
 
     // core in reset
-    reg  down_flag;
-    wire down_echo;
 
     always @(posedge clk or negedge rst_n_raw) begin
         if (!rst_n_raw)

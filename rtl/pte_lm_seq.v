@@ -28,6 +28,8 @@ module pte_lm_seq #(
     output wire [31:0]  windows_done,
     // window input and transform
     output wire         accept_window,
+    output wire         take_beats,
+    input  wire         edge_ready,
     input  wire         beat_valid,
     input  wire         beat_first,
     output wire         dt_start,
@@ -142,7 +144,10 @@ module pte_lm_seq #(
     wire window_ok = enable & model_valid;
     assign accept_window = (state == ENG_WAIT) | (state == ENG_TRANSFORM);
     assign sel_dt = accept_window;
-    assign dt_start = (state == ENG_WAIT) & window_ok & beat_valid & beat_first;
+    // beats are taken in WAIT_WINDOW only while the window is allowed; a first beat once taken
+    // starts the transform whatever ENABLE and MODEL_VALID hold, so no taken beat is dropped
+    assign take_beats = ((state == ENG_WAIT) & window_ok) | (state == ENG_TRANSFORM);
+    assign dt_start = (state == ENG_WAIT) & beat_valid & beat_first;
 
     // clock gate enables
     wire sample_phase = (state == ENG_ITERATE)
@@ -339,11 +344,12 @@ module pte_lm_seq #(
                     endcase
                 end
                 ENG_WAIT: begin
-                    if (!window_ok) begin
-                        state <= ENG_IDLE;
-                    end else if (dt_start) begin
+                    // leave for IDLE only once edge_ready is low, so that no beat is in flight
+                    if (dt_start) begin
                         state <= ENG_TRANSFORM;
                         shift <= tz_log;
+                    end else if (!window_ok & !edge_ready) begin
+                        state <= ENG_IDLE;
                     end
                 end
                 ENG_TRANSFORM: begin
