@@ -165,10 +165,13 @@ so.
        lost.
      - Medium
      - ``hresetn`` is released synchronously to ``hclk``, as AHB requires,
-       and is used directly. Its recovery and removal are timed from the
-       port.
+       and is used directly. In the functional mode its recovery and
+       removal at the flip-flops it resets are timed from the port against
+       ``hclk``, with input delays of 0 and 9 ns as for the other AHB-Lite
+       inputs, in the sign-off of every revision.
      - The bench's reset run (an access in the first cycle after
-       ``hresetn`` rises) and sign-off recovery and removal checks.
+       ``hresetn`` rises) and the recovery and removal checks of every
+       revision's sign-off, which have not yet run with these delays.
    * - DR-18
      - A core reset close to a clock edge changes SRAM pins inside their
        setup window and can disturb the model memories, which the host

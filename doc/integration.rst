@@ -409,7 +409,8 @@ Each clock domain has its own reset, and either can be asserted alone.
      - Asynchronous, active low, acts at once on the slave only
      - Must be released synchronously to ``hclk`` by the level above, as AHB
        requires. It drives the ``hclk`` domain directly, so the slave takes
-       the first address phase after the release.
+       the first address phase after the release. Its recovery and removal
+       are timed as for an AHB-Lite input (Port budgets).
 
 The two resets can be released in either order. At power-up, with both
 asserted, the slave answers every access with ERROR until it has seen the
@@ -471,8 +472,8 @@ output delay is 0 ns on all timed ports. Setup is checked at ss with 0.36 ns of 
      - 6.0 ns
      - 6.0 ns
      - 20 fF
-   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
-       ``hready``, ``hreadyout``, ``hrdata``, ``hresp``
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``, ``hreadyout``, ``hrdata``, ``hresp``
      - ``hclk``
      - 9.0 ns
      - 9.0 ns
@@ -481,12 +482,6 @@ output delay is 0 ns on all timed ports. Setup is checked at ss with 0.36 ns of 
      - none
      - Path to the synchronizer and the core-down flag at most 10 ns, no
        hold check
-     -
-     -
-   * - ``hresetn``
-     - none
-     - Path to its reset pins at most 10 ns (recovery), removal not timed
-       in this mode
      -
      -
    * - ``scan_out[7:0]``
@@ -502,10 +497,12 @@ output delay is 0 ns on all timed ports. Setup is checked at ss with 0.36 ns of 
 
 In functional operation ``scan_en`` and ``test_mode`` must be 0, and
 ``scan_in`` must be held low, since the chain heads are not timed from it.
-``scan_out`` follows functional registers and toggles in this mode. The
-``hresetn`` release must come from a register on ``hclk``. The layout flow
-times it against ``hclk`` with 9.0 ns left to the level above, as for the
-AHB-Lite inputs.
+``scan_out`` follows functional registers and toggles in this mode.
+
+``hresetn`` is an AHB-Lite input with the 9.0 ns budget against ``hclk``.
+It is asserted asynchronously and released synchronously to ``hclk``, from
+a register on ``hclk`` in the level above. Sign-off times its recovery and
+removal at the flip-flops it resets, from the port against ``hclk``.
 
 .. list-table:: Shift mode (``shift``), both clocks at 40 ns
    :header-rows: 1

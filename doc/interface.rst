@@ -27,7 +27,8 @@ Ports
      - 1
      -
      - east
-     - Core clock, 80 MHz (83.3 MHz at stepping B)
+     - Core clock, 80 MHz (83.3 MHz at stepping B, 90.9 MHz at steppings
+       C, C1 and C2)
    * - ``rst_n``
      - in
      - 1
@@ -196,14 +197,15 @@ window carries ``edge_first`` high and the other 2047 carry it low.
 
 A beat is transferred in a cycle in which ``edge_valid`` and ``edge_ready``
 are both high. The source must hold ``edge_flags`` and ``edge_first`` stable
-while ``edge_valid`` is high and ``edge_ready`` is low. ``edge_ready`` is high
-only while the engine waits for a window (engine state WAIT_WINDOW) or
-while the transform still needs beats of the current window, and the input
-buffer has room. The forward pass of the transform takes one beat every
-eight ``clk`` cycles on average, so the stream runs at that rate once the
-buffer is full. Between windows ``edge_ready`` stays low for the whole
-iteration phase and, when the pose output still holds the previous packet,
-until that packet has been taken.
+while ``edge_valid`` is high and ``edge_ready`` is low. ``edge_ready`` is a
+registered output. It is high only while the engine waits for a window
+(engine state WAIT_WINDOW) with ENABLE and MODEL_VALID both 1, or while the
+transform still needs beats of the current window, and the input buffer has
+room. The forward pass of the transform takes one beat every eight ``clk``
+cycles on average, so the stream runs at that rate once the buffer is full.
+Between windows ``edge_ready`` stays low for the whole iteration phase and,
+when the pose output still holds the previous packet, until that packet has
+been taken.
 
 Framing errors are resolved as follows, and each one is counted in
 FRAMING_ERRORS:
@@ -299,7 +301,8 @@ must stay valid for the whole data phase, as the protocol requires.
 Every legal access crosses to the core domain and back, so the data phase
 holds ``hreadyout`` low for several cycles. The table gives the wait states
 measured in the unit testbench over random phases of the two clocks, with
-``clk`` at 12.0 or 12.5 ns and ``hclk`` at 20 ns. The count grows by about
+``clk`` at 12.0 or 12.5 ns and ``hclk`` at 20 ns. The table holds for
+isolated accesses and for accesses back to back. The count grows by about
 one ``hclk`` cycle for every 1.6 ``clk`` cycles that the core takes longer.
 
 .. list-table:: Wait states of one access
@@ -312,16 +315,17 @@ one ``hclk`` cycle for every 1.6 ``clk`` cycles that the core takes longer.
    * - Register write
      - 5 to 6
    * - Model memory read
-     - 6 to 7
+     - 6 to 8
    * - Model memory write
-     - 6
+     - 6 to 7
 
 An ERROR response takes two cycles, as the protocol defines: ``hresp`` high
 with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. A master
 may drive the next address phase in the second cycle. An access refused by
-the slave itself gets the two ERROR cycles at once. An access refused by the
-registers first has the wait states of the table. A refused access changes
-nothing. The ERROR cases are:
+the slave itself gets the two ERROR cycles at once, except the first access
+after an AHB reset (Resets). An access refused by the registers first has
+the wait states of the table. A refused access changes nothing. The ERROR
+cases are:
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +345,8 @@ nothing. The ERROR cases are:
    * - Write to SAMPLES of 0 or above 512, write to MAX_ITER of 0 or above
        255 (the whole 32-bit word is compared)
      - registers
-   * - Write to MIN_ITER (stepping C1) of 0 or above 255, the whole 32-bit
-       word compared
+   * - Write to MIN_ITER (steppings C1 and C2) of 0 or above 255, the whole
+       32-bit word compared
      - registers
    * - Write to COMMAND with LOAD_POSE set while the engine is not idle
      - registers
@@ -362,7 +366,7 @@ Address map
        31:16, 16-bit signed model units
    * - 0x0800 to 0x0FFC
      - Model memory B, sample ``i`` at ``0x800 + 4 * i``: z in 15:0,
-       normal ``nx`` in 23:16 and ``ny`` in 31:24 (Q1.6)
+       normal ``nx`` in 23:16 and ``ny`` in 31:24 (Q2.6)
    * - 0x1000 to 0x107C
      - Registers
    * - 0x1080 to 0x1FFC
@@ -460,7 +464,7 @@ after a core reset.
      - 0x0010
      - 15:0 pivot floor, UQ2.14
    * - 0x1054
-     - MIN_ITER (stepping C1 only)
+     - MIN_ITER (steppings C1 and C2)
      - RW
      - 1
      - 7:0 first pass at which the step test may end a window, 1 to 255.
@@ -514,8 +518,11 @@ CTRL and STATUS
 ~~~~~~~~~~~~~~~
 
 The engine leaves IDLE for WAIT_WINDOW when ENABLE, MODEL_VALID and pose
-loaded are all 1. MODEL_VALID and pose loaded are tested only then. The host
-sets MODEL_VALID after it has loaded the model memories. The engine states
+loaded are all 1. Pose loaded is tested only then. ENABLE and MODEL_VALID
+are also tested in WAIT_WINDOW and when a packet is loaded, and either at 0
+returns the engine to IDLE. In WAIT_WINDOW a first beat that has already
+been taken still starts its window (Requests that meet). The host sets
+MODEL_VALID after it has loaded the model memories. The engine states
 are:
 
 .. list-table::
@@ -560,10 +567,10 @@ Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 SAMPLES, MAX_ITER, FOCAL, CENTER, NEAR_Z, STEP_LIMIT, FIT_LIMIT, LAMBDA,
-PIVOT_FLOOR and, in stepping C1, MIN_ITER are read back as written at once, but the engine works from a
-copy of them. The copy is loaded from the registers at every rising edge of
-``clk`` at which the engine state is IDLE or WAIT_WINDOW, and is held in
-every other state. A window therefore runs with the values that the
+PIVOT_FLOOR and, in steppings C1 and C2, MIN_ITER are read back as written
+at once, but the engine works from a copy of them. The copy is loaded from
+the registers at every rising edge of ``clk`` at which the engine state is
+IDLE or WAIT_WINDOW, and is held in every other state. A window therefore runs with the values that the
 registers held in the last cycle of WAIT_WINDOW, before its first beat
 started the transform, and keeps them to its end.
 
@@ -573,10 +580,11 @@ It converges by fit when at least six samples are valid and the cost, in
 raw residual units squared (the raw residual has one fraction bit), is at
 most FIT_LIMIT times SAMPLES. The damping starts at LAMBDA bits 15:0, is
 shifted left by bits 19:16 on a rejected pass and right by bits 23:20 on an
-accepted pass, and stays within raw 1 and 0xFFFF.
+accepted pass other than the first of the window, and stays within raw 1 and
+0xFFFF.
 
-Minimum passes (stepping C1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Minimum passes (steppings C1 and C2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Stepping C1 adds MIN_ITER at 0x1054. A pass whose solved step meets the step
 test ends the window as converged by step only when the pass count of the
@@ -656,14 +664,19 @@ follows.
        LOAD_POSE.
    * - LOAD_POSE while the engine is not idle
      - ERROR, no effect.
+   * - ENABLE cleared in WAIT_WINDOW
+     - ``edge_ready`` falls in the next cycle. The engine returns to IDLE
+       once ``edge_ready`` is low and no first beat has been taken. A first
+       beat that has been taken starts the transform whatever ENABLE and
+       MODEL_VALID hold, and that window runs to its end and sends its
+       packet.
    * - ENABLE cleared during a window
      - The window runs to its end and sends its packet, then the engine
-       returns to IDLE. In WAIT_WINDOW the engine returns to IDLE at once,
-       unless a first beat starts the transform in the same cycle.
+       returns to IDLE.
    * - ENABLE cleared while the packet waits in OUTPUT
      - The engine waits until the packet is loaded, then returns to IDLE.
    * - MODEL_VALID cleared while the engine runs
-     - No effect until the engine is next in IDLE.
+     - As ENABLE cleared.
    * - Model memory access while the engine runs
      - ERROR. Host commands reach the registers one at a time, and ENABLE
        changes only by a host write, so a model memory access can never
@@ -701,9 +714,12 @@ after ``rst_n`` rises.
   reset. That is at most three ``hclk`` cycles plus three ``clk`` cycles
   after the core reset ends, or six ``hclk`` cycles plus five ``clk`` cycles
   after ``rst_n`` fell, whichever is later. A reset of a single ``clk``
-  cycle is seen in the same way. An access in flight when the reset starts is answered with
-  ERROR, or with its normal answer if that had already crossed, and may or
-  may not have taken effect.
+  cycle is seen in the same way.
+* An access in flight when the core reset starts is answered with ERROR, or
+  with its normal answer if that had already crossed. An access answered
+  ERROR either took effect before the reset or takes no effect at all,
+  because after a core reset the crossing starts no request until the slave
+  has seen that reset and the request line has been seen low.
 
 An AHB reset (``hresetn`` low) acts at once on the slave only.
 
@@ -713,7 +729,8 @@ An AHB reset (``hresetn`` low) acts at once on the slave only.
   answer.
 * The first address phase after ``hresetn`` rises is taken. Its data phase
   waits until the core has been seen without the abandoned request, which
-  adds about four ``hclk`` cycles.
+  adds about four ``hclk`` cycles. If the core domain is in reset, that
+  access is answered ERROR after up to two wait states.
 * The engine, the registers, the pose output and the edge stream are not
   affected.
 

@@ -53,10 +53,12 @@ to the load of the pose output after the last pass. At the four columns that
 this design uses (below), the sample phase takes 512 x 7 = 3,584 cycles and
 the fill, drain and solve budget of the seven-column iteration (2,600 - 2,048
 = 552 cycles) is kept, so an iteration must finish within 4,136 cycles and a
-sample must be issued at most every 7 cycles. The transform of one
-window and the iterations of the previous one never overlap, because the
-banks hold one map. The pose packet of a window is sent while the next
-window's transform runs, since the output holds its own copy.
+sample must be issued at most every 7 cycles. At any ``COLUMNS`` an
+iteration of 512 samples must finish within 512 x ceil(28/COLUMNS) + 552
+cycles (1,576 at fourteen). The transform of one window and the iterations
+of the previous one never overlap, because the banks hold one map. The
+pose packet of a window is sent while the next window's transform runs,
+since the output holds its own copy.
 
 ``COLUMNS`` is the number of multiply-accumulate columns in the accumulator,
 4 to 14 allowed (7 in the plan, 4 in this design). A sample gives 28 products (21 of the
@@ -273,9 +275,10 @@ A window starts from the current pose ``P``. The first pass evaluates it and
 is always accepted. After each pass:
 
 1. A pass other than the first is accepted when its cost is below the cost
-   of the last accepted pass. On acceptance the damping is divided by its
-   step factor and the pose, cost and normalized normal equations are kept.
-   On rejection the damping is multiplied by its step factor and the kept
+   of the last accepted pass. On the acceptance of such a pass the damping
+   is divided by its step factor. The pose, cost and normalized normal
+   equations of an accepted pass, the first included, are kept. On
+   rejection the damping is multiplied by its step factor and the kept
    equations are solved again, with no further pass.
 2. For an accepted pass: when at least six samples are valid and the cost is
    at most the fit limit times the number of samples, the window ends as
@@ -349,21 +352,25 @@ Revisions
    * - Base
      - 12.5 ns (80 MHz)
      - Layout flow from the frozen RTL
-     - Signed off
+     - Signed off in release 1.4
    * - Stepping B
      - 12.0 ns (83.3 MHz)
      - One timing ECO round on the routed base
-     - Signed off
+     - Signed off in release 1.4
    * - Stepping C
      - 11.0 ns (90.9 MHz)
      - All-layer revision, layout flow at 11.0 ns from the frozen RTL with
        the stepping-C patch
-     - Signed off (SIGNOFF PASS in run p28)
+     - Signed off in release 1.4
    * - Stepping C1
      - 11.0 ns (90.9 MHz)
      - Functional ECO on stepping C's routed database: register MIN_ITER
        and spare cells
-     - In progress
+     - Signed off in release 1.4
+   * - Stepping C2
+     - 11.0 ns (90.9 MHz)
+     - Metal-only ECO on stepping C1's spare cells: status bit HELD
+     - Built, not signed off
 
 Stepping C runs ``clk`` at 11.0 ns, and every other target is the base's:
 port budgets in nanoseconds, uncertainty, corners and OCV, hold, IR drop,

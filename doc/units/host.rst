@@ -99,11 +99,15 @@ Resets
 ------
 
 ``u_req_sync`` takes no reset, so its output is a real sample of ``req`` as
-soon as the core reset ends. The core side holds ``armed`` low from its
-reset until it has seen ``req`` low, and again from each command it takes,
-so a request is acted on only after a low has been seen, and at most once.
-A response is given only to a request not seen withdrawn (``armed`` still
-low at ``c_done``).
+soon as the core reset ends. A request starts (``start``) only while
+``armed`` is high. The core side clears ``armed`` at its reset and at each
+start, and sets it again only in a cycle in which ``req`` is seen low and
+``down_flag`` is clear. After a core reset it therefore starts no request
+until the slave has seen that reset (``down_flag`` cleared by its echo,
+below) and ``req`` has been seen low. A request raised before the slave saw
+the reset is never started, and a request is acted on at most once. A
+response is given only to a request not seen withdrawn (``armed`` still low
+at ``c_done``).
 
 An AHB reset clears ``req`` at once, but the core side sees it low only
 after its synchronizer. In that time it can still take the abandoned

@@ -130,9 +130,8 @@ Normalized coordinates and inverse depth
 
 ``S`` is ``win_shift``, ``F`` is ``focal`` (UQ12.4) and ``cx``, ``cy`` are
 the principal point (UQ8.8). The normal fields of word B (bits 23:16 and
-31:24) are 8-bit two's complement values with 6 fraction bits, so a unit
-component (raw 64) can be held. The specification names them Q1.6 and the
-result Q2.7. Their widths (8 and 10 bits) are the binding ones.
+31:24) are 8-bit two's complement values with 6 fraction bits (Q2.6), so a
+unit component (raw 64) can be held.
 
 Over 50,000 random depths and points with ``|X / Z| < 2``, the largest error
 of ``xn`` against exact division was 1.04 LSB and that of ``izs`` 1.25 LSB.

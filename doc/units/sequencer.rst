@@ -27,7 +27,9 @@ Engine states
    * - 1
      - WAIT_WINDOW
      - the head beat is valid and marked first: ``dt_start`` is asserted for
-       that cycle (to TRANSFORM). ENABLE or MODEL_VALID at 0 returns to IDLE.
+       that cycle (to TRANSFORM), whatever ENABLE and MODEL_VALID hold.
+       Otherwise ENABLE or MODEL_VALID at 0 with ``edge_ready`` low (to
+       IDLE)
    * - 2
      - TRANSFORM
      - ``dt_done`` (to ITERATE)
@@ -42,11 +44,18 @@ Engine states
      - LOAD_POSE
      - the CORDIC has written the matrix (to IDLE, with ``pose_loaded`` set)
 
-``accept_window`` and ``sel_dt`` are high in WAIT_WINDOW and TRANSFORM. The
-edge input stops by itself after the window's 2048 beats, so the sequencer
-needs no beat count. ``win_shift`` is taken when ``dt_start`` is asserted, as
-the bit position of the leading one of the integer part of the kept ``tz``
-(0 when ``tz`` is below 1), and is held until the next window starts.
+``accept_window`` and ``sel_dt`` are high in WAIT_WINDOW and TRANSFORM, and
+the edge input keeps its buffer while ``accept_window`` is high.
+``take_beats``, which allows the edge input to take beats, is high in
+TRANSFORM, and in WAIT_WINDOW while ENABLE and MODEL_VALID are both 1.
+``edge_ready`` is registered from it and falls one cycle after it. The engine
+leaves WAIT_WINDOW for IDLE only once ``edge_ready`` is low, so a first beat
+taken in the last cycle of ``edge_ready`` reaches the head of the buffer and
+starts its window. The edge input stops by itself after the window's 2048
+beats, so the sequencer needs no beat count. ``win_shift`` is taken when
+``dt_start`` is asserted, as the bit position of the leading one of the
+integer part of the kept ``tz`` (0 when ``tz`` is below 1), and is held until
+the next window starts.
 
 A core reset clears ``pose_loaded``, the damping, the pass count, the
 published registers and every control state. The pose and the kept equations
@@ -378,6 +387,11 @@ The packet angles come from the kept matrix shifted to Q4.28:
 carries the same gain; ``pitch`` by vectoring those two; and
 ``roll = atan2(R21, R22)``. A vector with negative x is first negated and its
 angle started at pi or -pi. The four runs take 120 cycles.
+
+For a kept matrix with rows of unit length, pitch is within 64 LSB of the
+exact angle, and roll and yaw within 64 + 32/L LSB, L being the length of
+the vector that each is taken from. For a kept matrix whose rows are not of
+unit length the angles are free.
 
 .. list-table:: ``pte_cordic`` ports
    :header-rows: 1

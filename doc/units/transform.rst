@@ -157,12 +157,14 @@ sets the pace only when it delivers fewer beats than that.
 Edge framing
 ------------
 
-``pte_edge_in`` holds up to two beats. ``edge_ready`` is a register that
-rises while ``accept_window`` is high and the buffer would have room for a
-beat even if none left it, so the stream runs at one beat a cycle into the
-buffer without a path from ``edge_valid`` to ``edge_ready``. The transform
-takes the next beat in the cycle it issues the last pixel of the current
-one.
+``pte_edge_in`` holds up to two beats. It keeps the buffer and the window
+while the sequencer holds ``accept_window`` high, and takes beats while the
+sequencer holds ``take_beats`` high (Sequencer, solver and CORDIC, Engine
+states). ``edge_ready`` is a register that rises while ``accept_window`` and
+``take_beats`` are high and the buffer would have room for a beat even if
+none left it, so the stream runs at one beat a cycle into the buffer without
+a path from ``edge_valid`` to ``edge_ready``. The transform takes the next
+beat in the cycle it issues the last pixel of the current one.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +185,14 @@ one.
 After the 2,048th beat of a window ``edge_ready`` stays low until
 ``accept_window`` has been low and rises again. While ``accept_window`` is
 low the buffer is emptied and the window is closed. Because ``edge_ready``
-is registered, it falls one cycle after ``accept_window``. The sequencer
-lowers ``accept_window`` only after the transform has taken the window's
-2,048 beats, when ``edge_ready`` is already low, so no beat is lost. A beat
-taken in the cycle after ``accept_window`` falls during an open window or
-a wait would be discarded. The framing error count (``framing_errors``)
-holds at 65,535 and is cleared only by reset. During reset ``edge_ready``
-is low.
+is registered, it falls one cycle after ``take_beats`` or ``accept_window``.
+A beat taken in a cycle in which ``accept_window`` is low would be
+discarded, so the sequencer lowers ``accept_window`` only when
+``edge_ready`` is already low: after the transform has taken the window's
+2,048 beats, or in WAIT_WINDOW once ``take_beats`` has been low for a cycle
+and no first beat has been taken. The framing error count
+(``framing_errors``) holds at 65,535 and is cleared only by reset. During
+reset ``edge_ready`` is low.
 
 Control
 -------
