@@ -397,7 +397,7 @@ own-checks: gds eco gds-c gds-c1 gds-c2
 	DATABASE=$(C_ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
 	DATABASE=$(C1_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c1
 	DATABASE=$(C2_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c2
-	$(MAKE) --no-print-directory scan-report check-layouts bank-reads check-spares check-spares-c2 check-eco-c2 \
+	$(MAKE) --no-print-directory scan-report check-layouts bank-reads check-frozen-c1 check-spares check-spares-c2 check-eco-c2 \
 		check-masks-c2 equiv-final equiv-rtl-c
 
 # each chain's length, the distance of its ends from its scan pins and its scan-out path in both

@@ -855,6 +855,23 @@ proc eco_report {label} {
         slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
 }
 
+# nets whose pins miss the slew or capacitance limit on the extracted wires
+proc eco_violators {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set names {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            set found [get_pins -quiet $pin]
+            if {$found ne ""} {
+                dict set names [[sta::sta_to_db_net [get_nets -of_objects $found]] getName] 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
 proc eco_extract {} {
     global rules out
     foreach {corner extremum} {slow max fast min} {
@@ -905,6 +922,16 @@ for {set repair_round 1} {$repair_round <= $::env(REPAIR_ROUNDS)} {incr repair_r
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    # a neighbour that the router moved round the change and left past its limit is repaired and
+    # routed again like a touched net
+    set neighbours 0
+    foreach name [eco_violators] {
+        if {![dict exists $::touched $name]} {
+            dict set ::touched $name 1
+            incr neighbours
+        }
+    }
+    puts "eco repair round $repair_round: $neighbours neighbouring nets past their limits join the repair"
     set held_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [dict exists $::touched [$net getName]] || [$net isDoNotTouch]} continue
@@ -983,6 +1010,12 @@ for {set repair_round 1} {$repair_round <= $::env(REPAIR_ROUNDS)} {incr repair_r
     eco_report "repair round $repair_round"
     set repaired_nets [dict merge $repaired_nets $::touched]
     set ::touched $repaired_nets
+    # a further round only chases the setup margin, and its reroute can push neighbours past
+    # their limits again, so a round that leaves no miss is the last
+    if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+        [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+        break
+    }
 }
 
 # diodes go in next to the cells they protect, which stay where they are

@@ -18,31 +18,36 @@ gds = "build/flow/results/sky130hd/kedge_pte/stepping_c1/6_final.gds"
 start = "build/flow/results/sky130hd/kedge_pte/stepping_c_eco/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-reason = "Stepping C1 changes stepping C's routed database in place. The cells that the change left unloaded are removed, and the new registers and the spare flip-flops, each on the nearest register leaf of clk, join the clock tree's sinks, so they stand under except. No clock cell is added. The removed cells are listed as the ECO's logic step reports them (eco_c1_logic.txt)."
+reason = "Stepping C1 changes stepping C's routed database in place. The cells that the change left unloaded are removed, and the new registers and the spare flip-flops, each on the nearest register leaf of clk, join the clock tree's sinks, so they stand under except. No clock cell is added. The removed cells are listed as the ECO's logic step reports them (eco_c1_logic.txt), written here by flow/frozen_except.py."
 except = [
-    "u_regs.min_iter_q*", "u_regs.min_iter_w*", "spare_*",
-    "_100744_", "_115214_", "_115218_", "_115140_", "_108036_", "_110364_", "_110705_", "_103757_",
-    "_100748_", "_125099_", "_125095_", "_125097_", "_094437_", "_115127_", "antbuf43127",
-    "rebuffer15147", "antbuf43123", "_100723_", "antbuf43121", "_103022_", "antbuf43115",
-    "_103658_", "rebuffer14979", "rebuffer15458", "_100709_", "_080401_", "_080402_", "_080403_",
-    "_080400_", "_115126_", "rebuffer16996", "rebuffer15146", "rebuffer15115", "rebuffer14978",
-    "rebuffer15457", "_080397_", "_088348_", "rebuffer16995", "_115217_", "rebuffer15114",
-    "load_slew31223", "_100747_", "_076073_", "_088347_", "remap36281", "rebuffer13032",
-    "rebuffer14171", "_110363_", "_103756_", "rebuffer22841", "rebuffer14711", "_070785_",
-    "_115212_", "_108034_", "_105940_", "_102682_", "antbuf43105", "rebuffer12979",
-    "rebuffer22842", "_095190_", "_099510_", "_115211_", "rebuffer11628", "_088895_", "_069459_",
-    "rebuffer8504", "_076174_", "_098133_", "rebuffer12315", "rebuffer11426", "_095389_",
-    "load_slew41108", "rebuffer10004", "_095133_", "_103688_", "_100361_", "_082508_",
-    "rebuffer10011", "_095164_", "_108175_", "_099509_", "_069500_", "_098132_", "_088745_",
-    "_092568_", "_095388_", "_082399_", "_081837_", "_095132_", "rebuffer11049", "_095393_",
-    "rebuffer26070", "rebuffer10015", "_100360_", "_069504_", "_088750_", "_069458_", "_082392_",
-    "_095163_", "rebuffer11521", "load_slew29860", "rebuffer10135", "_089570_", "remap34737",
-    "_082411_", "_081836_", "_095387_", "_082398_", "_095120_", "rebuffer11514", "_077296_",
-    "_095128_", "_082390_", "_095392_", "_082401_", "_082504_", "_088828_", "remap35106",
-    "_082979_", "_095292_", "_100726_", "_089744_", "_089569_", "_082377_", "_095116_",
-    "rebuffer7850", "_082376_", "remap35105", "_082729_", "_095148_", "_095383_", "_077295_",
-    "_077056_", "remap34675", "_076952_", "_082800_", "_076954_", "_082846_", "_077062_",
-    "_069435_", "_076951_", "_076950_", "_076949_", "_076948_", "rebuffer7008"
+    "u_regs.min_iter_q*", "u_regs.min_iter_w*", "spare_*", "_105343_", "remap40965", "_112304_",
+    "remap40888", "_109965_", "_118469_", "_114797_", "_109963_", "_116080_", "_117403_",
+    "_117401_", "_117404_", "_091667_", "_118758_", "remap40964", "remap40887", "rebuffer15417",
+    "rebuffer15081", "rebuffer16313", "_109956_", "rebuffer16244", "_091673_", "_091682_",
+    "_091666_", "_091665_", "_118757_", "rebuffer23114", "rebuffer15465", "rebuffer15418",
+    "rebuffer15080", "rebuffer16312", "rebuffer33632", "rebuffer16243", "remap35885", "remap37633",
+    "load_slew30439", "_109960_", "rebuffer27678", "_114796_", "_109955_", "_111970_", "remap35884",
+    "rebuffer23892", "remap37535", "_112082_", "_096764_", "_102395_", "_114794_", "_105005_",
+    "_109954_", "rebuffer12754", "load_slew30296", "rebuffer7080", "_081483_", "remap37534",
+    "_105600_", "rebuffer14988", "_096763_", "_084195_", "rebuffer13801", "rebuffer14190",
+    "_111965_", "_096772_", "rebuffer10208", "_109953_", "remap36809", "_105020_", "_073399_",
+    "_096759_", "load_slew29999", "load_slew30147", "_097483_", "_097454_", "_111968_",
+    "rebuffer12492", "_102394_", "_109346_", "_084196_", "_087236_", "rebuffer10661",
+    "rebuffer12808", "rebuffer11068", "rebuffer33141", "_094162_", "rebuffer14192", "_102390_",
+    "_088050_", "_088064_", "rebuffer32606", "_096768_", "remap36527", "rebuffer12029", "_094107_",
+    "_109659_", "_088047_", "_088034_", "rebuffer26396", "load_slew29878", "_087283_", "remap36891",
+    "_105007_", "rebuffer12175", "_093704_", "_102389_", "_088063_", "remap36634", "load_slew29936",
+    "_087242_", "rebuffer9185", "_077018_", "_104975_", "_087243_", "rebuffer33140", "_109952_",
+    "rebuffer8141", "_088053_", "_084267_", "_094103_", "_084193_", "_094102_", "_102200_",
+    "_096767_", "rebuffer33275", "_084198_", "_088036_", "_097450_", "rebuffer26262", "_093706_",
+    "_096782_", "_088049_", "_093703_", "_093711_", "_102199_", "_093678_", "_093707_",
+    "rebuffer11445", "_087237_", "_097452_", "_095321_", "_102373_", "_088093_", "_085550_",
+    "_088038_", "rebuffer10886", "_084173_", "_084276_", "rebuffer7795", "_094051_", "_094161_",
+    "_084274_", "_088065_", "_096760_", "_093705_", "_088029_", "rebuffer26148", "_088048_",
+    "_093702_", "_094108_", "_085128_", "_096754_", "_085555_", "rebuffer9078", "remap36083",
+    "_094170_", "_088092_", "_084266_", "rebuffer9065", "_077143_", "rebuffer8120", "_084136_",
+    "remap35849", "_077374_", "_084155_", "rebuffer10262", "_085129_", "rebuffer8114", "_084212_",
+    "_084156_", "rebuffer7150", "_077080_", "_096753_", "_084153_", "_077082_", "_077081_"
 ]
 [[mode]]
 name = "func"
