@@ -440,6 +440,8 @@ module host_tb;
         bit        exp_error;
         bit [31:0] exp_rdata;
         bit        core_reset;
+        bit        raised_down;
+        bit        late;
     } raised_t;
 
     raised_t raised[int];
@@ -458,6 +460,8 @@ module host_tb;
         entry.exp_error = 0;
         entry.exp_rdata = 0;
         entry.core_reset = !rst_n || u_cdc.down_flag || h_core_down;
+        entry.raised_down = entry.core_reset;
+        entry.late = 0;
         raised[dp.id] = entry;
         prev_raised = last_raised;
         last_raised = dp.id;
@@ -487,6 +491,7 @@ module host_tb;
                 entry = raised[owner];
                 predict(c_write, c_addr, c_wdata, err, rd);
                 entry.acted++;
+                entry.late = entry.core_reset;
                 entry.exp_error = err;
                 entry.exp_rdata = rd;
                 raised[owner] = entry;
@@ -628,6 +633,7 @@ module host_tb;
                       $sformatf("%s: read 0x%08x, expected 0x%08x", what, r.rdata, raised[id].exp_rdata));
         end else begin
             check(raised[id].acted <= 1, $sformatf("%s: acted %0d times", what, raised[id].acted));
+            check(!raised[id].late, $sformatf("%s: ERROR but acted after the core reset", what));
             if (raised[id].acted == 1 && !raised[id].core_reset)
                 check(raised[id].exp_error == 1, $sformatf("%s: ERROR where OKAY was due", what));
         end

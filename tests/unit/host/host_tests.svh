@@ -497,6 +497,53 @@
         read_is(A_CTRL, 32'd0);
     endtask
 
+    // requests raised after a core reset falls and before the slave sees it
+    int gap_hits = 0;
+
+    task automatic test_reset_gap();
+        for (int attempt = 0; attempt < 32; attempt++) begin
+            bit wr = attempt[0];
+            bit [12:0] target = wr ? A_POSE0 + 13'd16 : A_FOCAL;
+            bit [31:0] value = $urandom | 32'h1;
+            int id;
+            int n = 0;
+            result_t r;
+
+            wait_core_ready();
+            if (wr)
+                read_is(target, m_pose[4]);
+
+            // the read is taken two hclk edges after the issue and the write one edge later, so that
+            // resets falling over the next two hclk periods land on both sides of the slave's sync
+            @(posedge hclk);
+            #1;
+            issue(wr, target, value, id);
+            #(($urandom % 400) / 10.0);
+            core_reset_assert();
+            repeat (1 + $urandom % 2) @(posedge clk);
+            #0.5 rst_n = 1'b1;
+
+            await(id, r);
+            judge(id, r, $sformatf("%s 0x%04x across a core reset", wr ? "write" : "read", target));
+            if (raised.exists(id) && raised[id].raised_down) begin
+                gap_hits++;
+                check(raised[id].acted == 0, "request raised before the slave saw the core reset was started");
+            end
+
+            // the first read taken after the reset returns its own value
+            do begin
+                issue(0, A_SAMPLES, 0, id);
+                await(id, r);
+                judge(id, r, "first read after the core reset");
+                n++;
+            end while (r.resp && n < 200);
+            check(r.resp == 0 && r.rdata == 32'd512, "first read after the core reset did not return SAMPLES");
+            read_is(target, wr ? 32'd0 : 32'h0000_0800);
+        end
+        check(gap_hits >= 4, $sformatf("only %0d requests raised before the slave saw the core reset", gap_hits));
+        $display("core reset gap: %0d of 32 requests raised before the slave saw the reset", gap_hits);
+    endtask
+
     initial begin
         test_power_up();
         test_reset_values();
@@ -510,6 +557,7 @@
         measure_latency();
         test_reset_matrix();
         test_short_core_reset();
+        test_reset_gap();
         test_bus_mix();
         repeat (20) @(posedge hclk);
         $display("power-up: %0d refused reads before the first OKAY", first_okay_cycles);

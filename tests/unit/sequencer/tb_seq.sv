@@ -42,6 +42,8 @@ module tb_seq;
     wire [31:0]  perf_sample_span;
     wire [31:0]  windows_done;
     wire         accept_window;
+    wire         take_beats;
+    reg          edge_ready;
     wire         dt_start;
     wire         sel_dt;
     wire         en_dt;
@@ -94,6 +96,8 @@ module tb_seq;
         .perf_sample_span (perf_sample_span),
         .windows_done     (windows_done),
         .accept_window    (accept_window),
+        .take_beats       (take_beats),
+        .edge_ready       (edge_ready),
         .beat_valid       (beat_valid),
         .beat_first       (beat_first),
         .dt_start         (dt_start),
@@ -225,6 +229,52 @@ module tb_seq;
         end
     end
 
+    // edge input stand-in: ready follows take_beats one cycle later, and the bench offers a
+    // first beat whenever ready is high
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            edge_ready <= 1'b0;
+        else
+            edge_ready <= accept_window & take_beats;
+    end
+
+    // window rules, sampled between clock edges
+    reg       window_ok_before;
+    reg       ready_before;
+    reg       start_before;
+    reg       running_before;
+    reg [2:0] state_before;
+
+    always @(negedge clk) begin
+        if (rst_n && running_before) begin
+            if (take_beats !== (((engine_state == 3'd1) & enable & model_valid) | (engine_state == 3'd2))) begin
+                $display("BENCH FAIL take_beats %b in state %0d with ENABLE %b and MODEL_VALID %b", take_beats,
+                         engine_state, enable, model_valid);
+                errors = errors + 1;
+            end
+            if (dt_start !== ((engine_state == 3'd1) & beat_valid & beat_first)) begin
+                $display("BENCH FAIL dt_start %b in state %0d with a first beat %b", dt_start, engine_state,
+                         beat_valid & beat_first);
+                errors = errors + 1;
+            end
+            if (state_before == 3'd1 && engine_state == 3'd0 && (window_ok_before || ready_before)) begin
+                $display("BENCH FAIL left WAIT_WINDOW for IDLE with the window allowed %b and edge_ready %b",
+                         window_ok_before, ready_before);
+                errors = errors + 1;
+            end
+            if (state_before == 3'd1 && engine_state == 3'd1 && !window_ok_before && !ready_before
+                && !start_before) begin
+                $display("BENCH FAIL stayed in WAIT_WINDOW with the window closed and edge_ready low");
+                errors = errors + 1;
+            end
+        end
+        running_before <= rst_n;
+        window_ok_before <= enable & model_valid;
+        ready_before <= edge_ready;
+        start_before <= dt_start;
+        state_before <= engine_state;
+    end
+
     // transform stand-in
     integer dt_timer;
     always @(posedge clk) begin
@@ -335,11 +385,35 @@ module tb_seq;
     reg [63:0] expect_word;
     reg [47:0] expect_cost;
     reg [31:0] windows_before;
+    reg        closing;
+    integer    first_clears;
     string vector_file;
+
+    // ENABLE for cases 1, 4, 7 and so on, MODEL_VALID for cases 2, 5, 8 and so on
+    task close_window;
+        begin
+            if (case_index % 3 == 1)
+                enable = 1'b0;
+            else
+                model_valid = 1'b0;
+        end
+    endtask
+
+    task seq_check(input bit ok, input string what);
+        begin
+            checks = checks + 1;
+            if (!ok) begin
+                $display("BENCH FAIL case %0d window %0d: %s", case_index, window, what);
+                errors = errors + 1;
+            end
+        end
+    endtask
 
     initial begin
         errors = 0;
         checks = 0;
+        first_clears = 0;
+        running_before = 1'b0;
         for (k = 0; k < 5; k = k + 1) begin
             command_cycles[k] = 0;
             command_count[k] = 0;
@@ -407,16 +481,49 @@ module tb_seq;
             windows = next_word(0);
             #1 enable = 1'b1;
             model_valid = 1'b1;
+
+            // the window closes in WAIT_WINDOW with no beat taken
+            window = 0;
+            if (case_index % 3 != 0) begin
+                while (!(engine_state == 3'd1 && edge_ready)) begin
+                    @(posedge clk);
+                    #1;
+                end
+                close_window();
+                @(negedge clk);
+                seq_check(!take_beats, "take_beats high with the window closed");
+                @(posedge clk);
+                #1 seq_check(engine_state == 3'd1, "left WAIT_WINDOW while edge_ready was high");
+                @(posedge clk);
+                #1 seq_check(engine_state == 3'd0, "not in IDLE once edge_ready was low");
+                enable = 1'b1;
+                model_valid = 1'b1;
+            end
+
             for (window = 0; window < windows; window = window + 1) begin
                 passes_left = next_word(0);
                 windows_before = windows_done;
-                while (!accept_window) @(posedge clk);
+                closing = (case_index % 3 != 0) && window == 0;
+
+                // the first beat is taken in a cycle with edge_ready high and is at the head in the next;
+                // a closing window loses ENABLE or MODEL_VALID in the cycle its first beat is taken
+                while (!(accept_window && edge_ready)) begin
+                    @(posedge clk);
+                    #1;
+                end
+                if (closing) begin
+                    close_window();
+                    first_clears = first_clears + 1;
+                end
+                @(posedge clk);
                 #1 beat_valid = 1'b1;
                 beat_first = 1'b1;
+                @(negedge clk);
+                seq_check(dt_start, "first beat at the head did not start the transform");
                 @(posedge clk);
-                while (!dt_start && engine_state == 3'd1) @(posedge clk);
                 #1 beat_valid = 1'b0;
                 beat_first = 1'b0;
+                seq_check(engine_state == 3'd2 && take_beats, "not in TRANSFORM taking beats after the first beat");
                 if (window == windows - 1)
                     enable = 1'b0;
                 watchdog = 0;
@@ -452,6 +559,10 @@ module tb_seq;
                 $display("case %0d window %0d status %h iteration %0d span %0d transform %0d",
                          case_index, window, got_words[6], perf_iteration, perf_sample_span,
                          perf_transform);
+                if (closing && window != windows - 1) begin
+                    enable = 1'b1;
+                    model_valid = 1'b1;
+                end
             end
             watchdog = 0;
             while (!engine_idle && watchdog < 1000) begin
@@ -465,6 +576,7 @@ module tb_seq;
         end
         $display("turnaround from last sample issue to next first issue: %0d cycles",
                  turnaround_max);
+        $display("windows closed as their first beat was taken: %0d", first_clears);
         $display("longest normalize %0d, solve %0d, update %0d, keep %0d, restart %0d cycles",
                  command_cycles[0], command_cycles[1], command_cycles[2], command_cycles[3],
                  command_cycles[4]);

@@ -14,13 +14,14 @@ sys.path.insert(0, ROOT)
 from model.dt import SIZE, bank_image, distance_map, window_beats  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+RTL = os.environ.get("RTL_DIR", "rtl")
 SOURCES = [
-    "rtl/pte_edge_in.v",
-    "rtl/pte_dt.v",
-    "rtl/pte_bank_port.v",
-    "rtl/pte_bank_xbar.v",
-    "rtl/pte_sram_512x32.v",
-    "rtl/pte_clock_gate.v",
+    os.path.join(RTL, "pte_edge_in.v"),
+    os.path.join(RTL, "pte_dt.v"),
+    os.path.join(RTL, "pte_bank_port.v"),
+    os.path.join(RTL, "pte_bank_xbar.v"),
+    os.path.join(RTL, "pte_sram_512x32.v"),
+    os.path.join(RTL, "pte_clock_gate.v"),
     "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
     "tb/models/sky130_fd_sc_hd__sdlclkp_4.v",
 ]
@@ -81,8 +82,8 @@ def build_cases():
     rng = random.Random(2024)
     cases = []
 
-    def add(name, windows, stall=0, seed=1, reset=None):
-        cases.append(dict(name=name, windows=windows, stall=stall, seed=seed, reset=reset))
+    def add(name, windows, stall=0, seed=1, reset=None, plusargs=()):
+        cases.append(dict(name=name, windows=windows, stall=stall, seed=seed, reset=reset, plusargs=list(plusargs)))
 
     # full-rate stream
     add("random_dense", [framed(random_window(rng, 0.10))])
@@ -111,6 +112,21 @@ def build_cases():
 
     # random start state
     add("random_state", [framed(random_window(rng, 0.05))], seed=9)
+
+    # ENABLE or MODEL_VALID cleared as each first beat is taken, and at random while waiting
+    add("clear_at_first", [
+        framed(random_window(rng, 0.04), junk=3, rng=rng),
+        framed(random_window(rng, 0.01), rng=rng),
+        framed(random_window(rng, 0.1), junk=1, rng=rng),
+    ], seed=13, plusargs=["+clear_first=1"])
+    add("clear_at_first_stall", [
+        framed(random_window(rng, 0.02), junk=2, rng=rng),
+        framed(random_window(rng, 0.06), junk=4, misplaced=300, rng=rng),
+    ], stall=40, seed=17, plusargs=["+clear_first=1"])
+    add("clear_while_waiting", [
+        framed(random_window(rng, 0.03), junk=40, rng=rng),
+        framed(random_window(rng, 0.05), junk=25, rng=rng),
+    ], stall=30, seed=19, plusargs=["+clear_rate=100"])
     return cases
 
 
@@ -149,6 +165,7 @@ def write_case(folder, case):
     ]
     if case["reset"] is not None:
         plusargs += ["+reset_beat=%d" % case["reset"], "+resume=%d" % resume]
+    plusargs += case["plusargs"]
     if case["name"] == "random_state":
         plusargs += ["+verilator+rand+reset+2", "+verilator+seed+%d" % case["seed"]]
     return plusargs
@@ -165,7 +182,7 @@ def build(build_dir, jobs):
         "--x-initial", "unique", "--x-assign", "unique",
         "-j", str(jobs), "--top-module", "tb_transform", "-Mdir", obj,
         os.path.join(HERE, "tb_transform.sv"),
-    ] + [os.path.join(ROOT, path) for path in SOURCES]
+    ] + [path if os.path.isabs(path) else os.path.join(ROOT, path) for path in SOURCES]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])

@@ -20,6 +20,9 @@ module tb_transform;
 
     // sequencer side
     reg        accept_window = 1'b0;
+    reg        running = 1'b0;
+    reg        window_ok = 1'b1;
+    wire       take_beats = accept_window & (window_ok | running);
     reg        en_dt = 1'b0;
     reg        dt_start = 1'b0;
     reg        sel_dt = 1'b1;
@@ -57,6 +60,7 @@ module tb_transform;
         .edge_first     (edge_first),
         .edge_flags     (edge_flags),
         .accept_window  (accept_window),
+        .take_beats     (take_beats),
         .beat_valid     (beat_valid),
         .beat_first     (beat_first),
         .beat_flags     (beat_flags),
@@ -184,6 +188,8 @@ module tb_transform;
     integer reset_beat;
     integer resume;
     integer readbacks;
+    integer clear_first;
+    integer clear_rate;
     reg [1023:0] stream_file;
     reg [1023:0] expect_file;
 
@@ -238,6 +244,7 @@ module tb_transform;
     localparam READ = 2;
     localparam GAP = 3;
     localparam STOP = 4;
+    localparam IDLE = 5;
 
     integer state = GAP;
     integer window = 0;
@@ -246,9 +253,14 @@ module tb_transform;
     integer gap_count = 0;
     integer window_taken = 0;
     integer longest = 0;
+    integer closes = 0;
     reg     accept_before = 1'b0;
+    reg     take_before = 1'b0;
+    reg     valid_before = 1'b0;
+    reg     pop_before = 1'b0;
     reg     done_before = 1'b0;
     reg     started = 1'b0;
+    reg     first_due = 1'b0;
 
     task preload(input integer w);
         integer b;
@@ -287,12 +299,17 @@ module tb_transform;
 
     always @(posedge clk) begin
         accept_before <= accept_window;
+        take_before <= take_beats;
+        valid_before <= beat_valid;
+        pop_before <= beat_pop;
         done_before <= dt_done;
         dt_start <= 1'b0;
 
         if (rst_n) begin
-            if (edge_ready && !accept_before)
-                fail("edge_ready without accept_window");
+            if (edge_ready && !(accept_before && take_before))
+                fail("edge_ready without accept_window and take_beats");
+            if (accept_before && valid_before && !pop_before && !beat_valid)
+                fail("buffered beat lost while accept_window was high");
             if (dt_done && done_before)
                 fail("done longer than one cycle");
             if (dt_bank_req != 8'd0 && !dt_busy)
@@ -300,8 +317,13 @@ module tb_transform;
 
             if (edge_valid && edge_ready && window_taken != 0)
                 window_taken = window_taken + 1;
-            if (edge_valid && edge_ready && window_taken == 0 && edge_first && state == WAIT)
+            if (first_due && state == WAIT && !(beat_valid && beat_first))
+                fail("taken first beat not at the buffer head");
+            first_due = 1'b0;
+            if (edge_valid && edge_ready && window_taken == 0 && edge_first && state == WAIT) begin
                 window_taken = 1;
+                first_due = 1'b1;
+            end
             if (window_taken > WINDOW_BEATS)
                 fail("more than 2048 beats in a window");
 
@@ -309,10 +331,26 @@ module tb_transform;
                 WAIT: begin
                     if (beat_valid && beat_first) begin
                         dt_start <= 1'b1;
+                        running <= 1'b1;
                         pops = 0;
                         started = 1'b0;
                         start_cycle = cycle + 1;
                         state = RUN;
+                    end else if (!window_ok && !edge_ready) begin
+                        if (beat_valid || window_taken != 0)
+                            fail("taken beat dropped as the window closed");
+                        window_taken = 0;
+                        accept_window <= 1'b0;
+                        en_dt <= 1'b0;
+                        closes = closes + 1;
+                        state = IDLE;
+                    end
+                end
+                IDLE: begin
+                    if (window_ok) begin
+                        accept_window <= 1'b1;
+                        en_dt <= 1'b1;
+                        state = WAIT;
                     end
                 end
                 RUN: begin
@@ -333,6 +371,7 @@ module tb_transform;
                         if (stall == 0 && cycle - start_cycle > CYCLE_LIMIT)
                             fail("transform over its cycle budget");
                         en_dt <= 1'b0;
+                        running <= 1'b0;
                         state = READ;
                     end
                 end
@@ -341,19 +380,46 @@ module tb_transform;
                         fail("busy after done");
                     if (gap_count < gap) begin
                         gap_count = gap_count + 1;
-                    end else if (window < windows) begin
+                    end else if (window >= windows) begin
+                        state = STOP;
+                    end else if (window_ok) begin
                         preload(window);
                         window_taken = 0;
                         accept_window <= 1'b1;
                         en_dt <= 1'b1;
                         state = WAIT;
-                    end else begin
-                        state = STOP;
                     end
                 end
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // ENABLE and MODEL_VALID of the modelled sequencer
+    integer off_cycles = 0;
+    integer first_clears = 0;
+    integer wait_clears = 0;
+
+    // changed at the falling edge, so that a clear acts in the cycle a first beat is taken
+    always @(negedge clk) begin
+        if (!window_ok) begin
+            if (off_cycles == 0)
+                window_ok = 1'b1;
+            else
+                off_cycles = off_cycles - 1;
+        end else if (rst_n && state == WAIT && edge_valid && edge_ready && edge_first && window_taken == 0
+                     && clear_first != 0) begin
+            window_ok = 1'b0;
+            off_cycles = random(0) % 8;
+            first_clears = first_clears + 1;
+        end else if (clear_rate != 0) begin
+            if (random(0) % 1000 < clear_rate) begin
+                window_ok = 1'b0;
+                off_cycles = random(0) % 8;
+                if (state == WAIT)
+                    wait_clears = wait_clears + 1;
+            end
         end
     end
 
@@ -426,6 +492,7 @@ module tb_transform;
         rst_n = 1'b0;
         source_on = 1'b0;
         accept_window = 1'b0;
+        running = 1'b0;
         en_dt = 1'b0;
         state = GAP;
         repeat (3) begin
@@ -472,6 +539,10 @@ module tb_transform;
             resume = 0;
         if (!$value$plusargs("readback=%d", readbacks))
             readbacks = 256;
+        if (!$value$plusargs("clear_first=%d", clear_first))
+            clear_first = 0;
+        if (!$value$plusargs("clear_rate=%d", clear_rate))
+            clear_rate = 0;
         $readmemh(stream_file, stream, 0, beats - 1);
         $readmemh(expect_file, expected, 0, windows * 4096 - 1);
         random_state = 32'h9e37_79b9 ^ seed;
@@ -492,6 +563,13 @@ module tb_transform;
         end
         if (taken != beats)
             fail("not every beat of the stream was taken");
+        if (clear_first != 0 && first_clears != windows)
+            fail("not every window closed as its first beat was taken");
+        if (clear_rate != 0 && closes == 0)
+            fail("no window closed while waiting for its first beat");
+        if (clear_first != 0 || clear_rate != 0)
+            $display("FIGURE window_clears %0d at a first beat, %0d while waiting, %0d returns to idle",
+                     first_clears, wait_clears, closes);
         $display("FIGURE transform_cycles %0d", longest);
         if (errors == 0)
             $display("BENCH PASS");
