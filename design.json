@@ -48,7 +48,8 @@
       "+test=review_steps",
       "+test=review_depth",
       "+test=poses",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=enable_sweep,reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,9 +12,11 @@ Testbench
 ---------
 
 ``clk`` runs at the period given by ``+period_ns`` (12.5 ns when absent) and
-``hclk`` at 20 ns, started 3.3 ns later so that no two edges coincide. Both
-resets are asserted just after time zero and released one after the other,
-and the bench then reads ID until it answers OKAY.
+``hclk`` at the period given by ``+hclk_period_ns`` (20 ns when absent),
+started 3.3 ns later so that no two edges coincide. A test may change the
+period of ``hclk``, which then takes effect at a rising edge. Both resets
+are asserted just after time zero and released one after the other, and the
+bench then reads ID until it answers OKAY.
 
 The bench has three active processes and two monitors.
 
@@ -174,6 +176,9 @@ Runs
 
 The runs are the entries of ``bench.plusargs`` in ``design.json``. Every
 run that ends a window also makes the register and throughput checks above.
+A run may name several tests, separated by commas, which run one after
+another, each under its own watchdog. The sign-off command allows twelve
+runs to a bench, so the two sweeps share the twelfth run.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +278,43 @@ run that ends a window also makes the register and throughput checks above.
        packet reports the loaded pose. A track at FOCAL 0x0BFF and CENTER
        0x42FF3BFF.
      - Bit-exact projection and pose conversion
+   * - ``test=enable_sweep``
+     - CTRL written to 2 (ENABLE cleared, MODEL_VALID kept) against the first
+       beat of a ``loss_empty`` window, whose packet does not depend on the
+       window before. A clear with no beat offered gives the ``clk`` edge at
+       which ``edge_ready`` falls, and every later clear is placed at the
+       same phase of ``clk`` against ``hclk``. At full edge rate in
+       WAIT_WINDOW, the first beat meets ``edge_ready`` two and one edges
+       before that edge, at it (the last edge at which a beat is taken)
+       and one edge after it, and once with the clear's address phase after
+       the beat. Then with the engine in OUTPUT behind a held packet and the
+       next first beat waiting, the receiver takes the held packet so that
+       ``edge_ready`` would rise from three edges before that edge to one
+       edge after it. A first beat that was taken
+       must leave the engine in TRANSFORM. One that was refused must leave
+       ``edge_ready`` low and STATUS at 0x38, and the source then holds it
+       until ENABLE is set again. Every window gives exactly one packet,
+       FRAMING_ERRORS stays 0, and WINDOWS counts every window. A lost
+       window fails the trial, and the engine is reset and loaded again
+       before the next.
+     - ENABLE cleared in WAIT_WINDOW and in OUTPUT
+   * - ``test=reset_sweep``
+     - 144 core resets, each across ten back-to-back accesses, at ``hclk``
+       16, 20 and 32 ns and with ``rst_n`` low for 1 ns, one and three
+       ``clk`` periods. ``rst_n`` falls twice in each ``hclk`` cycle from two
+       cycles before the first address phase to five after it, at phases
+       that step through the cycle by the golden ratio, and the sequence
+       turns by one access each reset. Beforehand every writable register
+       is set away from its reset value and from every other register, and
+       LOAD_POSE is run. The sequence writes FIT_LIMIT,
+       COMMAND (LOAD_POSE), INIT_POSE0 and CTRL (MODEL_VALID), and reads six
+       other registers. A read answered OKAY must return its own register's
+       value, before or after the reset. Once ID reads OKAY and the engine
+       is idle, every register must hold its reset value, except for a
+       write answered OKAY whose address phase came after the fall of
+       ``rst_n``, and STATUS must show pose loaded 0 unless such a
+       LOAD_POSE ran.
+     - Requirement on resets, DR-18, DR-19
 
 The generator checks these cases against the model before it writes them.
 Rounding either half of the marked products early must change the cost, a
@@ -291,14 +333,17 @@ and run on the RTL copy ``build/stepping_c1/rtl``:
 
    DESIGN=eco/stepping_c1/design.json PERIOD_NS=11.0 tests/run_bench.sh
 
-Each of them carries ``+stepping_c1``. Of the eleven runs above, only
-``test=registers`` changes with it: it then reads MIN_ITER at its reset
-value of 1, expects ERROR for writes of 0 and 256, and leaves 0x1054 out of
-the empty addresses. Without the plusarg that run fails on stepping C1, and
-with it the run fails on stepping C. The sign-off command allows twelve
-runs to a bench, so the four tests below run one after another in a
-twelfth run, ``test=min_iter``, which fails at once without the plusarg.
-Each test can also be run alone by its own name.
+Each of them carries ``+stepping_c1``. Of the twelve runs above, only
+``test=registers`` and ``test=reset_sweep`` change with it: the first then
+reads MIN_ITER at its reset value of 1, expects ERROR for writes of 0 and
+256, and leaves 0x1054 out of the empty addresses, and the second sets
+MIN_ITER to 5 before each reset and expects 1 after it. Without the plusarg
+``test=registers`` fails on stepping C1, and with it the run fails on
+stepping C. The sign-off command allows twelve runs to a bench, so
+``test=poses`` and ``test=rounding`` share one run, and the four tests
+below run one after another in a twelfth run, ``test=min_iter``, which
+fails at once without the plusarg. Each test can also be run alone by its
+own name.
 
 A case that writes MIN_ITER is generated with the model of stepping C1
 (``KedgeModel(stepping_c1=True)``), which holds the register and lets a small
@@ -487,6 +532,14 @@ figures are those of the workload run at 4 columns.
    * - ``sample_cycles``
      - 7.00
      - a whole number from 2 to 7
+
+The run ``test=enable_sweep,reset_sweep`` simulates about 7 ms: twelve
+windows in the first test and 144 resets in the second.
+
+The sweeps take ``clk`` from the sign-off period, so they do not reach the
+``clk`` to ``hclk`` ratios at which a stale acknowledge of a request
+abandoned at a core reset could complete the next read (``clk`` 12.222 ns
+with ``hclk`` 16 or 30.758 ns).
 
 The cases end as follows in the model, which the RTL matches.
 

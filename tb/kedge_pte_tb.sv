@@ -73,16 +73,30 @@ module kedge_pte_tb;
         end
     end
 
-    // hclk starts off the clk grid, so no two edges coincide
-    localparam real HCLK_PERIOD_NS = 20.0;
+    // hclk starts off the clk grid, so no two edges coincide. A new period
+    // takes effect at a rising edge, which becomes the origin of since_hclk_edge.
     localparam real HCLK_FIRST_EDGE_NS = 13.3;
+    real hclk_period_ns;
+    real hclk_period_next;
+    real hclk_origin_ns;
 
     initial begin
         hclk = 1'b0;
-        #(HCLK_FIRST_EDGE_NS - HCLK_PERIOD_NS / 2.0);
+        if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns))
+            hclk_period_ns = 20.0;
+        hclk_period_next = 0.0;
+        hclk_origin_ns = HCLK_FIRST_EDGE_NS;
+        #(HCLK_FIRST_EDGE_NS);
         forever begin
-            #(HCLK_PERIOD_NS / 2.0);
-            hclk = ~hclk;
+            if (hclk_period_next > 0.0) begin
+                hclk_period_ns = hclk_period_next;
+                hclk_period_next = 0.0;
+                hclk_origin_ns = $realtime;
+            end
+            hclk = 1'b1;
+            #(hclk_period_ns / 2.0);
+            hclk = 1'b0;
+            #(hclk_period_ns / 2.0);
         end
     end
 
@@ -94,7 +108,7 @@ module kedge_pte_tb;
     endfunction
 
     function automatic real since_hclk_edge(input real at_ns);
-        return at_ns - HCLK_FIRST_EDGE_NS - HCLK_PERIOD_NS * $floor((at_ns - HCLK_FIRST_EDGE_NS) / HCLK_PERIOD_NS);
+        return at_ns - hclk_origin_ns - hclk_period_ns * $floor((at_ns - hclk_origin_ns) / hclk_period_ns);
     endfunction
 
     // design under test
@@ -176,11 +190,25 @@ module kedge_pte_tb;
         $finish;
     endfunction
 
+    // A run may name several tests, and each of them arms the watchdog anew.
+    // Within one test the first setting holds.
+    int watchdog_epoch;
+
     initial begin
-        wait (watchdog_ns > 0.0);
-        #(watchdog_ns);
-        fail($sformatf("watchdog expired after %0.0f ns in test %s", watchdog_ns, test_name));
-        finish_bench();
+        forever begin
+            int epoch;
+            wait (watchdog_ns > 0.0);
+            epoch = watchdog_epoch;
+            fork
+                begin
+                    #(watchdog_ns);
+                    fail($sformatf("watchdog expired after %0.0f ns in test %s", watchdog_ns, test_name));
+                    finish_bench();
+                end
+                wait (watchdog_epoch != epoch);
+            join_any
+            disable fork;
+        end
     end
 
     // xorshift, the same sequence in every simulator
@@ -310,6 +338,7 @@ module kedge_pte_tb;
     logic [31:0] xfer_wdata [0:XFER_MAX-1];
     logic [31:0] xfer_rdata [0:XFER_MAX-1];
     logic        xfer_error [0:XFER_MAX-1];
+    real         xfer_taken_ns [0:XFER_MAX-1];
     int          xfer_count;
     bit          ahb_locked;
     bit          ahb_aborted;
@@ -338,6 +367,7 @@ module kedge_pte_tb;
         xfer_wdata[xfer_count] = data;
         xfer_rdata[xfer_count] = 32'h0;
         xfer_error[xfer_count] = 1'b0;
+        xfer_taken_ns[xfer_count] = 0.0;
         xfer_count++;
     endfunction
 
@@ -469,6 +499,7 @@ module kedge_pte_tb;
                     error_first = 0;
                     if (address_index < xfer_count) begin
                         data_index = address_index;
+                        xfer_taken_ns[data_index] = $realtime - 1.0;
                         address_index++;
                         ahb_accepted++;
                         hwdata = xfer_write[data_index] ? xfer_wdata[data_index] : next_random();
@@ -641,6 +672,7 @@ module kedge_pte_tb;
     int stream_position;
     int stream_stray;
     int stream_misplaced;
+    real first_taken_ns;
 
     // position counts windows since the last core reset
     task automatic send_window(input int window, input int position, input int stray = 0,
@@ -687,6 +719,8 @@ module kedge_pte_tb;
                         @(posedge clk);
                         #1.0;
                     end while (!seen_ready && !stream_abort);
+                    if (beat == 0 && seen_ready)
+                        first_taken_ns = $realtime - 1.0;
                     edge_valid = 1'b0;
                     edge_first = 1'b0;
                 end
@@ -777,6 +811,19 @@ module kedge_pte_tb;
                                    stream_window, stream_window - 2));
             end
         end
+    end
+
+    // edges of edge_ready, timed at the clk edge that moved it
+    real ready_rise_ns;
+    real ready_fall_ns;
+    logic ready_before;
+
+    always @(negedge clk) begin
+        if (ready_before === 1'b1 && edge_ready === 1'b0)
+            ready_fall_ns = last_clk_edge;
+        if (ready_before === 1'b0 && edge_ready === 1'b1)
+            ready_rise_ns = last_clk_edge;
+        ready_before = edge_ready;
     end
 
     always @(posedge hclk) begin
@@ -1159,16 +1206,16 @@ module kedge_pte_tb;
                               output int cycles);
         real start;
         ahb_lock();
-        if ($realtime > edge_ns - HCLK_PERIOD_NS + 1.01)
+        if ($realtime > edge_ns - hclk_period_ns + 1.01)
             fail($sformatf("address phase at %0.2f ns asked for at %0.2f ns", edge_ns, $realtime));
-        else if ($realtime < edge_ns - HCLK_PERIOD_NS + 0.99)
-            #(edge_ns - HCLK_PERIOD_NS + 1.0 - $realtime);
+        else if ($realtime < edge_ns - hclk_period_ns + 0.99)
+            #(edge_ns - hclk_period_ns + 1.0 - $realtime);
         start = $realtime;
         ahb_add(1'b0, REG_ID, 32'h0);
         ahb_run();
         data = xfer_rdata[0];
         error = xfer_error[0];
-        cycles = int'(($realtime - start) / HCLK_PERIOD_NS);
+        cycles = int'(($realtime - start) / hclk_period_ns);
         ahb_unlock();
     endtask
 
@@ -1190,7 +1237,7 @@ module kedge_pte_tb;
                 found = 0;
                 for (int i = 0; i < 40 && !found; i++) begin
                     @(posedge clk);
-                    found = int'($floor(since_hclk_edge($realtime) / (HCLK_PERIOD_NS / 8.0))) == bin;
+                    found = int'($floor(since_hclk_edge($realtime) / (hclk_period_ns / 8.0))) == bin;
                 end
                 if (!found) begin
                     $display("  no clk edge in phase %0d of hclk at this period, skipped", bin);
@@ -1203,11 +1250,11 @@ module kedge_pte_tb;
                 rst_n = 1'b1;
                 rise = $realtime;
                 clk_up = rise - since_clk_edge(rise) + 4.0 * clk_period_ns;
-                window_end = clk_up - since_hclk_edge(clk_up) + 3.0 * HCLK_PERIOD_NS;
-                read_id_at(window_end - (late ? 0.0 : HCLK_PERIOD_NS), data, error, cycles);
+                window_end = clk_up - since_hclk_edge(clk_up) + 3.0 * hclk_period_ns;
+                read_id_at(window_end - (late ? 0.0 : hclk_period_ns), data, error, cycles);
                 if (!late && !error)
                     fail($sformatf("read taken %0.2f ns after rst_n rose was not refused",
-                                   window_end - HCLK_PERIOD_NS - rise));
+                                   window_end - hclk_period_ns - rise));
                 if (late && (error || data !== ID_VALUE))
                     fail($sformatf("read taken %0.2f ns after rst_n rose got 0x%08h with error %b",
                                    window_end - rise, data, error));
@@ -1249,8 +1296,8 @@ module kedge_pte_tb;
                 $display("  no hclk edge in phase %0d of clk at this period, skipped", bin);
                 continue;
             end
-            request_edge = $realtime - 1.0 + 4.0 * HCLK_PERIOD_NS;
-            read_id_at($realtime - 1.0 + HCLK_PERIOD_NS, data, error, first_cycles);
+            request_edge = $realtime - 1.0 + 4.0 * hclk_period_ns;
+            read_id_at($realtime - 1.0 + hclk_period_ns, data, error, first_cycles);
             if (error || data !== ID_VALUE)
                 fail($sformatf("first read after a host reset got 0x%08h with error %b", data, error));
             repeat (10) @(posedge hclk);
@@ -1258,9 +1305,9 @@ module kedge_pte_tb;
             plain_edge = request_edge;
             for (int n = 1; n < 400 && !found; n++) begin
                 real offset;
-                plain_edge = request_edge + n * HCLK_PERIOD_NS;
+                plain_edge = request_edge + n * hclk_period_ns;
                 offset = since_clk_edge(plain_edge) - since_clk_edge(request_edge);
-                found = plain_edge > $realtime + HCLK_PERIOD_NS && offset < 0.001 && offset > -0.001;
+                found = plain_edge > $realtime + hclk_period_ns && offset < 0.001 && offset > -0.001;
             end
             if (!found) begin
                 $display("  no hclk edge at the phase of clk of the first read, compare skipped");
@@ -1831,6 +1878,485 @@ module kedge_pte_tb;
             run_case(names[i]);
     endtask
 
+    // ENABLE cleared around a first beat
+
+    localparam int END_PACKET = 0;
+    localparam int END_HELD = 1;
+    localparam int END_OUTPUT = 2;
+
+    int clear_cycles;
+    real clear_phase_ns;
+    int release_cycles;
+    int sweep_position;
+
+    function automatic real clk_edge_after(input real at_ns);
+        return at_ns - since_clk_edge(at_ns) + clk_period_ns;
+    endfunction
+
+    function automatic int clk_cycles(input real from_ns, input real to_ns);
+        return int'($floor((to_ns - from_ns) / clk_period_ns + 0.5));
+    endfunction
+
+    function automatic string outcome(input real taken_before);
+        if (first_taken_ns > taken_before)
+            return "taken";
+        return "refused";
+    endfunction
+
+    function automatic string ns_from(input real at_ns, input real from_ns);
+        if (at_ns < from_ns)
+            return $sformatf("%0.1f ns before", from_ns - at_ns);
+        return $sformatf("%0.1f ns after", at_ns - from_ns);
+    endfunction
+
+    // the first hclk edge after at_ns at the phase of clk at which the clear delay was measured
+    function automatic real matching_hclk_edge(input real at_ns);
+        real candidate;
+        real best;
+        real best_error;
+        candidate = at_ns - since_hclk_edge(at_ns) + hclk_period_ns;
+        best = candidate;
+        best_error = clk_period_ns;
+        for (int n = 0; n < 4000; n++) begin
+            real error;
+            error = since_clk_edge(candidate) - clear_phase_ns;
+            if (error < 0.0)
+                error = -error;
+            if (error < 0.02)
+                return candidate;
+            if (error < best_error) begin
+                best = candidate;
+                best_error = error;
+            end
+            candidate += hclk_period_ns;
+        end
+        return best;
+    endfunction
+
+    task automatic wait_until(input real at_ns);
+        if (at_ns > $realtime)
+            #(at_ns - $realtime);
+    endtask
+
+    // returns at a falling clk edge, so last_clk_edge is the edge that moved edge_ready
+    task automatic wait_edge_ready(input logic level, input string what);
+        for (int i = 0; i < 400; i++) begin
+            @(negedge clk);
+            if (edge_ready === level)
+                return;
+        end
+        fail($sformatf("edge_ready never went %b %s", level, what));
+    endtask
+
+    // A clear with no beat offered times the fall of edge_ready. Every trial
+    // puts its clear at the same phase of clk, so its fall is known.
+    task automatic measure_clear_delay();
+        real address_edge;
+        @(posedge hclk);
+        #1.0;
+        address_edge = $realtime - 1.0 + hclk_period_ns;
+        ready_fall_ns = 0.0;
+        write_ok(REG_CTRL, CTRL_MODEL_VALID);
+        wait_state(STATE_IDLE);
+        if (ready_fall_ns < address_edge) begin
+            fail("edge_ready did not fall after ENABLE was cleared in WAIT_WINDOW");
+            ready_fall_ns = clk_edge_after(address_edge) + 6.0 * clk_period_ns;
+        end
+        clear_phase_ns = since_clk_edge(address_edge);
+        clear_cycles = clk_cycles(clk_edge_after(address_edge), ready_fall_ns);
+        $display("  edge_ready falls %0.1f ns after the address phase of the clear", ready_fall_ns - address_edge);
+        read_check(REG_STATUS, 32'h38, "STATUS after ENABLE fell in WAIT_WINDOW");
+        write_ok(REG_CTRL, CTRL_ENABLE | CTRL_MODEL_VALID);
+        wait_edge_ready(1'b1, "after ENABLE was set again");
+    endtask
+
+    // rise of edge_ready after the held packet is taken
+    task automatic measure_release_delay();
+        real release_edge;
+        @(posedge clk);
+        #1.0;
+        release_edge = $realtime - 1.0 + clk_period_ns;
+        ready_budget = 7;
+        ready_mode = READY_BUDGET;
+        wait_edge_ready(1'b1, "once the held packet was taken");
+        release_cycles = clk_cycles(release_edge, last_clk_edge);
+        $display("  edge_ready rises %0d clk edges after pose_ready", release_cycles);
+        expect_packet(0);
+        send_window(0, sweep_position);
+        sweep_position++;
+        stream_window = -1;
+        wait_state(STATE_OUTPUT, 40000);
+    endtask
+
+    // a taken first beat runs its window, a refused one waits for ENABLE
+    task automatic check_clear(input real taken_before, input string trial);
+        int state;
+        logic [31:0] status;
+        if (first_taken_ns > taken_before) begin
+            read_status(state, status);
+            if (state != STATE_TRANSFORM)
+                fail($sformatf("%s: first beat taken, then STATUS 0x%08h", trial, status));
+        end else begin
+            if (edge_ready !== 1'b0)
+                fail($sformatf("%s: first beat refused, and edge_ready is still high", trial));
+            read_check(REG_STATUS, 32'h38, {trial, ": STATUS with the first beat refused"});
+        end
+        read_check(REG_FRAMING_ERRORS, 32'h0, {trial, ": FRAMING_ERRORS"});
+        write_ok(REG_CTRL, CTRL_ENABLE | CTRL_MODEL_VALID);
+    endtask
+
+    // two packets waiting, one held in the output and one in OUTPUT
+    task automatic fill_output();
+        ready_mode = READY_HELD;
+        for (int i = 0; i < 2; i++) begin
+            expect_packet(0);
+            send_window(0, sweep_position);
+            sweep_position++;
+        end
+        stream_window = -1;
+        wait_state(STATE_OUTPUT, 40000);
+    endtask
+
+    // A lost window leaves no known state, so the engine is reset and loaded
+    // again before the sweep goes on.
+    task automatic finish_clear(input string trial, input int ending);
+        int state;
+        logic [31:0] status;
+        bit ended;
+        stream_window = -1;
+        ended = 0;
+        for (int i = 0; i < 400 && !ended; i++) begin
+            repeat (200) @(posedge clk);
+            case (ending)
+                END_PACKET: ended = packets_since_reset > sweep_position;
+                END_HELD: ended = pose_valid === 1'b1;
+                default: begin
+                    read_status(state, status);
+                    ended = state == STATE_OUTPUT;
+                end
+            endcase
+        end
+        if (!ended) begin
+            fail($sformatf("%s: the window never ended", trial));
+            #1.0;
+            core_reset_assert();
+            #(3.0 * clk_period_ns);
+            core_reset_release();
+            wait_core_ready();
+            ready_mode = READY_ALWAYS;
+            configure();
+            wait_edge_ready(1'b1, "after the engine was loaded again");
+            sweep_position = 0;
+            if (ending == END_OUTPUT)
+                fill_output();
+            else if (ending == END_HELD)
+                ready_mode = READY_HELD;
+            return;
+        end
+        sweep_position++;
+        if (ending == END_PACKET)
+            wait_edge_ready(1'b1, {"after ", trial});
+    endtask
+
+    // offset is the clk edge at which the first beat meets edge_ready,
+    // counted from the edge at which the clear makes it fall
+    task automatic clear_at_first_beat(input int offset, input int ending);
+        real address_edge;
+        real fall_edge;
+        real offer_ns;
+        real taken_before;
+        string trial;
+        address_edge = matching_hclk_edge($realtime + 2.0 * hclk_period_ns + 10.0 * clk_period_ns);
+        fall_edge = clk_edge_after(address_edge) + clear_cycles * clk_period_ns;
+        offer_ns = fall_edge + (offset - 1) * clk_period_ns + 1.0;
+        trial = $sformatf("first beat at edge %0d from the fall", offset);
+        taken_before = first_taken_ns;
+        expect_packet(0);
+        fork
+            begin
+                wait_until(offer_ns);
+                send_window(0, sweep_position);
+            end
+            begin
+                wait_until(address_edge - hclk_period_ns + 1.0);
+                write_ok(REG_CTRL, CTRL_MODEL_VALID);
+                wait_until(fall_edge + 8.0 * clk_period_ns);
+                $display("  %s, clear %s the beat: %s", trial, ns_from(address_edge, offer_ns),
+                         outcome(taken_before));
+                check_clear(taken_before, trial);
+            end
+        join
+        finish_clear(trial, ending);
+    endtask
+
+    // offset counts from the fall that the clear makes to the rise of
+    // edge_ready once the held packet is taken
+    task automatic clear_at_output(input int offset);
+        real address_edge;
+        real fall_edge;
+        real release_edge;
+        real taken_before;
+        string trial;
+        address_edge = matching_hclk_edge($realtime + 2.0 * hclk_period_ns + (release_cycles + 10) * clk_period_ns);
+        fall_edge = clk_edge_after(address_edge) + clear_cycles * clk_period_ns;
+        release_edge = fall_edge + (offset - release_cycles) * clk_period_ns;
+        trial = $sformatf("edge_ready rising at edge %0d from the fall", offset);
+        taken_before = first_taken_ns;
+        expect_packet(0);
+        fork
+            send_window(0, sweep_position);
+            begin
+                wait_until(release_edge - clk_period_ns + 1.0);
+                ready_budget = 7;
+                ready_mode = READY_BUDGET;
+            end
+            begin
+                wait_until(address_edge - hclk_period_ns + 1.0);
+                write_ok(REG_CTRL, CTRL_MODEL_VALID);
+                wait_until((fall_edge > release_edge ? fall_edge : release_edge) + (release_cycles + 8) * clk_period_ns);
+                $display("  %s, clear %s pose_ready: %s", trial, ns_from(address_edge, release_edge),
+                         outcome(taken_before));
+                check_clear(taken_before, trial);
+            end
+        join
+        finish_clear(trial, END_OUTPUT);
+    endtask
+
+    task automatic test_enable_sweep();
+        watchdog_ns = 1000000.0 * clk_period_ns;
+        load_case("loss_empty");
+        configure();
+        wait_edge_ready(1'b1, "in WAIT_WINDOW");
+        sweep_position = packets_since_reset;
+        measure_clear_delay();
+
+        // at full edge rate in WAIT_WINDOW, the first clear after the first beat
+        clear_at_first_beat(-clear_cycles - 3, END_PACKET);
+        for (int offset = -2; offset <= 0; offset++)
+            clear_at_first_beat(offset, END_PACKET);
+        ready_mode = READY_HELD;
+        clear_at_first_beat(1, END_HELD);
+
+        // as the engine leaves OUTPUT
+        expect_packet(0);
+        send_window(0, sweep_position);
+        sweep_position++;
+        stream_window = -1;
+        wait_state(STATE_OUTPUT, 40000);
+        measure_release_delay();
+        for (int offset = -3; offset <= 1; offset++)
+            clear_at_output(offset);
+
+        ready_mode = READY_ALWAYS;
+        wait_packets(sweep_position);
+        write_ok(REG_CTRL, CTRL_MODEL_VALID);
+        wait_idle();
+        read_check(REG_WINDOWS, 32'(sweep_position), "WINDOWS");
+        read_check(REG_FRAMING_ERRORS, 32'h0, "FRAMING_ERRORS");
+        read_check(REG_LAST_STATUS, expected_word(0, 6), "LAST_STATUS");
+    endtask
+
+    // core reset across back-to-back accesses
+
+    localparam int SWEEP_ACCESSES = 10;
+    localparam int PRESETS = 17;
+
+    int refused_accesses;
+
+    function automatic logic [31:0] reset_value(input logic [12:0] address);
+        case (address)
+            REG_ID: return ID_VALUE;
+            REG_STATUS: return 32'h20;
+            REG_SAMPLES: return 32'd512;
+            REG_MAX_ITER: return 32'd10;
+            REG_FOCAL: return 32'h0000_0800;
+            REG_CENTER: return 32'h3F80_3F80;
+            REG_NEAR_Z: return 32'h0000_1000;
+            REG_STEP_LIMIT: return 32'h0010_0100;
+            REG_FIT_LIMIT: return 32'd4;
+            REG_LAMBDA: return 32'h0012_0020;
+            REG_PIVOT_FLOOR: return 32'h0000_0010;
+            REG_MIN_ITER: return 32'd1;
+            default: return 32'h0;
+        endcase
+    endfunction
+
+    // each register away from its reset value and from every other one
+    logic [12:0] preset_address [0:PRESETS-1];
+    logic [31:0] preset_value [0:PRESETS-1];
+
+    function automatic logic [31:0] preset_of(input logic [12:0] address);
+        for (int i = 0; i < PRESETS; i++)
+            if (preset_address[i] == address)
+                return preset_value[i];
+        return reset_value(address);
+    endfunction
+
+    task automatic set_hclk_period(input real period_ns);
+        hclk_period_next = period_ns;
+        repeat (2) @(posedge hclk);
+    endtask
+
+    // rst_n falls lead cycles and phase_ns after the first address phase
+    task automatic reset_across_accesses(input int lead, input real phase_ns, input real low_ns, input int trial);
+        logic [12:0] addresses [0:SWEEP_ACCESSES-1];
+        logic [31:0] data [0:SWEEP_ACCESSES-1];
+        bit writes [0:SWEEP_ACCESSES-1];
+        logic [31:0] ctrl;
+        logic [31:0] fit_limit;
+        logic [31:0] init_pose;
+        logic [31:0] status;
+        logic [31:0] expected;
+        logic [31:0] value;
+        bit loaded;
+        bit error;
+        int state;
+        real fall_ns;
+        string where;
+
+        addresses = '{REG_FIT_LIMIT, REG_FOCAL, REG_CENTER, REG_COMMAND, REG_NEAR_Z, REG_STEP_LIMIT,
+                      REG_INIT_POSE, REG_LAMBDA, REG_CTRL, REG_PIVOT_FLOOR};
+        data = '{32'h0000_1234 | 32'(trial << 16), 0, 0, 32'h1, 0, 0, 32'h0000_5678 | 32'(trial << 16), 0,
+                 CTRL_MODEL_VALID, 0};
+        writes = '{1, 0, 0, 1, 0, 0, 1, 0, 1, 0};
+        where = $sformatf("hclk %0.0f ns, rst_n low %0.1f ns, %0d cycles and %0.1f ns after the first address phase",
+                          hclk_period_ns, low_ns, lead, phase_ns);
+
+        ahb_lock();
+        for (int i = 0; i < PRESETS; i++)
+            if (stepping_c1 || preset_address[i] != REG_MIN_ITER)
+                ahb_add(1'b1, preset_address[i], preset_value[i]);
+        ahb_run();
+        for (int i = 0; i < xfer_count; i++)
+            if (xfer_error[i])
+                fail($sformatf("write of 0x%08h to 0x%04h before the core reset got ERROR", xfer_wdata[i],
+                               xfer_addr[i]));
+        ahb_unlock();
+        write_ok(REG_COMMAND, 32'h1);
+
+        ahb_lock();
+        for (int i = 0; i < SWEEP_ACCESSES; i++) begin
+            int k;
+            k = (i + trial) % SWEEP_ACCESSES;
+            ahb_add(writes[k], addresses[k], data[k]);
+        end
+        @(posedge hclk);
+        #1.0;
+        fall_ns = $realtime - 1.0 + (5 + lead) * hclk_period_ns + phase_ns;
+        fork
+            begin
+                #(4.0 * hclk_period_ns);
+                ahb_run();
+            end
+            begin
+                wait_until(fall_ns);
+                core_reset_assert();
+                #(low_ns);
+                core_reset_release();
+            end
+        join
+
+        // A write answered OKAY acted before the reset when its address
+        // phase came before the fall, and after it otherwise.
+        ctrl = 32'h0;
+        fit_limit = reset_value(REG_FIT_LIMIT);
+        init_pose = 32'h0;
+        loaded = 0;
+        for (int i = 0; i < xfer_count; i++) begin
+            if (xfer_error[i])
+                refused_accesses++;
+            if (!xfer_write[i]) begin
+                if (!xfer_error[i] && xfer_rdata[i] !== preset_of(xfer_addr[i]) && xfer_rdata[i] !== reset_value(xfer_addr[i]))
+                    fail($sformatf("read of 0x%04h %s returned 0x%08h, expected 0x%08h, 0x%08h or ERROR (%s)",
+                                   xfer_addr[i], ns_from(xfer_taken_ns[i], fall_ns), xfer_rdata[i],
+                                   preset_of(xfer_addr[i]), reset_value(xfer_addr[i]), where));
+            end else if (!xfer_error[i] && xfer_taken_ns[i] > fall_ns) begin
+                case (xfer_addr[i])
+                    REG_CTRL: ctrl = xfer_wdata[i];
+                    REG_FIT_LIMIT: fit_limit = xfer_wdata[i];
+                    REG_INIT_POSE: init_pose = xfer_wdata[i];
+                    default: loaded = 1;
+                endcase
+            end
+        end
+        ahb_unlock();
+
+        for (int i = 0; i < 100; i++) begin
+            ahb_single(1'b0, REG_ID, 32'h0, value, error);
+            if (!error)
+                break;
+        end
+        if (error || value !== ID_VALUE)
+            fail($sformatf("ID read 0x%08h with error %b after the core reset (%s)", value, error, where));
+        for (int i = 0; i < 100; i++) begin
+            read_status(state, status);
+            if (state == STATE_IDLE)
+                break;
+        end
+
+        // every register
+        ahb_lock();
+        ahb_add(1'b0, REG_ID, 32'h0);
+        for (logic [12:0] address = REG_CTRL; address <= REG_FRAMING_ERRORS; address += 13'd4)
+            if (!(address >= 13'h1028 && address <= 13'h102C) && !(address >= 13'h1058 && address <= 13'h105C)
+                    && (stepping_c1 || address != REG_MIN_ITER))
+                ahb_add(1'b0, address, 32'h0);
+        ahb_run();
+        for (int i = 0; i < xfer_count; i++) begin
+            case (xfer_addr[i])
+                REG_CTRL: expected = ctrl;
+                REG_STATUS: expected = 32'h20 | (ctrl[1] ? 32'h08 : 32'h0) | (loaded ? 32'h10 : 32'h0);
+                REG_FIT_LIMIT: expected = fit_limit;
+                REG_INIT_POSE: expected = init_pose;
+                default: expected = reset_value(xfer_addr[i]);
+            endcase
+            if (xfer_error[i] || xfer_rdata[i] !== expected)
+                fail($sformatf("0x%04h read 0x%08h with error %b after the core reset, expected 0x%08h (%s)",
+                               xfer_addr[i], xfer_rdata[i], xfer_error[i], expected, where));
+        end
+        ahb_unlock();
+        stream_abort = 0;
+    endtask
+
+    task automatic test_reset_sweep();
+        real periods [0:2];
+        real lows [0:2];
+        real run_period;
+        int trial;
+        int errors_before;
+        watchdog_ns = 600000.0 * clk_period_ns;
+        refused_accesses = 0;
+        preset_address = '{REG_CTRL, REG_INIT_POSE, REG_INIT_POSE + 13'd4, REG_INIT_POSE + 13'd8, REG_INIT_POSE + 13'd12,
+                           REG_INIT_POSE + 13'd16, REG_INIT_POSE + 13'd20, REG_SAMPLES, REG_MAX_ITER, REG_FOCAL,
+                           REG_CENTER, REG_NEAR_Z, REG_STEP_LIMIT, REG_FIT_LIMIT, REG_LAMBDA, REG_PIVOT_FLOOR,
+                           REG_MIN_ITER};
+        preset_value = '{CTRL_MODEL_VALID, 32'h0BAD_5678, 32'h1111_0001, 32'h2222_0002, 32'h3333_0003, 32'h4444_0004,
+                         32'h5555_0005, 32'd300, 32'd20, 32'h0000_0C41, 32'h4011_4022, 32'h0000_2345, 32'h0033_0444,
+                         32'h0BAD_1234, 32'h0055_0066, 32'h0000_0777, 32'd5};
+        periods = '{16.0, 20.0, 32.0};
+        lows = '{1.0, clk_period_ns, 3.0 * clk_period_ns};
+        run_period = hclk_period_ns;
+        trial = 0;
+        errors_before = errors;
+
+        // the fall steps through the hclk cycle by the golden ratio, so no two resets share a phase
+        foreach (periods[p]) begin
+            set_hclk_period(periods[p]);
+            foreach (lows[w])
+                for (int lead = -2; lead <= 5; lead++)
+                    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+                        real fraction;
+                        fraction = 0.618034 * trial;
+                        fraction -= $floor(fraction);
+                        reset_across_accesses(lead, fraction * hclk_period_ns, lows[w], trial);
+                        trial++;
+                    end
+        end
+        set_hclk_period(run_period);
+        $display("  %0d core resets, %0d accesses answered ERROR, %0d misses", trial, refused_accesses,
+                 errors - errors_before);
+    endtask
+
     // stepping C1: MIN_ITER
 
     task automatic require_stepping_c1();
@@ -2111,10 +2637,37 @@ module kedge_pte_tb;
 
     // main
 
+    task automatic run_test(input string name);
+        if (name != test_name)
+            $display("test %s", name);
+        case (name)
+            "workload": test_workload();
+            "registers": test_registers();
+            "streams": test_streams();
+            "core_reset": test_core_reset();
+            "host_reset": test_host_reset();
+            "review_transform": test_review(0);
+            "review_loss": test_review(1);
+            "review_steps": test_review(2);
+            "review_depth": test_review(3);
+            "poses": test_poses();
+            "rounding": test_rounding();
+            "min_iter_register": test_min_iter_register();
+            "min_iter_ends": test_min_iter_ends();
+            "min_iter_above_max": test_min_iter_above_max();
+            "min_iter_resets": test_min_iter_resets();
+            "min_iter": test_min_iter();
+            "enable_sweep": test_enable_sweep();
+            "reset_sweep": test_reset_sweep();
+            default: fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
     initial begin
         int unsigned seed;
         errors = 0;
         watchdog_ns = 0.0;
+        watchdog_epoch = 0;
         rst_n = 1'b1;
         hresetn = 1'b1;
         edge_valid = 1'b0;
@@ -2141,6 +2694,9 @@ module kedge_pte_tb;
         stream_abort = 0;
         window_beats_accepted = 0;
         framing_expected = 0;
+        first_taken_ns = 0.0;
+        ready_rise_ns = 0.0;
+        ready_fall_ns = 0.0;
         ready_mode = READY_ALWAYS;
         ready_budget = 0;
         beat_index = 0;
@@ -2167,7 +2723,8 @@ module kedge_pte_tb;
         stepping_c2 = $test$plusargs("stepping_c2");
         random_state = 32'h9E37_79B9 ^ seed;
         case_held = 12'h0;
-        $display("test %s, clk period %0.2f ns, seed %0d", test_name, clk_period_ns, seed);
+        $display("test %s, clk period %0.2f ns, hclk period %0.2f ns, seed %0d", test_name, clk_period_ns,
+                 hclk_period_ns, seed);
         if (stepping_c2 && !stepping_c1) begin
             fail("+stepping_c2 is given without +stepping_c1");
             finish_bench();
@@ -2191,25 +2748,21 @@ module kedge_pte_tb;
         rst_n = 1'b1;
         power_up_wait();
 
-        case (test_name)
-            "workload": test_workload();
-            "registers": test_registers();
-            "streams": test_streams();
-            "core_reset": test_core_reset();
-            "host_reset": test_host_reset();
-            "review_transform": test_review(0);
-            "review_loss": test_review(1);
-            "review_steps": test_review(2);
-            "review_depth": test_review(3);
-            "poses": test_poses();
-            "rounding": test_rounding();
-            "min_iter_register": test_min_iter_register();
-            "min_iter_ends": test_min_iter_ends();
-            "min_iter_above_max": test_min_iter_above_max();
-            "min_iter_resets": test_min_iter_resets();
-            "min_iter": test_min_iter();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        // tests named together, separated by commas, run one after another
+        begin
+            string name;
+            name = "";
+            for (int i = 0; i <= test_name.len(); i++) begin
+                if (i == test_name.len() || test_name[i] == ",") begin
+                    watchdog_ns = 0.0;
+                    watchdog_epoch++;
+                    run_test(name);
+                    name = "";
+                end else begin
+                    name = {name, test_name.substr(i, i)};
+                end
+            end
+        end
 
         repeat (20) @(posedge clk);
         if (expected_beats.size() != 0)

@@ -47,8 +47,8 @@
       "+test=review_loss +stepping_c1 +stepping_c2",
       "+test=review_steps +stepping_c1 +stepping_c2",
       "+test=review_depth +stepping_c1 +stepping_c2",
-      "+test=poses +stepping_c1 +stepping_c2",
-      "+test=rounding +stepping_c1 +stepping_c2",
+      "+test=poses,rounding +stepping_c1 +stepping_c2",
+      "+test=enable_sweep,reset_sweep +stepping_c1 +stepping_c2",
       "+test=min_iter +stepping_c1 +stepping_c2"
     ]
   },
