@@ -211,12 +211,14 @@ if {$step eq "connect"} {
     # with its pass count below MIN_ITER:
     #   held' = ~dt_start & (held | state_iterate & phase_solve_wait & done & ~pivot_fail
     #                              & step_small & ~min_reached)
-    # The terms are nets of stepping C1: dt_start (_012983_), the two decodes of the state and the
-    # phase (_004198_, _004144_), the solver's registers and the MIN_ITER compare (eco_c1_246_net).
-    set dt_start [eco_net _012983_]
-    set state_term [eco_net _004198_]
-    set phase_term [eco_net _004144_]
-    set min_reached [eco_net eco_c1_246_net]
+    # The terms are nets of stepping C1, found by their function (flow/eco_c2_terms.py): dt_start,
+    # the decodes of ITERATE and P_SOLVE_WAIT, the MIN_ITER compare, and the output stage's load
+    # (take). The solver's registers are taken by name.
+    source $::env(TERMS)
+    set dt_start [eco_net $eco_term(dt_start)]
+    set state_term [eco_net $eco_term(state_iterate)]
+    set phase_term [eco_net $eco_term(phase_solve_wait)]
+    set min_reached [eco_net $eco_term(min_reached)]
     set done [[[eco_inst {u_seq.u_solve.done$_DFF_PP0_}] findITerm Q] getNet]
     set pivot_fail [[[eco_inst {u_seq.u_solve.pivot_fail$_DFFE_PP0P_}] findITerm Q] getNet]
     set step_small [[[eco_inst {u_seq.u_solve.step_small$_DFFE_PP0P_}] findITerm Q] getNet]
@@ -312,7 +314,7 @@ if {$step eq "connect"} {
     set held_196 [eco_inst {u_pose_out.held[196]$_DFFE_PP_}]
     set held_q [[$held_196 findITerm Q] getNet]
     set feedback [[eco_driver [[$held_196 findITerm D] getNet]] getInst]
-    set take [[$feedback findITerm A] getNet]
+    set take [eco_net $eco_term(take)]
     set status [eco_spare flop [eco_center $held_196]]
     set status_q [[$status findITerm Q] getNet]
     set at_status [eco_center $status]

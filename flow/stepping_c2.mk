@@ -47,13 +47,24 @@ C2_RESULTS := $(BUILD)/results/sky130hd/kedge_pte/stepping_c2
 
 connect-c2: $(C2_RESULTS)/1_connect.odb
 
-$(STAMPS)/connect_c2: $(C1_RESULTS)/6_final.odb flow/eco_c2.tcl FORCE
+# the nets of stepping C1 that the flag reads, found by their function in its routed netlist
+$(STAMPS)/terms_c2: $(C1_RESULTS)/6_final.odb flow/eco_netlists.tcl flow/eco_c2_terms.py flow/eco_patch.py FORCE
+	$(call checksum,terms_c2)
+
+$(C2_ECO)/terms.tcl: $(STAMPS)/terms_c2
+	mkdir -p $(C2_ECO)
+	SOURCE=database DATABASE=$(C1_RESULTS)/6_final.odb OUTPUT=$(C2_ECO)/c1.v $(LAYOUT_SCRIPT) flow/eco_netlists.tcl \
+		> $(C2_ECO)/c1.log
+	python3 flow/eco_c2_terms.py --netlist $(C2_ECO)/c1.v --lib $(KIT_LIB) --lib $(SRAM_LIB) --tcl $@ \
+		| tee $(C2_ECO)/terms.txt
+
+$(STAMPS)/connect_c2: $(C1_RESULTS)/6_final.odb $(C2_ECO)/terms.tcl flow/eco_c2.tcl FORCE
 	$(call checksum,connect_c2)
 
 $(C2_RESULTS)/1_connect.odb: $(STAMPS)/connect_c2
 	mkdir -p $(C2_RESULTS)
-	STEP=connect DATABASE=$(C1_RESULTS)/6_final.odb ECO_RESULTS=$(C2_RESULTS) $(LAYOUT_SCRIPT) flow/eco_c2.tcl \
-		> $(BUILD)/eco_c2_connect.log
+	STEP=connect DATABASE=$(C1_RESULTS)/6_final.odb ECO_RESULTS=$(C2_RESULTS) TERMS=$(C2_ECO)/terms.tcl \
+		$(LAYOUT_SCRIPT) flow/eco_c2.tcl > $(BUILD)/eco_c2_connect.log
 	grep "^eco " $(BUILD)/eco_c2_connect.log
 
 # the connected netlist against the synthesized one, register by register over random patterns;
