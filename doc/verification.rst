@@ -417,6 +417,18 @@ read-back, refused writes and the engine's copy, and write MIN_ITER before
 each reset of the reset matrix, so that a core reset must return it to 1
 and an AHB reset must keep it.
 
+With either register map, ``host_tb`` also steps a core reset of one ``clk``
+cycle across five reads of FOCAL, CENTER, NEAR_Z, STEP_LIMIT and FIT_LIMIT,
+whose values differ from one another and are the same before and after the
+reset. The reset falls in steps of 1 ns from three ``hclk`` periods before
+the end of the first read's address phase to one period after it, with the
+reads queued back to back and then with one and with two IDLE transfers
+between them. Every read answered OKAY must return its own register's value,
+and every read answered ERROR must have acted before the reset or not at
+all. Besides the runs at ``hclk`` 20 ns, ``tests/unit/host/run.sh`` runs the
+bench at ``clk`` 12.222 ns with ``hclk`` 30.758 ns (seeds 11 and 12) and 16
+ns (seeds 13 and 14), which ``+clk_ps`` and ``+hclk_ps`` set.
+
 Stepping C2 bench runs
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -235,7 +235,9 @@ back-pressure, loads while busy and a core reset in mid-packet.
      - Result
    * - ``host_tb``
      - seeds 1 to 6 at ``clk`` 12.0 ns, 7 and 8 at 12.5 ns, 9 at 25 ns,
-       10 at 36 ns
+       10 at 36 ns, all with ``hclk`` at 20 ns, then 11 and 12 at ``clk``
+       12.222 ns with ``hclk`` at 30.758 ns, and 13 and 14 at ``clk``
+       12.222 ns with ``hclk`` at 16 ns
      - pass
    * - ``pose_out_tb``
      - seeds 1 to 4

@@ -221,6 +221,11 @@ module host_tb;
     end
 
     initial begin
+        if ($test$plusargs("hclk_ps")) begin
+            int hclk_ps;
+            void'($value$plusargs("hclk_ps=%d", hclk_ps));
+            hclk_half = hclk_ps / 2000.0;
+        end
         #(($urandom % 2000) / 100.0);
         forever #(hclk_half) hclk = ~hclk;
     end

@@ -544,6 +544,76 @@
         $display("core reset gap: %0d of 32 requests raised before the slave saw the reset", gap_hits);
     endtask
 
+    // a one-cycle core reset stepped over the address phase of the first of five reads
+    int sweep_cases = 0;
+    int sweep_gap = 0;
+    int sweep_okay = 0;
+    int sweep_refused = 0;
+
+    task automatic test_reset_reads();
+        bit [12:0] where [5] = '{A_FOCAL, A_CENTER, A_NEAR_Z, A_STEP_LIMIT, A_FIT_LIMIT};
+        bit [31:0] value [5] = '{32'h0000_0800, 32'h3F80_3F80, 32'h0000_1000, 32'h0010_0100, 32'd4};
+        realtime period = 2 * hclk_half;
+        realtime step = 1.0;
+
+        // the registers hold their reset values, so that each read has one answer on both sides of the reset
+        wait_core_ready();
+        foreach (where[i])
+            write_ok(where[i], value[i]);
+
+        // times are from the hclk edge that ends the first read's address phase, three edges after a case
+        // starts, so the reset falls from three hclk periods before that edge to one period after; with
+        // IDLE transfers between them, the later reads can be taken once the slave's core-down flag has
+        // fallen again
+        for (int idle = 0; idle < 3; idle++) begin
+            for (realtime delay = 0; delay < 4 * period; delay += step) begin
+                int ids [5];
+                bit gap = 0;
+                string timing = $sformatf("%0d IDLE, rst_n fell at %0.1f ns", idle, delay - 3 * period);
+
+                wait_core_ready();
+                @(posedge hclk);
+                fork
+                    begin
+                        #(delay);
+                        core_reset_assert();
+                        #(2 * clk_half);
+                        rst_n = 1'b1;
+                    end
+                    begin
+                        @(posedge hclk);
+                        #1;
+                        foreach (where[i]) begin
+                            int spacer;
+                            issue(0, where[i], 0, ids[i]);
+                            repeat (idle)
+                                issue(0, A_ID, 0, spacer, 3'd2, 1'b1, 2'b00);
+                        end
+                        foreach (ids[i]) begin
+                            result_t r;
+                            await(ids[i], r);
+                            judge(ids[i], r, $sformatf("read 0x%04x, %s", where[i], timing));
+                            if (raised.exists(ids[i]) && raised[ids[i]].raised_down)
+                                gap = 1;
+                            if (r.resp) begin
+                                sweep_refused++;
+                            end else begin
+                                sweep_okay++;
+                                check(r.rdata == value[i], $sformatf("read 0x%04x answered OKAY with 0x%08x, not its own 0x%08x, %s",
+                                                                     where[i], r.rdata, value[i], timing));
+                            end
+                        end
+                    end
+                join
+                sweep_cases++;
+                sweep_gap += gap;
+            end
+        end
+        check(sweep_gap >= 3, $sformatf("only %0d cases with a read raised before the slave saw the core reset", sweep_gap));
+        $display("core reset against reads: %0d cases, %0d with a read raised before the slave saw the reset, %0d reads OKAY, %0d ERROR",
+                 sweep_cases, sweep_gap, sweep_okay, sweep_refused);
+    endtask
+
     initial begin
         test_power_up();
         test_reset_values();
@@ -558,6 +628,7 @@
         test_reset_matrix();
         test_short_core_reset();
         test_reset_gap();
+        test_reset_reads();
         test_bus_mix();
         repeat (20) @(posedge hclk);
         $display("power-up: %0d refused reads before the first OKAY", first_okay_cycles);

@@ -64,6 +64,12 @@ if build_bench host_tb "$here/host_tb.sv" "$rtl/pte_sync.v" "$rtl/pte_reset_sync
     done
     run_bench host_tb +seed=9 +clk_ps=25000
     run_bench host_tb +seed=10 +clk_ps=36000
+    for seed in 11 12; do
+        run_bench host_tb +seed=$seed +clk_ps=12222 +hclk_ps=30758
+    done
+    for seed in 13 14; do
+        run_bench host_tb +seed=$seed +clk_ps=12222 +hclk_ps=16000
+    done
 fi
 
 if build_bench pose_out_tb "$here/pose_out_tb.sv" "$rtl/pte_pose_out.v"; then
