@@ -73,7 +73,7 @@ if {$step eq "connect"} {
 
     # the nearest free spare of a kind, a flip-flop only on the ungated branch, since each new
     # register loads on an enable in states where no gated clock runs
-    proc eco_spare {kind point} {
+    proc eco_nearest {kind point} {
         set best ""
         foreach inst [dict get $::spares $kind] {
             if {[dict exists $::used [$inst getName]]} continue
@@ -86,7 +86,11 @@ if {$step eq "connect"} {
         if {$best eq ""} {
             error "eco: no free spare $kind"
         }
-        set inst [lindex $best 1]
+        return [lindex $best 1]
+    }
+
+    proc eco_spare {kind point} {
+        set inst [eco_nearest $kind $point]
         dict set ::used [$inst getName] {}
         # a spare is dont_touch, and stays so once rewired
         $inst setDoNotTouch 0
@@ -284,11 +288,22 @@ if {$step eq "connect"} {
 
     # The flag's two far loads, LAST_STATUS bit 4 and the output stage's copy, each through a
     # spare buffer in the first quarter of its leg, so that the flag's Q carries short wires and
-    # the buffer the long one
+    # the buffer the long one. Where the nearest free buffer stands beyond the first half of the
+    # leg, two spare inverters beside the flag drive it instead: an sdfrtp_1 with 236 um to such
+    # a buffer reached 0.82 ns of slew at ss.
     proc eco_leg {flag_q from to role} {
-        set buffer [eco_spare buf [eco_mean [list $from $from $from $to]]]
-        eco_wire $buffer A $flag_q
-        return [eco_output $buffer X $role]
+        set quarter [eco_mean [list $from $from $from $to]]
+        set buffer [eco_nearest buf $quarter]
+        if {[eco_distance [eco_center $buffer] $from] <= [eco_distance $from $to] / 2} {
+            set buffer [eco_spare buf $quarter]
+            eco_wire $buffer A $flag_q
+            return [eco_output $buffer X $role]
+        }
+        set first [eco_spare inv_a $from]
+        eco_wire $first A $flag_q
+        set second [eco_spare inv_b [eco_center $first]]
+        eco_wire $second A [eco_output $first Y ${role}_n]
+        return [eco_output $second Y $role]
     }
 
     # LAST_STATUS bit 4: stepping C1 already holds u_seq.last_status_q[4] on the core reset, loaded

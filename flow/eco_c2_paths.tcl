@@ -27,8 +27,8 @@ set ends {}
 foreach name $flops {
     lappend ends [get_pins "$name/D"]
 }
-if {[llength $ends] != 3 || [llength $gates] != 13} {
-    error "eco paths: [llength $ends] registers and [llength $gates] gates of the change found, 3 and 13 expected"
+if {[llength $ends] != 3 || [llength $gates] < 13} {
+    error "eco paths: [llength $ends] registers and [llength $gates] gates of the change found, 3 and at least 13 expected"
 }
 
 set out [open $::env(REPORT) w]
