@@ -46,12 +46,20 @@ def main():
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
-    text = open(args.config).read()
+    try:
+        text = open(args.config).read()
+    except OSError as error:
+        print("frozen_except: %s" % error)
+        return 2
     pattern = re.compile(r"^except = \[\n.*?^\]", re.S | re.M)
     if len(pattern.findall(text)) != 1:
         print("frozen_except: %s has no single except list" % args.config)
         return 2
-    wanted = render(removed_cells(args.logic))
+    try:
+        wanted = render(removed_cells(args.logic))
+    except (OSError, ValueError) as error:
+        print("frozen_except: %s" % error)
+        return 2
     if args.check:
         same = pattern.search(text).group(0) == wanted
         print("frozen_except: %s %s the ECO's removed cells" % (args.config, "lists" if same else "does not list"))

@@ -113,10 +113,17 @@ $(C1_RESULTS)/6_1_fill.odb: $(STAMPS)/route_c1
 gds-c1: $(C1_RESULTS)/6_final.gds doc/layout_stepping_c1.png
 
 # the cells that the ECO removed stand under the except list of C1's sign-off configuration
-.PHONY: check-frozen-c1
+.PHONY: check-frozen-c1 check-frozen-test
 
 check-frozen-c1: $(C1_RESULTS)/6_final.gds
 	python3 flow/frozen_except.py --check --logic $(C1_RESULTS)/eco_c1_logic.txt --config signoff/kedge_pte_c1.toml
+
+# the comparison passes on a list that names every removed cell, and fails on one that leaves
+# a cell out and on a report that lists none
+check-frozen-test:
+	python3 flow/frozen_except.py --check --logic tests/cases/frozen_logic.txt --config tests/cases/frozen_good.toml
+	! python3 flow/frozen_except.py --check --logic tests/cases/frozen_logic.txt --config tests/cases/frozen_bad.toml
+	! python3 flow/frozen_except.py --check --logic /dev/null --config tests/cases/frozen_good.toml
 
 $(C1_RESULTS)/6_final.gds: $(C1_RESULTS)/6_1_fill.odb
 	$(FLOW_C) FLOW_VARIANT=stepping_c1 do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

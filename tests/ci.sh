@@ -45,6 +45,7 @@ lane_units() {
     step units unit-host bash tests/unit/host/run.sh
     step units unit-sequencer-fails-on-mutant-110 make unit-sequencer-mutant-110
     step units spares-check-fails-on-bad-input make check-spares-test
+    step units frozen-list-check-fails-on-bad-input make check-frozen-test
 }
 
 lane_function() {
