@@ -640,10 +640,18 @@ C's wires, extracts, and repairs in rounds. In each round every other net
 and every cell of stepping C is held (dont_touch), so that repair buffers
 and sizes only the nets and cells of the change, with the flow's
 constraints at 11.0 ns, which leave ``scan_en`` free so that the new scan
-links are timed too. Repair buffers are legalized with the rest locked, and
-the nets they touch are routed again, together with any net that a repair
-taken back left without wires. Antennas are checked and repaired, fill is
-restored and the result is extracted once more.
+links are timed too. A net of stepping C that the router moved round the
+change and left past its slew or capacitance limit joins the repair like a
+touched net, so that it can be buffered, while its driver keeps its size.
+Repair buffers are legalized with the rest locked, and the nets they touch
+are routed again, together with any net that a repair taken back left
+without wires. A round that leaves no setup, hold, slew or capacitance miss
+is the last, because a further round only chases the setup margin of
+1.0 ns and its reroute can push other neighbours past their limits (at most
+three rounds). Antennas are checked and repaired, fill is restored and the
+result is extracted once more. The cells that the logic stage removed are
+the except list of C1's ``[frozen]`` table, written from its report by
+``flow/frozen_except.py``, and ``make check-frozen-c1`` compares the two.
 
 The change's trials were judged on the routed database, since a detailed
 route of the touched nets takes under a minute. ``make route-reports-c1``
@@ -740,9 +748,8 @@ spare flip-flop keeps SCD, Q's chain link, SCE, RESET_B and CLK, and only D
 and Q's functional loads are connected. The change is routed as in the
 route stage, on the metal layers alone.
 
-The spare flip-flops of the re-laid stepping C1, each with its leaf and
-its clock arrival at ss with the route stage's extracted wires (138, run
-p33):
+The spare flip-flops of stepping C1, each with its leaf and its clock
+arrival at ss with the route stage's extracted wires (136, run p37):
 
 .. include:: spare_flops.rst
 
@@ -769,15 +776,27 @@ on that register's data, and the read path of bit 4, which is built like
 bit 5's, the design's worst, keeps every cell and wire. The output stage's
 copy takes over the one read of ``u_pose_out.held[196]``, which has no
 reset (DR-32) and is left as a register that nothing reads, so the new
-term reaches ``pose_data[4]`` through one wire of 11 um. The route step
+term reaches ``pose_data[4]`` through one new wire. The route step
 removes the fill for the router's pin access and puts the same cells back in
 the same sites, and the touched nets are routed again incrementally.
 
+The nets that the change reads are found by their function, not by name,
+since synthesis names them afresh for every layout of stepping C1
+(``flow/eco_c2_terms.py``). C1's routed netlist is simulated from the ECO
+patch's random register values (Netlist patch, above), and
+each term is the net whose values equal, in every pattern, a function of a
+few registers: ``dt_start`` (state WAIT_WINDOW, a beat in the edge buffer
+and the first-beat flag at its head), the ITERATE and P_SOLVE_WAIT decodes,
+the MIN_ITER compare (``passes`` at least ``u_regs.min_iter_w``) and the
+output stage's load (state OUTPUT and ``u_pose_out.valid_q`` low). Where
+several nets match, the root whose tree of buffers and inverters carries
+the most copies is taken, and a term with no match stops the step. The
+solver's registers and the registers that the change rewires are taken by
+name.
+
 Slew and capacitance are met with spare buffers and inverters and with the
-choice of taps, since no cell may be added or sized. The first connection
-(p34) placed every gate by the flag and took each signal at its source,
-which left three wires of 200 to 870 um on weak drivers. The connect step
-now works as follows (p35):
+choice of taps, since no cell may be added or sized. The connect step
+works as follows:
 
 - The flag stands at the mean of its pass terms' drivers; ``dt_start``,
   whose tree reaches every unit, does not pull it.
@@ -790,11 +809,16 @@ now works as follows (p35):
   it, since a ``nor2_1`` reaches the 0.75 ns slew limit at ss at about 25 fF.
 - The flag's two long legs, to LAST_STATUS and to the output stage, each
   start with a spare buffer in their first quarter, so the flag's own Q
-  carries short wires.
-- The MIN_ITER compare's buffer (a ``buf_1``) already drove 36 fF of wire to
-  C1's ``eco_c1_247``; with the NOR's pin it reached 0.790 ns of slew at
-  ss. That far load moves behind two spare inverters beside the buffer,
-  and the NOR takes the near end.
+  carries short wires. Where the nearest free buffer stands beyond the
+  first half of a leg, the cluster's two spare inverters beside the flag
+  drive that leg instead, since the flag's ``sdfrtp_1`` reached 0.82 ns of
+  slew at ss with 236 um to such a buffer (run p37).
+- The MIN_ITER compare's buffer also drives a far load of stepping C1
+  (beyond 100 um). That load moves behind two spare inverters beside the
+  buffer, and the NOR takes the near end, since the NOR's pin took that
+  buffer to 0.790 ns of slew at ss in the first such connection (p35).
+
+The spares used on the stepping C1 of run p37:
 
 .. list-table::
    :header-rows: 1
@@ -803,67 +827,66 @@ now works as follows (p35):
      - Cell
      - Role
      - Longest new wire (um)
-   * - ``spare_12_1_flop``
+   * - ``spare_12_3_flop``
      - ``sdfrtp_1``, ungated
      - ``u_seq.held``, the sticky flag
-     - 6.6
-   * - ``spare_12_1_nand2``
+     - 12.0
+   * - ``spare_12_3_nand2``
      - ``nand2_1``
      - solver done and small step
-     - 168.4
-   * - ``spare_12_1_nor2``
+     - 218.7
+   * - ``spare_12_3_nor2``
      - ``nor2_1``
      - small step below MIN_ITER
-     - 8.9
-   * - ``spare_12_1_inv_a``, ``spare_12_1_inv_b``
+     - 79.8
+   * - ``spare_2_10_inv_a``, ``spare_2_10_inv_b``
      - ``inv_2``, ``inv_2``
-     - the MIN_ITER compare's far load, ``eco_c1_247``
-     - 10.5, 156.1
-   * - ``spare_3_9_nand2``
+     - the MIN_ITER compare's far load, ``eco_c1_212``
+     - 41.1, 226.4
+   * - ``spare_2_10_nand2``
      - ``nand2_1``
      - state and phase decode
-     - 100.6
-   * - ``spare_3_9_nor2``
+     - 82.3
+   * - ``spare_2_10_nor2``
      - ``nor2_1``
      - decode and no pivot failure
-     - 85.1
-   * - ``spare_3_9_buf``
+     - 61.6
+   * - ``spare_2_10_buf``
      - ``buf_2``
      - that NOR's output to the AND-OR
-     - 144.2
-   * - ``spare_12_1_ao21``
+     - 87.5
+   * - ``spare_12_3_ao21``
      - ``a21o_1``
      - set term or flag
-     - 144.2
-   * - ``spare_12_1_mux2``
+     - 87.5
+   * - ``spare_12_3_mux2``
      - ``mux2_1``
      - clear on ``dt_start``
-     - 172.0
-   * - ``spare_12_1_buf``
+     - 315.9
+   * - ``spare_12_3_buf``
      - ``buf_2``
      - the flag's leg to LAST_STATUS
-     - 208.0
-   * - ``spare_12_0_mux2``
+     - 216.3
+   * - ``spare_2_9_mux2``
      - ``mux2_1``
      - LAST_STATUS bit 4 load
-     - 208.0
-   * - ``spare_4_10_buf``
-     - ``buf_2``
+     - 216.3
+   * - ``spare_12_3_inv_a``, ``spare_12_3_inv_b``
+     - ``inv_2``, ``inv_2``
      - the flag's leg to the output stage
-     - 223.9
+     - 11.4, 262.8
    * - ``spare_12_12_flop``
      - ``sdfrtp_1``, ungated
      - ``u_pose_out.held_status``
-     - 10.9
-   * - ``spare_12_12_mux2``
+     - 38.3
+   * - ``spare_2_11_mux2``
      - ``mux2_1``
      - its load with the holding registers
-     - 168.2
+     - 262.8
 
 The longest new wire is the distance from the spare to the nearest other
-pin of each net it takes (the connect step's ``eco_c2_spares.txt``). With
-these wires the sign-off's electrical check passes at ss (p35), and no new
-wire joins the read path or the pose outputs. ``make
+pin of each net it takes (the connect step's ``eco_c2_spares.txt``). No
+new wire joins the read path or the pose outputs. ``make
 check-eco-c2`` writes the connected netlist and compares every register's
 next state with the synthesized C2 netlist over 65,536 random patterns.
 The sign-off's ``equiv`` check then proves it. ``make check-spares-c2``
