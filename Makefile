@@ -62,7 +62,8 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 # placement, with the scan chains stitched after global placement
 place: $(RESULTS)/3_place.odb $(BUILD)/placed.def
 
-$(STAMPS)/place: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place.tcl flow/macro_buffers.tcl flow/regions.tcl FORCE
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb flow/pins_base.tcl flow/pins_base.txt flow/scan_stitch.tcl flow/place.tcl \
+		flow/macro_buffers.tcl flow/regions.tcl FORCE
 	$(call checksum,place)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place

@@ -36,6 +36,9 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# the frozen pins, and the host crossing registers above the scan pins, before global placement
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pins_base.tcl
+export FROZEN_PINS = $(PROJECT_DIR)/flow/pins_base.txt
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/macro_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
