@@ -8,6 +8,9 @@ SRAM_LIB := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 RESULTS := $(BUILD)/results/sky130hd/kedge_pte/base
+# the base's final layout, after its in-place timing ECO
+BASE_FINAL := $(BUILD)/results/sky130hd/kedge_pte/base_eco
+BASE_PERIOD := 12.5
 REPORTS := $(BUILD)/reports
 SIGNOFF_SDC := constraints/kedge_pte_flow.sdc constraints/kedge_pte_func.sdc constraints/kedge_pte_shift.sdc
 STAMPS := $(BUILD)/stamps
@@ -109,7 +112,7 @@ $(RESULTS)/6_final.def: $(STAMPS)/finish
 	$(FLOW) do-finish
 
 # GDS, with the SRAM's own layout merged in, and a picture of the routed block
-gds: $(RESULTS)/6_final.gds doc/layout.png
+gds: $(BASE_FINAL)/6_final.gds doc/layout.png
 
 $(STAMPS)/gds: $(RESULTS)/6_final.def FORCE
 	$(call checksum,gds)
@@ -117,8 +120,29 @@ $(STAMPS)/gds: $(RESULTS)/6_final.def FORCE
 $(RESULTS)/6_final.gds: $(STAMPS)/gds
 	$(FLOW) do-gds
 
-doc/layout.png: $(STAMPS)/gds flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
+# the in-place timing ECO of stepping B once at the base's own period: the repair after the tree
+# can be taken back whole when full timing disagrees with its estimate (the base on the mended
+# RTL kept -0.35 ns), so the routed base is repaired by sizes and buffers with every routed cell
+# left where it stands, as stepping C is
+$(STAMPS)/eco_base: $(RESULTS)/6_final.odb flow/eco.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
+	$(call checksum,eco_base BASE_PERIOD=$(BASE_PERIOD) THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE))
+
+$(BASE_FINAL)/6_1_fill.odb: $(STAMPS)/eco_base $(RESULTS)/6_final.gds
+	mkdir -p $(BASE_FINAL)
+	cp $(RESULTS)/6_final.sdc $(BASE_FINAL)/5_route.sdc
+	BASE_RESULTS=$(RESULTS) ECO_RESULTS=$(BASE_FINAL) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
+		CLK_PERIOD=$(BASE_PERIOD) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" \
+		$(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco_base.log
+	grep "^eco " $(BUILD)/eco_base.log
+
+$(BASE_FINAL)/6_final.gds: $(BASE_FINAL)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=base_eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(BASE_FINAL)/6_final.odb: $(BASE_FINAL)/6_final.gds ;
+$(BASE_FINAL)/6_final.def: $(BASE_FINAL)/6_final.gds ;
+
+doc/layout.png: $(BASE_FINAL)/6_final.gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BASE_FINAL)/6_final.def SRAM_LEF=$(SRAM_LEF) IMAGE=$@ WIDTH=1000 \
 		openroad -exit flow/image.tcl > $(BUILD)/layout_image.log
 
 # timing ECO on the routed database at 12.0 ns: sizes and buffers only, routed cells kept in place
@@ -128,13 +152,13 @@ FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__f
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(STAMPS)/eco: $(RESULTS)/6_final.odb flow/eco.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
+$(STAMPS)/eco: $(BASE_FINAL)/6_final.odb flow/eco.tcl flow/regions.tcl constraints/kedge_pte_func.sdc FORCE
 	$(call checksum,eco ECO_PERIOD=$(ECO_PERIOD) THREADS=$(THREADS) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	BASE_RESULTS=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
+	cp $(BASE_FINAL)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	BASE_RESULTS=$(BASE_FINAL) ECO_RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) \
 		CLK_PERIOD=$(ECO_PERIOD) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" REPAIR_IN_PLACE="$(REPAIR_IN_PLACE)" \
 		$(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco.log
 	grep "^eco " $(BUILD)/eco.log
@@ -304,7 +328,7 @@ route-reports-c: gds-c
 	mkdir -p $(C_REPORTS)
 	$(call clocks_c,6_final,$(C_ECO_RESULTS))
 	$(call timing_c,6_final,$(C_ECO_RESULTS))
-	for db in base stepping_c_eco; do \
+	for db in base_eco stepping_c_eco; do \
 		RESULTS=$(BUILD)/results/sky130hd/kedge_pte/$$db PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$(C_PERIOD) STAGE=6_final \
 		SDC=$(CURDIR)/constraints/kedge_pte_func.sdc REPORT=$(C_REPORTS)/accumulator_$${db}_6_final.txt \
 		$(LAYOUT_SCRIPT) flow/accumulator_paths.tcl > $(C_REPORTS)/accumulator_$$db.log || exit 1; \
@@ -357,14 +381,14 @@ cts-reports: cts
 	done
 
 # the same on the routed database, with extracted wires
-route-reports: finish
+route-reports: gds
 	mkdir -p $(REPORTS)
 	for corner in slow fast; do \
-		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CORNER=$$corner \
+		RESULTS=$(BASE_FINAL) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CORNER=$$corner \
 		REPORT=$(REPORTS)/clocks_6_final_$$corner.txt $(LAYOUT_SCRIPT) flow/clock_report.tcl > $(REPORTS)/clocks_6_final_$$corner.log || exit 1; \
 	done
 	for period in 12.5 12.0; do \
-		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$$period STAGE=6_final \
+		RESULTS=$(BASE_FINAL) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CLK_PERIOD=$$period STAGE=6_final \
 		REPORT=$(REPORTS)/timing_6_final_$$period.txt $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_6_final_$$period.log || exit 1; \
 	done
 
@@ -393,7 +417,7 @@ signoff-slack: gds eco gds-c gds-c1 gds-c2
 # that of stepping C's patched RTL against the frozen RTL
 own-checks: gds eco gds-c gds-c1 gds-c2
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-c check-floorplan-c1 check-floorplan-c2
-	DATABASE=$(RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte
+	DATABASE=$(BASE_FINAL)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte
 	DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_b
 	DATABASE=$(C_ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c
 	DATABASE=$(C1_RESULTS)/6_final.odb $(MAKE) --no-print-directory check-scan CHECKS=build/checks/kedge_pte_c1
@@ -406,7 +430,7 @@ own-checks: gds eco gds-c gds-c1 gds-c2
 scan-report: gds eco gds-c gds-c1 gds-c2
 	mkdir -p $(REPORTS)
 	for mode in func shift; do \
-		RESULTS=$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=12.5 \
+		RESULTS=$(BASE_FINAL) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=12.5 \
 		SDC=$(CURDIR)/constraints/kedge_pte_$$mode.sdc REPORT=$(REPORTS)/scan_base_$$mode.txt \
 		$(LAYOUT_SCRIPT) flow/scan_report.tcl > $(REPORTS)/scan_base_$$mode.log || exit 1; \
 		RESULTS=$(ECO_RESULTS) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) STAGE=6_final CLK_PERIOD=$(ECO_PERIOD) \

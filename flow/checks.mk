@@ -6,12 +6,12 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(SRAM_L
 .PHONY: check-layouts check-layouts-test bank-reads bank-reads-test
 
 check-layouts:
-	python3 flow/compare_layouts.py $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
-	python3 flow/compare_layouts.py --labels base stepping_c $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def \
+	python3 flow/compare_layouts.py $(addprefix --lef ,$(LAYOUT_LEFS)) $(BASE_FINAL)/6_final.def $(ECO_RESULTS)/6_final.def
+	python3 flow/compare_layouts.py --labels base stepping_c $(addprefix --lef ,$(LAYOUT_LEFS)) $(BASE_FINAL)/6_final.def \
 		$(C_ECO_RESULTS)/6_final.def
-	python3 flow/compare_layouts.py --labels base stepping_c1 $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def \
+	python3 flow/compare_layouts.py --labels base stepping_c1 $(addprefix --lef ,$(LAYOUT_LEFS)) $(BASE_FINAL)/6_final.def \
 		$(C1_RESULTS)/6_final.def
-	python3 flow/compare_layouts.py --labels base stepping_c2 $(addprefix --lef ,$(LAYOUT_LEFS)) $(RESULTS)/6_final.def \
+	python3 flow/compare_layouts.py --labels base stepping_c2 $(addprefix --lef ,$(LAYOUT_LEFS)) $(BASE_FINAL)/6_final.def \
 		$(C2_RESULTS)/6_final.def
 
 # a macro one site off and a strap one row short must be found, and a grid without met4 must not pass
@@ -32,8 +32,8 @@ BANK_READS = RESULTS=$(1) PROJECT_DIR=$(CURDIR) SRAM_LIB=$(SRAM_LIB) CORNER=slow
 
 bank-reads:
 	mkdir -p build/reports
-	SPEF=build/signoff/kedge_pte/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(RESULTS),base,12.5)
-	SPEF=build/signoff/kedge_pte/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(RESULTS),base,12.0)
+	SPEF=build/signoff/kedge_pte/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(BASE_FINAL),base,12.5)
+	SPEF=build/signoff/kedge_pte/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(BASE_FINAL),base,12.0)
 	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.0)
 	SPEF=build/signoff/kedge_pte_b/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(ECO_RESULTS),eco,12.5)
 	SPEF=build/signoff/kedge_pte_c/parasitics/ss_100C_1v60.spef $(call BANK_READS,$(C_ECO_RESULTS),stepping_c,11.0)
@@ -44,7 +44,7 @@ bank-reads:
 # read data of bank 3 left untimed must fail the report
 bank-reads-test:
 	mkdir -p build/reports
-	if SDC=$(CURDIR)/tests/cases/bank_reads_untimed.sdc $(call BANK_READS,$(RESULTS),untimed,12.5); then \
+	if SDC=$(CURDIR)/tests/cases/bank_reads_untimed.sdc $(call BANK_READS,$(BASE_FINAL),untimed,12.5); then \
 		echo "the bank read report passed untimed read data"; exit 1; fi
 	grep -qx "# no timed path: u_bank3.u_macro dout0" build/reports/bank_reads_untimed_12.5.txt
 	test "$$(grep -c '^# no timed path' build/reports/bank_reads_untimed_12.5.txt)" -eq 1

@@ -40,8 +40,8 @@ define handoff_set
 		--config $(4) --database $(2)/6_final.odb
 endef
 
-handoff-base: $(RESULTS)/6_final.gds $(HANDOFF_SOURCES)
-	$(call handoff_set,kedge_pte,$(RESULTS),$(BASE_PERIOD),signoff/kedge_pte.toml,Kedge-PTE hand-off views at 80 MHz)
+handoff-base: $(BASE_FINAL)/6_final.gds $(HANDOFF_SOURCES)
+	$(call handoff_set,kedge_pte,$(BASE_FINAL),$(BASE_PERIOD),signoff/kedge_pte.toml,Kedge-PTE hand-off views at 80 MHz)
 
 handoff-b: $(ECO_RESULTS)/6_final.gds $(HANDOFF_SOURCES)
 	$(call handoff_set,kedge_pte_b,$(ECO_RESULTS),$(ECO_PERIOD),signoff/kedge_pte_b.toml,Kedge-PTE stepping B hand-off views at 83.3 MHz)

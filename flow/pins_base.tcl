@@ -28,8 +28,10 @@ if {$count != $ports} {
 puts "pins: $count pins placed as frozen"
 
 # the registers nearest the core scan pins lay up to 164 um from them, past the 150 um that the
-# floorplan check allows a chain's ends, so the host crossing registers, which stitching takes
-# for chain ends and whose logic lies by the host pins next door, are held above the scan pins
+# floorplan check allows a chain's ends, so the host crossing's address and write data registers,
+# which stitching takes for chain ends, are held above the scan pins. The read data registers
+# stay free: they end the host read paths, and holding them there too left the repair after the
+# tree taken back whole and the base at -0.35 ns.
 set dbu [$block getDbUnitsPerMicron]
 set xs {}
 foreach bterm [$block getBTerms] {
@@ -51,7 +53,7 @@ odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region scan_ends]
 set held 0
 foreach inst [$block getInsts] {
-    if {[string match {u_cdc.addr_q*} [$inst getName]] || [string match {u_cdc.rdata_q*} [$inst getName]]} {
+    if {[string match {u_cdc.addr_q*} [$inst getName]] || [string match {u_cdc.wdata_q*} [$inst getName]]} {
         $group addInst $inst
         incr held
     }

@@ -12,7 +12,7 @@ gds = "build/flow/results/sky130hd/kedge_pte/eco/6_final.gds"
 # RTL, pins, outline, clock tree and the met5 straps of the grid stay as the base has them;
 # the macros' placement and the met4 straps are compared by the project's own script
 [frozen]
-start = "build/flow/results/sky130hd/kedge_pte/base/6_final.def"
+start = "build/flow/results/sky130hd/kedge_pte/base_eco/6_final.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
 layers = ["met5", "via4"]
 

@@ -15,7 +15,7 @@ gds = "build/flow/results/sky130hd/kedge_pte/stepping_c_eco/6_final.gds"
 # the base has them; the macros' placement and the met4 straps are compared by the project's own
 # script
 [frozen]
-start = "build/flow/results/sky130hd/kedge_pte/base/6_final.def"
+start = "build/flow/results/sky130hd/kedge_pte/base_eco/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 reason = "Stepping C replaces the base in the chip: the same pins, outline and top supply straps, with a new netlist, placement, clock tree and routing."
