@@ -171,7 +171,7 @@ so.
        inputs, in the sign-off of every revision.
      - The bench's reset run (an access in the first cycle after
        ``hresetn`` rises) and the recovery and removal checks of every
-       revision's sign-off, which have not yet run with these delays.
+       revision's sign-off configuration (run p37).
    * - DR-18
      - A core reset close to a clock edge changes SRAM pins inside their
        setup window and can disturb the model memories, which the host

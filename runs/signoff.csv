@@ -2,19 +2,19 @@ name,figure,value
 kedge_pte,bench_iteration_cycles,3990
 kedge_pte,bench_sample_cycles,7
 kedge_pte,bench_transform_cycles,32781
-kedge_pte,cell_area_um2,980067
+kedge_pte,cell_area_um2,972592
 kedge_pte,core_area_um2,8.80548e+06
 kedge_pte,die_area_um2,8.93308e+06
-kedge_pte,excepted_endpoints,454
-kedge_pte,exceptions,28
-kedge_pte,hold_slack_ns,0.130578
+kedge_pte,excepted_endpoints,364
+kedge_pte,exceptions,26
+kedge_pte,hold_slack_ns,0.105521
 kedge_pte,max_delays_ns,10
 kedge_pte,period_ns,12.5
-kedge_pte,power_mw,111.634
-kedge_pte,setup_slack_ns,1.23767
-kedge_pte,synth_cells,73962
+kedge_pte,power_mw,111.664
+kedge_pte,setup_slack_ns,0.937543
+kedge_pte,synth_cells,75819
 kedge_pte,timed_endpoints,67065
-kedge_pte,wire_length_um,6.24965e+06
+kedge_pte,wire_length_um,6.07337e+06
 kedge_pte_b,bench_iteration_cycles,3990
 kedge_pte_b,bench_sample_cycles,7
 kedge_pte_b,bench_transform_cycles,32781
@@ -35,19 +35,19 @@ kedge_pte_b,wire_length_um,6.24988e+06
 kedge_pte_c,bench_iteration_cycles,3990
 kedge_pte_c,bench_sample_cycles,7
 kedge_pte_c,bench_transform_cycles,32781
-kedge_pte_c,cell_area_um2,976179
+kedge_pte_c,cell_area_um2,974746
 kedge_pte_c,core_area_um2,8.80548e+06
 kedge_pte_c,die_area_um2,8.93308e+06
-kedge_pte_c,excepted_endpoints,454
-kedge_pte_c,exceptions,28
-kedge_pte_c,hold_slack_ns,0.139715
+kedge_pte_c,excepted_endpoints,364
+kedge_pte_c,exceptions,26
+kedge_pte_c,hold_slack_ns,0.111819
 kedge_pte_c,max_delays_ns,10
 kedge_pte_c,period_ns,11
-kedge_pte_c,power_mw,119.911
-kedge_pte_c,setup_slack_ns,0.77314
-kedge_pte_c,synth_cells,77180
+kedge_pte_c,power_mw,120.282
+kedge_pte_c,setup_slack_ns,0.881689
+kedge_pte_c,synth_cells,77069
 kedge_pte_c,timed_endpoints,67065
-kedge_pte_c,wire_length_um,6.16677e+06
+kedge_pte_c,wire_length_um,6.26017e+06
 kedge_pte_c1,bench_iteration_cycles,3990
 kedge_pte_c1,bench_sample_cycles,7
 kedge_pte_c1,bench_transform_cycles,32781
