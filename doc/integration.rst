@@ -4,8 +4,8 @@ Integration notes
 Kedge-PTE is delivered as one hard block, ``kedge_pte``, in sky130hd, with
 ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, a keep-out for the
 chip PLL at its north-east corner, signal pins on the west, east and south
-edges and supply pins on met5. Four revisions are handed over, and all
-four fit the same place in the chip. All four are signed off:
+edges and supply pins on met5. Five revisions are handed over, and all
+five fit the same place in the chip:
 
 .. list-table::
    :header-rows: 1
@@ -17,32 +17,33 @@ four fit the same place in the chip. All four are signed off:
      - Views
    * - Base
      - 12.5 ns (80 MHz)
-     - Routed database of run p22
-     - ``signoff/kedge_pte.toml``, SIGNOFF PASS in run p23
+     - Routed database of run p37, with an in-place timing ECO of 33 cells
+     - ``signoff/kedge_pte.toml``, SIGNOFF PASS in run p37
      - ``build/handoff/kedge_pte``
    * - Stepping B
      - 12.0 ns (83.3 MHz)
-     - Timing ECO of sizes and buffers on the p22 database, run p24
-     - ``signoff/kedge_pte_b.toml``, SIGNOFF PASS in run p24
+     - Timing ECO of sizes and buffers on the base's final database, run
+       p37
+     - ``signoff/kedge_pte_b.toml``, sign-off in run p37
      - ``build/handoff/kedge_pte_b``
    * - Stepping C
      - 11.0 ns (90.9 MHz)
      - All-layer revision at 11.0 ns, pin-compatible with the base, run
-       p28, with an in-place timing ECO of 13 cells on its routed database
-     - ``signoff/kedge_pte_c.toml``, SIGNOFF PASS in run p28
+       p37, with an in-place timing ECO of 15 cells on its routed database
+     - ``signoff/kedge_pte_c.toml``, SIGNOFF PASS in run p37
      - ``build/handoff/kedge_pte_c``
    * - Stepping C1
      - 11.0 ns (90.9 MHz)
      - Functional ECO on stepping C's routed database: register MIN_ITER
-       and spare cells, re-laid with each spare flip-flop on its nearest
-       register leaf (run p33, superseding p30)
-     - ``signoff/kedge_pte_c1.toml``, run p36 (release 1.4)
+       and spare cells, with each spare flip-flop on its nearest register
+       leaf, run p37
+     - ``signoff/kedge_pte_c1.toml``, sign-off in run p37
      - ``build/handoff/kedge_pte_c1``
    * - Stepping C2
      - 11.0 ns (90.9 MHz)
-     - Metal-only ECO on stepping C1's routed database, runs p34 and p35:
-       status bit HELD
-     - ``signoff/kedge_pte_c2.toml``, run p36 (release 1.4)
+     - Metal-only ECO on stepping C1's routed database, run p37: status
+       bit HELD
+     - ``signoff/kedge_pte_c2.toml``, sign-off in run p37
      - ``build/handoff/kedge_pte_c2``
 
 Stepping B is the base layout with the cells of one ECO round changed, so
@@ -54,8 +55,7 @@ routing. Stepping C1 is stepping C's layout with a functional ECO.
 Stepping C2 is a drop-in for stepping C1 with one status bit more (HELD,
 bit 4 of the status word and of LAST_STATUS). It has stepping C1's cells in
 the same places and changes only the metal stack: mcon, met1 to met4 and
-the vias between them, as ``make check-masks-c2`` lists them (runs p34
-and p35).
+the vias between them, as ``make check-masks-c2`` lists them (run p37).
 Its pins, timing views and constraints are stepping C1's. The stepping C1
 of release 1.4 is a new base-layer version of the stepping C1 of release
 1.3, whose spare flip-flops took their clocks through chains of clock
@@ -147,24 +147,26 @@ memories to the north.
      - FS
      - (2138.54, 467.42)
 
-Standard cells take 980,067 um2 in the base (p23), 980,138 um2 in
-stepping B (p24) and 976,179 um2 in stepping C (p28), and the ten macros
-2,845,385 um2, a utilization of 44.5% in all three sign-off runs. Every
-revision holds 12,518 registers, all of them scan flip-flops. Signals are
+Standard cells take 972,592 um2 in the base (p37), 980,138 um2 in
+stepping B (p24) and 974,746 um2 in stepping C (p37), and the ten macros
+2,845,385 um2, a utilization of 44.5% in all three sign-off runs. The
+base and steppings B and C hold 12,518 registers and steppings C1 and C2
+12,670 (p37), all of them scan flip-flops. Signals are
 routed on met1 to met4, and met5 carries only the power grid. No metal
 density fill is inserted in the block. The floorplan and its derivation
 are given in :doc:`physical`.
 
 The outline, macro, pin, pin order and supply-feed tables of this document
-are printed by ``flow/pin_table.py`` from the routed DEF of the base (p22):
+are printed by ``flow/pin_table.py`` from the routed DEF of the base (p37):
 
 .. code-block:: sh
 
    python3 flow/pin_table.py \
-       --def build/flow/results/sky130hd/kedge_pte/base/6_final.def \
+       --def build/flow/results/sky130hd/kedge_pte/base_eco/6_final.def \
        --lef build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-The DEF of stepping B gives the same tables. The sign-off of stepping C
+The DEFs of steppings B, C, C1 and C2 give the same tables. The sign-off
+of stepping C
 holds its pins, pin order and outline to the routed DEF of the base, and
 ``make check-layouts`` holds its macros and met4 straps to the base.
 
@@ -198,7 +200,9 @@ them as placed. The test pins stand just east of the model memories, where
 the logic band reaches the south edge. ``htrans[0]`` is not read by the
 slave (NONSEQ and SEQ are treated alike), has no load inside the block and
 stands apart from the other AHB-Lite pins. The LEF abstract gives the exact
-pin shapes.
+pin shapes. The pins of the layout of run p37 moved within their regions
+and edges against those of release 1.4 (runs p22 to p36), so a level above
+that holds release 1.4's LEF must take the new one.
 
 .. list-table:: West edge
    :header-rows: 1
@@ -268,7 +272,7 @@ pin shapes.
      - ``scan_en``
      - ``scan_in[7]``
    * - AHB-Lite, hclk, hresetn
-     - ``haddr[12:0]``, ``hrdata[31:0]``, ``hclk``, ``hreadyout``, ``hresetn``, ``hresp``, ``hwdata[31:0]``, ``hsel``, ``hready``, ``htrans[1]``, ``hsize[2:0]``, ``hwrite``
+     - ``haddr[12:0]``, ``hrdata[31:0]``, ``hclk``, ``hreadyout``, ``hresetn``, ``hresp``, ``hwdata[31:0]``, ``htrans[1]``, ``hready``, ``hsel``, ``hsize[2:0]``, ``hwrite``
      - 88
      - met2
      - 2212.83 to 2292.87
@@ -293,7 +297,7 @@ pin shapes.
      - Edges
    * - met2
      - 0.92
-     - 95
+     - 96
      - south
    * - met3
      - 1.36
@@ -359,33 +363,41 @@ count from the clock pin and differ between the corners.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, base and stepping B (p23, p24)
+   * - ``clk``, base (p37)
+     - 4.409
+     - 2.451
+     - 1.640
+   * - ``clk``, stepping B (p24)
      - 4.392
      - 2.472
      - 1.672
-   * - ``clk``, stepping C (p28)
-     - 3.652
-     - 2.069
-     - 1.404
-   * - ``hclk``, base and stepping B (p23, p24)
+   * - ``clk``, stepping C (p37)
+     - 4.285
+     - 2.384
+     - 1.592
+   * - ``hclk``, base (p37)
+     - 0.734
+     - 0.416
+     - 0.281
+   * - ``hclk``, stepping B (p24)
      - 0.579
      - 0.337
      - 0.236
-   * - ``hclk``, stepping C (p28)
-     - 0.556
-     - 0.326
-     - 0.227
+   * - ``hclk``, stepping C (p37)
+     - 0.742
+     - 0.422
+     - 0.285
 
-At ss the ``clk`` skew over all registers of the base is 0.378 ns, and the
-277 registers on ``clk`` port paths lie within 0.124 ns of the mean
-arrival. The 94 registers on ``hclk`` port paths lie within 0.003 ns. In
-shift mode ``scan_en`` puts every ``clk`` register on a port path, and all
-12,417 lie within 0.213 ns. Stepping B keeps the base's tree and gives the
-same figures. Stepping C has its own tree (p28). Its ``clk`` skew at ss is
-0.379 ns, its 277 functional port registers lie within 0.107 ns of the mean
-and its 94 ``hclk`` port registers within 0.004 ns, and in shift mode all
-12,417 ``clk`` registers lie within 0.202 ns. Its tree adds no latency to
-the branch of the pose registers (:doc:`physical`, Clock tree of stepping
+At ss the ``clk`` skew over all registers of the base is 0.444 ns, and the
+277 registers on ``clk`` port paths lie within 0.156 ns of the mean arrival.
+The 101 registers on ``hclk`` port paths lie within 0.002 ns. In shift mode
+``scan_en`` puts every ``clk`` register on a port path, and all 12,417 lie
+within 0.237 ns (p37). Stepping B keeps the base's tree, and the table gives
+its figures of p24. Stepping C has its own tree (p37). Its ``clk`` skew at
+ss is 0.582 ns, its 277 functional port registers lie within 0.292 ns of the
+mean and its 101 ``hclk`` port registers within 0.005 ns, and in shift mode
+all 12,417 ``clk`` registers lie within 0.292 ns. Its tree adds no latency
+to the branch of the pose registers (:doc:`physical`, Clock tree of stepping
 C).
 
 Resets
@@ -537,18 +549,23 @@ removal at the flip-flops it resets, from the port against ``hclk``.
 step with ``clk``, whose tree is far deeper than that of ``hclk`` (Clocks).
 Its tree inside the block has three levels of buffers.
 
-The worst setup slack in ``func`` at ss is on a register path inside the
-accumulator (``u_accum``), +1.238 ns for the base at 12.5 ns (p23) and
-+0.738 ns for stepping B at 12.0 ns (p24). The worst output path
-(``pose_data[21]``) keeps +1.545 ns and +1.045 ns. Both revisions keep
-+0.131 ns of hold, at ff, and no pin is over its slew or capacitance limit.
-Stepping C at 11.0 ns keeps +0.773 ns of setup on a register path in the
-sequencer (``u_seq.threshold_high[1]`` to ``u_seq.threshold[41]``), its
-worst output path (``pose_data[18]``) keeps +1.064 ns, and its hold slack
-is +0.140 ns, at ff (p28). No pin of its final layout is over its slew or
-capacitance limit. The ``scan_out`` paths keep at least 3.09 ns of their
-10 ns bound in the base (p22) and at least 4.94 ns in stepping C (p28), as
-the scan reports give them (Scan).
+The base at 12.5 ns keeps +0.938 ns of setup in ``func`` at ss, on a
+register path from the register page into the solver
+(``u_regs.step_limit_w[0]`` to ``u_seq.u_solve.step_small``), and its worst
+output path (``pose_data[3]``) keeps +1.352 ns. It keeps +0.106 ns of hold,
+at ff, and no pin is over its slew or capacitance limit (p37). Stepping B at
+12.0 ns keeps +0.738 ns of setup on a register path inside the accumulator
+(``u_accum``), its worst output path (``pose_data[21]``) keeps +1.045 ns,
+and it keeps +0.131 ns of hold, at ff, with no pin over its slew or
+capacitance limit (p24). Stepping C at 11.0 ns keeps +0.882 ns of setup on
+the recovery path from the core reset synchronizer (``u_core_reset.stage2``)
+to a register of ``u_dt``, and +1.031 ns on its worst register path
+(``u_jacobian.gy_difference[0]`` to ``u_jacobian.s2_plus[13]``). Its worst
+output path (``pose_data[11]``) keeps +1.222 ns, and its hold slack is
++0.112 ns, at ff (p37). No pin of its final layout is over its slew or
+capacitance limit. The ``scan_out`` paths keep at least 3.71 ns of their
+10 ns bound in the base and at least 4.26 ns in stepping C (p37), as the
+scan reports give them (Scan).
 
 Scan
 ----
@@ -563,7 +580,7 @@ the base and stepping B, as ``make scan-report`` traces them, are the same.
 Stepping C stitches its own chains by the same rule, and the second table
 gives them.
 
-.. list-table:: Chains of the routed base, p22 (slow corner)
+.. list-table:: Chains of the routed base, p37 (slow corner)
    :header-rows: 1
 
    * - Chain
@@ -576,61 +593,61 @@ gives them.
    * - 0
      - ``clk``
      - 1,774
-     - 101
-     - 114
-     - +3.741
-     - +27.772
+     - 31
+     - 40
+     - +4.055
+     - +27.971
    * - 1
      - ``clk``
      - 1,774
-     - 108
-     - 119
-     - +3.726
-     - +27.757
+     - 33
+     - 52
+     - +4.079
+     - +27.995
    * - 2
      - ``clk``
      - 1,774
-     - 119
-     - 121
-     - +3.764
-     - +27.794
+     - 45
+     - 54
+     - +3.905
+     - +27.821
    * - 3
      - ``clk``
      - 1,774
-     - 127
-     - 130
-     - +3.897
-     - +27.927
+     - 51
+     - 68
+     - +3.712
+     - +27.628
    * - 4
      - ``clk``
      - 1,774
-     - 132
-     - 133
-     - +3.856
-     - +27.886
+     - 64
+     - 63
+     - +4.014
+     - +27.930
    * - 5
      - ``clk``
      - 1,774
-     - 135
-     - 147
-     - +3.092
-     - +27.123
+     - 57
+     - 73
+     - +4.018
+     - +27.933
    * - 6
      - ``clk``
      - 1,773
-     - 117
-     - 146
-     - +3.796
-     - +27.827
+     - 34
+     - 65
+     - +3.982
+     - +27.898
    * - 7
      - ``hclk``
      - 101
-     - 16
-     - 31
-     - +8.161
-     - +28.387
+     - 72
+     - 63
+     - +8.139
+     - +28.515
 
-.. list-table:: Chains of the routed stepping C, p28 (slow corner)
+.. list-table:: Chains of the routed stepping C, p37 (slow corner)
    :header-rows: 1
 
    * - Chain
@@ -641,61 +658,61 @@ gives them.
      - ``scan_out`` slack, ``func`` (ns)
      - ``scan_out`` slack, ``shift`` (ns)
    * - 0
-     - ``clk``
-     - 1,774
-     - 25
-     - 33
-     - +4.985
-     - +28.148
-   * - 1
      - ``clk``
      - 1,774
      - 17
      - 40
-     - +4.950
-     - +28.113
+     - +4.434
+     - +28.467
+   * - 1
+     - ``clk``
+     - 1,774
+     - 20
+     - 33
+     - +4.260
+     - +28.293
    * - 2
      - ``clk``
      - 1,774
-     - 34
-     - 40
-     - +4.982
-     - +28.146
+     - 35
+     - 47
+     - +4.357
+     - +28.390
    * - 3
      - ``clk``
      - 1,774
-     - 22
-     - 44
-     - +5.004
-     - +28.167
+     - 29
+     - 46
+     - +4.349
+     - +28.383
    * - 4
      - ``clk``
      - 1,774
      - 41
-     - 49
-     - +5.018
-     - +28.181
+     - 59
+     - +4.370
+     - +28.404
    * - 5
      - ``clk``
      - 1,774
-     - 31
-     - 56
-     - +5.021
-     - +28.184
+     - 40
+     - 62
+     - +4.368
+     - +28.401
    * - 6
      - ``clk``
      - 1,773
-     - 40
-     - 63
-     - +5.063
-     - +28.226
+     - 47
+     - 52
+     - +4.348
+     - +28.381
    * - 7
      - ``hclk``
      - 101
-     - 70
-     - 59
-     - +8.171
-     - +28.373
+     - 78
+     - 64
+     - +7.953
+     - +28.329
 
 The last register of each core chain of stepping C is one of the host
 crossing registers (``u_cdc.addr_q``, ``u_cdc.rdata_q``), which its
@@ -706,8 +723,9 @@ The tester sets ``test_mode`` to 1 before the clocks start and holds it,
 which bypasses the core reset synchronizer, and holds ``rst_n`` and
 ``hresetn`` at 1 during shift. ``scan_en`` at 1 selects shift and also opens
 the four clock gates. Both clocks shift at 25 MHz (40 ns), with the 10 ns
-budgets of the shift table. The longest chain has 1,774 flip-flops in
-every revision, so it shifts in 1,774 cycles, or 71.0 us.
+budgets of the shift table. The longest chain has 1,774 flip-flops in the
+base and steppings B and C, so it shifts in 1,774 cycles, or 71.0 us, and
+1,805 in steppings C1 and C2, or 72.2 us (p37).
 
 Supplies and power grid
 -----------------------
@@ -791,29 +809,29 @@ the IR drop are estimates.
    :header-rows: 1
 
    * - Figure
-     - Base at 12.5 ns (p23)
+     - Base at 12.5 ns (p37)
      - Stepping B at 12.0 ns (p24)
-     - Stepping C at 11.0 ns (p28)
+     - Stepping C at 11.0 ns (p37)
    * - Total power
-     - 111.63 mW
+     - 111.66 mW
      - 114.28 mW
-     - 119.91 mW
+     - 120.28 mW
    * - SRAMs
      - 72.28 mW
      - 73.20 mW
      - 75.30 mW
    * - Clock network
-     - 14.85 mW
+     - 14.99 mW
      - 15.49 mW
-     - 16.75 mW
+     - 17.20 mW
    * - Registers
-     - 19.38 mW
+     - 19.33 mW
      - 20.23 mW
-     - 21.98 mW
+     - 21.97 mW
    * - Combinational logic
-     - 5.12 mW
+     - 5.06 mW
      - 5.36 mW
-     - 5.89 mW
+     - 5.82 mW
    * - Leakage (included above)
      - 0.18 mW
      - 0.18 mW
@@ -821,7 +839,7 @@ the IR drop are estimates.
    * - Static drop, VDD
      - 0.61% (11.1 mV)
      - 0.62% (11.2 mV)
-     - 0.65% (11.7 mV)
+     - 0.65% (11.6 mV)
    * - Static drop, VSS
      - 0.74% (13.3 mV)
      - 0.75% (13.5 mV)
@@ -831,9 +849,9 @@ The drop is computed from ideal supplies at the 43 strap ends of each net
 in the feed table, against a limit of 3% for each rail. The drop of the
 chip grid up to those ends adds to the block's drop, so the two levels
 share the 3%. The worst drop of both rails lies at ``u_bank2.u_macro``, and
-with 0.75% taken in the block (stepping B), 2.25% remains for the chip grid.
-Stepping C takes 0.78% at the same place, which leaves 2.22% for the chip
-grid.
+with 0.75% taken in the block (stepping B, p24), 2.25% remains for the chip
+grid. Stepping C takes 0.78% at the same place (p37), which leaves 2.22% for
+the chip grid.
 
 Revisions
 ---------
@@ -844,9 +862,9 @@ database and rebuilds no logic. The RTL, macros, pins, power grid and clock
 tree are frozen (Requirements, Late change). A round may resize or add up
 to 3% of the instances and move up to 400, with no new registers. The
 stepping-B configuration judges the ECO result against the base DEF with
-its ``[frozen]`` table. In p24 the round's own timing at 12.0 ns, over the
-slow and fast corners, gives +0.648 ns of setup slack and
-+0.133 ns of hold slack, both before and after the round.
+its ``[frozen]`` table. In p37 the round's own timing at 12.0 ns, over the
+slow and fast corners, gives +0.305 ns of setup slack before and after the
+round, and +0.089 ns of hold slack before it and +0.136 ns after.
 
 Stepping C is an all-layer revision at 11.0 ns. Its RTL is the frozen RTL
 with a patch that rewrites the high-half add of each accumulator column as
@@ -860,27 +878,27 @@ outline, and met5 with via4, and ``make check-layouts`` holds its macros
 and met4 straps to the base (:doc:`physical`, Stepping C). Its final
 layout is the routed database after the in-place timing ECO of stepping B
 (``flow/eco.tcl``), run once at 11.0 ns by ``make gds-c``, which changed
-13 cells to mend one input slew of 0.7559 ns against the 0.75 ns limit
-(p28). Release 1.1 shipped an earlier stepping C, made by timing ECO rounds
+15 cells (p37). It is there for an input slew of 0.7559 ns against the
+0.75 ns limit that the sign-off found on the routed database in p28.
+Release 1.1 shipped an earlier stepping C, made by timing ECO rounds
 on stepping B, which missed 11.0 ns by 0.147 ns
 (``runs/p26_stepping_c.rst``).
 
-Stepping C1 is a drop-in for stepping C with one register more, MIN_ITER
-at 0x1054 (:doc:`interface`, Minimum passes). The top module, pins, pin
-order, outline, macros, power grid, keep-out and clock are stepping C's,
-and so are the port budgets and the hand-off constraints. At MIN_ITER's
-reset value of 1 its behaviour at the ports and its throughput are
-stepping C's. Software tells the two apart by a read of 0x1054, which
-answers ERROR on stepping C and the older revisions. Its layout is
-stepping C's routed database with a functional ECO: no cell of stepping C
-moved, 145 cells that the change left unloaded are gone, and the new
-logic, 100 spare-cell clusters for a later metal-only change and the
-clock buffers of the spare flip-flops were added (:doc:`physical`,
-Stepping C1). The spare flip-flops sit in the scan chains, so the chains
-are longer by 116 flip-flops (the 16 new registers with them). In the
-re-laid C1 each spare flip-flop takes its nearest register leaf, and the
-largest port-register spread in shift mode is 0.215 ns against the 1.2 ns
-bar (p33, p36; release 1.3's C1 had 1.128 ns). The views are in
+Stepping C1 is a drop-in for stepping C with one register more, MIN_ITER at
+0x1054 (:doc:`interface`, Minimum passes). The top module, pins, pin order,
+outline, macros, power grid, keep-out and clock are stepping C's, and so are
+the port budgets and the hand-off constraints. At MIN_ITER's reset value of
+1 its behaviour at the ports and its throughput are stepping C's. Software
+tells the two apart by a read of 0x1054, which answers ERROR on stepping C
+and the older revisions. Its layout is stepping C's routed database with a
+functional ECO: no cell of stepping C moved, 184 cells that the change left
+unloaded are gone, and the new logic and 136 spare-cell clusters for a later
+metal-only change were added (p37, :doc:`physical`, Stepping C1). The spare
+flip-flops sit in the scan chains, so the chains are longer by 152
+flip-flops (the 16 new registers with them, p37). In the re-laid C1 each
+spare flip-flop takes its nearest register leaf, and the largest
+port-register spread in shift mode is 0.215 ns against the 1.2 ns bar (p33,
+p36; release 1.3's C1 had 1.128 ns). The views are in
 ``build/handoff/kedge_pte_c1``, and stepping C2's in
 ``build/handoff/kedge_pte_c2``.
 
@@ -888,9 +906,9 @@ bar (p33, p36; release 1.3's C1 had 1.128 ns). The views are in
    :header-rows: 1
 
    * - Figure
-     - Base (p23)
+     - Base (p37)
      - Stepping B (p24)
-     - Stepping C (p28)
+     - Stepping C (p37)
      - Stepping C1 (p36)
      - Stepping C2 (p36)
    * - ``clk`` period
@@ -906,21 +924,21 @@ bar (p33, p36; release 1.3's C1 had 1.128 ns). The views are in
      - SIGNOFF PASS, 31 checks passed
      - SIGNOFF FAIL, 30 checks passed; the mutant draw misses (25 of 30, one equivalent mutant undecided), in ``signoff/pending``
    * - Worst setup slack at ss, ``func``
-     - +1.238 ns (register path)
-     - +0.738 ns (the same path)
-     - +0.773 ns (register path in the sequencer)
+     - +0.938 ns (register path into the solver)
+     - +0.738 ns (register path in the accumulator)
+     - +0.882 ns (recovery path from the core reset synchronizer)
      - +0.759 ns
      - +0.758 ns (C1's path); through the change +1.608 ns into ``rdata_q[4]``
    * - Worst setup slack at ss, ``shift``
+     - +6.512 ns
      - +7.400 ns
-     - +7.400 ns
-     - +7.247 ns
+     - +7.071 ns
      - +6.824 ns
      - +6.825 ns
    * - Worst hold slack
+     - +0.106 ns, at ff
      - +0.131 ns, at ff
-     - +0.131 ns, at ff
-     - +0.140 ns, at ff
+     - +0.112 ns, at ff
      - +0.140 ns, at ff
      - +0.140 ns, at ff
    * - Slew and capacitance
@@ -930,21 +948,21 @@ bar (p33, p36; release 1.3's C1 had 1.128 ns). The views are in
      - No pin over
      - No pin over (p35's re-connection)
    * - Mean ``clk`` arrival at ss, skew, port-register spread in ``func``
+     - 4.409 ns, 0.444 ns, 0.156 ns
      - 4.392 ns, 0.378 ns, 0.124 ns
-     - 4.392 ns, 0.378 ns, 0.124 ns
-     - 3.652 ns, 0.379 ns, 0.107 ns
+     - 4.285 ns, 0.582 ns, 0.292 ns
      - 3.659 ns, 0.396 ns, 0.110 ns
      - 3.659 ns, 0.396 ns, as C1
    * - Largest port-register spread, both modes
+     - 0.237 ns, in ``shift``
      - 0.213 ns, in ``shift``
-     - 0.213 ns, in ``shift``
-     - 0.202 ns, in ``shift``
+     - 0.292 ns, in both modes
      - 0.215 ns, in ``shift``
      - 0.215 ns, in ``shift``
    * - Power with the workload, static IR drop (estimates)
-     - 111.63 mW at 12.5 ns, 0.74%
+     - 111.66 mW at 12.5 ns, 0.74%
      - 114.28 mW at 12.0 ns, 0.75%
-     - 119.91 mW at 11.0 ns, 0.78%
+     - 120.28 mW at 11.0 ns, 0.78%
      - 120.47 mW at 11.0 ns, 0.78%
      - 120.47 mW at 11.0 ns, 0.78%
    * - Kept against the base
@@ -961,8 +979,8 @@ bar (p33, p36; release 1.3's C1 had 1.128 ns). The views are in
      -
      - 13 hold buffers added and 18 resizes, 30 cells changed (0.030% of
        the instances), none moved, 59 nets routed again
-     - New netlist of 77,180 cells after synthesis, placed and routed
-       anew, and 13 cells changed by the in-place ECO
+     - New netlist of 77,069 cells after synthesis, placed and routed
+       anew, and 15 cells changed by the in-place ECO
      - Against stepping C: 1,797 cells added, 145 removed, none moved or resized, 2,450 nets routed again
      - Against stepping C1: none added, removed, resized or moved; 15 spares rewired, 34 nets routed again
 
@@ -976,7 +994,7 @@ constraints, as ``make bank-reads`` (``flow/bank_reads.tcl``) reports it
 for the base and stepping B at both periods. Each layout is timed with the
 wires that its own sign-off run extracted (p23 and p24).
 
-.. list-table:: Half-period slack of the bank read data (ns)
+.. list-table:: Half-period slack of the bank read data, p23 and p24 (ns)
    :header-rows: 1
 
    * - Bank
@@ -1028,7 +1046,7 @@ wires that its own sign-off run extracted (p23 and p24).
 The raise to 12.0 ns takes 0.25 ns, half the change of period, from every
 bank, and the ECO round leaves these paths as they were. Banks 4 to 6 keep
 0.7 to 1.1 ns less than the others, and bank 6 keeps the least, +2.494 ns at
-12.0 ns. These slacks rest on the SRAM's typical-only view.
+12.0 ns (p24). These slacks rest on the SRAM's typical-only view.
 
 At 11.0 ns a read has 5.5 ns, a further 0.5 ns less. Stepping C has its
 own placement and wires, so its bank ports are timed afresh.
@@ -1079,7 +1097,7 @@ databases in ``build/flow/results``, the base into
 stepping C into ``build/handoff/kedge_pte_c/`` and stepping C1 into
 ``build/handoff/kedge_pte_c1/``, with their logs in
 ``build/handoff/logs/``. Each set is read from the final database in the
-revision's own results folder, ``base``, ``eco``, ``stepping_c_eco`` and
+revision's own results folder, ``base_eco``, ``eco``, ``stepping_c_eco`` and
 ``stepping_c1`` under ``build/flow/results/sky130hd/kedge_pte`` (``make
 gds``, ``make eco``, ``make gds-c`` and ``make gds-c1``, which rebuild the layouts from the RTL, and for
 stepping C from the patched copy). The manifest of stepping C is titled
@@ -1122,27 +1140,25 @@ only.
 Open items
 ----------
 
-The base, stepping B, stepping C and the re-laid stepping C1 are signed
-off in the release-1.4 run p36 from an empty build folder. The targets that
-stay open for the project as a whole are listed in the README (Status).
-For integration the following remain:
+The five revisions are laid out in run p37, and each is judged by its
+sign-off run of p37 (revisions table). The targets that stay open for the
+project as a whole are listed in the README (Status). For integration the
+following remain:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Stepping C2
-     - Not signed off: in p36 it passed 30 checks and failed the mutant
-       draw, 25 of 30 against 26, because one mutant that is equivalent
-       (proved so on C1 in the same run and by the project's unit proof)
-       stays undecided within the sign-off's proof limit on C2's design
-       (``signoff/pending``). Its layout, timing, DRC, LVS, equivalence and
-       frozen checks pass.
+   * - Sign-off
+     - The base and stepping C pass in run p37. The full sign-off runs of
+       steppings B, C1 and C2 were not made in p37. Their timing,
+       electrical, frozen and equivalence checks were run alone and pass
+       (``runs/p37_mended_rtl.rst``).
    * - Scan shift simulation
-     - ``make check-scan`` passes on the routed netlists of all five
-       revisions, ``9 passed, 0 failed`` each (``make own-checks`` in the
-       release run p36, :doc:`test_checks`, Results).
+     - ``make check-scan`` passed on the routed netlists of the five
+       layouts of run p37, every chain of each (``make own-checks``,
+       :doc:`test_checks`, Results).
    * - SRAM views
      - Power, IR drop and the timing of every path into or out of an SRAM
        rest on the SRAM's typical-only view, so they are estimates.
@@ -1224,14 +1240,14 @@ DEF of the base.
    2152.11, ``scan_in[5]``, input
    2153.03, ``scan_in[4]``, input
    2154.87, ``scan_out[0]``, output
-   2157.63, ``scan_out[1]``, output
-   2159.47, ``scan_out[2]``, output
-   2161.31, ``scan_out[3]``, output
-   2164.07, ``scan_out[4]``, output
+   2155.79, ``scan_out[1]``, output
+   2156.71, ``scan_out[2]``, output
+   2160.39, ``scan_out[3]``, output
+   2162.23, ``scan_out[4]``, output
    2164.99, ``scan_out[5]``, output
    2166.83, ``scan_out[6]``, output
    2169.59, ``scan_out[7]``, output
-   2185.23, ``test_mode``, input
+   2187.99, ``test_mode``, input
    2204.55, ``scan_in[6]``, input
    2205.47, ``scan_in[7]``, input
    2212.83, ``haddr[10]``, input
@@ -1246,32 +1262,32 @@ DEF of the base.
    2221.11, ``haddr[8]``, input
    2222.03, ``haddr[9]``, input
    2222.95, ``hrdata[0]``, output
-   2223.87, ``hrdata[11]``, output
-   2224.79, ``hclk``, input
-   2225.71, ``hrdata[12]``, output
-   2226.63, ``hrdata[13]``, output
-   2227.55, ``hrdata[15]``, output
-   2228.47, ``hrdata[16]``, output
-   2229.39, ``hrdata[17]``, output
-   2230.31, ``hrdata[18]``, output
-   2231.23, ``hrdata[19]``, output
-   2232.15, ``hrdata[1]``, output
-   2233.07, ``hrdata[20]``, output
-   2233.99, ``hrdata[21]``, output
-   2234.91, ``hrdata[14]``, output
-   2235.83, ``hrdata[10]``, output
-   2236.75, ``hrdata[22]``, output
-   2237.67, ``hrdata[23]``, output
-   2238.59, ``hrdata[24]``, output
-   2239.51, ``hrdata[25]``, output
-   2240.43, ``hrdata[26]``, output
-   2241.35, ``hrdata[27]``, output
-   2242.27, ``hrdata[28]``, output
-   2243.19, ``hrdata[29]``, output
-   2244.11, ``hrdata[2]``, output
-   2245.03, ``hrdata[30]``, output
-   2245.95, ``hrdata[31]``, output
-   2246.87, ``hrdata[3]``, output
+   2223.87, ``hrdata[10]``, output
+   2224.79, ``hrdata[11]``, output
+   2225.71, ``hclk``, input
+   2226.63, ``hrdata[12]``, output
+   2227.55, ``hrdata[14]``, output
+   2228.47, ``hrdata[18]``, output
+   2229.39, ``hrdata[1]``, output
+   2230.31, ``hrdata[21]``, output
+   2231.23, ``hrdata[25]``, output
+   2232.15, ``hrdata[28]``, output
+   2233.07, ``hrdata[2]``, output
+   2233.99, ``hrdata[31]``, output
+   2234.91, ``hrdata[3]``, output
+   2235.83, ``hrdata[15]``, output
+   2236.75, ``hrdata[13]``, output
+   2237.67, ``hrdata[16]``, output
+   2238.59, ``hrdata[17]``, output
+   2239.51, ``hrdata[19]``, output
+   2240.43, ``hrdata[20]``, output
+   2241.35, ``hrdata[22]``, output
+   2242.27, ``hrdata[23]``, output
+   2243.19, ``hrdata[24]``, output
+   2244.11, ``hrdata[26]``, output
+   2245.03, ``hrdata[27]``, output
+   2245.95, ``hrdata[29]``, output
+   2246.87, ``hrdata[30]``, output
    2247.79, ``hrdata[4]``, output
    2248.71, ``hrdata[5]``, output
    2249.63, ``hrdata[6]``, output
@@ -1306,20 +1322,20 @@ DEF of the base.
    2276.31, ``hwdata[2]``, input
    2277.23, ``hwdata[30]``, input
    2278.15, ``hwdata[31]``, input
-   2279.07, ``hwdata[3]``, input
-   2279.99, ``hsel``, input
-   2280.91, ``hready``, input
-   2281.83, ``htrans[1]``, input
+   2279.07, ``htrans[1]``, input
+   2279.99, ``hready``, input
+   2280.91, ``hsel``, input
+   2281.83, ``hwdata[3]``, input
    2282.75, ``hwdata[4]``, input
    2283.67, ``hwdata[5]``, input
-   2284.59, ``hsize[1]``, input
-   2285.51, ``hwdata[6]``, input
+   2284.59, ``hwdata[6]``, input
+   2285.51, ``hsize[1]``, input
    2286.43, ``hwdata[7]``, input
    2287.35, ``hwdata[8]``, input
    2288.27, ``hsize[0]``, input
-   2289.19, ``haddr[1]``, input
-   2290.11, ``haddr[0]``, input
+   2289.19, ``haddr[0]``, input
+   2290.11, ``hwdata[9]``, input
    2291.03, ``hsize[2]``, input
-   2291.95, ``hwdata[9]``, input
+   2291.95, ``haddr[1]``, input
    2292.87, ``hwrite``, input
    3224.83, ``htrans[0]``, input

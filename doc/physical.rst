@@ -151,8 +151,15 @@ Pins
      - South, from 15 to 75 um east of the model memories, where the logic
        band reaches the south edge
 
+The pins are frozen. The flow's pin placement fits each netlist and moves
+pins whenever the RTL changes, so ``flow/pins_base.tcl`` puts every pin
+back in the shape and place that ``flow/pins_base.txt`` gives, ahead of
+global placement. That file was written by ``flow/pins_export.tcl`` from the
+base's placement in run p37, and stepping C replays the same pins from the
+base's placement (Stepping C).
+
 Pins are on met3 (west and east) and met2 (south and north). In the routed
-layout of run p22 the closest pins stand 0.92 um apart on met2 and 1.36 um
+layout of run p37 the closest pins stand 0.92 um apart on met2 and 1.36 um
 on met3, two tracks.
 
 Power grid
@@ -192,10 +199,10 @@ whichever is larger, since the block contains macros. That is 0.5 ns for
 ``clk`` at each revision's period and 0.6 ns for ``hclk`` in functional
 mode, and 1.2 ns in shift mode. In shift mode ``scan_en`` is timed against
 ``clk`` and reaches every scan flip-flop, so every ``clk`` register is on a
-port path there and the spread is that of the whole tree. In p23 the 277
-functional port registers of ``clk`` lie within 0.124 ns of the mean and all
-12,417 ``clk`` registers within 0.213 ns in shift mode, while the skew over
-all of them is 0.378 ns. Without the bound the builder spends skew on setup
+port path there and the spread is that of the whole tree. In p37 the 277
+functional port registers of ``clk`` lie within 0.156 ns of the mean and all
+12,417 ``clk`` registers within 0.237 ns in shift mode, while the skew over
+all of them is 0.444 ns. Without the bound the builder spends skew on setup
 paths.
 
 The timing repair after the tree reads the constraints again with the tree
@@ -248,13 +255,23 @@ south edge and returns to it. The scan-out path is then a register beside
 the pin and a short wire in both modes. The link from the pins to the far
 strips is a shift path alone, timed at 40 ns.
 
+Few ``clk`` registers stand near the core scan pins: in run p37 the
+fourteen nearest lay up to 156 um away, past the 150 um that the
+floorplan check allows a chain's ends. ``flow/pins_base.tcl`` therefore
+holds the host crossing's address and write data registers
+(``u_cdc.addr_q``, ``u_cdc.wdata_q``, 43 in all) in an exclusive region of
+106 by 50 um on the core's south edge above the scan pins, where stitching
+takes them for chain ends. The read data registers stay free, since they end
+the host read paths, and holding them there too left the repair after the
+tree taken back whole, with the base at -0.35 ns (p37).
+
 ``make scan-report`` traces each chain on the routed databases of the four
 revisions and reports its length, the distance of its ends from its pins,
 and the arrival and slack of its scan-out path in the functional and shift
 modes. The chains of the base and their figures are recorded in run p22.
-Stepping C swaps and stitches its own chains by the same scripts. In p28
-the ends of its core chains lie 17 to 63 um from their pins and those of
-chain 7 at 70 and 59 um, and every scan-out path keeps at least +4.937 ns
+Stepping C swaps and stitches its own chains by the same scripts. In p37
+the ends of its core chains lie 17 to 62 um from their pins and those of
+chain 7 at 78 and 64 um, and every scan-out path keeps at least +4.260 ns
 in the functional mode.
 
 Routing
@@ -317,7 +334,7 @@ Timing ECO
 
 Stepping B takes the routed base from 12.5 ns to 12.0 ns (83.3 MHz) by a
 scripted round on the routed database (``flow/eco.tcl``, ``make eco``), run
-on the base that make rebuilds. RTL, macros, pins, the power grid and the
+on the final base that make rebuilds. RTL, macros, pins, the power grid and the
 clock tree stay frozen. The round extracts the routed wires at the slow and
 fast corners with the kit's rules, reads the functional constraints at
 12.0 ns, and repairs slew and capacitance, then setup with a margin of
@@ -329,6 +346,13 @@ again, and filler cells close the rows. The functional constraints are used
 rather than the flow's, because the flow's leave ``test_mode`` free and so
 time the scan reset bypass at the functional period.
 
+The same round runs once on the routed base at its own period of 12.5 ns,
+and its result, ``base_eco``, is the base's final layout. The repair after
+the clock tree is taken back whole when full timing disagrees with its
+estimate, which one placement of the mended RTL showed (p37), and the round
+repairs what is then left without moving a routed cell. Stepping C runs it
+at 11.0 ns as well (Stepping C).
+
 The repair is the layout tool's stock ``repair_design`` and
 ``repair_timing``, which size and buffer path by path, not the
 criticality-weighted sizing of gates and wires that the plan names, in
@@ -337,7 +361,7 @@ with its violation (Post-layout Interconnect Optimization by Simultaneous
 Gate and Wire Sizing Based on Lagrangian Relaxation, slide Lagrangian
 Relaxation Framework). The stock repair suffices because the
 base meets 12.0 ns before the round: its worst setup slack at 12.0 ns is
-+0.648 ns at the slow corner with the functional constraints (run p24), so
++0.305 ns at the slow corner with the functional constraints (run p37), so
 the round has only the narrow hold endpoints of the fast corner and a few
 sizes to settle. A base that missed 12.0 ns by more than sizing can reach
 would need the weighted method.
@@ -438,14 +462,14 @@ The flow's own pin placement fits each netlist, and for stepping C it moved
 therefore replayed from the base. ``flow/pins_export.tcl`` writes the
 base's pin shapes from its placement, and ``flow/pins_c.tcl`` puts all
 155 signal pins back in those shapes ahead of stepping C's global
-placement. The routed DEF of p28 differs from the base in no pin. With the
+placement. The routed DEF of p37 differs from the base in no pin. With the
 base's pins, the registers nearest the scan pins lay 151 to 169 um from
 them, past the 150 um that the floorplan check allows a chain's ends.
 ``flow/pins_c.tcl`` therefore also holds the 43 crossing registers of the
 host port (``u_cdc.addr_q`` and ``u_cdc.rdata_q``), which stitching takes
 for chain ends, in an exclusive region of 106 by 50 um on the core's south
-edge above the scan pins. Every chain end then lies within 70 um of its
-pin (Scan chains).
+edge above the scan pins. Every chain end then lies within 78 um of its
+pin in run p37 (Scan chains).
 
 Clock tree of stepping C
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,14 +495,14 @@ reconvergence credit (p26). For stepping C three rules apply:
      - Base tree
      - Stepping C
    * - Mean ``clk`` insertion delay at the registers
-     - 4.392 ns (p23)
-     - 3.652 ns (p28)
+     - 4.409 ns (p37)
+     - 4.285 ns (p37)
    * - ``clk`` skew over all registers
-     - 0.378 ns (p23)
-     - 0.379 ns (p28)
+     - 0.444 ns (p37)
+     - 0.582 ns (p37)
    * - Port-register spread, ``func`` and ``shift``
-     - 0.124 ns and 0.213 ns (p23)
-     - 0.107 ns and 0.202 ns (p28)
+     - 0.156 ns and 0.237 ns (p37)
+     - 0.292 ns and 0.292 ns (p37)
    * - Accumulator capture clock before launch clock, worst column, and net
        skew after reconvergence credit
      - 0.49 ns and 0.19 ns (p26)
@@ -488,8 +512,8 @@ reconvergence credit (p26). For stepping C three rules apply:
      - +0.062 ns (p28)
 
 The first three rows are the sign-off command's figures. The flow's own
-clock report of the routed stepping C gives a mean of 3.594 ns and a skew
-of 0.304 ns over the 12,417 ``clk`` registers, and puts the 277 port
+clock report of the routed stepping C in p28 gives a mean of 3.594 ns and a
+skew of 0.304 ns over the 12,417 ``clk`` registers, and puts the 277 port
 registers within 0.124 ns and the 228 pose output registers at 3.622 to
 3.656 ns, so the tree adds no latency to the pose branch. At the fast
 corner the latest pose register is 0.007 ns before the mean.
@@ -510,37 +534,38 @@ Results of stepping C
    :header-rows: 1
 
    * - Figure
-     - Base at 12.5 ns (p23)
-     - Stepping C at 11.0 ns (p28)
+     - Base at 12.5 ns (p37)
+     - Stepping C at 11.0 ns (p37)
    * - Cells after synthesis
-     - 73,962
-     - 77,180
+     - 75,819
+     - 77,069
    * - Utilization of the core less the keep-out
      - 44.5% at sign-off
-     - 43.3% placed, 44.5% at sign-off
+     - 43.4% placed, 44.5% at sign-off
    * - Routed design area
-     - 3,922,429 um2
-     - 3,918,524 um2
+     - 3,914,953 um2
+     - 3,917,108 um2
    * - Accumulator's worst high-word path at 11.0 ns after routing, data
        arrival from the launch clock and slack
      - 10.154 ns, -0.345 ns (p23 layout, timed in p28)
-     - 9.010 ns, +0.906 ns
+     - 9.010 ns, +0.906 ns (p28)
    * - Worst setup slack and total negative slack at ss, ``func``
-     - +1.238 ns, 0 ns
-     - +0.773 ns, 0 ns
+     - +0.938 ns, 0 ns
+     - +0.882 ns, 0 ns
    * - Worst hold slack
-     - +0.131 ns
-     - +0.140 ns, at ff
+     - +0.106 ns, at ff
+     - +0.112 ns, at ff
    * - Power with the workload at the period (estimate)
-     - 111.63 mW
-     - 119.91 mW
+     - 111.66 mW
+     - 120.28 mW
    * - Static IR drop (estimate)
      - 0.74%
      - 0.78%
 
 The accumulator's arrival was not reported after placement. Synthesis
 alone gives 7.718 ns for the same kind of path (:doc:`specification`,
-Stepping C stage budget). Setup at ss in the shift mode keeps +7.247 ns.
+Stepping C stage budget). Setup at ss in the shift mode keeps +7.071 ns
+(p37).
 By stage, in the functional mode at ss, the flow's timing of stepping C
 went from +0.375 ns of setup after the tree to +0.752 ns after global
 routing and +0.591 ns after detailed routing with extracted wires, with
