@@ -52,3 +52,10 @@ p35,stepping C2 patch,4,stepping C2 re-connected trial 1: taps on repair copies 
 p35,stepping C2 patch,4,stepping C2 re-connected trial 2: MIN_ITER compare's far load behind two spare inverters (electrical passes),76948,-,-,-,-,-,-,-,0.758,0.000,0.140,0,-,p35_c2_reconnect.rst
 p36,stepping C2 patch,4,release 1.4 sign-off of stepping C2 (mutant draw missed; everything else passes),76948,-,-,-,-,-,-,-,0.758,0.000,0.140,0,0,p36_release.rst
 p36,stepping C1 patch,4,release 1.4 sign-off of stepping C1 re-laid,79427,-,-,-,-,-,-,-,0.759,0.000,0.140,-,0,p36_release.rst
+p37,mended,4,base first layout on the mended RTL: pins moved and chain ends 164 and 155 um (floorplan check failed); sign-off stopped in drc,75819,-,-,-,0.880,0.000,-,-,-,-,0.096,-,-,p37_mended_rtl.rst
+p37,mended,4,base with address and read data registers above the scan pins: repair after the tree taken back (flow's extraction),75819,-,-,-,-0.350,-,-,-,-,-,-,-,-,p37_mended_rtl.rst
+p37,mended,4,base with address and write data registers above the scan pins and the in-place round at 12.5 ns: sign-off PASS,75819,-,-,44.46,0.938,0.000,-,-,-,-,0.106,-,0,p37_mended_rtl.rst
+p37,mended,4,stepping B round on the final base: slack electrical frozen equiv rtl only,75819,-,-,-,-,-,0.438,0.000,-,-,0.112,-,-,p37_mended_rtl.rst
+p37,stepping C patch (mended),4,stepping C laid anew with its in-place round: sign-off PASS,77069,-,-,44.49,-,-,-,-,0.882,0.000,0.112,-,0,p37_mended_rtl.rst
+p37,stepping C1 patch (mended),4,stepping C1 functional ECO with neighbours repaired: slack electrical frozen equiv only,76538,-,-,-,-,-,-,-,0.796,0.000,0.111,-,-,p37_mended_rtl.rst
+p37,stepping C2 patch (mended),4,stepping C2 metal-only ECO with its terms found by function (16 spares): slack electrical frozen equiv only,76591,-,-,-,-,-,-,-,0.796,0.000,0.111,-,-,p37_mended_rtl.rst

@@ -17,73 +17,72 @@ Stepping C2, stepping C1's layout with status bit HELD by a metal-only ECO on it
 
 ## Status
 
-Five revisions are built. The base (80 MHz, `signoff/kedge_pte.toml`) and
-stepping B (83.3 MHz, `signoff/kedge_pte_b.toml`, a timing ECO on the
-routed base) are those of release 1.1, and stepping C (90.9 MHz,
-`signoff/kedge_pte_c.toml`) is the all-layer revision of release 1.2: the
-frozen RTL with the accumulator's high-half add rebuilt as a
-parallel-prefix adder (`eco/stepping_c/`, proved equal to the frozen RTL
-register by register), laid out anew at 11.0 ns with the base's outline,
-pins, macros and grid (p28). Stepping C1 (90.9 MHz,
-`signoff/kedge_pte_c1.toml`) is stepping C with one register more,
-MIN_ITER at 0x1054 (`eco/stepping_c1/`), made as a functional ECO on
-stepping C's routed database with spare-cell clusters for a later
-metal-only change. Release 1.3's C1 (p30) took the spare flip-flops' clocks
-through 313 clock buffers; it is superseded by a re-lay made before its
-tapeout, in which each spare flip-flop takes its nearest register leaf with
-no clock cell of its own (run p33, `runs/p33_c1_relay.rst`). Stepping C2
-(90.9 MHz, `signoff/kedge_pte_c2.toml`) is the re-laid C1 with status bit
-HELD (`eco/stepping_c2/`), made in the metal layers alone on 15 of C1's
-spare cells: a first connection (p34, `runs/p34_stepping_c2.rst`) broke
-the slew and capacitance limits on three long wires, and the connection
-was redone with the signals taken from their repair buffers and spare
-buffers and inverters on the long legs (p35, `runs/p35_c2_reconnect.rst`).
-Release 1.4 (run p36, `runs/p36_release.rst`) rebuilt all five from a
-clean checkout with an empty build folder. The base, stepping B, stepping C
-and the re-laid stepping C1 end `SIGNOFF PASS` and are **signed off**.
-Stepping C2 passes 30 checks, electrical, equivalence, frozen, goals (0
-cells added, removed, resized or moved, 34 nets rerouted against 60), DRC,
-LVS and record among them, and fails only the mutant draw: mutant 0, which
-the same command proved equivalent on C1 in the same run and the project's
-unit proof (`make unit-proofs`) proves equivalent, stays undecided within
-the command's proof limit on C2's design, so the draw counts 25 of 30
-against the bar of 26. Stepping C2 is therefore **not signed off**; the
-miss stands in `signoff/pending` with its cause.
-CI passed on commit `2120c93` in a clean checkout with an empty `HOME`
-(33 steps), but in 2190 s, over its 20 minutes. `tests/ci.sh` now runs its
-steps in lanes side by side on a machine of 12 cores or more, keeping all
-33 steps and C2's twelve bench runs: a run in the working checkout on this
-15-core machine passed all 33 in 988 s. CI itself has not yet run the lanes.
+Five revisions are built. The base (80 MHz, `signoff/kedge_pte.toml`) is
+laid out from the frozen RTL and finished by an in-place timing round at
+its own period. Stepping B (83.3 MHz, `signoff/kedge_pte_b.toml`) is a
+timing ECO round on the routed base. Stepping C (90.9 MHz,
+`signoff/kedge_pte_c.toml`) is the frozen RTL with the accumulator's
+high-half add rebuilt as a parallel-prefix adder (`eco/stepping_c/`, proved
+equal to the frozen RTL register by register), laid out anew at 11.0 ns
+with the base's outline, pins, macros and grid. Stepping C1 (90.9 MHz,
+`signoff/kedge_pte_c1.toml`) is stepping C with the register MIN_ITER at
+0x1054 (`eco/stepping_c1/`), made as a functional ECO on stepping C's routed
+database with spare-cell clusters for later metal-only changes. Stepping
+C2 (90.9 MHz, `signoff/kedge_pte_c2.toml`) is stepping C1 with status bit
+HELD (`eco/stepping_c2/`), made in the metal layers alone on 16 of C1's
+spare cells.
 
-| Target | Requirement | Base, 80 MHz (p23, p31, p36) | Stepping B, 83.3 MHz (p24, p31, p36) | Stepping C, 90.9 MHz (p28, p31, p36) | Stepping C1, 90.9 MHz (p33, p36) | Stepping C2, 90.9 MHz (p35, p36) |
+After release 1.4 the frozen RTL was mended in two places, in every
+revision: a first beat already taken no longer loses its window when
+ENABLE or MODEL_VALID clears, and after a core reset the host crossing
+starts no request that the slave raised before it saw the reset. The
+functional constraints now time the recovery and removal of `hresetn`
+from its AHB-Lite budget. All five revisions were laid out again from the
+mended RTL in run p37 (`runs/p37_mended_rtl.rst`), each by its own flow.
+The base's pins are frozen from that run on (`flow/pins_base.txt`); 40 pins
+on the south edge stand elsewhere than in release 1.4, and a level above
+that holds release 1.4's views must take the new ones.
+
+In p37 the base and stepping C end `SIGNOFF PASS` and are **signed off**
+on the mended RTL. Steppings B, C1 and C2 are built on it and not yet
+signed off: each sign-off run took 50 to 95 minutes, one at a time, and
+their full runs are left for the next session. Their layouts were judged
+instead by the sign-off command's `slack`, `electrical`, `frozen` and
+`equiv` checks alone, and `rtl` for B (`--only`, which signs nothing off),
+with the results in the table. The `goals` check needs the figures of a
+full run and could not judge them there; the ECO counts are set against
+the goals in the run record. Stepping C2's last full sign-off (release 1.4) missed
+the mutant draw by one equivalent mutant that its proof left undecided, as
+`signoff/pending` records.
+CI passed the lanes of `tests/ci.sh` on the landing before p37 in 787 s.
+
+| Target | Requirement | Base, 80 MHz (p37) | Stepping B, 83.3 MHz (p37) | Stepping C, 90.9 MHz (p37) | Stepping C1, 90.9 MHz (p37) | Stepping C2, 90.9 MHz (p37) |
 |---|---|---|---|---|---|---|
-| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +1.238 ns | +0.738 ns | +0.773 ns (functional), +7.247 ns (shift) | +0.759 ns (functional), +6.824 ns (shift) | +0.758 ns (functional, C1's own path), +6.825 ns (shift); through the change +3.872 ns into the flag, +1.608 ns into `rdata_q[4]`, +0.902 ns at `pose_data[4]` |
-| Hold at ss, tt and ff | 0 ns | +0.131 ns | +0.131 ns | +0.140 ns | +0.140 ns | +0.140 ns |
-| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss | no miss | no miss (p34's three long wires rebuilt in p35) |
-| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.213 ns (shift mode), 0.124 ns (functional) | 0.202 ns | 0.215 ns (shift mode), 0.110 ns (functional) | 0.215 ns (shift mode), as C1 |
-| Clock skew over all `clk` registers at ss | - | 0.378 ns | 0.378 ns | 0.379 ns | 0.396 ns | 0.396 ns |
-| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.63 mW | 0.75% at 114.28 mW | 0.78% at 119.91 mW | 0.78% at 120.47 mW | 0.78% at 120.47 mW |
-| Cells, planned size | 76,000 (about 38,000 in the requirements) | 73,962 after synthesis | same netlist | 77,180 after synthesis | 79,427 after synthesis (the reference of the ECO) | 76,948 after synthesis (the reference of the ECO) |
-| Transform cycles | 34,000 | 32,781 | 32,781 | 32,781 | 32,781 | 32,781 |
-| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | 3,990 | 3,990 | 3,990 |
-| Cycles a sample | 7 at 4 columns | 7 | 7 | 7 | 7 | 7 |
-| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization | same outline, 44.7% utilization | same outline and cells as C1 |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean |
-| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass against the patched RTL, and `make equiv-rtl-c` against the frozen RTL | pass against C1's synthesis and RTL copy | pass against C2's synthesis and RTL copy |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | **25 of 30**, 16 of 20 (mutant 0 undecided within the proof limit, proved equivalent by `make unit-proofs`; `signoff/pending`) |
-| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% |
-| ECO: added plus resized, moved | 3% of instances, 400 (stepping B); C1 goals: 2,000 added, 300 removed, 0 moved, 3,150 nets | - | 30 of 99,333 (0.03%), 0 | all layers new; 13 cells in the final in-place ECO | 1,797 added (316 of the change, 1,242 spares, 239 of repair), 145 removed, 0 moved, 2,450 nets rerouted | 0 added, removed, resized or moved; 15 spares used, 34 nets rerouted (goal 60) |
-| Frozen against the base | stepping B: RTL, macros, pins, grid, clock tree; stepping C: pins, pin order, outline, met5; stepping C1: stepping C's placement and clock tree too | - | pass, and `make check-layouts` | pass, and `make check-layouts` (macros, met4) | against stepping C: pins, pin order, outline, placement, clock tree, met5 and via4, pass; `make check-layouts` against the base | against C1: base layers, pins, pin order, outline, clock tree, met5 and via4, pass; masks below mcon unchanged |
+| Sign-off | `SIGNOFF PASS` | **PASS** | not run; `--only` checks below | **PASS** | not run; `--only` checks below | not run; `--only` checks below |
+| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +0.938 ns (functional), +6.512 ns (shift) | +0.438 ns (functional), +6.512 ns (shift), `--only` | +0.882 ns (functional), +7.071 ns (shift) | +0.796 ns (functional), +6.459 ns (shift), `--only` | +0.796 ns (functional), +6.459 ns (shift), `--only` |
+| Hold at ss, tt and ff, with `hresetn` removal | 0 ns | +0.106 ns | +0.112 ns, `--only` | +0.112 ns | +0.111 ns, `--only` | +0.111 ns, `--only` |
+| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss, `--only` | no miss | no miss, `--only` | no miss, `--only` (16 spares) |
+| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.237 ns | - | 0.292 ns | - | - |
+| Clock skew over all `clk` registers at ss | - | 0.444 ns | - | 0.582 ns | - | - |
+| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.66 mW | - | 0.78% at 120.28 mW | - | - |
+| Cells, planned size | 76,000 (about 38,000 in the requirements) | 75,819 after synthesis | same netlist | 77,069 after synthesis | 76,538 after synthesis | 76,591 after synthesis |
+| Transform cycles | 34,000 | 32,781 | 32,781 (bench) | 32,781 | 32,781 (bench) | 32,781 (bench) |
+| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 (bench) | 3,990 | 3,990 (bench) | 3,990 (bench) |
+| Cycles a sample | 7 at 4 columns | 7 | 7 (bench) | 7 | 7 (bench) | 7 (bench) |
+| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization | same outline | same outline |
+| DRC, LVS, antennas, router | clean | clean | - | clean | - | - |
+| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass (`equiv`, `rtl`), `--only`, and `make equiv-final` | pass against the patched RTL | pass against C1's synthesis (`equiv`), `--only` | pass against C2's synthesis (`equiv`), `--only`; `make check-eco-c2` |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | - | 26 of 30, 16 of 20 | - | - |
+| Coverage, lines and branches | 90% | 98.5%, 97.0% | - | 98.5%, 97.0% | - | - |
+| ECO and frozen layers | stepping B: 3% of instances added or resized, 400 moved; C1 and C2: the goals of their configurations | in-place round at 12.5 ns | 21 added, 4 resized, 1 moved, 58 nets rerouted; `frozen` pass, `--only` | all layers new; in-place round at 11.0 ns | 1,769 added, 184 removed, 0 moved, 2,638 nets rerouted (goals 2,000, 300, 0, 3,150); `frozen` against C pass, `--only` | 0 added, removed, resized or moved, 45 nets rerouted (goal 60); `frozen` against C1 pass, `--only`; masks below mcon unchanged |
 
 The spread is the sign-off command's port-register figure, the largest
 distance of a register on a port path from the mean clock arrival over both
-modes. It is largest in shift mode, where `scan_en` puts every `clk`
-register on a port path. The skew is taken over all `clk` registers and has
-no bar of its own. In release 1.3's stepping C1 both were set by the 100
-spare flip-flops, whose own clock leaves arrived up to 1.13 ns after the
-mean. The re-laid C1 puts each spare flip-flop on a register leaf, and its
-latest spare, `spare_9_4_flop`, sets the shift-mode spread at 0.215 ns
-(`doc/physical.rst`, Spare cells). Power and IR drop rest on the SRAM's typical-only
+modes. The skew is taken over all `clk` registers and has no bar of its
+own. Hold includes the removal of `hresetn`, now timed from its AHB-Lite
+budget. A `-` marks a figure that only a full sign-off run gives, which
+p37 did not make for that revision. The cell counts of C1 and C2 are those
+of their synthesized netlists, the references of their ECOs. Power and IR drop rest on the SRAM's typical-only
 Liberty view and 5 mW a macro, and paths through the SRAMs on its typical
 timing, so those figures are estimates. The planned size of 76,000 cells is
 the requirements' estimate of about 38,000 corrected after the first
@@ -93,13 +92,24 @@ revisions are recorded in `runs/p23_base_signoff.rst`,
 of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`)
 `runs/p30_stepping_c1.rst`, `runs/p33_c1_relay.rst` (stepping C1
 re-laid), `runs/p34_stepping_c2.rst` and `runs/p35_c2_reconnect.rst`
-(stepping C2),
+(stepping C2), `runs/p37_mended_rtl.rst` (all five on the mended RTL),
 and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst`,
 `runs/p29_release.rst`, `runs/p31_release.rst` and `runs/p36_release.rst`. Stepping C1's finished
 change judged at global route is `runs/p32_c1_global_route.rst`. The floorplan and
 scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
+
+No release run has been made since the RTL was mended. Run p37 laid the
+five revisions out again in the working build and signed off those named
+in the Status section, and the next release run is to rebuild all five
+from a clean checkout and sign them off one after the other. Every ECO
+script of release 1.4 is still in use: the base's and stepping C's
+in-place rounds and stepping B's round (`flow/eco.tcl`), stepping C1's
+functional ECO (`flow/eco_c1.tcl`) and stepping C2's metal-only change
+(`flow/eco_c2.tcl`), the last now finding the nets it reads by function.
+Release 1.4's layouts, with the RTL before the mend, still build from
+commit `509c47b`.
 
 Release 1.4 is the commit that records run p36 (`runs/p36_release.rst`).
 That run built commit `509c47b` from a clean checkout with an empty build
@@ -172,10 +182,13 @@ empty `HOME`.
 ## RTL freeze
 
 RTL freeze was declared at commit `042998c`. Since then the RTL has changed
-once, with a report as its reason: commit `28c240a` keeps the solver's
-divider write address inside its register file, after the `rtl` check
-proved word 0's next state different from the RTL
-(`runs/p23_base_signoff.rst`). The outline was derived at freeze from the
+twice, each time with a report as its reason: commit `28c240a` keeps the
+solver's divider write address inside its register file, after the `rtl`
+check proved word 0's next state different from the RTL
+(`runs/p23_base_signoff.rst`), and commit `3dca090` keeps a first beat that
+was taken when ENABLE or MODEL_VALID clears and starts no host request
+raised before the slave saw a core reset, after both faults were shown in
+every revision (`runs/p37_mended_rtl.rst`). The outline was derived at freeze from the
 routed area (3.920 mm2 at 45% of the core less the keep-out, 1.4 to 1),
 which gives a core of 3511.18 by 2507.84 um and a die of 3531.42 by
 2529.60 um (`doc/physical.rst`, Outline; `runs/p20_outline.rst`). The
@@ -189,24 +202,24 @@ The repository builds from its own checkout with the installed tools:
 |---|---| --- |
 | `make ci` | The landing checks: unit tests, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the early constraint check, equivalence of the placed netlist with the RTL, the scan shift and four-state simulations, and the bad inputs of the project's checks |
 | `make synth`, `make place`, `make route` | The layout flow stage by stage, in `build/flow` |
-| `make gds`, `make eco`, `make gds-c` | The routed base, the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco`, and stepping C, synthesized, placed and routed anew at 11.0 ns from the patched RTL copy in `build/flow/results/.../stepping_c` |
+| `make gds`, `make eco`, `make gds-c` | The routed base with its in-place timing round at 12.5 ns in `build/flow/results/.../base_eco`, the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco`, and stepping C, synthesized, placed and routed anew at 11.0 ns from the patched RTL copy in `build/flow/results/.../stepping_c_eco` |
 | `make equiv-rtl-c` | The proof that stepping C's patched RTL copy equals the frozen RTL register by register (`make equiv-rtl-c-test` shows it failing on a wrong sum bit) |
-| `make gds-c1` | Stepping C1: its RTL copy with both patches, its synthesis, the functional ECO with the spare cells on stepping C's routed database, in `build/flow/results/.../stepping_c1` (`make route-reports-c1` reports its new paths and judges the finished change at global route) |
+| `make gds-c1` | Stepping C1: its RTL copy with both patches, its synthesis, the functional ECO with the spare cells on stepping C's routed database, in `build/flow/results/.../stepping_c1` (`make route-reports-c1` reports its new paths and judges the finished change at global route; `make check-frozen-c1` holds the except list of its sign-off configuration to the ECO's removed cells, and `make check-frozen-test` shows that comparison failing on a list that leaves one out) |
 | `make bench-c1` | Stepping C1's bench runs on its RTL copy (`make bench-c1-test` shows them failing on a step test one pass late) |
 | `make judge-c1` | Stepping C1's spare cells judged at the route stage's first global route: clock arrivals of the spare flip-flops against the registers', and hold, at each corner |
-| `make gds-c2` | Stepping C2: its RTL copy with all three patches, its synthesis (`make synth-c2`), the metal-only ECO on stepping C1's routed database (`make connect-c2`, `make route-c2`), in `build/flow/results/.../stepping_c2` (`make route-reports-c2` reports the worst paths through the change) |
+| `make gds-c2` | Stepping C2: its RTL copy with all three patches, its synthesis (`make synth-c2`), the nets of stepping C1 that the change reads, found by function (`flow/eco_c2_terms.py`), the metal-only ECO on stepping C1's routed database (`make connect-c2`, `make route-c2`), in `build/flow/results/.../stepping_c2` (`make route-reports-c2` reports the worst paths through the change, from C2's sign-off parasitics) |
 | `make bench-c2` | Stepping C2's bench runs on its RTL copy (`make bench-c2-test` shows them failing on two broken copies of HELD) |
 | `make check-eco-c2`, `make check-masks-c2` | Stepping C2's connected netlist against its synthesis over random patterns, and the mask layers changed against stepping C1 (`make check-masks-test` shows a changed poly shape failing) |
 | `make unit-proofs` | Unit proofs of the mutants that no test can catch (`make unit-proofs-test` shows visible changes found) |
 | `make signoff` | The five revisions to GDS, their five sign-off runs one after the other (`build/signoff/kedge_pte`, `build/signoff/kedge_pte_b`, `build/signoff/kedge_pte_c`, `build/signoff/kedge_pte_c1`, `build/signoff/kedge_pte_c2`), then `make own-checks` |
-| `make own-checks` | Floorplan targets of the base and steppings C, C1 and C2, scan shift through every chain of the five netlists, scan-out paths, macros and met4 straps of steppings B, C, C1 and C2 against the base, half-period bank reads, the spare cells of steppings C1 and C2 (`make check-spares`, `make check-spares-c2`), stepping C2's connected netlist and mask layers, the proof of the routed stepping-B netlist against the RTL (`make equiv-final`) and that of stepping C's patched RTL against the frozen RTL (`make equiv-rtl-c`) |
+| `make own-checks` | Floorplan targets of the base and steppings C, C1 and C2, scan shift through every chain of the five netlists, scan-out paths, macros and met4 straps of steppings B, C, C1 and C2 against the base, half-period bank reads, stepping C1's frozen except list (`make check-frozen-c1`), the spare cells of steppings C1 and C2 (`make check-spares`, `make check-spares-c2`), stepping C2's connected netlist and mask layers, the proof of the routed stepping-B netlist against the RTL (`make equiv-final`) and that of stepping C's patched RTL against the frozen RTL (`make equiv-rtl-c`) |
 | `make handoff` | A set of views for each revision in `build/handoff/kedge_pte`, `build/handoff/kedge_pte_b`, `build/handoff/kedge_pte_c`, `build/handoff/kedge_pte_c1` and `build/handoff/kedge_pte_c2`: GDS, LEF, Liberty and SPEF a corner, netlist, standalone constraints a mode and corner, and a manifest. |
 | `tests/run_bench.sh` | The top-level testbench in Verilator |
 
 `make ci` is the test command that CI runs. `build/` is best made a link to
 a folder outside the checkout. `make signoff` from an empty build folder
 took 281 minutes at eight threads in p36, almost all of it in the five
-sign-off runs. Two sign-off runs must not
+sign-off runs; in p37 a sign-off run took 50 to 95 minutes. Two sign-off runs must not
 run side by side on a machine with 48 GB of memory.
 
 ## Tools
