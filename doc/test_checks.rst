@@ -302,3 +302,22 @@ a tie net that reaches logic, an output that drives a pin, a flip-flop
 whose Q reaches two pins, a flip-flop behind a clock gate, a distant
 cluster, and the share), and on ``tests/cases/spares_good.def``, where it
 must pass.
+
+Frozen except list of stepping C1
+---------------------------------
+
+Stepping C1's sign-off holds every cell of stepping C in place, except the
+cells that its ECO removed, which its configuration must list.
+``flow/frozen_except.py`` writes the except list of
+``signoff/kedge_pte_c1.toml`` from the ``removed:`` lines of the ECO's logic
+report (``eco_c1_logic.txt``), after the fixed entries (the new registers
+and ``spare_*``), and with ``--check`` only compares. ``make
+check-frozen-c1`` runs the comparison on the build. It prints whether the
+configuration lists the removed cells and exits with 1 when it does not,
+and with 2 on a report that lists no removed cell or a file it cannot read.
+
+On the C1 of run p37 it passes with 184 removed cells. ``make
+check-frozen-test`` runs it on ``tests/cases/frozen_logic.txt``, a report of
+three removed cells: it must pass against ``tests/cases/frozen_good.toml``
+and fail against ``tests/cases/frozen_bad.toml``, which leaves one cell
+out, and against an empty report.
