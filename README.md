@@ -39,14 +39,14 @@ starts no request that the slave raised before it saw the reset. The
 functional constraints now time the recovery and removal of `hresetn`
 from its AHB-Lite budget. All five revisions were laid out again from the
 mended RTL in run p37 (`runs/p37_mended_rtl.rst`), each by its own flow.
-The base's pins are frozen from that run on (`flow/pins_base.txt`); 40 pins
-on the south edge stand elsewhere than in release 1.4, and a level above
+The base's pins are frozen from that run on (`flow/pins_base.txt`). 40 pins
+on the south edge stand elsewhere than in release 1.4, so a level above
 that holds release 1.4's views must take the new ones.
 
 In p37 the base and stepping C end `SIGNOFF PASS` and are **signed off**
 on the mended RTL. Steppings B, C1 and C2 are built on it and not yet
-signed off: each sign-off run took 50 to 95 minutes, one at a time, and
-their full runs are left for the next session. Their layouts were judged
+signed off: a sign-off run took 50 to 95 minutes, one at a time, and
+their full runs were not made in p37. Their layouts were judged
 instead by the sign-off command's `slack`, `electrical`, `frozen` and
 `equiv` checks alone, and `rtl` for B (`--only`, which signs nothing off),
 with the results in the table. The `goals` check needs the figures of a
