@@ -22,10 +22,22 @@ mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 [ "${#rtl[@]}" -gt 0 ] && [ "${#runs[@]}" -gt 0 ] || { echo "no files or runs in $design"; exit 1; }
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module kedge_pte_tb \
     -j "$threads" --Mdir "$build/obj" -o kedge_pte_tb \
     "${rtl[@]}" tb/models/*.v tb/kedge_pte_tb.sv > "$build/build.log" 2>&1 \
+    || { tail -40 "$build/build.log"; echo "bench build failed"; exit 1; }
+
+# The bench's test sequence becomes one coroutine of about 110,000 lines, the largest file by far,
+# which takes ten minutes to compile at -Os and under one at -O0. Only the design's own code
+# sets the run time, so that file alone is compiled without optimization.
+largest=$(ls -S "$build"/obj/Vkedge_pte_tb___024root__*.cpp | grep -v Slow | head -n 1)
+cat > "$build/obj/bench.mk" <<MAKE
+include Vkedge_pte_tb.mk
+$(basename "$largest" .cpp).o: OPT_FAST = -O0
+$(basename "$largest" .cpp).o: VK_PCH_I_FAST = -include Vkedge_pte_tb__pch.h
+MAKE
+make -C "$build/obj" -f bench.mk -j "$threads" kedge_pte_tb >> "$build/build.log" 2>&1 \
     || { tail -40 "$build/build.log"; echo "bench build failed"; exit 1; }
 
 failed=0
