@@ -525,9 +525,14 @@ and fails unless ``test=min_iter`` fails with a HELD miss.
 Results
 -------
 
-Every run passes on the current RTL at 12.5 ns. The bench takes about
-50 s to build in Verilator 5.046 and all runs together about 9 s. The
-figures are those of the workload run at 4 columns.
+Every run passes on the current RTL at 12.5 ns. The figures are those of
+the workload run at 4 columns.
+
+The test sequence still compiles to one coroutine of about 110,000 lines of
+C++, which took ten minutes to compile at -Os, so ``tests/run_bench.sh``
+compiles that file alone at -O0. The stepping C1 bench then took 200 s on
+four threads beside a sign-off run, 81 s of it in the runs, where it had
+taken 620 s in CI with every file at -Os.
 
 .. list-table::
    :header-rows: 1
@@ -731,7 +736,8 @@ Two further kinds of evidence back the arguments below.
 the equivalence checker. The mutated unit is read with nothing optimized,
 so that the mutation stays whole, and the original unit as generic gates.
 Registers are not paired by name, and a register without a reset may start
-at any value. Each proof has a budget of 600 s on four threads, and a proof
+at any value. Each proof has a budget of 600 s on four threads (1,800 s for
+mutant 108, whose search took 550 to 660 s on a loaded machine), and a proof
 that gives no answer fails the target. ``make unit-proofs-test`` runs the
 same proof on copies with a visible change and fails unless each of them is
 reported as different: bit 9 of the product in place of bit 5, the enable

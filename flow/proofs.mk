@@ -1,6 +1,6 @@
 # Unit proofs of mutants that the bench does not catch. Each compares a unit of rtl/ with a copy
 # that has one mutant of tests/cases applied, from a reset and with every input free in every cycle.
-UNIT_PROOF = THREADS=4 BUDGET_S=600 tools/unit_proof.sh
+UNIT_PROOF = THREADS=4 BUDGET_S=$(or $(BUDGET_$*),600) tools/unit_proof.sh
 UNIT_PROOF_DIR := build/unit_proofs
 
 # proof: unit, patch, and files read on both sides
@@ -15,6 +15,10 @@ PROOF_mutant_111_spaced := recip_spaced tests/cases/mutant_111_divisor_c.patch t
 PROOF_product_bit9 := pte_project tests/cases/unit_proof_product_bit9.patch
 PROOF_stage_b_first := pte_recip tests/cases/unit_proof_stage_b_first.patch
 PROOF_flag6 := pte_dt tests/cases/unit_proof_flag6.patch
+
+# Mutant 108's search for a relation between the registers took 550 to 660 s on a loaded
+# machine, past its share of a 600 s budget, so it gets 1,800 s.
+BUDGET_mutant_108 := 1800
 
 # proved equivalent
 EQUIVALENT_PROOFS := mutant_0 mutant_11 mutant_15 mutant_108 mutant_111_spaced
