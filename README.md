@@ -54,7 +54,8 @@ full run and could not judge them there; the ECO counts are set against
 the goals in the run record. Stepping C2's last full sign-off (release 1.4) missed
 the mutant draw by one equivalent mutant that its proof left undecided, as
 `signoff/pending` records.
-CI passed the lanes of `tests/ci.sh` on the landing before p37 in 787 s.
+`.ci/run` passed all 34 steps of `tests/ci.sh` in a clean clone of commit `5209233`
+with an empty `HOME`, in 1,507 s on 15 cores, beside a sign-off run's DRC.
 
 | Target | Requirement | Base, 80 MHz (p37) | Stepping B, 83.3 MHz (p37) | Stepping C, 90.9 MHz (p37) | Stepping C1, 90.9 MHz (p37) | Stepping C2, 90.9 MHz (p37) |
 |---|---|---|---|---|---|---|
