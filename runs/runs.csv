@@ -59,3 +59,6 @@ p37,mended,4,stepping B round on the final base: slack electrical frozen equiv r
 p37,stepping C patch (mended),4,stepping C laid anew with its in-place round: sign-off PASS,77069,-,-,44.49,-,-,-,-,0.882,0.000,0.112,-,0,p37_mended_rtl.rst
 p37,stepping C1 patch (mended),4,stepping C1 functional ECO with neighbours repaired: slack electrical frozen equiv only,76538,-,-,-,-,-,-,-,0.796,0.000,0.111,-,-,p37_mended_rtl.rst
 p37,stepping C2 patch (mended),4,stepping C2 metal-only ECO with its terms found by function (16 spares): slack electrical frozen equiv only,76591,-,-,-,-,-,-,-,0.796,0.000,0.111,-,-,p37_mended_rtl.rst
+p38,mended,4,stepping B of p37 signed off whole: sign-off PASS,75819,-,-,44.46,-,-,0.438,0.000,-,-,0.112,-,0,p38_signoff_b_c1_c2.rst
+p38,stepping C1 patch (mended),4,stepping C1 of p37 signed off whole: sign-off FAIL on the mutant draw alone (tool row),76538,-,-,44.63,-,-,-,-,0.796,0.000,0.111,-,0,p38_signoff_b_c1_c2.rst
+p38,stepping C2 patch (mended),4,stepping C2 of p37 signed off whole: sign-off PASS,76591,-,-,44.63,-,-,-,-,0.796,0.000,0.111,-,0,p38_signoff_b_c1_c2.rst

@@ -18,20 +18,20 @@ kedge_pte,wire_length_um,6.07337e+06
 kedge_pte_b,bench_iteration_cycles,3990
 kedge_pte_b,bench_sample_cycles,7
 kedge_pte_b,bench_transform_cycles,32781
-kedge_pte_b,cell_area_um2,980138
+kedge_pte_b,cell_area_um2,972682
 kedge_pte_b,core_area_um2,8.80548e+06
 kedge_pte_b,die_area_um2,8.93308e+06
-kedge_pte_b,eco_changed_pct,0.0302014
-kedge_pte_b,excepted_endpoints,454
-kedge_pte_b,exceptions,28
-kedge_pte_b,hold_slack_ns,0.130578
+kedge_pte_b,eco_changed_pct,0.0249394
+kedge_pte_b,excepted_endpoints,364
+kedge_pte_b,exceptions,26
+kedge_pte_b,hold_slack_ns,0.11227
 kedge_pte_b,max_delays_ns,10
 kedge_pte_b,period_ns,12
-kedge_pte_b,power_mw,114.283
-kedge_pte_b,setup_slack_ns,0.737672
-kedge_pte_b,synth_cells,73962
+kedge_pte_b,power_mw,114.317
+kedge_pte_b,setup_slack_ns,0.437543
+kedge_pte_b,synth_cells,75819
 kedge_pte_b,timed_endpoints,67065
-kedge_pte_b,wire_length_um,6.24988e+06
+kedge_pte_b,wire_length_um,6.07345e+06
 kedge_pte_c,bench_iteration_cycles,3990
 kedge_pte_c,bench_sample_cycles,7
 kedge_pte_c,bench_transform_cycles,32781
@@ -51,32 +51,32 @@ kedge_pte_c,wire_length_um,6.26017e+06
 kedge_pte_c1,bench_iteration_cycles,3990
 kedge_pte_c1,bench_sample_cycles,7
 kedge_pte_c1,bench_transform_cycles,32781
-kedge_pte_c1,cell_area_um2,989430
-kedge_pte_c1,core_area_um2,8.8055e+06
-kedge_pte_c1,die_area_um2,8.9331e+06
-kedge_pte_c1,excepted_endpoints,454
-kedge_pte_c1,exceptions,28
-kedge_pte_c1,hold_slack_ns,0.14034
+kedge_pte_c1,cell_area_um2,987481
+kedge_pte_c1,core_area_um2,8.80548e+06
+kedge_pte_c1,die_area_um2,8.93308e+06
+kedge_pte_c1,excepted_endpoints,364
+kedge_pte_c1,exceptions,26
+kedge_pte_c1,hold_slack_ns,0.111405
 kedge_pte_c1,max_delays_ns,10
 kedge_pte_c1,period_ns,11
-kedge_pte_c1,power_mw,120.47
-kedge_pte_c1,setup_slack_ns,0.7592
-kedge_pte_c1,synth_cells,79427
-kedge_pte_c1,timed_endpoints,67713
-kedge_pte_c1,wire_length_um,6.2699e+06
+kedge_pte_c1,power_mw,120.796
+kedge_pte_c1,setup_slack_ns,0.796434
+kedge_pte_c1,synth_cells,76538
+kedge_pte_c1,timed_endpoints,67705
+kedge_pte_c1,wire_length_um,6.33659e+06
 kedge_pte_c2,bench_iteration_cycles,3990
 kedge_pte_c2,bench_sample_cycles,7
 kedge_pte_c2,bench_transform_cycles,32781
-kedge_pte_c2,cell_area_um2,989425
+kedge_pte_c2,cell_area_um2,987481
 kedge_pte_c2,core_area_um2,8.80548e+06
 kedge_pte_c2,die_area_um2,8.93308e+06
-kedge_pte_c2,excepted_endpoints,454
-kedge_pte_c2,exceptions,28
-kedge_pte_c2,hold_slack_ns,0.140342
+kedge_pte_c2,excepted_endpoints,364
+kedge_pte_c2,exceptions,26
+kedge_pte_c2,hold_slack_ns,0.111405
 kedge_pte_c2,max_delays_ns,10
 kedge_pte_c2,period_ns,11
-kedge_pte_c2,power_mw,120.47
-kedge_pte_c2,setup_slack_ns,0.758054
-kedge_pte_c2,synth_cells,76948
-kedge_pte_c2,timed_endpoints,67717
-kedge_pte_c2,wire_length_um,6.27172e+06
+kedge_pte_c2,power_mw,120.797
+kedge_pte_c2,setup_slack_ns,0.796383
+kedge_pte_c2,synth_cells,76591
+kedge_pte_c2,timed_endpoints,67709
+kedge_pte_c2,wire_length_um,6.3384e+06
