@@ -24,7 +24,7 @@ five fit the same place in the chip:
      - 12.0 ns (83.3 MHz)
      - Timing ECO of sizes and buffers on the base's final database, run
        p37
-     - ``signoff/kedge_pte_b.toml``, sign-off in run p37
+     - ``signoff/kedge_pte_b.toml``, SIGNOFF PASS in run p38
      - ``build/handoff/kedge_pte_b``
    * - Stepping C
      - 11.0 ns (90.9 MHz)
@@ -37,13 +37,14 @@ five fit the same place in the chip:
      - Functional ECO on stepping C's routed database: register MIN_ITER
        and spare cells, with each spare flip-flop on its nearest register
        leaf, run p37
-     - ``signoff/kedge_pte_c1.toml``, sign-off in run p37
+     - ``signoff/kedge_pte_c1.toml``, SIGNOFF FAIL in run p38 on the
+       mutant draw alone (``signoff/pending``)
      - ``build/handoff/kedge_pte_c1``
    * - Stepping C2
      - 11.0 ns (90.9 MHz)
      - Metal-only ECO on stepping C1's routed database, run p37: status
        bit HELD
-     - ``signoff/kedge_pte_c2.toml``, sign-off in run p37
+     - ``signoff/kedge_pte_c2.toml``, SIGNOFF PASS in run p38
      - ``build/handoff/kedge_pte_c2``
 
 Stepping B is the base layout with the cells of one ECO round changed, so
@@ -147,8 +148,8 @@ memories to the north.
      - FS
      - (2138.54, 467.42)
 
-Standard cells take 972,592 um2 in the base (p37), 980,138 um2 in
-stepping B (p24) and 974,746 um2 in stepping C (p37), and the ten macros
+Standard cells take 972,592 um2 in the base (p37), 972,682 um2 in
+stepping B (p38) and 974,746 um2 in stepping C (p37), and the ten macros
 2,845,385 um2, a utilization of 44.5% in all three sign-off runs. The
 base and steppings B and C hold 12,518 registers and steppings C1 and C2
 12,670 (p37), all of them scan flip-flops. Signals are
@@ -367,10 +368,10 @@ count from the clock pin and differ between the corners.
      - 4.409
      - 2.451
      - 1.640
-   * - ``clk``, stepping B (p24)
-     - 4.392
-     - 2.472
-     - 1.672
+   * - ``clk``, stepping B (p38)
+     - 4.409
+     - 2.451
+     - 1.640
    * - ``clk``, stepping C (p37)
      - 4.285
      - 2.384
@@ -379,10 +380,10 @@ count from the clock pin and differ between the corners.
      - 0.734
      - 0.416
      - 0.281
-   * - ``hclk``, stepping B (p24)
-     - 0.579
-     - 0.337
-     - 0.236
+   * - ``hclk``, stepping B (p38)
+     - 0.734
+     - 0.416
+     - 0.281
    * - ``hclk``, stepping C (p37)
      - 0.742
      - 0.422
@@ -392,8 +393,8 @@ At ss the ``clk`` skew over all registers of the base is 0.444 ns, and the
 277 registers on ``clk`` port paths lie within 0.156 ns of the mean arrival.
 The 101 registers on ``hclk`` port paths lie within 0.002 ns. In shift mode
 ``scan_en`` puts every ``clk`` register on a port path, and all 12,417 lie
-within 0.237 ns (p37). Stepping B keeps the base's tree, and the table gives
-its figures of p24. Stepping C has its own tree (p37). Its ``clk`` skew at
+within 0.237 ns (p37). Stepping B keeps the base's tree, and its figures (p38)
+equal the base's to within 0.001 ns. Stepping C has its own tree (p37). Its ``clk`` skew at
 ss is 0.582 ns, its 277 functional port registers lie within 0.292 ns of the
 mean and its 101 ``hclk`` port registers within 0.005 ns, and in shift mode
 all 12,417 ``clk`` registers lie within 0.292 ns. Its tree adds no latency
@@ -554,10 +555,9 @@ register path from the register page into the solver
 (``u_regs.step_limit_w[0]`` to ``u_seq.u_solve.step_small``), and its worst
 output path (``pose_data[3]``) keeps +1.352 ns. It keeps +0.106 ns of hold,
 at ff, and no pin is over its slew or capacitance limit (p37). Stepping B at
-12.0 ns keeps +0.738 ns of setup on a register path inside the accumulator
-(``u_accum``), its worst output path (``pose_data[21]``) keeps +1.045 ns,
-and it keeps +0.131 ns of hold, at ff, with no pin over its slew or
-capacitance limit (p24). Stepping C at 11.0 ns keeps +0.882 ns of setup on
+12.0 ns keeps +0.438 ns of setup on the base's worst register path, and
++0.112 ns of hold, at ff, with no pin over its slew or capacitance limit
+(p38). Stepping C at 11.0 ns keeps +0.882 ns of setup on
 the recovery path from the core reset synchronizer (``u_core_reset.stage2``)
 to a register of ``u_dt``, and +1.031 ns on its worst register path
 (``u_jacobian.gy_difference[0]`` to ``u_jacobian.s2_plus[13]``). Its worst
@@ -810,11 +810,11 @@ the IR drop are estimates.
 
    * - Figure
      - Base at 12.5 ns (p37)
-     - Stepping B at 12.0 ns (p24)
+     - Stepping B at 12.0 ns (p38)
      - Stepping C at 11.0 ns (p37)
    * - Total power
      - 111.66 mW
-     - 114.28 mW
+     - 114.32 mW
      - 120.28 mW
    * - SRAMs
      - 72.28 mW
@@ -822,15 +822,15 @@ the IR drop are estimates.
      - 75.30 mW
    * - Clock network
      - 14.99 mW
-     - 15.49 mW
+     - 15.64 mW
      - 17.20 mW
    * - Registers
      - 19.33 mW
-     - 20.23 mW
+     - 20.18 mW
      - 21.97 mW
    * - Combinational logic
      - 5.06 mW
-     - 5.36 mW
+     - 5.29 mW
      - 5.82 mW
    * - Leakage (included above)
      - 0.18 mW
@@ -849,7 +849,7 @@ The drop is computed from ideal supplies at the 43 strap ends of each net
 in the feed table, against a limit of 3% for each rail. The drop of the
 chip grid up to those ends adds to the block's drop, so the two levels
 share the 3%. The worst drop of both rails lies at ``u_bank2.u_macro``, and
-with 0.75% taken in the block (stepping B, p24), 2.25% remains for the chip
+with 0.75% taken in the block (stepping B, p38), 2.25% remains for the chip
 grid. Stepping C takes 0.78% at the same place (p37), which leaves 2.22% for
 the chip grid.
 
@@ -895,10 +895,10 @@ functional ECO: no cell of stepping C moved, 184 cells that the change left
 unloaded are gone, and the new logic and 136 spare-cell clusters for a later
 metal-only change were added (p37, :doc:`physical`, Stepping C1). The spare
 flip-flops sit in the scan chains, so the chains are longer by 152
-flip-flops (the 16 new registers with them, p37). In the re-laid C1 each
-spare flip-flop takes its nearest register leaf, and the largest
-port-register spread in shift mode is 0.215 ns against the 1.2 ns bar (p33,
-p36; release 1.3's C1 had 1.128 ns). The views are in
+flip-flops (the 16 new registers with them, p37). Each spare flip-flop takes
+its nearest register leaf, and the largest port-register spread is
+0.298 ns in both modes, against bars of 0.5 ns and 1.2 ns (p38; release
+1.3's C1 had 1.128 ns in shift mode). The views are in
 ``build/handoff/kedge_pte_c1``, and stepping C2's in
 ``build/handoff/kedge_pte_c2``.
 
@@ -907,10 +907,10 @@ p36; release 1.3's C1 had 1.128 ns). The views are in
 
    * - Figure
      - Base (p37)
-     - Stepping B (p24)
+     - Stepping B (p38)
      - Stepping C (p37)
-     - Stepping C1 (p36)
-     - Stepping C2 (p36)
+     - Stepping C1 (p38)
+     - Stepping C2 (p38)
    * - ``clk`` period
      - 12.5 ns
      - 12.0 ns
@@ -921,80 +921,77 @@ p36; release 1.3's C1 had 1.128 ns). The views are in
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 30 checks passed
-     - SIGNOFF PASS, 31 checks passed
-     - SIGNOFF FAIL, 30 checks passed; the mutant draw misses (25 of 30, one equivalent mutant undecided), in ``signoff/pending``
+     - SIGNOFF FAIL, 29 checks passed; the mutant draw misses (25 of 30, one equivalent mutant undecided), in ``signoff/pending``
+     - SIGNOFF PASS, 30 checks passed
    * - Worst setup slack at ss, ``func``
      - +0.938 ns (register path into the solver)
-     - +0.738 ns (register path in the accumulator)
+     - +0.438 ns (the base's path)
      - +0.882 ns (recovery path from the core reset synchronizer)
-     - +0.759 ns
-     - +0.758 ns (C1's path); through the change +1.608 ns into ``rdata_q[4]``
+     - +0.796 ns (recovery path from the core reset synchronizer to a spare flip-flop)
+     - +0.796 ns (C1's path); through the change +4.008 ns into the flag ``spare_12_3_flop``
    * - Worst setup slack at ss, ``shift``
      - +6.512 ns
-     - +7.400 ns
+     - +6.512 ns
      - +7.071 ns
-     - +6.824 ns
-     - +6.825 ns
+     - +6.459 ns
+     - +6.459 ns
    * - Worst hold slack
      - +0.106 ns, at ff
-     - +0.131 ns, at ff
      - +0.112 ns, at ff
-     - +0.140 ns, at ff
-     - +0.140 ns, at ff
+     - +0.112 ns, at ff
+     - +0.111 ns, at ff
+     - +0.111 ns, at ff; through the change +0.311 ns
    * - Slew and capacitance
      - No pin over
      - No pin over
      - No pin over after the in-place ECO
      - No pin over
-     - No pin over (p35's re-connection)
+     - No pin over
    * - Mean ``clk`` arrival at ss, skew, port-register spread in ``func``
      - 4.409 ns, 0.444 ns, 0.156 ns
-     - 4.392 ns, 0.378 ns, 0.124 ns
+     - 4.409 ns, 0.444 ns, 0.156 ns
      - 4.285 ns, 0.582 ns, 0.292 ns
-     - 3.659 ns, 0.396 ns, 0.110 ns
-     - 3.659 ns, 0.396 ns, as C1
+     - 4.291 ns, 0.581 ns, 0.298 ns
+     - 4.291 ns, 0.581 ns, 0.298 ns, as C1
    * - Largest port-register spread, both modes
      - 0.237 ns, in ``shift``
-     - 0.213 ns, in ``shift``
+     - 0.237 ns, in ``shift``
      - 0.292 ns, in both modes
-     - 0.215 ns, in ``shift``
-     - 0.215 ns, in ``shift``
+     - 0.298 ns, in both modes
+     - 0.298 ns, in both modes
    * - Power with the workload, static IR drop (estimates)
      - 111.66 mW at 12.5 ns, 0.74%
-     - 114.28 mW at 12.0 ns, 0.75%
+     - 114.32 mW at 12.0 ns, 0.75%
      - 120.28 mW at 11.0 ns, 0.78%
-     - 120.47 mW at 11.0 ns, 0.78%
-     - 120.47 mW at 11.0 ns, 0.78%
+     - 120.80 mW at 11.0 ns, 0.78%
+     - 120.80 mW at 11.0 ns, 0.78%
    * - Kept against the base
      -
      - Logic, pins, outline, clock tree, met5 and via4 unchanged
-     - Pins, pin order, outline, met5 and via4 unchanged, and the 10 macros
-       and the met4 straps with their vias equal to the base's
-       (``make check-layouts``)
-     - Against stepping C: pins, pin order, outline, placement, clock
-       tree, met5 and via4, and the macros and met4 straps equal to the
-       base's
+     - Pins, pin order, outline, met5 and via4 unchanged, and the 10 macros and the met4 straps with their vias equal to the base's (``make check-layouts``)
+     - Against stepping C: pins, pin order, outline, placement, clock tree, met5 and via4, and the macros and met4 straps equal to the base's
      - Against stepping C1: base layers (the same cells in the same places, fill too), pins, pin order, outline, clock tree, met5 and via4
    * - Cells changed against the base
      -
-     - 13 hold buffers added and 18 resizes, 30 cells changed (0.030% of
-       the instances), none moved, 59 nets routed again
-     - New netlist of 77,069 cells after synthesis, placed and routed
-       anew, and 15 cells changed by the in-place ECO
-     - Against stepping C: 1,797 cells added, 145 removed, none moved or resized, 2,450 nets routed again
-     - Against stepping C1: none added, removed, resized or moved; 15 spares rewired, 34 nets routed again
+     - 21 cells added, 4 resized, 1 moved (0.025% of the instances), 58 nets routed again
+     - New netlist of 77,069 cells after synthesis, placed and routed anew, and 15 cells changed by the in-place ECO
+     - Against stepping C: 1,769 cells added, 184 removed, none moved or resized, 2,638 nets routed again
+     - Against stepping C1: none added, removed, resized or moved; 16 spares connected, 45 nets routed again
 
 Bank reads
 ~~~~~~~~~~
 
 Read data leaves each bank after the falling edge of ``clk``, so the capture
-register beside the bank has half a period. The table gives the worst slack
-of that path for each bank at the slow corner with the functional
-constraints, as ``make bank-reads`` (``flow/bank_reads.tcl``) reports it
-for the base and stepping B at both periods. Each layout is timed with the
-wires that its own sign-off run extracted (p23 and p24).
+register beside the bank has half a period. The tables give the worst slack
+of that path, and of the bank's address, data and control inputs over a
+full period, for each bank at the slow corner with the functional
+constraints, as ``make bank-reads`` (``flow/bank_reads.tcl``) reports them.
+Each layout is timed with the wires that its own sign-off run extracted
+(p37 for the base and stepping C, p38 for steppings B, C1 and C2), at its
+own period and, for the base, B and C, at that of the revision before or
+after it.
 
-.. list-table:: Half-period slack of the bank read data, p23 and p24 (ns)
+.. list-table:: Half-period slack of the bank read data, p38 (ns)
    :header-rows: 1
 
    * - Bank
@@ -1002,105 +999,169 @@ wires that its own sign-off run extracted (p23 and p24).
      - Base, 12.0 ns
      - Stepping B, 12.0 ns
      - Stepping B, 12.5 ns
+     - Stepping C, 11.0 ns
+     - Stepping C, 12.0 ns
+     - Stepping C1, 11.0 ns
+     - Stepping C2, 11.0 ns
    * - 0
-     - +3.810
-     - +3.560
-     - +3.560
-     - +3.810
+     - +3.956
+     - +3.706
+     - +3.706
+     - +3.956
+     - +3.326
+     - +3.826
+     - +3.327
+     - +3.327
    * - 1
-     - +3.861
-     - +3.611
-     - +3.611
-     - +3.861
+     - +3.851
+     - +3.601
+     - +3.601
+     - +3.851
+     - +3.186
+     - +3.686
+     - +3.218
+     - +3.218
    * - 2
-     - +3.803
-     - +3.553
-     - +3.552
-     - +3.802
+     - +4.042
+     - +3.792
+     - +3.792
+     - +4.042
+     - +3.499
+     - +3.999
+     - +3.498
+     - +3.498
    * - 3
-     - +3.540
-     - +3.290
-     - +3.290
-     - +3.540
+     - +4.008
+     - +3.758
+     - +3.758
+     - +4.008
+     - +2.960
+     - +3.460
+     - +2.987
+     - +2.987
    * - 4
-     - +2.813
-     - +2.563
-     - +2.563
-     - +2.813
+     - +2.286
+     - +2.036
+     - +2.036
+     - +2.286
+     - +3.441
+     - +3.941
+     - +3.441
+     - +3.441
    * - 5
-     - +2.828
-     - +2.578
-     - +2.578
-     - +2.828
+     - +3.858
+     - +3.608
+     - +3.608
+     - +3.858
+     - +3.161
+     - +3.661
+     - +3.161
+     - +3.161
    * - 6
-     - +2.744
-     - +2.494
-     - +2.494
-     - +2.744
+     - +3.895
+     - +3.645
+     - +3.645
+     - +3.895
+     - +3.436
+     - +3.936
+     - +3.434
+     - +3.434
    * - 7
-     - +3.800
-     - +3.550
-     - +3.550
-     - +3.800
+     - +4.068
+     - +3.818
+     - +3.818
+     - +4.068
+     - +3.295
+     - +3.795
+     - +3.296
+     - +3.296
 
-The raise to 12.0 ns takes 0.25 ns, half the change of period, from every
-bank, and the ECO round leaves these paths as they were. Banks 4 to 6 keep
-0.7 to 1.1 ns less than the others, and bank 6 keeps the least, +2.494 ns at
-12.0 ns (p24). These slacks rest on the SRAM's typical-only view.
-
-At 11.0 ns a read has 5.5 ns, a further 0.5 ns less. Stepping C has its
-own placement and wires, so its bank ports are timed afresh.
-``make bank-reads`` times it at 11.0 ns and 12.0 ns with the wires of its
-own sign-off run. At 11.0 ns the read data keep at least +3.079 ns (bank 1)
-and the input paths of the banks, timed over a full cycle, at least
-+8.049 ns (bank 4), as the table gives them (p28). The report was taken on
-the routed database before the in-place ECO and was not repeated on the
-ECO result.
-
-.. list-table:: Bank paths of stepping C at 11.0 ns, p28 (ns)
+.. list-table:: Full-period slack of the bank inputs, p38 (ns)
    :header-rows: 1
 
    * - Bank
-     - Read data, half period
-     - Inputs, full period
+     - Base, 12.5 ns
+     - Stepping B, 12.0 ns
+     - Stepping C, 11.0 ns
+     - Stepping C1, 11.0 ns
+     - Stepping C2, 11.0 ns
    * - 0
-     - +3.444
-     - +8.208
+     - +9.888
+     - +9.388
+     - +8.687
+     - +8.679
+     - +8.679
    * - 1
-     - +3.079
-     - +8.795
+     - +10.350
+     - +9.855
+     - +8.584
+     - +8.560
+     - +8.560
    * - 2
-     - +3.217
-     - +8.779
+     - +9.771
+     - +9.271
+     - +8.666
+     - +8.666
+     - +8.666
    * - 3
-     - +3.449
-     - +8.949
+     - +10.490
+     - +9.993
+     - +8.041
+     - +8.025
+     - +8.025
    * - 4
-     - +3.410
-     - +8.049
+     - +9.885
+     - +9.385
+     - +8.608
+     - +8.611
+     - +8.611
    * - 5
-     - +3.105
-     - +8.882
+     - +10.510
+     - +10.010
+     - +8.808
+     - +8.808
+     - +8.808
    * - 6
-     - +3.244
-     - +8.417
+     - +9.562
+     - +9.062
+     - +7.838
+     - +7.841
+     - +7.841
    * - 7
-     - +3.409
-     - +8.696
+     - +10.460
+     - +9.959
+     - +7.942
+     - +7.942
+     - +7.942
+
+A change of period moves every read slack by half the change, and stepping
+B's round leaves these paths as they were. Bank 4 keeps the least in the
+base and stepping B, +2.036 ns at 12.0 ns, about 1.6 ns less than the
+others. Its worst path runs from ``dout0[15]`` into
+``u_bank_port4/rdata_q[15]``, and why it is longer was not traced.
+Stepping C has its own placement and wires, and at 11.0 ns its read data
+keep at least +2.960 ns (bank 3). Steppings C1 and C2 keep stepping C's
+bank ports and change them by at most 0.03 ns. These slacks rest on the
+SRAM's typical-only view.
 
 Views
 -----
 
-``make handoff`` builds the views of the four revisions from the routed
+``make handoff`` builds the views of the five revisions from the routed
 databases in ``build/flow/results``, the base into
 ``build/handoff/kedge_pte/``, stepping B into ``build/handoff/kedge_pte_b/``,
-stepping C into ``build/handoff/kedge_pte_c/`` and stepping C1 into
-``build/handoff/kedge_pte_c1/``, with their logs in
+stepping C into ``build/handoff/kedge_pte_c/``, stepping C1 into
+``build/handoff/kedge_pte_c1/`` and stepping C2 into
+``build/handoff/kedge_pte_c2/``, with their logs in
 ``build/handoff/logs/``. Each set is read from the final database in the
-revision's own results folder, ``base_eco``, ``eco``, ``stepping_c_eco`` and
-``stepping_c1`` under ``build/flow/results/sky130hd/kedge_pte`` (``make
-gds``, ``make eco``, ``make gds-c`` and ``make gds-c1``, which rebuild the layouts from the RTL, and for
-stepping C from the patched copy). The manifest of stepping C is titled
+revision's own results folder, ``base_eco``, ``eco``, ``stepping_c_eco``,
+``stepping_c1`` and ``stepping_c2`` under
+``build/flow/results/sky130hd/kedge_pte`` (``make gds``, ``make eco``,
+``make gds-c``, ``make gds-c1`` and ``make gds-c2``, which rebuild the
+layouts from the RTL, and for the steppings from their patched copies).
+The views of run p38 were written from the layouts of p37, and every check
+of a set matched the port slacks of its standalone constraints to within
+0.0002 ns. The manifest of stepping C is titled
 "Kedge-PTE stepping C hand-off views at 90.9 MHz". Each folder holds:
 
 .. list-table::

@@ -352,25 +352,27 @@ Revisions
    * - Base
      - 12.5 ns (80 MHz)
      - Layout flow from the frozen RTL
-     - Signed off in release 1.4
+     - Signed off on the mended RTL (p37)
    * - Stepping B
      - 12.0 ns (83.3 MHz)
      - One timing ECO round on the routed base
-     - Signed off in release 1.4
+     - Signed off on the mended RTL (p38)
    * - Stepping C
      - 11.0 ns (90.9 MHz)
      - All-layer revision, layout flow at 11.0 ns from the frozen RTL with
        the stepping-C patch
-     - Signed off in release 1.4
+     - Signed off on the mended RTL (p37)
    * - Stepping C1
      - 11.0 ns (90.9 MHz)
      - Functional ECO on stepping C's routed database: register MIN_ITER
        and spare cells
-     - Signed off in release 1.4
+     - Built on the mended RTL, not signed off: the mutant draw misses by
+       one equivalent mutant that the sign-off's proof leaves undecided
+       (p38)
    * - Stepping C2
      - 11.0 ns (90.9 MHz)
      - Metal-only ECO on stepping C1's spare cells: status bit HELD
-     - Built, not signed off
+     - Signed off on the mended RTL (p38)
 
 Stepping C runs ``clk`` at 11.0 ns, and every other target is the base's:
 port budgets in nanoseconds, uncertainty, corners and OCV, hold, IR drop,

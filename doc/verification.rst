@@ -1359,7 +1359,8 @@ reset value, show that it leaves the rest as it was.
 
 The sign-off of stepping C1 (``signoff/kedge_pte_c1.toml``) reads
 ``eco/stepping_c1/design.json`` and runs the mutant and coverage checks on
-its RTL copy with its twelve runs, at the same bars. In p30:
+its RTL copy with its twelve runs, at the same bars. In p38, on the layout
+of p37:
 
 .. list-table::
    :header-rows: 1
@@ -1372,17 +1373,24 @@ its RTL copy with its twelve runs, at the same bars. In p30:
    * - ``coverage``
      - Pass, 98.5% of lines and 97.0% of branches
    * - ``mutants``
-     - Pass, 26 of 30 over all modules (survivors 11, 15, 18, 22) and 15
-       of 20 in the control draw (survivors 94, 103, 108, 109, 110, where
-       103 is ``pte_lm_seq.v:354``, four lines lower in C1's copy). Each is
-       reasoned about under Survivors over all modules and Survivors of the
-       control draw
+     - **Fail**, 25 of 30 over all modules (83.3% against 85%) and 16 of
+       20 in the control draw (pass). The survivors over all modules are
+       0, 11, 15, 18 and 22, and those of the control draw 94, 101, 109
+       and 110, with 103 set aside by the command's rule. Mutant 0
+       (``pte_dt.v:331``, ``a_valid`` stuck at 1 in ``b_first``) was
+       proved equivalent by the command on the base and stepping C in p37
+       and on stepping C2 in p38, and by ``make unit-proofs`` (``mutant_0``) on ``pte_dt``, which
+       C1's patch does not touch, but the command's proof stopped at its
+       limit of 20 s of CPU time on C1's design. No test can catch an
+       equivalent mutant, so the miss stands in ``signoff/pending``. The
+       others are reasoned about under Survivors over all modules and
+       Survivors of the control draw
    * - ``gatesim``
      - Pass, every run on the synthesized and the final netlist
    * - ``equiv``, final netlist against the synthesized netlist of C1
      - Pass: the functional ECO's patch, built from simulation, is proved
    * - ``rtl``, final netlist against C1's RTL copy
-     - Pass, 1,628 of 38,261 compare points on random cycles as for
+     - Pass, 1,665 of 38,261 compare points on 20,000 random cycles as for
        stepping C
 
 The new logic is not proved against the RTL by the project itself: the
@@ -1398,7 +1406,7 @@ which ``make rtl-c2`` applies to a copy in ``build/stepping_c2/rtl``. The
 sign-off of stepping C2 (``signoff/kedge_pte_c2.toml``) reads
 ``eco/stepping_c2/design.json`` and runs the mutant and coverage checks on
 that copy with its twelve runs (Stepping C2 bench runs), at the same bars.
-In the release run p36:
+In p38, on the layout of p37:
 
 .. list-table::
    :header-rows: 1
@@ -1412,23 +1420,18 @@ In the release run p36:
      - Pass, 98.5% of lines (2,052 of 2,083) and 97.0% of branches
        (1,061 of 1,094)
    * - ``mutants``
-     - **Fail**, 25 of 30 over all modules (83.3% against 85%) and 16 of 20
-       in the control draw (pass). The survivors over all modules are 0,
-       11, 15, 18 and 22, those of stepping C1's draw with mutant 0 added:
-       ``pte_dt.v:331``, ``a_valid`` stuck at 1 in ``b_first``. The same
-       command proved mutant 0 equivalent on stepping C1 in the same run,
-       and ``make unit-proofs`` (``mutant_0``) proves it equivalent on
-       ``pte_dt`` from reset with every input free; on C2's design the
-       command's proof ended at its limit of 20 s of CPU time with no
-       answer, in p34 and again in p36. Mutant 2 (``pte_lm_seq.v:327``) was
-       proved equivalent and replaced. No test can catch an equivalent
-       mutant, so the miss stands in ``signoff/pending``
+     - Pass, 26 of 30 over all modules (survivors 11, 15, 18 and 22) and
+       16 of 20 in the control draw (survivors 94, 109, 110 and 111, with
+       103 set aside by the command's rule). The command proved mutants 0
+       (``pte_dt.v:331``) and 2 (``pte_lm_seq.v:332``) over all modules
+       and 101 in the control draw equivalent and replaced them. In p34
+       and p36 its proof had left mutant 0 undecided on C2's design
    * - ``gatesim``
      - Pass, every run on the synthesized and the final netlist
    * - ``equiv``, final netlist against the synthesized netlist of C2
      - Pass: the metal-only change, ``u_pose_out.held[196]`` included
    * - ``rtl``, final netlist against C2's RTL copy
-     - Pass, 1,623 of 38,264 compare points on 20,000 random cycles as for
+     - Pass, 1,672 of 38,264 compare points on 20,000 random cycles as for
        stepping C1
 
 ``make check-eco-c2`` compares every register's next state of the

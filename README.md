@@ -43,48 +43,49 @@ The base's pins are frozen from that run on (`flow/pins_base.txt`). 40 pins
 on the south edge stand elsewhere than in release 1.4, so a level above
 that holds release 1.4's views must take the new ones.
 
-In p37 the base and stepping C end `SIGNOFF PASS` and are **signed off**
-on the mended RTL. Steppings B, C1 and C2 are built on it and not yet
-signed off: a sign-off run took 50 to 95 minutes, one at a time, and
-their full runs were not made in p37. Their layouts were judged
-instead by the sign-off command's `slack`, `electrical`, `frozen` and
-`equiv` checks alone, and `rtl` for B (`--only`, which signs nothing off),
-with the results in the table. The `goals` check needs the figures of a
-full run and could not judge them there; the ECO counts are set against
-the goals in the run record. Stepping C2's last full sign-off (release 1.4) missed
-the mutant draw by one equivalent mutant that its proof left undecided, as
-`signoff/pending` records.
+In p37 the base and stepping C, and in p38 steppings B and C2, end
+`SIGNOFF PASS` on the mended RTL and are **signed off**. Run p38
+(`runs/p38_signoff_b_c1_c2.rst`) ran the configurations of steppings B, C1
+and C2 whole on the layouts of p37. Stepping C1 is **not signed off**: its
+run ends `SIGNOFF FAIL` on the mutant draw alone, 25 of 30 against a bar
+of 26 (85%), because the command's proof of mutant 0 stopped at its CPU
+limit on C1's design. The project's unit proof (`make
+unit-proof-mutant_0`) shows that mutant to be equivalent, and the command
+itself proved it on the base, stepping C and stepping C2. No test can
+catch an equivalent mutant, so the miss stands in `signoff/pending` as a
+fault of the command (`tool:`), with the unit proof standing in for it.
+Every other check of C1 passes. Stepping C2's draw, which missed the same
+way in release 1.4, passes in p38.
 `.ci/run` passed all 34 steps of `tests/ci.sh` in a clean clone of commit `5209233`
 with an empty `HOME`, in 1,507 s on 15 cores, beside a sign-off run's DRC.
 
-| Target | Requirement | Base, 80 MHz (p37) | Stepping B, 83.3 MHz (p37) | Stepping C, 90.9 MHz (p37) | Stepping C1, 90.9 MHz (p37) | Stepping C2, 90.9 MHz (p37) |
+| Target | Requirement | Base, 80 MHz (p37) | Stepping B, 83.3 MHz (p38) | Stepping C, 90.9 MHz (p37) | Stepping C1, 90.9 MHz (p38) | Stepping C2, 90.9 MHz (p38) |
 |---|---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | **PASS** | not run; `--only` checks below | **PASS** | not run; `--only` checks below | not run; `--only` checks below |
-| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +0.938 ns (functional), +6.512 ns (shift) | +0.438 ns (functional), +6.512 ns (shift), `--only` | +0.882 ns (functional), +7.071 ns (shift) | +0.796 ns (functional), +6.459 ns (shift), `--only` | +0.796 ns (functional), +6.459 ns (shift), `--only` |
-| Hold at ss, tt and ff, with `hresetn` removal | 0 ns | +0.106 ns | +0.112 ns, `--only` | +0.112 ns | +0.111 ns, `--only` | +0.111 ns, `--only` |
-| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss, `--only` | no miss | no miss, `--only` | no miss, `--only` (16 spares) |
-| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.237 ns | - | 0.292 ns | - | - |
-| Clock skew over all `clk` registers at ss | - | 0.444 ns | - | 0.582 ns | - | - |
-| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.66 mW | - | 0.78% at 120.28 mW | - | - |
+| Sign-off | `SIGNOFF PASS` | **PASS** | **PASS** | **PASS** | **FAIL**, the mutant draw alone (`signoff/pending`) | **PASS** |
+| Setup at ss with 5% OCV, both modes | 12.5 ns, 12.0 ns, 11.0 ns | +0.938 ns (functional), +6.512 ns (shift) | +0.438 ns (functional), +6.512 ns (shift) | +0.882 ns (functional), +7.071 ns (shift) | +0.796 ns (functional), +6.459 ns (shift) | +0.796 ns (functional), +6.459 ns (shift) |
+| Hold at ss, tt and ff, with `hresetn` removal | 0 ns | +0.106 ns | +0.112 ns | +0.112 ns | +0.111 ns | +0.111 ns |
+| Slew, capacitance, fanout | library limits, 0.75 ns | no miss | no miss | no miss | no miss | no miss (16 spares) |
+| Port-register spread, `clk` registers on port paths from the mean arrival at ss | 3% of the period or 500 ps (0.5 ns, 1.2 ns in shift mode) | 0.237 ns | 0.237 ns | 0.292 ns | 0.298 ns | 0.298 ns |
+| Clock skew over all `clk` registers at ss | - | 0.444 ns | 0.444 ns | 0.582 ns | 0.581 ns | 0.581 ns |
+| Static IR drop, workload at the period | 3% a rail | 0.74% at 111.66 mW | 0.75% at 114.32 mW | 0.78% at 120.28 mW | 0.78% at 120.80 mW | 0.78% at 120.80 mW |
 | Cells, planned size | 76,000 (about 38,000 in the requirements) | 75,819 after synthesis | same netlist | 77,069 after synthesis | 76,538 after synthesis | 76,591 after synthesis |
-| Transform cycles | 34,000 | 32,781 | 32,781 (bench) | 32,781 | 32,781 (bench) | 32,781 (bench) |
-| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 (bench) | 3,990 | 3,990 (bench) | 3,990 (bench) |
-| Cycles a sample | 7 at 4 columns | 7 | 7 (bench) | 7 | 7 (bench) | 7 (bench) |
-| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same | same outline, 44.5% utilization | same outline | same outline |
-| DRC, LVS, antennas, router | clean | clean | - | clean | - | - |
-| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass (`equiv`, `rtl`), `--only`, and `make equiv-final` | pass against the patched RTL | pass against C1's synthesis (`equiv`), `--only` | pass against C2's synthesis (`equiv`), `--only`; `make check-eco-c2` |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | - | 26 of 30, 16 of 20 | - | - |
-| Coverage, lines and branches | 90% | 98.5%, 97.0% | - | 98.5%, 97.0% | - | - |
-| ECO and frozen layers | stepping B: 3% of instances added or resized, 400 moved; C1 and C2: the goals of their configurations | in-place round at 12.5 ns | 21 added, 4 resized, 1 moved, 58 nets rerouted; `frozen` pass, `--only` | all layers new; in-place round at 11.0 ns | 1,769 added, 184 removed, 0 moved, 2,638 nets rerouted (goals 2,000, 300, 0, 3,150); `frozen` against C pass, `--only` | 0 added, removed, resized or moved, 45 nets rerouted (goal 60); `frozen` against C1 pass, `--only`; masks below mcon unchanged |
+| Transform cycles | 34,000 | 32,781 | 32,781 | 32,781 | 32,781 | 32,781 |
+| Iteration cycles, 512 samples | 4,136 at 4 columns | 3,990 | 3,990 | 3,990 | 3,990 | 3,990 |
+| Cycles a sample | 7 at 4 columns | 7 | 7 | 7 | 7 | 7 |
+| Die area (outline frozen at RTL freeze) | 8,900,000 to 8,933,100 um2 | 8,933,080 um2, 44.5% utilization | same, 44.5% utilization | same outline, 44.5% utilization | same outline, 44.6% utilization | same outline, 44.6% utilization |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean |
+| Equivalence with the RTL (`equiv`, `rtl`) | proved | pass | pass, and `make equiv-final` | pass against the patched RTL | pass against C1's synthesis and RTL copy | pass against C2's synthesis and RTL copy; `make check-eco-c2` |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | **25 of 30**, 16 of 20 (one equivalent mutant undecided by the command's proof) | 26 of 30, 16 of 20 |
+| Coverage, lines and branches | 90% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% | 98.5%, 97.0% |
+| ECO and frozen layers | stepping B: 3% of instances added or resized, 400 moved; C1 and C2: the goals of their configurations | in-place round at 12.5 ns | 21 added, 4 resized, 1 moved, 58 nets rerouted; `frozen` pass | all layers new; in-place round at 11.0 ns | 1,769 added, 184 removed, 0 moved, 2,638 nets rerouted (goals 2,000, 300, 0, 3,150); `frozen` against C pass | 0 added, removed, resized or moved, 45 nets rerouted (goal 60); `frozen` against C1 pass; masks below mcon unchanged |
 
 The spread is the sign-off command's port-register figure, the largest
 distance of a register on a port path from the mean clock arrival over both
 modes. The skew is taken over all `clk` registers and has no bar of its
 own. Hold includes the removal of `hresetn`, now timed from its AHB-Lite
-budget. A `-` marks a figure that only a full sign-off run gives, which
-p37 did not make for that revision. The cell counts of C1 and C2 are those
-of their synthesized netlists, the references of their ECOs. Power and IR drop rest on the SRAM's typical-only
-Liberty view and 5 mW a macro, and paths through the SRAMs on its typical
+budget. The cell counts of C1 and C2 are those of their synthesized
+netlists, the references of their ECOs. Power and IR drop rest on the
+SRAM's typical-only Liberty view and 5 mW a macro, and paths through the SRAMs on its typical
 timing, so those figures are estimates. The planned size of 76,000 cells is
 the requirements' estimate of about 38,000 corrected after the first
 synthesis (`doc/specification.rst`, Frame sequence and throughput). The
@@ -94,6 +95,8 @@ of release 1.1, by ECO rounds on stepping B, in `runs/p26_stepping_c.rst`)
 `runs/p30_stepping_c1.rst`, `runs/p33_c1_relay.rst` (stepping C1
 re-laid), `runs/p34_stepping_c2.rst` and `runs/p35_c2_reconnect.rst`
 (stepping C2), `runs/p37_mended_rtl.rst` (all five on the mended RTL),
+`runs/p38_signoff_b_c1_c2.rst` (the full sign-off of B, C1 and C2 on
+them),
 and the release runs in `runs/p25_release.rst`, `runs/p27_release.rst`,
 `runs/p29_release.rst`, `runs/p31_release.rst` and `runs/p36_release.rst`. Stepping C1's finished
 change judged at global route is `runs/p32_c1_global_route.rst`. The floorplan and
@@ -101,10 +104,11 @@ scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
 
-No release run has been made since the RTL was mended. Run p37 laid the
-five revisions out again in the working build and signed off those named
-in the Status section, and the next release run is to rebuild all five
-from a clean checkout and sign them off one after the other. Every ECO
+No release run has been made since the RTL was mended. Runs p37 and p38
+laid the five revisions out again in the working build and ran their
+sign-off, with the verdicts of the Status section, and the next release
+run is to rebuild all five from a clean checkout and sign them off one
+after the other. Every ECO
 script of release 1.4 is still in use: the base's and stepping C's
 in-place rounds and stepping B's round (`flow/eco.tcl`), stepping C1's
 functional ECO (`flow/eco_c1.tcl`) and stepping C2's metal-only change
@@ -200,7 +204,7 @@ limits hold the die area as a goal.
 The repository builds from its own checkout with the installed tools:
 
 | Command | Result |
-|---|---| --- |
+|---|---|
 | `make ci` | The landing checks: unit tests, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, the early constraint check, equivalence of the placed netlist with the RTL, the scan shift and four-state simulations, and the bad inputs of the project's checks |
 | `make synth`, `make place`, `make route` | The layout flow stage by stage, in `build/flow` |
 | `make gds`, `make eco`, `make gds-c` | The routed base with its in-place timing round at 12.5 ns in `build/flow/results/.../base_eco`, the stepping-B round on it at 12.0 ns in `build/flow/results/.../eco`, and stepping C, synthesized, placed and routed anew at 11.0 ns from the patched RTL copy in `build/flow/results/.../stepping_c_eco` |
@@ -232,10 +236,16 @@ routing, simulation and equivalence checking use the team's own tools, which
 are named only in `tools/`; `tools/README.rst` gives their versions and the
 step that each one runs.
 
+Where the sign-off command can't serve the design, its row in
+`signoff/pending` starts with `tool:` and names the project's own check
+that stands in. The one such row is stepping C1's mutant draw: the
+command's proof of an equivalent mutant stops at its CPU limit, and
+`make unit-proof-mutant_0` proves that mutant equivalent.
+
 ## Documents
 
 | Document | Contents |
-|---|---| --- |
+|---|---|
 | `doc/specification.rst` | The specification: frame sequence, formats, pipeline, timing plan and revisions, floorplan and clocking, with a chapter for each unit |
 | `doc/interface.rst` | Ports, registers, streams and reset behaviour, as verified |
 | `doc/physical.rst` | Floorplan, power grid, clock trees, scan chains, routing, the stepping-B round, stepping C, stepping C1's functional ECO and spare cells (each spare flip-flop in `doc/spare_flops.rst`, generated by `flow/spare_table.py`), stepping C2's metal-only ECO, and the hand-off views, with their derivations |
