@@ -56,8 +56,9 @@ catch an equivalent mutant, so the miss stands in `signoff/pending` as a
 fault of the command (`tool:`), with the unit proof standing in for it.
 Every other check of C1 passes. Stepping C2's draw, which missed the same
 way in release 1.4, passes in p38.
-`.ci/run` passed all 34 steps of `tests/ci.sh` in a clean clone of commit `5209233`
-with an empty `HOME`, in 1,507 s on 15 cores, beside a sign-off run's DRC.
+`.ci/run` passed all 34 steps of `tests/ci.sh` in a clean clone of commit `8cf5ad6`
+with an empty `HOME`, in 1,327 s on 15 cores (1,507 s on `5209233` beside a
+sign-off run's DRC), against an aim of 20 minutes.
 
 | Target | Requirement | Base, 80 MHz (p37) | Stepping B, 83.3 MHz (p38) | Stepping C, 90.9 MHz (p37) | Stepping C1, 90.9 MHz (p38) | Stepping C2, 90.9 MHz (p38) |
 |---|---|---|---|---|---|---|
