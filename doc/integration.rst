@@ -1202,7 +1202,7 @@ Open items
 ----------
 
 The five revisions are laid out in run p37, and each is judged by its
-sign-off run of p37 (revisions table). The targets that stay open for the
+sign-off run of p37 or p38 (revisions table). The targets that stay open for the
 project as a whole are listed in the README (Status). For integration the
 following remain:
 
@@ -1212,10 +1212,9 @@ following remain:
    * - Item
      - State
    * - Sign-off
-     - The base and stepping C pass in run p37. The full sign-off runs of
-       steppings B, C1 and C2 were not made in p37. Their timing,
-       electrical, frozen and equivalence checks were run alone and pass
-       (``runs/p37_mended_rtl.rst``).
+     - The base and stepping C pass in run p37, and steppings B and C2 in
+       run p38. Stepping C1 fails in run p38 on the mutant draw alone
+       (``signoff/pending``).
    * - Scan shift simulation
      - ``make check-scan`` passed on the routed netlists of the five
        layouts of run p37, every chain of each (``make own-checks``,
