@@ -29,9 +29,12 @@ DIFFERENT_PROOFS := product_bit9 stage_b_first flag6 mutant_111 mutant_110
 # no answer within the budget so far
 UNDECIDED_PROOFS := mutant_22
 
-.PHONY: unit-proofs unit-proofs-test unit-proofs-undecided
+.PHONY: unit-proofs unit-proofs-short unit-proofs-test unit-proofs-undecided
 
 unit-proofs: $(addprefix unit-proof-,$(EQUIVALENT_PROOFS))
+
+# all but mutant 108's, which CI runs beside the rest
+unit-proofs-short: $(addprefix unit-proof-,$(filter-out mutant_108,$(EQUIVALENT_PROOFS)))
 
 unit-proofs-test: $(addprefix unit-proof-test-,$(DIFFERENT_PROOFS))
 

@@ -3,9 +3,9 @@
 #
 # The steps run in lanes: a lane runs its steps one after the other, and the lanes of a phase run
 # side by side, each in build folders of its own. Phase 1 holds the sign-off command's function
-# checks, whose mutant proofs give up after about a minute, beside lanes of few threads, so that
-# together they stay within the cores. With fewer than 12 cores every lane runs alone, one after
-# the other.
+# checks, whose mutant proofs give up after about a minute, beside mutant 108's unit proof, the
+# longest single step, and the unit tests and short proofs. With fewer than 12 cores every lane
+# runs alone, one after the other.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -13,9 +13,9 @@ rm -f build/ci/*.result
 
 # a sign-off run passes here when its verdict names no failure outside signoff/pending
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/kedge_pte.toml -j 8 --out "$out" "$@"
+    local threads=$1 out=$2
+    shift 2
+    signoff run signoff/kedge_pte.toml -j "$threads" --out "$out" "$@"
     local status=$?
     tail -n 1 "$out/report.json" > /dev/null 2>&1 || { echo "no report in $out"; return 1; }
     return $status
@@ -46,10 +46,12 @@ lane_units() {
     step units unit-sequencer-fails-on-mutant-110 make unit-sequencer-mutant-110
     step units spares-check-fails-on-bad-input make check-spares-test
     step units frozen-list-check-fails-on-bad-input make check-frozen-test
+    step units unit-proofs-short make unit-proofs-short
+    step units unit-proofs-fail-on-visible-changes make unit-proofs-test
 }
 
 lane_function() {
-    step function function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
+    step function function signoff_step 8 build/signoff/ci_function --only lock,design,bench,mutants,coverage
 }
 
 lane_stepping_c1() {
@@ -69,24 +71,33 @@ lane_stepping_c2() {
     step stepping_c2 stepping-c2-bench-fails-on-broken-held make bench-c2-test
 }
 
-lane_proofs() {
-    step proofs unit-proofs make unit-proofs
-    step proofs unit-proofs-fail-on-visible-changes make unit-proofs-test
+lane_long_proof() {
+    step long_proof unit-proof-mutant-108 make unit-proof-mutant_108
 }
 
+# after the flow, its checks run in two lanes side by side
 lane_layout() {
     step layout layout make flow-ci
-    step layout floorplan-check-fails-on-bad-input make check-floorplan-test
-    step layout early signoff_step build/signoff/ci_early --early build/flow/placed.def
-    step layout equivalence make equiv
-    step layout equivalence-fails-on-wrong-netlist make equiv-test
-    step layout stepping-c-rtl-proof make equiv-rtl-c
-    step layout stepping-c-rtl-proof-fails-on-wrong-patch make equiv-rtl-c-test
-    step layout scan-shift make check-scan
-    step layout scan-check-fails-on-bad-input make check-scan-test
-    step layout layouts-check-fails-on-bad-input make check-layouts-test
-    step layout four-state make check-four-state
-    step layout four-state-fails-on-bad-input make check-four-state-test
+    lane_layout_signoff &
+    lane_layout_proofs &
+    wait
+}
+
+lane_layout_signoff() {
+    step layout_signoff early signoff_step 4 build/signoff/ci_early --early build/flow/placed.def
+    step layout_signoff floorplan-check-fails-on-bad-input make check-floorplan-test
+    step layout_signoff scan-shift make check-scan
+    step layout_signoff scan-check-fails-on-bad-input make check-scan-test
+    step layout_signoff layouts-check-fails-on-bad-input make check-layouts-test
+    step layout_signoff four-state make check-four-state
+    step layout_signoff four-state-fails-on-bad-input make check-four-state-test
+}
+
+lane_layout_proofs() {
+    step layout_proofs equivalence make equiv
+    step layout_proofs equivalence-fails-on-wrong-netlist make equiv-test
+    step layout_proofs stepping-c-rtl-proof make equiv-rtl-c
+    step layout_proofs stepping-c-rtl-proof-fails-on-wrong-patch make equiv-rtl-c-test
 }
 
 # phase LANE...: runs the lanes side by side where the cores allow, else one after the other
@@ -106,15 +117,15 @@ phase() {
 }
 
 start=$SECONDS
-# threads: function 8, stepping C1's bench 4, units 1
-phase function stepping_c1 units
-# threads: stepping C2's bench 4, proofs 4, the flow 8 while placing and then 4 or fewer
-phase stepping_c2 proofs layout
+# threads: function 8, mutant 108's proof 4, the unit tests 1 and then the short proofs 4
+phase function long_proof units
+# threads: stepping C1's and C2's benches 4 each, the flow 8 while placing and then 4 and 4
+phase stepping_c1 stepping_c2 layout
 
 passed=0
 failed=0
 failures=""
-for lane in units function stepping_c1 stepping_c2 proofs layout; do
+for lane in units function long_proof stepping_c1 stepping_c2 layout layout_signoff layout_proofs; do
     if [ ! -s "build/ci/$lane.result" ]; then
         failed=$((failed + 1))
         failures="$failures lane-$lane"
