@@ -1381,8 +1381,9 @@ of p37:
        proved equivalent by the command on the base and stepping C in p37
        and on stepping C2 in p38, and by ``make unit-proofs`` (``mutant_0``) on ``pte_dt``, which
        C1's patch does not touch, but the command's proof stopped at its
-       limit of 20 s of CPU time on C1's design. No test can catch an
-       equivalent mutant, so the miss stands in ``signoff/pending``. The
+       limit of 20 s of CPU time on C1's design, and again in p39, where
+       the draw was run alone with the same survivors. No test can catch
+       an equivalent mutant, so the miss stands in ``signoff/pending``. The
        others are reasoned about under Survivors over all modules and
        Survivors of the control draw
    * - ``gatesim``

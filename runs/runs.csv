@@ -62,3 +62,4 @@ p37,stepping C2 patch (mended),4,stepping C2 metal-only ECO with its terms found
 p38,mended,4,stepping B of p37 signed off whole: sign-off PASS,75819,-,-,44.46,-,-,0.438,0.000,-,-,0.112,-,0,p38_signoff_b_c1_c2.rst
 p38,stepping C1 patch (mended),4,stepping C1 of p37 signed off whole: sign-off FAIL on the mutant draw alone (tool row),76538,-,-,44.63,-,-,-,-,0.796,0.000,0.111,-,0,p38_signoff_b_c1_c2.rst
 p38,stepping C2 patch (mended),4,stepping C2 of p37 signed off whole: sign-off PASS,76591,-,-,44.63,-,-,-,-,0.796,0.000,0.111,-,0,p38_signoff_b_c1_c2.rst
+p39,stepping C1 patch (mended),4,stepping C1 of p37: mutant draw run again alone: open (tool row),-,-,-,-,-,-,-,-,-,-,-,-,-,p39_c1_mutants_retry.rst

@@ -54,6 +54,8 @@ unit-proof-mutant_0`) shows that mutant to be equivalent, and the command
 itself proved it on the base, stepping C and stepping C2. No test can
 catch an equivalent mutant, so the miss stands in `signoff/pending` as a
 fault of the command (`tool:`), with the unit proof standing in for it.
+The draw run again alone in p39 (`runs/p39_c1_mutants_retry.rst`) left
+mutant 0 undecided once more.
 Every other check of C1 passes. Stepping C2's draw, which missed the same
 way in release 1.4, passes in p38.
 `.ci/run` passed all 34 steps of `tests/ci.sh` in a clean clone of commit `8cf5ad6`
