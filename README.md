@@ -58,9 +58,9 @@ The draw run again alone in p39 (`runs/p39_c1_mutants_retry.rst`) left
 mutant 0 undecided once more.
 Every other check of C1 passes. Stepping C2's draw, which missed the same
 way in release 1.4, passes in p38.
-`.ci/run` passed all 34 steps of `tests/ci.sh` in a clean clone of commit `8cf5ad6`
-with an empty `HOME`, in 1,327 s on 15 cores (1,507 s on `5209233` beside a
-sign-off run's DRC), against an aim of 20 minutes.
+`.ci/run` passed all 35 steps of `tests/ci.sh` in a clean clone of commit `5785434`
+with an empty `HOME`, in 1,014 s on 15 cores beside a sign-off run's DRC,
+within the aim of 20 minutes.
 
 | Target | Requirement | Base, 80 MHz (p37) | Stepping B, 83.3 MHz (p38) | Stepping C, 90.9 MHz (p37) | Stepping C1, 90.9 MHz (p38) | Stepping C2, 90.9 MHz (p38) |
 |---|---|---|---|---|---|---|
