@@ -553,10 +553,12 @@ taken 620 s in CI with every file at -Os.
 The run ``test=enable_sweep,reset_sweep`` simulates about 7 ms: twelve
 windows in the first test and 144 resets in the second.
 
-The sweeps take ``clk`` from the sign-off period, so they do not reach the
-``clk`` to ``hclk`` ratios at which a stale acknowledge of a request
-abandoned at a core reset could complete the next read (``clk`` 12.222 ns
-with ``hclk`` 16 or 30.758 ns).
+The reset sweep reaches the stale acknowledge of a request abandoned at a
+core reset at the sign-off period. With the host crossing as it was before
+the mend (``tests/cases/host_armed_before_echo.patch``), 9 of the reads
+after the 144 core resets at ``clk`` 12.5 ns returned a wrong value
+with OKAY, and 15 at 12.222 ns. ``make bench-host-crossing-test`` builds
+that copy and requires the sweep to fail, and runs in CI.
 
 The cases end as follows in the model, which the RTL matches.
 

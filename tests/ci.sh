@@ -48,6 +48,7 @@ lane_units() {
     step units frozen-list-check-fails-on-bad-input make check-frozen-test
     step units unit-proofs-short make unit-proofs-short
     step units unit-proofs-fail-on-visible-changes make unit-proofs-test
+    step units bench-fails-on-host-crossing-before-mend make bench-host-crossing-test
 }
 
 lane_function() {
@@ -117,7 +118,7 @@ phase() {
 }
 
 start=$SECONDS
-# threads: function 8, mutant 108's proof 4, the unit tests 1 and then the short proofs 4
+# threads: function 8, mutant 108's proof 4, the unit tests 1 and then the short proofs and a bench 4
 phase function long_proof units
 # threads: stepping C1's and C2's benches 4 each, the flow 8 while placing and then 4 and 4
 phase stepping_c1 stepping_c2 layout
