@@ -63,3 +63,8 @@ p38,mended,4,stepping B of p37 signed off whole: sign-off PASS,75819,-,-,44.46,-
 p38,stepping C1 patch (mended),4,stepping C1 of p37 signed off whole: sign-off FAIL on the mutant draw alone (tool row),76538,-,-,44.63,-,-,-,-,0.796,0.000,0.111,-,0,p38_signoff_b_c1_c2.rst
 p38,stepping C2 patch (mended),4,stepping C2 of p37 signed off whole: sign-off PASS,76591,-,-,44.63,-,-,-,-,0.796,0.000,0.111,-,0,p38_signoff_b_c1_c2.rst
 p39,stepping C1 patch (mended),4,stepping C1 of p37: mutant draw run again alone: open (tool row),-,-,-,-,-,-,-,-,-,-,-,-,-,p39_c1_mutants_retry.rst
+p40,mended,4,base from a clean checkout (DEF equal to p37): sign-off PASS,75819,-,-,44.46,0.938,0.000,-,-,-,-,0.106,-,0,p40_clean_rebuild.rst
+p40,mended,4,stepping B from a clean checkout (DEF equal to p37): sign-off PASS,75819,-,-,44.46,-,-,0.438,0.000,-,-,0.112,-,0,p40_clean_rebuild.rst
+p40,stepping C patch (mended),4,stepping C from a clean checkout (DEF equal to p37): sign-off PASS,77069,-,-,44.48,-,-,-,-,0.882,0.000,0.112,-,0,p40_clean_rebuild.rst
+p40,stepping C1 patch (mended),4,stepping C1 from a clean checkout (DEF equal to p37): sign-off stopped after 23 minutes for lack of memory,76538,-,-,-,-,-,-,-,-,-,-,-,-,p40_clean_rebuild.rst
+p40,stepping C2 patch (mended),4,stepping C2 from a clean checkout (DEF equal to p37): sign-off PASS,76591,-,-,44.63,-,-,-,-,0.796,0.000,0.111,-,0,p40_clean_rebuild.rst

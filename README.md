@@ -107,11 +107,15 @@ scan changes that preceded them are in `runs/p22_floorplan_scan.rst`.
 
 ## Release
 
-No release run has been made since the RTL was mended. Runs p37 and p38
-laid the five revisions out again in the working build and ran their
-sign-off, with the verdicts of the Status section, and the next release
-run is to rebuild all five from a clean checkout and sign them off one
-after the other. Every ECO
+No release run has been made since the RTL was mended. Run p40
+(`runs/p40_clean_rebuild.rst`) rebuilt the five revisions from a clean
+checkout of `37cf875` with `make signoff`: every final DEF equals the one
+that runs p37 and p38 signed off, byte for byte. In that checkout the
+base, steppings B, C and C2 ended `SIGNOFF PASS`, and `make own-checks`
+passed.
+Stepping C1's run was stopped before its end for lack of memory, so a
+release run, with every configuration run whole from one clean checkout,
+is still to be made. Every ECO
 script of release 1.4 is still in use: the base's and stepping C's
 in-place rounds and stepping B's round (`flow/eco.tcl`), stepping C1's
 functional ECO (`flow/eco_c1.tcl`) and stepping C2's metal-only change
